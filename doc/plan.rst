@@ -1,0 +1,353 @@
+Vitosha-ULC specification
+=========================
+
+Vitosha-ULC is the uplink hybrid subarray combiner of an FR2 massive-MIMO radio
+unit. The 256 antenna elements form eight analog subarrays. Each subarray
+arrives as one 8-bit I/Q stream at one sample per clock cycle. The block aligns
+every stream with a fractional delay, rotates it by the matching carrier phase,
+weights it into two uplink layers and sums the layers over all eight streams.
+It also tracks each subarray's delay against a known pilot with early, prompt
+and late correlators and one shared loop filter.
+
+The design is ``ulc_top``, which holds four copies of the hardened partition
+``ulc_pair``. Each partition serves two subarrays (streams a and b). The kit is
+ASAP7 and the clock is 1.125 GHz (889 ps). The carrier phase rotation that goes
+with a baseband delay follows the phase-rotation beamforming of "Display
+Pixel-based Synthetic Aperture Focusing Method for Intravascular Ultrasound
+Imaging", section II.D.
+
+Conventions
+-----------
+
+- One clock, ``clk``. All cycle numbers below count rising edges of ``clk``.
+  A value "at a pin in cycle c" is sampled by the edge that ends cycle c.
+- A register "in cycle c" means its output holds the value during cycle c.
+- Two's complement for signed values. ``>>>`` is an arithmetic shift right
+  (floor). ``sat_N(x)`` limits x to the signed N-bit range.
+- ``sample n`` of a subarray is the sample at the ``sa_*`` pins in cycle n.
+- Subarray s (0 to 7) is stream a of partition s/2 when s is even and stream b
+  when s is odd. Its pins are ``sa_i[8s+7:8s]``, ``sa_q[8s+7:8s]``,
+  ``sa_valid[s]`` and ``sa_ovr[s]``.
+
+Data flow
+---------
+
+Every stream runs through its partition from the south edge to the north edge:
+port register at the top, partition input register, delay line, Farrow
+interpolator, interpolator output register (duplicated), then on one side the
+two layer multipliers and the pair sum, and on the other side the three
+correlators and the discriminator.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - notes
+   * - input sample I, Q
+     - signed 8 bits, integer
+     - valid and overrange flag with each sample
+   * - delay D
+     - unsigned 19 bits, 9 integer and 10 fraction bits
+     - D_int = D[18:10], mu = D[9:0]; limited to 8.0 to 372.0 samples
+   * - interpolated sample y
+     - signed 12 bits, 3 fraction bits
+     - unit of an input LSB / 8
+   * - weight w, effective weight
+     - signed 12 bits, 10 fraction bits, each of I and Q
+     - table entries are raw weights
+   * - phasor p
+     - signed 12 bits each of re and im, 10 fraction bits
+     - magnitude 1023/1024
+   * - partial sum, layer output
+     - signed 16 bits, 3 fraction bits
+     - output LSB = input LSB / 8
+   * - correlator sum
+     - signed 26 bits each of I and Q
+     - unit of y
+   * - error
+     - signed 12 bits
+     - early-minus-late, normalised by the prompt magnitude
+   * - carrier ratio
+     - unsigned 24 bits, 8 integer and 16 fraction bits
+     - carrier frequency over sample rate
+   * - loop gains kp, ki
+     - unsigned 8 bits
+     -
+   * - integrator
+     - signed 24 bits, unit 2^-18 sample
+     -
+
+Delay line
+~~~~~~~~~~
+
+A write packer collects three samples of 18 bits each (I, Q, valid, overrange)
+and writes them as one 64-bit word every third cycle into a
+``fakeregfile_128x64`` (lane k in bits 18k+17:18k, lane 0 the oldest; bits 63:54
+are zero). The line holds 384 samples. The read side keeps the three words that
+can hold the current window and reads one word a cycle, so that the taps of an
+interpolated sample never need two reads in one cycle.
+
+Timing is fixed and does not depend on the word and lane alignment: the
+interpolated sample in the interpolator output register in cycle t has its tap
+x_0 equal to sample ``t - 16 - D_int`` of that stream (``L_I = 16``).
+
+The tap set of order N is ``k = -1 .. N-1`` for N = 2 and 3 and ``k = -2 .. 2``
+for N = 4, with ``x_k = sample (t - 16 - D_int - k)``. Negative k are the newer
+samples.
+
+A committed delay change of one sample (D_int moves by 0 or 1 either way) is
+served without a gap. A larger change refills the window, and exactly the three
+interpolated samples that follow the change are marked not valid.
+
+After reset every sample older than the first sample written since reset is
+taken as not valid, so that stale or unknown memory contents never reach the
+layers or the correlators. The delay line reaches its full depth 384 samples
+after the first valid write.
+
+Interpolated sample flags (settles the first case of the second review): an
+interpolated sample is valid only if every tap is valid, and overranged if any
+tap is overranged. A sample that is not valid contributes zero to the layers and
+is skipped by the correlators.
+
+Farrow interpolator
+~~~~~~~~~~~~~~~~~~~
+
+The parameter ``FARROW_ORDER`` (N, 2 to 4) sets the polynomial order. The
+branch filters are the Lagrange polynomial of the tap set, written in powers of
+mu and scaled by N! so that every coefficient is an integer:
+
+.. math::
+
+   N! \, y(\mu) = \sum_{m=0}^{N} \mu^m \sum_k C_{m,k}\, x_k
+
+``C`` is the exact integer matrix of the Lagrange basis of the tap set times N!
+(for N = 3 and taps -1, 0, 1, 2 the rows are
+``m=0: 0 6 0 0``, ``m=1: -2 -3 6 -1``, ``m=2: 3 -6 3 0``,
+``m=3: -1 3 -3 1``). The bit-true evaluation is:
+
+1. ``b_m = sum_k C[m][k] * x_k`` (exact integers).
+2. Horner in the fraction, with mu as an unsigned 10-bit number:
+   ``h_N = b_N``, then ``h_m = b_m + ((h_{m+1} * mu) >>> 10)`` for
+   m = N-1 down to 0.
+3. Normalisation by 1/N! with a constant: ``y = sat_12((h_0 * K + 2^(S-4)) >>> (S-3))``
+   with (K, S) = (1, 1) for N = 2, (683, 12) for N = 3 and (683, 14) for N = 4.
+
+The interpolator is pipelined to about one multiplier a stage. Its depth from
+the window register to the interpolator output register is F = N + 3 cycles.
+The output register is duplicated: one copy feeds the layer multipliers, the
+other the correlators.
+
+Weights and phase rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A weight table entry holds four raw weights of 24 bits ({I, Q}, I in the upper
+12 bits): bits 23:0 stream a layer 0, 47:24 stream a layer 1, 71:48 stream b
+layer 0, 95:72 stream b layer 1. Bits 63:0 are kept in a ``fakeram_256x64`` and
+bits 95:64 in a ``fakeram7_256x32``. Both are read together at one address and
+written together in one cycle from a 96-bit holding register, so an entry is
+never seen half written.
+
+Each stream keeps two raw weight banks (per layer) selected by a symbol tag and
+two phasor banks selected by a delay tag. Both tags are attached to every
+sample when its window is formed and travel with it. The symbol tag toggles on
+the first sample of a symbol and the delay tag on the first sample formed with
+a newly committed delay. A new phasor is written into the bank that the
+current samples do not use, at the moment its delay is committed. A prefetched
+table entry is written into the raw bank that the current symbol does not use.
+
+Two rotators a stream (one a layer) run every cycle on the banks that the
+tags of the sample two cycles ahead of the multiplier select:
+
+- ``re = wI*pr - wQ*pi``, ``im = wI*pi + wQ*pr``
+- ``w_eff = sat_12((x + 512) >>> 10)`` for each of re and im
+
+So every sample is multiplied by exactly the weight of its own symbol rotated by
+exactly the phase of its own delay, and a delay update never waits for the
+rotator. This replaces the current and next effective pairs of the first plan
+(second review, case 2). The old bank of either kind stays untouched while a
+sample that uses it is in flight, which the top guarantees by the spacing of
+updates (at least 8 cycles to one stream) and of symbols (at least 64 samples).
+
+The phasor of a delay D is ``p = exp(-j 2 pi phi)``, where ``phi`` is the
+carrier phase in turns:
+
+- ``prod = ratio * D`` (43 bits, 26 fraction bits)
+- ``phi = prod[25:16]`` (10 bits, a fraction of a turn, truncated)
+- ``pr = round(1023 * cos(2 pi phi / 1024))``, ``pi = -round(1023 * sin(2 pi phi / 1024))``,
+  with round meaning floor(x + 0.5)
+
+Layer combining
+~~~~~~~~~~~~~~~
+
+For each stream and layer: ``prod = y * w_eff`` as a complex product of 25 bits
+with 13 fraction bits, zero when the sample is not valid. The pair adds its two
+streams per layer and rounds to the output LSB:
+``psum = sat_16((prod_a + prod_b + 512) >>> 10)`` for each of I and Q. A partial
+sum therefore spans the whole output range, and partitions that cancel do not
+clip. The top adds the four partial sums of a layer with two guard bits (18
+bits) and saturates once to 16 bits.
+
+Correlators and discriminator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pilot chips are QPSK: ``c = cI + j cQ`` with ``cI, cQ`` in {+1, -1}. In memory
+chip bit 0 is 1 for cI = -1 and bit 1 is 1 for cQ = -1. For pilot chip n of the
+window (n = 0 .. len-1), the early, prompt and late correlators of a stream add
+
+- E += y * conj(c[n+1]), P += y * conj(c[n]), L += y * conj(c[n-1])
+
+where ``y * conj(c) = (yI cI + yQ cQ) + j (yQ cI - yI cQ)``. Chip indices outside
+the window read the pilot bank as they are, modulo 4096. A sample is accumulated
+when it is in the pilot window and valid (in revision C, and not overranged).
+The sums are cleared at the first chip of each window.
+
+At the last chip the sums are snapped, and the discriminator forms:
+
+- ``mag(z) = max(|re|, |im|) + (min(|re|, |im|) >> 1)``
+- ``d = mag(E) - mag(L)`` (signed 28 bits)
+- ``k`` = position of the leading one of ``mag(P)``
+- ``err = sat_12(d >>> (k - 10))`` for k >= 10, else ``sat_12(d << (10 - k))``
+- ``err = 0`` when ``mag(P) < threshold * 256`` (threshold unsigned 16 bits)
+
+A positive error means the stream is early, so its delay must grow.
+
+Loop filter
+~~~~~~~~~~~
+
+One filter at the top serves the eight subarrays, one a cycle in order 0 to 7,
+in three stages. State a subarray: delay D (19 bits) and integral I (24 bits).
+For error e:
+
+- ``prop = (e * kp) >>> 6`` (unit 2^-10 sample)
+- hold when ``D == D_MAX`` and e > 0, or ``D == D_MIN`` and e < 0
+- ``I' = hold ? I : sat_24(I + e * ki)``
+- ``delta = prop + (I' >>> 8)``
+- ``D' = min(max(D + delta, D_MIN), D_MAX)`` with D_MIN = 8.0 (8192) and
+  D_MAX = 372.0 (380928)
+
+Revision B clamps delta to +-128 (an eighth of a sample) and holds the
+integral while the update is clamped.
+
+Delay presets. A preset of subarray s sets D to the preset value (limited to
+D_MIN..D_MAX), clears I, and is sent to the partition like any update. The
+preset wins over the loop: an update of s that is in the filter when a preset of
+s arrives is cancelled, and the first error of s that arrives after the preset
+is discarded (second review, case 3). A preset waits while the filter works
+through the eight errors of a pilot window.
+
+Reset state (second review, case 4). Reset sets every D to D_MIN, every I to
+zero, every partition's committed delay to D_MIN with its read pointer to match,
+and every phasor to 1 (1023 + 0j). The ratio resets to zero, so the phase of
+the reset delay is zero and delay and phasor agree. A ratio change applies from
+each subarray's next update on.
+
+Timebase and pilot
+~~~~~~~~~~~~~~~~~~
+
+The timebase counts aligned samples, that is interpolated samples, from the
+start command on. Aligned sample m is in every interpolator output register in
+cycle ``c_start + 40 + m``, where c_start is the cycle in which the start
+command's last word is at the ``cfg_*`` pins.
+
+- symbol = m / sym_len, position = m mod sym_len (sym_len 64 to 65535)
+- pilot window: symbols whose number is a multiple of pilot_period (1 to 255),
+  positions pilot_off to pilot_off + pilot_len - 1 (pilot_len 1 to 4096,
+  pilot_off + pilot_len <= sym_len); chip n = position - pilot_off
+- the layer outputs carry aligned samples 0, 1, 2, ... in order
+
+The pilot store holds two banks of 4,096 chips, each a ``fakeram7_256x32``
+(chip n in word n/16, bits 2(n mod 16)+1 : 2(n mod 16)). The window reads the
+active bank. Configuration writes the other one. A swap command takes effect at
+the first pilot window that starts at least 64 cycles after the command, and
+the whole window uses one bank. Pilot writes that arrive between a swap command
+and the swap taking effect are dropped (second review, case 6). The sender
+must wait until the swap has taken effect, which it knows from its own timing
+configuration, before loading the next sequence.
+
+Weight index. The command sets the table entry for the next symbols. Symbol k
+uses the index set by the last command that arrived at least 64 cycles before
+the first sample of symbol k is in the interpolator output registers.
+
+Loop latency
+~~~~~~~~~~~~
+
+The requirement is at most 24 cycles from the cycle in which the last pilot
+chip is accumulated to the cycle in which every interpolator forms its window
+with the new delay. With a the cycle in which the correlator takes in the last
+chip (one cycle after that sample is in the interpolator output register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - where
+     - cycles
+   * - magnitudes, error, gate, partition output register
+     - pair
+     - 3
+   * - top input register
+     - top
+     - 1
+   * - filter, eight subarrays one a cycle, three stages
+     - top
+     - 10
+   * - phase product and cosine table
+     - top
+     - 3
+   * - transport, partition input register
+     - pair
+     - 1
+   * - delay commit, window
+     - pair
+     - 2
+   * - total for subarray 7
+     -
+     - 20
+
+Subarray s is one cycle ahead of s+1, so subarray 7 sets the figure. The
+revision B clamp adds one cycle (21). The bench measures the figure from the
+layer outputs and prints ``FIGURE loop_latency_cycles N``.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchroniser. A reset pipeline of three stages at the top carries it to the top
+logic and to each partition, which registers it once more, so that the top and
+all four partitions leave reset in the same cycle. Resets are synchronous
+everywhere but in the synchroniser. Datapath registers have no reset. Clock-gated
+banks with a reset open their gate during reset.
+
+The minimum reset length is 8 cycles of ``rst_n`` low. It covers the
+synchroniser (2), the reset pipeline and partition register (4), and one cycle
+in which every reset register, FIFO pointer and gated bank is cleared, with one
+cycle of margin. While any logic is in reset, no port accepts a transfer:
+stream samples and configuration words are ignored and both layer valids are
+low.
+
+Configuration packets
+---------------------
+
+See the interface notes for the packet format. A packet is a header word
+followed by its payload, sent without gaps and framed by ``cfg_last`` on its
+last word. A word is taken as a header only if the cycle before it had
+``cfg_valid`` low or ``cfg_last`` high, also across reset, so a reset released
+in mid-packet never turns a payload word into a command. A packet is buffered
+whole and acts only after its last word has confirmed its length, so a packet of
+the wrong length, a bad check field or an unknown opcode is dropped whole.
+Weight packets carry one entry and pilot packets one word (second review,
+case 5).
+
+Clocking
+--------
+
+One clock, no generated clocks. Clock gates (``ICGx1`` behind a wrapper, test
+enable on ``scan_en``) sit on the banks that load seldom: correlator sums,
+weight banks, loop filter state and configuration registers.
+
+Scan: every flop but the synchroniser is a muxed-D scan flop, eight chains at
+each level. Scan ports stand in the RTL of both levels.

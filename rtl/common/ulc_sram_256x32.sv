@@ -1,0 +1,20 @@
+// Single-port 256x32 store behind the kit's fakeram7_256x32.
+module ulc_sram_256x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  fakeram7_256x32 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
