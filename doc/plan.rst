@@ -351,3 +351,94 @@ weight banks, loop filter state and configuration registers.
 
 Scan: every flop but the synchroniser is a muxed-D scan flop, eight chains at
 each level. Scan ports stand in the RTL of both levels.
+
+Floorplan
+---------
+
+The partition's data flows from south to north, so its stream pins are on the
+south edge and everything else is on the north edge, in the order of the
+adder tree. Stream a takes the west half and stream b the east half.
+
+- The two delay-line SRAMs (``fakeregfile_128x64``, 8.36 x 33.6 um) sit flush in
+  the south-west corner (mirrored, pins facing east) and the south-east corner,
+  next to the stream pins they serve.
+- The weight SRAMs (``fakeram_256x64``, 16.72 x 42.0 um, and
+  ``fakeram7_256x32``, 8.36 x 42.0 um) sit at mid-height on the west and east
+  edges with their pins facing inward, between the interpolators and the
+  multipliers that read them.
+- Signal pins are on M5 and supply pins on M6. The partition routes M1 to M6.
+
+The top is a rectangle about twice as wide as tall. The four partitions stand
+in a row along the south edge, 6 um above it, with channels of 6 um (at most
+8 um). A strip along the north holds the adder tree, the loop filter and the
+timebase in the centre, and the FIFOs and output registers under the layer
+pins. A column along the west holds the configuration decoder, the ``cfg_*``
+port registers and the two pilot SRAMs, flush with the west edge. The stream
+port registers sit under their pins along the south edge. The top routes M1
+to M7 and crosses the partitions only on M7.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The first figures come from the estimates and are replaced by measured ones
+at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - partition cells
+     - 27,000 (estimate)
+     - about 3,400 um2 at 0.12 um2 a cell with scan flops
+   * - partition SRAM area
+     - 1,615 um2
+     - 2 x 280.9 + 702.2 + 351.1
+   * - partition core
+     - about 78 x 134 um
+     - (3,400 + 1,615) / 0.48 = 10,448 um2
+   * - top die
+     - about 356 x 164 um
+     - 4 x 78 + 3 x 6 + 14 west column + margins; 6 + 134 + 22 north strip + margin
+   * - top cells
+     - 13,000 (estimate)
+     - adder tree 3,500, loop filter and phasor 3,500, configuration and timebase 2,500, ports, FIFOs and pilot store 3,500
+
+Cell area grows 8 to 24% from the scan netlist to routing, so a partition
+sized at exactly 48% from the synthesised netlist ends above it. The outline
+is therefore fixed at RTL freeze from a trial of the full netlist through
+routing, to land the base between 47 and 48% with half a point kept for the two
+late changes.
+
+Port budgets
+~~~~~~~~~~~~
+
+Top port budgets are those of the specification's limits and count from the
+mean clock arrival at the port registers: 356 ps input delay on ``sa_*``,
+445 ps on ``cfg_*``, 400 ps on the layer outputs and on the layer ready
+inputs, whose sink drives them from its own register with the same share of
+the cycle as it gives our outputs. The ready path goes from the pin straight
+to the FIFO read pointer and the output register's load enable, which leaves
+889 - 400 - 27 = 462 ps for that logic.
+
+Power
+~~~~~
+
+The static IR-drop limit of 3% a rail is shared out as 0.5% inside a partition
+and 2.5% on the top grid, because the drops add and the top grid carries the
+whole die's current. Each SRAM counts 3 mW. The partition grid has M1 and M2
+rails, M5 and M6 straps and macro grids onto the SRAMs' M4 pins, with supply
+pins on M6. The top grid has M7 straps over the partitions onto their M6 pins
+and an M8 and M9 mesh, fed from bumps of each rail at a pitch of 50 um or less.
+
+Clock tree
+~~~~~~~~~~
+
+The top tree starts at the north-centre pin and drives the four partition
+clock pins and the top's registers. Every top register, port registers
+included, is aimed at one latency at every corner: that of the partitions'
+boundary registers (pin latency plus the partition's own insertion delay).
+The port registers of all edges then lie within 30 ps of one mean, and paths
+across the partition edge see no skew. SRAM clock pins hang on the register
+tree's leaves and are aimed about 50 ps early for their 50 ps hold.

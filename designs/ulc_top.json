@@ -1,0 +1,30 @@
+{
+  "top": "ulc_top",
+  "files": [
+    "rtl/common/ulc_sram_delay.sv",
+    "rtl/common/ulc_sram_256x64.sv",
+    "rtl/common/ulc_sram_256x32.sv",
+    "rtl/common/ulc_clock_gate.sv",
+    "rtl/common/ulc_reset_sync.sv",
+    "rtl/pair/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "ulc_tb",
+    "files": ["tb/ulc_model.sv", "tb/ulc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/ulc_model.sv",
+  "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeram7_256x32", "ulc_pair"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ulc_top/config.mk", "sdc": ["constraints/ulc_top.sdc"]},
+  "goal": {"figure": "bench_layer_samples_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Vitosha-ULC requirements", "Display Pixel-based Synthetic Aperture Focusing Method for Intravascular Ultrasound Imaging, section II.D"]}
+}

@@ -1,0 +1,48 @@
+include = "signoff/ulc_top.limits.toml"
+design = "designs/ulc_top.json"
+patience = 6
+
+[files]
+synth = "build/ulc_top/1_synth.v"
+odb = "build/ulc_top/final.odb"
+gds = "build/ulc_top/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "ulc_pair"
+lef = "build/ulc_pair/ulc_pair.lef"
+gds = "build/ulc_pair/final.gds"
+lib = { slow = "build/ulc_pair/ulc_pair_slow.lib", typical = "build/ulc_pair/ulc_pair_typical.lib", fast = "build/ulc_pair/ulc_pair_fast.lib" }
+report = "build/signoff/ulc_pair/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ulc_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ulc_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, asserted asynchronously and released through the two-stage synchroniser"
