@@ -84,10 +84,11 @@ Number formats
 Delay line
 ~~~~~~~~~~
 
-A write packer collects three samples of 18 bits each (I, Q, valid, overrange)
-and writes them as one 64-bit word every third cycle into a
-``fakeregfile_128x64`` (lane k in bits 18k+17:18k, lane 0 the oldest; bits 63:54
-are zero). The line holds 384 samples. The read side keeps the three words that
+A write packer collects three samples of 18 bits each and writes them as one
+64-bit word every third cycle into a ``fakeregfile_128x64``. Lane k holds
+{valid, overrange, I, Q} in bits 18k+17:18k, lane 0 the oldest, and bits 63:54
+are zero. The packer restarts at lane 0 after reset and writes nothing during
+reset. The line holds 384 samples. The read side keeps the three words that
 can hold the current window and reads one word a cycle, so that the taps of an
 interpolated sample never need two reads in one cycle.
 
@@ -98,6 +99,11 @@ x_0 equal to sample ``t - 16 - D_int`` of that stream (``L_I = 16``).
 The tap set of order N is ``k = -1 .. N-1`` for N = 2 and 3 and ``k = -2 .. 2``
 for N = 4, with ``x_k = sample (t - 16 - D_int - k)``. Negative k are the newer
 samples.
+
+The delay line itself serves delays from 0 to 375 samples at order 3 (0 to
+374 at order 2, 1 to 377 at order 4) with no read meeting a write of the same
+word. The limits of 8.0 and 372.0 keep a margin inside that range at every
+order.
 
 A committed delay change of one sample (D_int moves by 0 or 1 either way) is
 served without a gap. A larger change refills the window, and exactly the three
@@ -133,11 +139,15 @@ mu and scaled by N! so that every coefficient is an integer:
 2. Horner in the fraction, with mu as an unsigned 10-bit number:
    ``h_N = b_N``, then ``h_m = b_m + ((h_{m+1} * mu) >>> 10)`` for
    m = N-1 down to 0.
-3. Normalisation by 1/N! with a constant: ``y = sat_12((h_0 * K + 2^(S-4)) >>> (S-3))``
+3. Normalisation by 1/N! with a constant: ``y = sat_12((h_0 * 8K + 2^(S-1)) >>> S)``
    with (K, S) = (1, 1) for N = 2, (683, 12) for N = 3 and (683, 14) for N = 4.
+   The bounds of the taps keep |y| at or below 1,288, 1,285 and 1,425 for the
+   three orders, so the saturation never acts and the RTL leaves it out.
 
-The interpolator is pipelined to about one multiplier a stage. Its depth from
-the window register to the interpolator output register is F = N + 3 cycles.
+The interpolator is pipelined to about half a multiply-add a stage, because a
+whole Horner step misses 889 ps at the slow corner on RVT and LVT cells. Each
+Horner step takes two stages. The depth from the window register to the
+interpolator output register is F = 2N + 3 cycles.
 The output register is duplicated: one copy feeds the layer multipliers, the
 other the correlators.
 
@@ -311,6 +321,90 @@ chip (one cycle after that sample is in the interpolator output register):
 Subarray s is one cycle ahead of s+1, so subarray 7 sets the figure. The
 revision B clamp adds one cycle (21). The bench measures the figure from the
 layer outputs and prints ``FIGURE loop_latency_cycles N``.
+
+Detailed behaviour
+------------------
+
+These rules settle the cases where two events meet inside a unit. They are
+part of the specification and the bench holds the design to them.
+
+Delay line and interpolator:
+
+- Updates to one stream come at least 8 cycles apart, and at least F - 2
+  cycles apart, so an old phasor bank is never rewritten while a sample that
+  uses it is in flight (this binds only at order 4, where it is 9).
+- The delay line reads its SRAM every cycle, and writes nothing during reset.
+
+Partition:
+
+- The first chip of a window is a window sample whose previous sample was not
+  a window sample, or was the last chip of the previous window. It clears the
+  sums even when it is not valid. ``tb_pilot_last`` outside a window is
+  ignored.
+- When mag(P) is zero, k is taken as zero. This matters only with a threshold
+  of zero.
+- ``err_a`` and ``err_b`` hold their values between ``err_valid`` pulses.
+- The pair sum's saturation can never act (each product is inside 2^23) and is
+  left out of the RTL.
+- Weight word 2 at the partition pins in cycle p is written in cycle p + 2. A
+  prefetch in cycle p + 1 meets it, returns the old entry, and the write moves
+  to p + 3. A prefetch in cycle p or earlier returns the old entry, one in
+  p + 2 or later the new one.
+- A threshold write at the partition pins in cycle p applies to windows whose
+  last chip is accumulated in cycle p or later.
+- A transfer at the partition pins in cycle c is taken only if the
+  partition's ``rst_n`` was high in cycle c - 1. Reset clears the input
+  valids, the ``tb_*`` alignment, both tags, the phasor banks (to 1023 + 0j), a
+  pending weight write, the threshold, the error pipeline and the window state.
+  Raw weight banks, the holding register and the sums are datapath and keep
+  their contents.
+
+Loop filter:
+
+- A preset writes D and I in the cycle it arrives and wins over a loop write
+  in the same cycle. Only its send to the partition waits, while the filter
+  works through a window's errors (cycles e + 1 to e + 10). With the filter
+  idle, a preset whose strobe reaches the filter in cycle p is at the
+  partition pins in cycle p + 6; the worst case is p + 23.
+- An error counts as arriving after a preset only if its ``err_valid`` reaches
+  the filter in a later cycle. A preset that arrives in the cycle in which its
+  own subarray's update is sent stays pending, so the newer value is sent
+  too.
+- An ``err_valid`` within 7 cycles of an accepted one is ignored. The pilot
+  window spacing never causes this.
+- Gains written in cycle w apply to subarrays whose first filter stage is in
+  cycle w + 1 or later. A ratio written in cycle w applies to updates at the
+  partition pins from cycle w + 4 on.
+
+Timebase, pilot store and configuration (c is the cycle in which a packet's
+last word is at the ``cfg_*`` pins):
+
+- A stop in cycle c_stop ends the run at aligned sample c_stop - c_start - 1.
+  A start while running and a stop while stopped are ignored. With start and
+  stop in one word, stop wins. A new start may come in the cycle after a stop.
+- A timing packet is taken only when no run is in effect and c >= c_stop + 19,
+  because the last samples of a stopped run are still counted until then.
+  Otherwise it is dropped.
+- ``tb_weight_load`` for symbol k is at the partition pins in cycle
+  c_start + 12 + m_k, where m_k is the symbol's first aligned sample. Loads are
+  sent only for symbols that start inside the run.
+- A swap takes effect at the first pilot window whose first sample is in the
+  interpolator output registers in a cycle W >= c_swap + 64. A second swap
+  command before W is ignored. A pilot packet with c_swap < c < W is dropped,
+  and from W on pilot packets go to the new inactive bank.
+- ``pilot_len`` bit 12 is ignored, so the value 0 means 4,096 chips.
+- ``tb_chips`` outside a window and ``tb_weight_index`` outside a load hold
+  their last values.
+- Weight words reach the partition pins in cycles c + 3, c + 4 and c + 5. The
+  threshold arrives in c + 3, or in c + 4 when it meets weight word 2.
+- A layer sample is dropped only when all five places are taken and ready is
+  low in that cycle. The first layer sample can leave in cycle c_start + 46.
+  A clear command clears ``layer_overflow`` from cycle c + 3; a drop in that
+  same cycle still sets it.
+- With r the first cycle with ``rst_n`` high at its pin, the logic leaves reset
+  in cycle r + 6 and the first configuration word that counts is at the pins in
+  cycle r + 5. With f the first cycle with ``rst_n`` low, packets that end in
+  cycle f + 1 or earlier take effect, and the layer valids are low from f + 5.
 
 Resets
 ------

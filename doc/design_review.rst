@@ -1,0 +1,156 @@
+Vitosha-ULC design review
+=========================
+
+The plan was read against the requirements before design work, by readers who
+had no part in it, working concrete cases step by step. A second read of the
+plan added the cases S1 to S6. Each row gives the failing case, its severity,
+the fix (or the reason for none) and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A registered layer ready loses and repeats samples: the sink lowers ready
+       for one cycle, the FIFO advances past a sample that was never taken and
+       then presents the next one twice, with ``layer_overflow`` clear.
+     - serious
+     - Ready goes from its pin straight to the FIFO read pointer and the output
+       register's load enable; valid and data stay registered.
+     - ``ready`` (random ready on both layers, then a long stall that sets
+       ``layer_overflow``)
+   * - R2
+     - A clock-gated bank misses the synchronous reset: with no pilot window
+       ending, the loop filter's gate stays closed through reset and keeps a
+       stale integral; a run flag in a gated bank leaves ``layer0_valid``
+       unknown after reset.
+     - serious
+     - The clock gate wrapper ORs the synchronous reset into the enable.
+     - ``reset`` (minimum-length reset with every gate closed, from a random
+       start); the four-state simulation
+   * - R3
+     - Weights and delay change at different samples: a new delay acts at the
+       window and its rotated weights about seven cycles later, so samples
+       get a phase that does not match their delay; a symbol boundary among
+       the eight updates makes both want one shadow pair.
+     - serious
+     - Tags travel with every sample; the rotators run every cycle from the
+       raw bank of the sample's symbol and the phasor bank of its delay
+       (see S2).
+     - ``symbol_sweep`` (a boundary swept across the eight updates, sample by
+       sample)
+   * - R4
+     - The loop latency budget has no room once the phase product takes two
+       stages and the clamp of revision B is added (25 cycles).
+     - serious
+     - The rotation leaves the loop path, the phase product has two stages;
+       the budget is 20 cycles, 21 with the clamp, against 24.
+     - ``FIGURE loop_latency_cycles`` of every tracking run; placed timing of
+       the loop filter at the slow corner
+   * - R5
+     - Port registers on two clock latencies: stream port registers at the
+       partitions' boundary latency and the others near the root put both
+       groups more than 30 ps from the mean.
+     - serious
+     - Every top register, port registers included, is aimed at one latency
+       at every corner.
+     - the clock report after the tree at each corner; signoff's clocks check
+   * - R6
+     - A partition sized at 47.98% from the synthesised netlist lands at 51 to
+       56% once scan, the tree and repair are in, leaving no room for the late
+       changes.
+     - serious
+     - The outline is fixed at RTL freeze from a routed trial of the full
+       netlist, for a base between 47 and 48% with half a point kept.
+     - the utilisation check on the placed and final databases; the die-area
+       goal set at RTL freeze
+   * - R7
+     - A reset released in mid-packet turns a payload word into a header whose
+       bits can form a valid short command.
+     - moderate
+     - A fixed check field, and a word is a header only after a cycle with
+       ``cfg_valid`` low or ``cfg_last`` high, across reset too.
+     - ``packet_reset`` (reset released in mid-packet; a packet in the first
+       cycle after reset)
+   * - R8
+     - The loop integrator winds up at a delay limit and wraps; without reset
+       it starts at a random value.
+     - moderate
+     - The integrator saturates and holds while the delay is at a limit with
+       the error pointing outward; reset clears it and a preset clears that
+       subarray's.
+     - ``track_range`` (skew beyond the delay range and back); ``reset``
+   * - R9
+     - A pair rounded to 16 bits at a quarter of the output LSB clips at
+       8,192 output LSB, so cancelling partitions lose the wanted user.
+     - moderate
+     - A pair rounds to the output LSB; the tree adds with two guard bits and
+       saturates once.
+     - ``cancel`` (partitions at +13,000, +13,000, -11,000, -11,000)
+   * - R10
+     - Five taps starting at lane 2 span three words, and the window held two.
+     - moderate
+     - The window holds three words for every order; the delay limits follow
+       from the number of taps.
+     - ``lanes`` (every lane alignment, steps of one sample both ways); the
+       trial synthesis at each order
+   * - R11
+     - The plan gave the partition 1.0% and the top 2.0% of IR drop; at about
+       2.4 W/mm2 the top grid alone drops 2 to 4% with bumps 50 um apart.
+     - moderate
+     - 0.5% in a partition and 2.5% on the top, bumps of each rail at 50 um or
+       closer given as pad-sized source points.
+     - signoff's ir check at both levels in the first full pass
+   * - S1
+     - Valid and overrange flags are defined per input sample, but an
+       interpolated sample uses four; a flag carried with one tap lets bad or
+       stale data reach the layers through the other three outputs.
+     - serious
+     - An interpolated sample is valid only if every tap is valid, and
+       overranged if any tap is.
+     - ``flags`` (one sample not valid: exactly the outputs with it as a tap
+       contribute zero)
+   * - S2
+     - Two effective weight pairs cannot hold the old phase of symbol A and the
+       old and new phases of symbol B when a delay update falls next to a
+       symbol boundary.
+     - serious
+     - Raw weights by symbol tag and phasors by delay tag, both in two banks,
+       and rotators that run every cycle on the banks that the sample's own
+       tags select.
+     - ``symbol_sweep``
+   * - S3
+     - A delay preset can be overwritten by a loop update already in the
+       filter, or get an error measured at the old delay.
+     - moderate
+     - The preset wins: an update of that subarray in the filter is cancelled
+       and its next error is discarded.
+     - ``preset``
+   * - S4
+     - Reset set the delay to zero, outside the delay line's legal range, and
+       a partition that started at the lower limit kept an offset of 8.
+     - moderate
+     - Filter, partition and read pointer all reset to the lower limit of
+       8.0 samples, with a phasor of 1 and a ratio of 0.
+     - ``reset``
+   * - S5
+     - A multi-word load cannot be dropped whole once its wrong length shows,
+       and a waiting weight write can be overwritten by the next word.
+     - moderate
+     - One weight entry or one pilot word a packet, buffered and written only
+       after ``cfg_last`` confirms the length; the next header gives the cycle
+       that a waiting write needs.
+     - ``packets`` (bad check, wrong length, unknown opcode; two weight packets
+       back to back against a symbol read)
+   * - S6
+     - Pilot writes sent after a swap command but before the swap takes effect
+       overwrite the sequence about to be used.
+     - moderate
+     - Such writes are dropped; the sender waits for the swap to take effect.
+     - ``packets``
