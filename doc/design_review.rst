@@ -40,9 +40,9 @@ Bench runs are named by their ``+test`` argument.
        get a phase that does not match their delay; a symbol boundary among
        the eight updates makes both want one shadow pair.
      - serious
-     - Tags travel with every sample; the rotators run every cycle from the
-       raw bank of the sample's symbol and the phasor bank of its delay
-       (see S2).
+     - Tags travel with every sample; the multiplier takes the effective
+       weight of the sample's own symbol and delay from a table that one
+       rotator a stream fills whenever a bank changes (see S2).
      - ``symbol_sweep`` (a boundary swept across the eight updates, sample by
        sample)
    * - R4
@@ -122,8 +122,11 @@ Bench runs are named by their ``+test`` argument.
        symbol boundary.
      - serious
      - Raw weights by symbol tag and phasors by delay tag, both in two banks,
-       and rotators that run every cycle on the banks that the sample's own
-       tags select.
+       and a table of the eight effective weights of each stream, indexed by
+       the sample's own tags. This is an architecture change: it was read
+       again against the update spacing (at least F - 3 cycles), the symbol
+       length (at least 21 samples) and reset, and the entries are final
+       before first use in every case.
      - ``symbol_sweep``
    * - S3
      - A delay preset can be overwritten by a loop update already in the

@@ -100,9 +100,9 @@ The tap set of order N is ``k = -1 .. N-1`` for N = 2 and 3 and ``k = -2 .. 2``
 for N = 4, with ``x_k = sample (t - 16 - D_int - k)``. Negative k are the newer
 samples.
 
-The delay line itself serves delays from 0 to 375 samples at order 3 (0 to
-374 at order 2, 1 to 377 at order 4) with no read meeting a write of the same
-word. The limits of 8.0 and 372.0 keep a margin inside that range at every
+The delay line itself serves integer delays from 0 to 376 samples at order 2
+(2 to 378 at order 3, 5 to 381 at order 4) with no read meeting a write of the
+same word. The limits of 8.0 and 372.0 keep a margin inside that range at every
 order.
 
 A committed delay change of one sample (D_int moves by 0 or 1 either way) is
@@ -146,7 +146,10 @@ mu and scaled by N! so that every coefficient is an integer:
 
 The interpolator is pipelined to about half a multiply-add a stage, because a
 whole Horner step misses 889 ps at the slow corner on RVT and LVT cells. Each
-Horner step takes two stages. The depth from the window register to the
+Horner step takes two stages: the rows of h * mu and the branch value are
+reduced to a sum and a carry row, which are registered at full width, and the
+carry-propagate add and the shift follow in the next stage. The floor at every
+step is therefore exact. The depth from the window register to the
 interpolator output register is F = 2N + 3 cycles.
 The output register is duplicated: one copy feeds the layer multipliers, the
 other the correlators.
@@ -169,18 +172,30 @@ a newly committed delay. A new phasor is written into the bank that the
 current samples do not use, at the moment its delay is committed. A prefetched
 table entry is written into the raw bank that the current symbol does not use.
 
-Two rotators a stream (one a layer) run every cycle on the banks that the
-tags of the sample two cycles ahead of the multiplier select:
+Each stream keeps a table of eight effective weights, one for each raw bank,
+phasor bank and layer:
 
 - ``re = wI*pr - wQ*pi``, ``im = wI*pi + wQ*pr``
-- ``w_eff = sat_12((x + 512) >>> 10)`` for each of re and im
+- ``E[sb][pb][layer] = sat_12((x + 512) >>> 10)`` for each of re and im
+
+One pipelined rotator a stream fills the table, one entry a cycle, and an
+entry is final three cycles after its issue. A bank write marks its four
+entries pending. Phasor entries go first, then the lowest pending entry. A
+mark in the cycle of an entry's issue wins, so a result computed from a stale
+bank is always computed again. Reset marks all eight entries. The weight
+register of each layer multiplier is loaded with the entry of the sample's
+symbol tag and delay tag one cycle ahead of the multiplier.
 
 So every sample is multiplied by exactly the weight of its own symbol rotated by
 exactly the phase of its own delay, and a delay update never waits for the
-rotator. This replaces the current and next effective pairs of the first plan
-(second review, case 2). The old bank of either kind stays untouched while a
-sample that uses it is in flight, which the top guarantees by the spacing of
-updates (at least 8 cycles to one stream) and of symbols (at least 64 samples).
+rotator (second review, case 2). A delay update's four entries are final
+F - 6 cycles before the first sample that needs them (one cycle at order 2).
+An entry is rewritten no earlier than the last sample that needs its old
+value has been selected, as long as updates to one stream come at least
+F - 3 cycles apart and symbols are at least 21 samples long. The top
+guarantees 8 cycles and 64 samples. After reset the table is rebuilt from the
+raw banks and the reset phasors within 19 cycles, before the first valid
+sample reaches the multipliers (24 cycles after reset at the earliest).
 
 The phasor of a delay D is ``p = exp(-j 2 pi phi)``, where ``phi`` is the
 carrier phase in turns:
@@ -330,9 +345,8 @@ part of the specification and the bench holds the design to them.
 
 Delay line and interpolator:
 
-- Updates to one stream come at least 8 cycles apart, and at least F - 2
-  cycles apart, so an old phasor bank is never rewritten while a sample that
-  uses it is in flight (this binds only at order 4, where it is 9).
+- Updates to one stream come at least 8 cycles apart, which covers the
+  F - 3 that the effective weight table needs at every order.
 - The delay line reads its SRAM every cycle, and writes nothing during reset.
 
 Partition:
