@@ -10,21 +10,67 @@
     "rtl/top/*.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "ulc_tb",
-    "files": ["tb/ulc_model.sv", "tb/ulc_tb.sv"],
+    "files": [
+      "tb/ulc_model.sv",
+      "tb/ulc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ready +seed=2",
+      "+test=reset +seed=3",
+      "+test=boundary +seed=4",
+      "+test=windup +seed=5",
+      "+test=framing +seed=6",
+      "+test=cancel +seed=7",
+      "+test=window +seed=8",
+      "+test=preset +seed=9",
+      "+test=tables +seed=10",
+      "+test=integral +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/ulc_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeram7_256x32", "ulc_pair"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "ulc_pair"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ulc_top/config.mk", "sdc": ["constraints/ulc_top.sdc"]},
-  "goal": {"figure": "bench_layer_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Vitosha-ULC requirements", "Display Pixel-based Synthetic Aperture Focusing Method for Intravascular Ultrasound Imaging, section II.D"]}
+  "flow": {
+    "config": "flow/ulc_top/config.mk",
+    "sdc": [
+      "constraints/ulc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_layer_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Vitosha-ULC requirements",
+      "Display Pixel-based Synthetic Aperture Focusing Method for Intravascular Ultrasound Imaging, section II.D"
+    ]
+  }
 }

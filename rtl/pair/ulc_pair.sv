@@ -1,6 +1,6 @@
 // Partition that aligns two subarray streams, weights them into two layers and tracks their delays.
 module ulc_pair #(
-  parameter int FARROW_ORDER = 3
+  parameter int FARROW_ORDER = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,112 @@
+source flow/scripts/setup.tcl
+source flow/scripts/query.tcl
+
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE)
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# In the partition the scan flops are cut into equal strips from west to east,
+# one a chain. Each chain runs down the west half of its strip and back up
+# the east half, so that it starts and ends near the north edge.
+#
+# At the top no row crosses the partitions, so a link between the south strip
+# and the north strip would be a long wire with no room for a repeater. The
+# flops are therefore ordered along one path, east along the south strip, up
+# the east margin and back west along the north strip to the west column, and
+# the path is cut into the chains. Every chain then passes through its chain
+# in each partition in turn.
+#
+# Each scan flop inverts the shifted data, so the report gives each segment's
+# parity for the shift test.
+set partitions [instances_of_master $block ulc_pair]
+set flops {}
+foreach flop [instances_of_master $block SDFH*] {
+  lappend flops [list {*}[location $flop] $flop]
+}
+set chains {}
+if {![llength $partitions]} {
+  set flops [lsort -integer -index 0 $flops]
+  set per_chain [expr {double([llength $flops]) / $scan_chains}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set strip [lrange $flops [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set down [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+    set up [lsort -integer -index 1 [lrange $strip $half end]]
+    lappend chains [lmap entry [concat $down $up] {lindex $entry 2}]
+  }
+} else {
+  set partition_bottom [tcl::mathfunc::min {*}[lmap partition $partitions {[$partition getBBox] yMin}]]
+  set south {}
+  set rest {}
+  foreach entry $flops {
+    if {[lindex $entry 1] < $partition_bottom} {
+      lappend south $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  set path [concat [lsort -integer -index 0 $south] [lsort -integer -decreasing -index 0 $rest]]
+  set per_chain [expr {double([llength $path]) / $scan_chains}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set piece [lrange $path [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]]
+    lappend chains [lmap entry $piece {lindex $entry 2}]
+  }
+}
+
+set report [open $build/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [lindex $chains $chain]
+  set driver [$block findBTerm "scan_in\[$chain\]"]
+  foreach flop $order {
+    reconnect [$flop findITerm SI] [driven_net $block $driver "scan_in\[$chain\]"]
+    set driver [$flop findITerm QN]
+  }
+  foreach partition $partitions {
+    reconnect [$partition findITerm "scan_in\[$chain\]"] [driven_net $block $driver "scan_link_${chain}_[$partition getName]"]
+    set driver [$partition findITerm "scan_out\[$chain\]"]
+  }
+  reconnect [$block findBTerm "scan_out\[$chain\]"] [driven_net $block $driver "scan_out\[$chain\]"]
+
+  set first [expr {[llength $order] ? [[lindex $order 0] getName] : "-"}]
+  set last [expr {[llength $order] ? [[lindex $order end] getName] : "-"}]
+  puts $report "chain $chain flops [llength $order] inverting [expr {[llength $order] % 2}] first $first last $last partitions [llength $partitions]"
+}
+close $report
+puts "FIGURE scan_chains $scan_chains"
+puts "FIGURE scan_chain_flops [llength $flops]"
+
+# PORT BUFFERS
+# After stitching, so that the scan ports get theirs too. The clock is left
+# to the tree.
+buffer_ports
+
+# LEGALISATION
+# The database that CI checks is legal, so no cell overlaps a keep-out that
+# the global placer only approaches.
+detailed_placement
+
+# CONSTRAINTS
+# Every endpoint is constrained and every register clocked, with the scan
+# ports in place. Only the settings' asynchronous inputs, bounded by a
+# maximum delay instead, may lack an input delay.
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay]} {
+  error "the constraints leave paths unconstrained"
+}
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+set missing [lrange [split [string trim [sta::redirect_string_end]] "\n"] 1 end]
+foreach port $missing {
+  if {[string trim $port] ni $asynchronous_inputs} {
+    error "input [string trim $port] has no input delay"
+  }
+}
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build/5_global_place.odb

@@ -1,0 +1,60 @@
+# VIEWS
+set sram_masters {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32}
+set block_lefs {}
+set block_libs {SS {} TT {} FF {}}
+
+# OUTLINE
+# Core of 2,133 sites by 733 rows (115.2 by 197.9 um), the aspect of the
+# first figures. The placed full netlist has 8,335 um2 of cells with scan, 85
+# um2 of taps and 1,615 um2 of SRAM. This core puts that at 44%, which leaves
+# the growth through the clock tree and routing below 48%. The margins keep
+# the edge rails inside the die. The south one is a multiple of both the row
+# and the M4 track pitch, so the pins of an SRAM flush with the core lie on
+# tracks.
+set core_width 115.182
+set core_height 197.91
+set core_margin_x 0.432
+set core_margin_south 2.16
+set core_margin_north 0.54
+set utilisation_limit 48.0
+
+# MACROS
+# Delay lines in the south corners, weights at mid-height on the side edges,
+# all with their pins towards the middle. A row halo keeps cells off every
+# free side. In front of the pins a soft keep-out, which only the global
+# placer obeys, leaves room for their wires and later for hold buffers.
+set delay_master fakeregfile_128x64
+set weight_west_master fakeram_256x64
+set weight_east_master fakeram7_256x32
+set macro_halo 2.16
+set pin_keepout 4.32
+set row_min_width 14.0
+
+# PINS
+# Streams enter in the south, everything else leaves in the north, partial
+# sums at the east end so that a mirrored neighbour meets them at the shared
+# channel.
+set signal_pin_layer M5
+set supply_pin_layer M6
+set pin_sides {
+  south {str_*}
+  north {psum* err_* upd_* tb_* pcfg_* clk rst_n scan_*}
+}
+set north_order_from_east {psum0_i psum0_q psum1_i psum1_q err_valid err_a err_b
+  upd_valid upd_stream upd_delay upd_phasor_re upd_phasor_im
+  tb_symbol_start tb_weight_load tb_weight_index tb_pilot_window tb_pilot_last tb_chips
+  pcfg_valid pcfg_word pcfg_entry pcfg_data clk rst_n scan_en scan_in scan_out}
+set south_order_from_west {str_i str_q str_valid str_ovr}
+
+# POWER
+set rail_pitch 0.54
+set strap_pitch 5.4
+
+# PLACEMENT
+set asynchronous_inputs {}
+set place_density 0.62
+set scan_chains 8
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6

@@ -1,0 +1,66 @@
+# VIEWS
+# The partition is read as its abstract and its timing views.
+set sram_masters {fakeram7_256x32}
+set partition_build build/ulc_pair
+set block_lefs [list $partition_build/ulc_pair.lef]
+set block_libs [dict create \
+  SS $partition_build/ulc_pair_slow.lib \
+  TT $partition_build/ulc_pair_typical.lib \
+  FF $partition_build/ulc_pair_fast.lib]
+
+# OUTLINE
+# A 14 um column on the west, the partitions in a row 6 um above the south
+# edge with 6 um channels, and a 22 um strip along the north. The east margin
+# keeps rows from the south strip to the north strip, where repeaters can
+# stand.
+set west_column 14.0
+set partition_above_south 6.0
+set channel 6.0
+set north_strip 22.0
+set east_margin 8.0
+set core_margin_x 0.432
+set core_margin_y 0.54
+set utilisation_limit 90.0
+
+# MACROS
+# Pilot SRAMs flush with the west edge, pins facing east, stacked below the
+# configuration decoder. The slivers of row left in the channels are dropped.
+# The west column's rows, 11 um long, stay and get a tap at each end.
+set pilot_master fakeram7_256x32
+set pilot_bottom 8.64
+set macro_halo 2.16
+set pin_keepout 4.32
+set row_min_width 5.0
+
+# PINS
+# Streams enter under their partitions, layers leave in the north on either
+# side of the clock, and packets, reset and scan arrive in the west.
+set signal_pin_layer M5
+set west_pin_layer M4
+set supply_pin_layer M9
+set pin_sides {
+  south {sa_*}
+  north {layer* clk}
+  west {cfg_* rst_n scan_*}
+}
+set west_order_from_north {cfg_valid cfg_last cfg_data rst_n scan_en scan_in scan_out}
+set layer_pins {
+  0 {layer0_valid layer0_ready layer0_i layer0_q}
+  1 {layer1_valid layer1_ready layer1_i layer1_q}
+}
+set layer_span 48.0
+
+# POWER
+set rail_pitch 0.54
+set strap_pitch 10.8
+set mesh_pitch 21.6
+
+# PLACEMENT
+# The reset is asserted asynchronously and bounded by a maximum delay
+set asynchronous_inputs {rst_n}
+set place_density 0.55
+set scan_chains 8
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
