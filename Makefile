@@ -149,3 +149,24 @@ early-pair: $(PAIR)/5_global_place.odb
 
 early-top: $(TOP)/1_synth.v
 	signoff run signoff/ulc_top.toml --early $(TOP)/1_synth.v
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the last line counts
+# them. signoff's --only and --early runs end PARTIAL at best, with exit 0.
+CI_STEPS := \
+  "signoff run signoff/ulc_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top" \
+  "signoff run signoff/ulc_pair.toml --only lock,design,bench -j 8 --out build/signoff/ci_pair" \
+  "$(MAKE) --no-print-directory ci-flow" \
+  "signoff run signoff/ulc_pair.toml --early $(PAIR)/5_global_place.odb -j 8 --out build/signoff/ci_early_pair" \
+  "$(MAKE) --no-print-directory synth-top" \
+  "signoff run signoff/ulc_top.toml --early $(TOP)/1_synth.v -j 8 --out build/signoff/ci_early_top"
+
+.PHONY: ci
+ci:
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -3,7 +3,8 @@ Vitosha-ULC design review
 
 The plan was read against the requirements before design work, by readers who
 had no part in it, working concrete cases step by step. A second read of the
-plan added the cases S1 to S6. Each row gives the failing case, its severity,
+plan added the cases S1 to S6, and the rows L1 to L6 came from the first
+synthesis, placement and bench runs. Each row gives the failing case, its severity,
 the fix (or the reason for none) and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -43,7 +44,7 @@ Bench runs are named by their ``+test`` argument.
      - Tags travel with every sample; the multiplier takes the effective
        weight of the sample's own symbol and delay from a table that one
        rotator a stream fills whenever a bank changes (see S2).
-     - ``symbol_sweep`` (a boundary swept across the eight updates, sample by
+     - ``boundary`` (a boundary swept across the eight updates, sample by
        sample)
    * - R4
      - The loop latency budget has no room once the phase product takes two
@@ -76,7 +77,7 @@ Bench runs are named by their ``+test`` argument.
      - moderate
      - A fixed check field, and a word is a header only after a cycle with
        ``cfg_valid`` low or ``cfg_last`` high, across reset too.
-     - ``packet_reset`` (reset released in mid-packet; a packet in the first
+     - ``framing`` (reset released in mid-packet; a packet in the first
        cycle after reset)
    * - R8
      - The loop integrator winds up at a delay limit and wraps; without reset
@@ -85,21 +86,23 @@ Bench runs are named by their ``+test`` argument.
      - The integrator saturates and holds while the delay is at a limit with
        the error pointing outward; reset clears it and a preset clears that
        subarray's.
-     - ``track_range`` (skew beyond the delay range and back); ``reset``
+     - ``windup`` (skew beyond the delay range and back); ``reset``
    * - R9
      - A pair rounded to 16 bits at a quarter of the output LSB clips at
        8,192 output LSB, so cancelling partitions lose the wanted user.
      - moderate
      - A pair rounds to the output LSB; the tree adds with two guard bits and
        saturates once.
-     - ``cancel`` (partitions at +13,000, +13,000, -11,000, -11,000)
+     - ``cancel`` (partitions at +9,490, +9,490, -7,496, -7,496, which gives
+       3,988; the case of +13,000 is out of reach, see L4)
    * - R10
      - Five taps starting at lane 2 span three words, and the window held two.
      - moderate
      - The window holds three words for every order; the delay limits follow
        from the number of taps.
-     - ``lanes`` (every lane alignment, steps of one sample both ways); the
-       trial synthesis at each order
+     - ``window`` (every lane alignment, steps of one sample both ways, large
+       steps with exactly three samples not valid); the trial synthesis at
+       each order
    * - R11
      - The plan gave the partition 1.0% and the top 2.0% of IR drop; at about
        2.4 W/mm2 the top grid alone drops 2 to 4% with bumps 50 um apart.
@@ -114,8 +117,8 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - An interpolated sample is valid only if every tap is valid, and
        overranged if any tap is.
-     - ``flags`` (one sample not valid: exactly the outputs with it as a tap
-       contribute zero)
+     - ``window`` (single samples not valid: exactly the outputs with them as a
+       tap contribute zero)
    * - S2
      - Two effective weight pairs cannot hold the old phase of symbol A and the
        old and new phases of symbol B when a delay update falls next to a
@@ -127,7 +130,7 @@ Bench runs are named by their ``+test`` argument.
        again against the update spacing (at least F - 3 cycles), the symbol
        length (at least 21 samples) and reset, and the entries are final
        before first use in every case.
-     - ``symbol_sweep``
+     - ``boundary``
    * - S3
      - A delay preset can be overwritten by a loop update already in the
        filter, or get an error measured at the old delay.
@@ -149,11 +152,55 @@ Bench runs are named by their ``+test`` argument.
      - One weight entry or one pilot word a packet, buffered and written only
        after ``cfg_last`` confirms the length; the next header gives the cycle
        that a waiting write needs.
-     - ``packets`` (bad check, wrong length, unknown opcode; two weight packets
+     - ``tables`` (bad check, wrong length, unknown opcode; two weight packets
        back to back against a symbol read)
    * - S6
      - Pilot writes sent after a swap command but before the swap takes effect
        overwrite the sequence about to be used.
      - moderate
      - Such writes are dropped; the sender waits for the swap to take effect.
-     - ``packets``
+     - ``tables``
+   * - L1
+     - The partition's first netlist had 71,481 cells against the planned
+       27,000; in the planned 78 x 134 um core it would sit at about 96%.
+     - serious
+     - One rotator a stream fills a table of effective weights (8,200 cells
+       less, bit-identical), Farrow order 2 from the trial counts, and the core
+       sized from the measured area (108.0 x 186.0 um).
+     - trial synthesis at each order; the utilisation check on every placed
+       run
+   * - L2
+     - One Horner step a stage misses 889 ps at the slow corner by 432 ps on
+       RVT and 90 ps on LVT cells.
+     - serious
+     - Two stages a Horner step (carry-save, then carry-propagate), F = 2N + 3,
+       with L_I and the loop latency unchanged.
+     - placed slack of the partition
+   * - L3
+     - With rotators running every cycle on the banks, an update 8 cycles
+       after the last one to the same stream overwrites a phasor bank still in
+       use at order 4 (needs F - 2 = 9).
+     - moderate
+     - The table of effective weights needs only F - 3, which the 8 cycles
+       cover at every order.
+     - ``boundary``, ``preset``
+   * - L4
+     - The cancelling case of R9 cannot be reached: with 8-bit samples and
+       12-bit weights a pair gives at most about 10,160 output LSB.
+     - minor
+     - None needed; the bench scales the case down and keeps its meaning.
+     - ``cancel``
+   * - L5
+     - A timing packet taken just after a stop changes the pilot window of the
+       last samples of the stopped run, which are still counted.
+     - moderate
+     - A timing packet is taken only when no run is in effect and at least 19
+       cycles after the stop.
+     - ``tables`` (stop and restart with new timing)
+   * - L6
+     - Every Horner step rounds down, so the interpolator is up to 4.5 output
+       LSB (0.57 input LSB) from exact Lagrange.
+     - minor
+     - None yet: it is within the quadratic interpolator's own error of about
+       one input LSB. Keeping fraction bits in h would reduce it.
+     - the model's self-test against floating-point Lagrange

@@ -513,6 +513,14 @@ at RTL freeze.
      - 13,000 (estimate)
      - adder tree 3,500, loop filter and phasor 3,500, configuration and timebase 2,500, ports, FIFOs and pilot store 3,500
 
+The first synthesis replaced these figures. Every real 12 x 12 multiply maps
+to about 1,100 ASAP7 cells, so the partition came out at 71,481 cells at order
+3. With one rotator a stream and ``FARROW_ORDER`` = 2 (the order nearest the
+planned count, from the trial at each order), the partition has 53,673 cells
+and 6,672 um2 after synthesis and 7,198 um2 placed with scan and repair. Its
+core is 108.0 x 186.0 um (20,091 um2, 44.2% placed), and the top's die
+follows from it and from the strips and channels above.
+
 Cell area grows 8 to 24% from the scan netlist to routing, so a partition
 sized at exactly 48% from the synthesised netlist ends above it. The outline
 is therefore fixed at RTL freeze from a trial of the full netlist through

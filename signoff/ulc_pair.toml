@@ -33,3 +33,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# The partition's own budgets: every input leaves a top register and every
+# output lands on one, and each side keeps 40% of the period outside.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

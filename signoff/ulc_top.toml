@@ -46,3 +46,33 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "an outside pin, asserted asynchronously and released through the two-stage synchroniser"
+
+# In shift mode the functional ports keep the delays of func, which a 10 ns
+# period covers many times over.
+[[timing.port]]
+name = "sa_*"
+modes = ["shift"]
+input_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "layer*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Scan has no budget of its own in the specification and gets 40% of the
+# period outside, like the partition's edges.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

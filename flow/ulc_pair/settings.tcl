@@ -4,15 +4,15 @@ set block_lefs {}
 set block_libs {SS {} TT {} FF {}}
 
 # OUTLINE
-# Core of 2,133 sites by 733 rows (115.2 by 197.9 um), the aspect of the
-# first figures. The placed full netlist has 8,335 um2 of cells with scan, 85
-# um2 of taps and 1,615 um2 of SRAM. This core puts that at 44%, which leaves
-# the growth through the clock tree and routing below 48%. The margins keep
-# the edge rails inside the die. The south one is a multiple of both the row
-# and the M4 track pitch, so the pins of an SRAM flush with the core lie on
-# tracks.
-set core_width 115.182
-set core_height 197.91
+# Core of 2,000 sites by 689 rows (108.0 by 186.0 um), the aspect of the
+# first figures. The placed full netlist at Farrow order 2 has about 7,170 um2
+# of cells with scan and taps and 1,615 um2 of SRAM. This core puts that at
+# 44%, which leaves the growth through the clock tree and routing below 48%.
+# The margins keep the edge rails inside the die. The south one is a multiple
+# of both the row and the M4 track pitch, so the pins of an SRAM flush with
+# the core lie on tracks.
+set core_width 108.0
+set core_height 186.03
 set core_margin_x 0.432
 set core_margin_south 2.16
 set core_margin_north 0.54

@@ -1,0 +1,149 @@
+Runs
+====
+
+One row a run. Slack is setup (WNS, TNS) and hold at the slow corner after
+placement, with ideal clocks, estimated parasitics, 5% derates and the
+specification's uncertainty; hold before the tree means little. No run has
+been routed yet, so overflow and DRC count are not measured. Cell area is the
+placed standard cells without taps; utilisation counts cells, taps and macros
+over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, order
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - utilisation
+   * - S1
+     - pair, 2 (first RTL)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 59,821
+     - 7,290
+     -
+   * - S2
+     - pair, 3 (first RTL)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 71,481
+     - 8,585
+     -
+   * - S3
+     - pair, 4 (first RTL)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 80,028
+     - 9,613
+     -
+   * - P1
+     - pair, 3 (first RTL), core 112.6 x 193.6 um
+     - placement
+     - -3.2
+     - -20.9
+     - +10.9
+     - not routed
+     - not run
+     - 74,204
+     - 9,332
+     - 50.56% (over the 48% limit)
+   * - P2
+     - pair, 3 (rotators every cycle), core 120.8 x 207.6 um
+     - placement
+     - -7.6
+     - -71.9
+     - +8.5
+     - not routed
+     - not run
+     - 72,178
+     - 9,220
+     - 43.5%
+   * - P3
+     - pair, 3 (one rotator a stream)
+     - placement
+     - -9.7
+     - -276.6
+     - +8.8
+     - not routed
+     - not run
+     - 64,013
+     - 8,335
+     - 40.0%
+   * - P5
+     - pair, 3, core 115.2 x 197.9 um, repair tuned
+     - placement
+     - +2.0
+     - 0
+     - +8.0
+     - not routed
+     - not run
+     - 64,090
+     - 8,344
+     - 44.05%
+   * - T3
+     - top, on the P5 views, die 504.3 x 228.7 um
+     - placement
+     - +1.6
+     - 0
+     - +11.2
+     - not routed
+     - not run
+     - 14,602
+     - 2,174
+     - 83.9% (partitions counted as macros)
+   * - P6
+     - pair, 2, core 115.2 x 197.9 um
+     - placement
+     - -5.8
+     - -123.4
+     - +8.4
+     - not routed
+     - not run
+     - 53,673 (synthesis)
+     - 6,672 (synthesis)
+     - 38.9%
+   * - P7
+     - pair, 2, core 108.0 x 186.0 um
+     - placement
+     - +1.0
+     - 0
+     - +8.5
+     - not routed
+     - not run
+     - 55,588
+     - 7,198
+     - 44.24%
+   * - T4
+     - top, on the P7 views, die 475.5 x 216.8 um
+     - placement
+     - +1.7
+     - 0
+     - +11.0
+     - not routed
+     - not run
+     - 14,419
+     - 2,154
+     - 83.14% (partitions counted as macros)
+
+P7 and T4 are the current figures. Their SLVT shares are 30.2% and 26.4% of
+cells. The top's slack rests on the partition's placed, pre-tree timing views
+and on typical-only SRAM views, so it is an estimate.
