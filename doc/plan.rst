@@ -114,7 +114,7 @@ taken as not valid, so that stale or unknown memory contents never reach the
 layers or the correlators. The delay line reaches its full depth 384 samples
 after the first valid write.
 
-Interpolated sample flags (settles the first case of the second review): an
+Interpolated sample flags (review case S1): an
 interpolated sample is valid only if every tap is valid, and overranged if any
 tap is overranged. A sample that is not valid contributes zero to the layers and
 is skipped by the correlators.
@@ -188,7 +188,7 @@ symbol tag and delay tag one cycle ahead of the multiplier.
 
 So every sample is multiplied by exactly the weight of its own symbol rotated by
 exactly the phase of its own delay, and a delay update never waits for the
-rotator (second review, case 2). A delay update's four entries are final
+rotator (review case S2). A delay update's four entries are final
 F - 6 cycles before the first sample that needs them (one cycle at order 2).
 An entry is rewritten no earlier than the last sample that needs its old
 value has been selected, as long as updates to one stream come at least
@@ -261,10 +261,10 @@ Delay presets. A preset of subarray s sets D to the preset value (limited to
 D_MIN..D_MAX), clears I, and is sent to the partition like any update. The
 preset wins over the loop: an update of s that is in the filter when a preset of
 s arrives is cancelled, and the first error of s that arrives after the preset
-is discarded (second review, case 3). A preset waits while the filter works
+is discarded (review case S3). A preset waits while the filter works
 through the eight errors of a pilot window.
 
-Reset state (second review, case 4). Reset sets every D to D_MIN, every I to
+Reset state (review case S4). Reset sets every D to D_MIN, every I to
 zero, every partition's committed delay to D_MIN with its read pointer to match,
 and every phasor to 1 (1023 + 0j). The ratio resets to zero, so the phase of
 the reset delay is zero and delay and phasor agree. A ratio change applies from
@@ -289,7 +289,7 @@ The pilot store holds two banks of 4,096 chips, each a ``fakeram7_256x32``
 active bank. Configuration writes the other one. A swap command takes effect at
 the first pilot window that starts at least 64 cycles after the command, and
 the whole window uses one bank. Pilot writes that arrive between a swap command
-and the swap taking effect are dropped (second review, case 6). The sender
+and the swap taking effect are dropped (review case S6). The sender
 must wait until the swap has taken effect, which it knows from its own timing
 configuration, before loading the next sequence.
 
@@ -447,8 +447,7 @@ last word. A word is taken as a header only if the cycle before it had
 in mid-packet never turns a payload word into a command. A packet is buffered
 whole and acts only after its last word has confirmed its length, so a packet of
 the wrong length, a bad check field or an unknown opcode is dropped whole.
-Weight packets carry one entry and pilot packets one word (second review,
-case 5).
+Weight packets carry one entry and pilot packets one word (review case S5).
 
 Clocking
 --------
