@@ -3,6 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 NUM_CORES ?= 8
 FARROW_ORDER ?= 2
 OPENROAD := openroad -no_init -exit
@@ -67,6 +68,25 @@ $(2)/1_synth.v: $(2)/1_synth.inputs
 	  $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v > $$@
 endef
 
+# GDS
+# The kit's stream-out script merges the cells' GDS into the routed DEF. The
+# SRAMs are abstracts with no layout, which it is told to allow.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEFS := $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# $(1) level, $(2) build folder, $(3) macro LEFs, $(4) macro GDS
+define gds_rule
+$(2)/final.gds: $(2)/final.odb $(4)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(3) --reference-dir $(2)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$$@ -rd tech_file=$(2)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/gds.log
+endef
+
 # PARTITION
 $(eval $(call synth_rule,ulc_pair,$(PAIR),$(PAIR_RTL)))
 $(PAIR)/1_synth.cells.log: $(PAIR)/1_synth.v flow/scripts/cell_report.tcl
@@ -77,13 +97,18 @@ $(eval $(call stage_rule,ulc_pair,$(PAIR),3_scan,flow/scripts/scan.tcl,$(PAIR)/2
 $(eval $(call stage_rule,ulc_pair,$(PAIR),4_power,flow/scripts/power_pair.tcl,$(PAIR)/3_scan.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),5_global_place,flow/scripts/global_place.tcl,$(PAIR)/4_power.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),6_place,flow/scripts/place.tcl,$(PAIR)/5_global_place.odb))
+$(eval $(call stage_rule,ulc_pair,$(PAIR),7_cts,flow/scripts/clock_tree.tcl,$(PAIR)/6_place.odb))
+$(eval $(call stage_rule,ulc_pair,$(PAIR),8_route,flow/scripts/route.tcl,$(PAIR)/7_cts.odb))
+$(eval $(call stage_rule,ulc_pair,$(PAIR),final,flow/scripts/final.tcl,$(PAIR)/8_route.odb))
+$(eval $(call gds_rule,ulc_pair,$(PAIR),$(SRAM_LEFS),))
+$(PAIR)/final.spef: $(PAIR)/final.odb ;
 
-# Views of the placed partition for the top, one corner a session
+# Views of the routed partition for the top, one corner a session
 PAIR_VIEWS := $(PAIR)/ulc_pair.lef $(PAIR)/ulc_pair_slow.lib $(PAIR)/ulc_pair_typical.lib $(PAIR)/ulc_pair_fast.lib
-$(eval $(call inputs_rule,$(PAIR)/views.inputs,$(PAIR)/6_place.odb flow/scripts/views.tcl flow/scripts/setup.tcl constraints/ulc_pair.sdc))
+$(eval $(call inputs_rule,$(PAIR)/views.inputs,$(PAIR)/final.odb $(PAIR)/final.spef flow/scripts/views.tcl flow/scripts/setup.tcl constraints/ulc_pair.sdc))
 $(PAIR_VIEWS) &: $(PAIR)/views.inputs
 	for corner in SS TT FF; do \
-	  LEVEL=ulc_pair BUILD=$(PAIR) INPUT=$(PAIR)/6_place.odb SETTINGS=flow/ulc_pair/settings.tcl \
+	  LEVEL=ulc_pair BUILD=$(PAIR) INPUT=$(PAIR)/final.odb SETTINGS=flow/ulc_pair/settings.tcl \
 	  CORNER=$$corner TIMING_VIEW=1 $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(PAIR)/views_$$corner.log; \
 	done
 
@@ -94,24 +119,41 @@ $(eval $(call stage_rule,ulc_top,$(TOP),3_scan,flow/scripts/scan.tcl,$(TOP)/2_fl
 $(eval $(call stage_rule,ulc_top,$(TOP),4_power,flow/scripts/power_top.tcl,$(TOP)/3_scan.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),5_global_place,flow/scripts/global_place.tcl,$(TOP)/4_power.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),6_place,flow/scripts/place.tcl,$(TOP)/5_global_place.odb,$(PAIR_VIEWS)))
+$(eval $(call stage_rule,ulc_top,$(TOP),7_cts,flow/scripts/clock_tree.tcl,$(TOP)/6_place.odb,$(PAIR_VIEWS)))
+$(eval $(call stage_rule,ulc_top,$(TOP),8_route,flow/scripts/route.tcl,$(TOP)/7_cts.odb,$(PAIR_VIEWS)))
+$(eval $(call stage_rule,ulc_top,$(TOP),final,flow/scripts/final.tcl,$(TOP)/8_route.odb,$(PAIR_VIEWS)))
+$(eval $(call gds_rule,ulc_top,$(TOP),$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PAIR)/ulc_pair.lef,$(PAIR)/final.gds))
 
 # TARGETS
-.PHONY: synth-pair floorplan-pair scan-pair power-pair global-place-pair place-pair views-pair
+.PHONY: synth-pair floorplan-pair scan-pair power-pair global-place-pair place-pair views-pair cts-pair route-pair gds-pair
 synth-pair: $(PAIR)/1_synth.cells.log
 floorplan-pair: $(PAIR)/2_floorplan.odb
 scan-pair: $(PAIR)/3_scan.odb
 power-pair: $(PAIR)/4_power.odb
 global-place-pair: $(PAIR)/5_global_place.odb
 place-pair: $(PAIR)/6_place.odb
+cts-pair: $(PAIR)/7_cts.odb
+route-pair: $(PAIR)/8_route.odb
+gds-pair: $(PAIR)/final.gds
 views-pair: $(PAIR_VIEWS)
 
-.PHONY: synth-top floorplan-top scan-top power-top global-place-top place-top
+.PHONY: synth-top floorplan-top scan-top power-top global-place-top place-top cts-top route-top gds-top
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 scan-top: $(TOP)/3_scan.odb
 power-top: $(TOP)/4_power.odb
 global-place-top: $(TOP)/5_global_place.odb
 place-top: $(TOP)/6_place.odb
+cts-top: $(TOP)/7_cts.odb
+route-top: $(TOP)/8_route.odb
+gds-top: $(TOP)/final.gds
+
+# BUMPS
+# The top's IR-drop check is fed at the bumps. Their feed points follow the
+# M9 straps of the power grid and are written into an included sign-off file.
+.PHONY: bumps
+bumps: $(TOP)/4_power.odb
+	DATABASE=$< OUTPUT=signoff/ulc_top_bumps.toml $(OPENROAD) scripts/gen_bump_sources.tcl
 
 # CHECKS
 # The floorplan check runs on the latest placed database of a level. It must
@@ -149,6 +191,72 @@ early-pair: $(PAIR)/5_global_place.odb
 
 early-top: $(TOP)/1_synth.v
 	signoff run signoff/ulc_top.toml --early $(TOP)/1_synth.v
+
+# SIGN-OFF SCRIPTS
+# Flat timing, clock tree and the targets that the sign-off command does not
+# measure, on the outputs of its full run of each level.
+SIGNOFF_RUNS ?= build/signoff
+SIGNOFF_PAIR = $(SIGNOFF_RUNS)/ulc_pair
+SIGNOFF_TOP = $(SIGNOFF_RUNS)/ulc_top
+SCRIPT_LOGS ?= build/scripts
+STA := sta -no_init -exit
+FLAT_INPUTS = TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v PAIR_NETLIST=$(SIGNOFF_PAIR)/layout/final.v
+
+.PHONY: flat-timing clock-report check-targets scripts-bad-inputs
+flat-timing:
+	mkdir -p $(SCRIPT_LOGS)
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    log=$(SCRIPT_LOGS)/flat_timing_$${mode}_$$corner.log; \
+	    CORNER=$$corner SIGNOFF_MODE=$$mode NUM_CORES=$(NUM_CORES) $(FLAT_INPUTS) \
+	      TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$corner.spef PAIR_SPEF=$(SIGNOFF_PAIR)/parasitics/$$corner.spef \
+	      $(STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -v '^Warning' $$log | sed -n '/^FAIL:\|^estimate\|^flat timing/,$$p'; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+clock-report:
+	mkdir -p $(SCRIPT_LOGS)
+	failed=0; \
+	for level in ulc_pair ulc_top; do \
+	  for corner in SS TT FF; do \
+	    log=$(SCRIPT_LOGS)/$${level}_clock_$$corner.log; \
+	    LEVEL=$$level INPUT=$(SIGNOFF_RUNS)/$$level/layout/final.odb SETTINGS=flow/$$level/settings.tcl \
+	      SPEF=$(SIGNOFF_RUNS)/$$level/parasitics/$$corner.spef CORNER=$$corner NUM_CORES=$(NUM_CORES) \
+	      $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	    sed -n '/^FAIL:\|^clock tree/,$$p' $$log; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+check-targets:
+	PAIR_DATABASE=$(SIGNOFF_PAIR)/layout/final.odb TOP_DATABASE=$(SIGNOFF_TOP)/layout/final.odb \
+	  PAIR_REPORT=$(SIGNOFF_PAIR)/report.json TOP_REPORT=$(SIGNOFF_TOP)/report.json \
+	  $(OPENROAD) scripts/check_targets.tcl 2>&1 | sed -n '/^FAIL:\|^target/,$$p'
+
+# Each script must fail on a bad input, for the reason that it states.
+scripts-bad-inputs:
+	mkdir -p $(SCRIPT_LOGS)
+	if CORNER=SS SIGNOFF_MODE=func NUM_CORES=$(NUM_CORES) $(FLAT_INPUTS) \
+	  TOP_SPEF=tests/cases/ulc_pair_other_layout.spef PAIR_SPEF=tests/cases/ulc_pair_other_layout.spef \
+	  $(STA) scripts/flat_timing.tcl > $(SCRIPT_LOGS)/flat_timing_bad.log 2>&1; then \
+	  echo "FAIL: flat timing passed on the extraction of another layout"; exit 1; \
+	fi
+	grep '^FAIL: .* loaded drivers have no parasitics' $(SCRIPT_LOGS)/flat_timing_bad.log | cut -c 1-100
+	if LEVEL=ulc_pair INPUT=$(SIGNOFF_PAIR)/layout/final.odb SETTINGS=flow/ulc_pair/settings.tcl CORNER=SS \
+	  NUM_CORES=$(NUM_CORES) LIMITS=tests/cases/ulc_pair_port_spread_1ps.tcl \
+	  $(OPENROAD) scripts/clock_report.tcl > $(SCRIPT_LOGS)/clock_report_bad.log 2>&1; then \
+	  echo "FAIL: the clock report passed port registers held to 1 ps"; exit 1; \
+	fi
+	grep '^port registers .* fail$$' $(SCRIPT_LOGS)/clock_report_bad.log
+	if PAIR_DATABASE=$(SIGNOFF_PAIR)/layout/final.odb TOP_DATABASE=$(SIGNOFF_TOP)/layout/final.odb \
+	  PAIR_REPORT=tests/cases/ulc_ir_over_report.json TOP_REPORT=tests/cases/ulc_ir_over_report.json \
+	  $(OPENROAD) scripts/check_targets.tcl > $(SCRIPT_LOGS)/check_targets_bad.log 2>&1; then \
+	  echo "FAIL: the target check passed 3.2% of IR drop"; exit 1; \
+	fi
+	grep '^ir_drop_pct VDD .* fail$$' $(SCRIPT_LOGS)/check_targets_bad.log
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts

@@ -1,4 +1,4 @@
-include = "signoff/ulc_top.limits.toml"
+include = ["signoff/ulc_top.limits.toml", "signoff/ulc_top_bumps.toml"]
 design = "designs/ulc_top.json"
 patience = 6
 

@@ -106,30 +106,45 @@ proc place_pin_at {name edge along layer} {
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
 }
 
-# Move a pin onto a net, and remove the tie cell and net that it leaves
-# without a load.
+# Move a pin onto a net. The old net, once it has no load and no port, goes
+# with the tie cells and buffers that drove only it, back to the first cell
+# that still drives something else.
 proc reconnect {sink net} {
   set old [$sink getNet]
   if {$old eq $net} {
     return
   }
-  if {$old ne "NULL"} {
-    $sink disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      set loads [lsearch -all -inline -not [lmap iterm [$old getITerms] {$iterm getIoType}] OUTPUT]
-      if {![llength $loads]} {
-        foreach iterm [$old getITerms] {
-          if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$iterm getInst]
-          }
-        }
-        if {![llength [$old getITerms]]} {
-          odb::dbNet_destroy $old
-        }
-      }
+  $sink disconnect
+  $sink connect $net
+  remove_dead_net $old
+}
+
+proc remove_dead_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
     }
   }
-  $sink connect $net
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_net $input
+    }
+  }
 }
 
 # The net that a pin drives, made when it has none.
@@ -235,4 +250,14 @@ proc report_long_paths {file count} {
     puts $out [format "%-10.1f %-6d %-60s %s" [sta::time_sta_ui [$path_end slack]] $depth $start $end]
   }
   close $out
+}
+
+# Worst setup and hold slack at each corner, and the total over all.
+proc report_corner_slacks {corners label} {
+  foreach corner $corners {
+    puts "CORNER $corner $label"
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
+  report_tns
 }

@@ -22,25 +22,41 @@ if {$netlist} {
 }
 
 # LIBERTY
-# One corner a session: SS for the flow, TT or FF only when a view is written.
+# One corner a session, SS for the flow, TT or FF only when a view is written.
+# From the clock tree on, hold is repaired at SS and FF together (CORNERS).
 # The SRAMs have a typical view only, which every corner reads.
-set corner SS
+set corners SS
 if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+  set corners $::env(CORNER)
+}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
 source $platform/liberty_suppressions.tcl
 # The platform's releases of each group; FF has a newer SIMPLE file as well.
 set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
-foreach vt {LVT RVT SLVT} {
-  foreach {group release} $releases {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+foreach library_corner $corners {
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} $releases {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_$release
+    }
   }
-}
-foreach macro $sram_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach lib [dict get $block_libs $corner] {
-  read_liberty $lib
+  foreach macro $sram_masters {
+    lappend files $platform/lib/NLDM/$macro.lib
+  }
+  lappend files {*}[dict get $block_libs $library_corner]
+  foreach file $files {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $library_corner $file
+    } else {
+      read_liberty $file
+    }
+  }
 }
 
 # DESIGN

@@ -55,6 +55,18 @@ set asynchronous_inputs {}
 set place_density 0.62
 set scan_chains 8
 
+# CLOCK TREE
+# Leaf clusters of at most 20 registers within 30 um. Hold is repaired with
+# 10 ps to spare for the flat timing of the whole design.
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set setup_margin 5
+set hold_margin 10
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+# Adjustments by layer for the global router: M2 and M3 carry the cells' pin
+# access, so they keep the most room.
+set layer_adjustments {M2 0.4 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
