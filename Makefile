@@ -98,8 +98,9 @@ $(eval $(call stage_rule,ulc_pair,$(PAIR),4_power,flow/scripts/power_pair.tcl,$(
 $(eval $(call stage_rule,ulc_pair,$(PAIR),5_global_place,flow/scripts/global_place.tcl,$(PAIR)/4_power.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),6_place,flow/scripts/place.tcl,$(PAIR)/5_global_place.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),7_cts,flow/scripts/clock_tree.tcl,$(PAIR)/6_place.odb))
-$(eval $(call stage_rule,ulc_pair,$(PAIR),8_route,flow/scripts/route.tcl,$(PAIR)/7_cts.odb))
-$(eval $(call stage_rule,ulc_pair,$(PAIR),final,flow/scripts/final.tcl,$(PAIR)/8_route.odb))
+$(eval $(call stage_rule,ulc_pair,$(PAIR),8_global_route,flow/scripts/global_route.tcl,$(PAIR)/7_cts.odb))
+$(eval $(call stage_rule,ulc_pair,$(PAIR),9_route,flow/scripts/detail_route.tcl,$(PAIR)/8_global_route.odb))
+$(eval $(call stage_rule,ulc_pair,$(PAIR),final,flow/scripts/final.tcl,$(PAIR)/9_route.odb))
 $(eval $(call gds_rule,ulc_pair,$(PAIR),$(SRAM_LEFS),))
 $(PAIR)/final.spef: $(PAIR)/final.odb ;
 
@@ -119,13 +120,14 @@ $(eval $(call stage_rule,ulc_top,$(TOP),3_scan,flow/scripts/scan.tcl,$(TOP)/2_fl
 $(eval $(call stage_rule,ulc_top,$(TOP),4_power,flow/scripts/power_top.tcl,$(TOP)/3_scan.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),5_global_place,flow/scripts/global_place.tcl,$(TOP)/4_power.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),6_place,flow/scripts/place.tcl,$(TOP)/5_global_place.odb,$(PAIR_VIEWS)))
-$(eval $(call stage_rule,ulc_top,$(TOP),7_cts,flow/scripts/clock_tree.tcl,$(TOP)/6_place.odb,$(PAIR_VIEWS)))
-$(eval $(call stage_rule,ulc_top,$(TOP),8_route,flow/scripts/route.tcl,$(TOP)/7_cts.odb,$(PAIR_VIEWS)))
-$(eval $(call stage_rule,ulc_top,$(TOP),final,flow/scripts/final.tcl,$(TOP)/8_route.odb,$(PAIR_VIEWS)))
+$(eval $(call stage_rule,ulc_top,$(TOP),7_cts,flow/scripts/clock_tree_top.tcl,$(TOP)/6_place.odb,$(PAIR_VIEWS)))
+$(eval $(call stage_rule,ulc_top,$(TOP),8_global_route,flow/scripts/global_route.tcl,$(TOP)/7_cts.odb,$(PAIR_VIEWS)))
+$(eval $(call stage_rule,ulc_top,$(TOP),9_route,flow/scripts/detail_route.tcl,$(TOP)/8_global_route.odb,$(PAIR_VIEWS)))
+$(eval $(call stage_rule,ulc_top,$(TOP),final,flow/scripts/final.tcl,$(TOP)/9_route.odb,$(PAIR_VIEWS)))
 $(eval $(call gds_rule,ulc_top,$(TOP),$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PAIR)/ulc_pair.lef,$(PAIR)/final.gds))
 
 # TARGETS
-.PHONY: synth-pair floorplan-pair scan-pair power-pair global-place-pair place-pair views-pair cts-pair route-pair gds-pair
+.PHONY: synth-pair floorplan-pair scan-pair power-pair global-place-pair place-pair views-pair cts-pair global-route-pair route-pair gds-pair
 synth-pair: $(PAIR)/1_synth.cells.log
 floorplan-pair: $(PAIR)/2_floorplan.odb
 scan-pair: $(PAIR)/3_scan.odb
@@ -133,11 +135,12 @@ power-pair: $(PAIR)/4_power.odb
 global-place-pair: $(PAIR)/5_global_place.odb
 place-pair: $(PAIR)/6_place.odb
 cts-pair: $(PAIR)/7_cts.odb
-route-pair: $(PAIR)/8_route.odb
+global-route-pair: $(PAIR)/8_global_route.odb
+route-pair: $(PAIR)/9_route.odb
 gds-pair: $(PAIR)/final.gds
 views-pair: $(PAIR_VIEWS)
 
-.PHONY: synth-top floorplan-top scan-top power-top global-place-top place-top cts-top route-top gds-top
+.PHONY: synth-top floorplan-top scan-top power-top global-place-top place-top cts-top global-route-top route-top gds-top
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 scan-top: $(TOP)/3_scan.odb
@@ -145,7 +148,8 @@ power-top: $(TOP)/4_power.odb
 global-place-top: $(TOP)/5_global_place.odb
 place-top: $(TOP)/6_place.odb
 cts-top: $(TOP)/7_cts.odb
-route-top: $(TOP)/8_route.odb
+global-route-top: $(TOP)/8_global_route.odb
+route-top: $(TOP)/9_route.odb
 gds-top: $(TOP)/final.gds
 
 # BUMPS

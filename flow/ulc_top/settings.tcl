@@ -68,6 +68,9 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set setup_margin 5
 set hold_margin 10
+# Mean latency of the partition's port registers at SS, from the clock report
+# of the routed partition
+set partition_port_latency 327.0
 
 # ROUTING
 set min_routing_layer M2

@@ -35,15 +35,3 @@ estimate_parasitics -global_routing
 report_corner_slacks $corners "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $build/8_global_route.odb
-
-# DETAILED ROUTE
-# ASAP7 has no antenna rules, so no diodes are inserted.
-detailed_route -output_drc $build/8_route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
-
-# FILL
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
-
-write_db $build/8_route.odb
