@@ -167,73 +167,12 @@ foreach {first second} $partition_clock_pins side {west east} {
   $second connect $net
 }
 
-# TOP REGISTER DELAY
-# Top registers are aimed at the partitions' port registers: the arrival at
-# a partition's clock pin plus its own insertion delay, which the settings
-# give as measured on the routed partition at SS. Buffers go between the
-# clock port and the root of the top's tree, one at a time, until the two
-# means lie within 10 ps at SS. The partition tree and the delay chain are
-# made of the same LVT buffers, so the match holds at the other corners.
-proc mean_register_latency {block} {
-  set latencies {}
-  foreach inst [$block getInsts] {
-    if {[string match *DF* [[$inst getMaster] getName]]} {
-      lappend latencies [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-}
-
-proc mean_partition_latency {partitions port_latency} {
-  set latencies [lmap partition $partitions {
-    expr {[get_property [get_pins [$partition getName]/clk] arrival_max_rise] + $port_latency}
-  }]
-  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-}
-
-detailed_placement
-estimate_parasitics -placement
-set register_mean [mean_register_latency $block]
-set partition_mean [mean_partition_latency $partitions $partition_port_latency]
-puts "FIGURE top_register_latency_ps [format %.1f $register_mean]"
-puts "FIGURE partition_port_latency_ps [format %.1f $partition_mean]"
-
-# The tree builder leaves two trees on the port's net, one for plain
-# registers and one for those behind clock gates, so the chain is put
-# between the port and every load except the partition branch.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-lassign [location $branch_root] root_x root_y
-set delay_buffers 0
-while {$partition_mean - $register_mean > 10.0 && $delay_buffers < 40} {
-  set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_buffers]
-  $buffer setLocation $root_x [expr {$root_y - [ord::microns_to_dbu 2.0]}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clkdelay_${delay_buffers}_clk]
-  $net setSigType CLOCK
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $branch_root} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $net
-  incr delay_buffers
-  detailed_placement
-  estimate_parasitics -placement
-  set register_mean [mean_register_latency $block]
-  set partition_mean [mean_partition_latency $partitions $partition_port_latency]
-}
-puts "FIGURE clock_delay_buffers $delay_buffers"
-puts "FIGURE top_register_latency_ps [format %.1f $register_mean]"
-puts "FIGURE partition_port_latency_ps [format %.1f $partition_mean]"
-foreach partition $partitions {
-  puts "[$partition getName]: port registers at [format %.1f [mean_partition_latency [list $partition] $partition_port_latency]] ps"
-}
-
 # TRUNK RULE
 # Nets that drive only clock buffers form the trunk. They get twice the width
-# and spacing, which lowers their resistance and coupling.
+# and spacing, which lowers their resistance and coupling. The rule is set
+# before the latencies are measured, since the estimate follows it (the far
+# leaves read 125 ps later without it). The delay chains added below are
+# short hops and keep the default rule.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -257,6 +196,152 @@ foreach net [$block getNets] {
 }
 puts "FIGURE clock_trunk_nets $trunk_nets"
 
+# LATENCY TARGET
+# Every top register is aimed at one latency, equal to that of the
+# partitions' port registers: the arrival at a partition's clock pin plus its
+# own insertion delay, which the settings give as measured on the routed
+# partition at SS. The top's registers sit in strips around the partitions,
+# so the tree's leaves land far apart (290 ps of skew at placement). The
+# target is the latest leaf or the partitions, whichever is later, and the
+# rest are delayed to it by buffers ahead of their drivers. The partition
+# trees and these buffers are the same LVT cells, so the match holds at the
+# other corners.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Mean latency of the registers on each net that clocks registers. An SRAM
+# counts 40 ps later than it is, so that it is aimed early for its hold.
+proc leaf_latencies {block} {
+  global sram_masters
+  set sums [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *DF* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      dict lappend sums [$net getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    } elseif {$master in $sram_masters} {
+      set net [[$inst findITerm clk] getNet]
+      dict lappend sums [$net getName] [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + 40.0}]
+    }
+  }
+  set means [dict create]
+  dict for {name values} $sums {
+    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+proc partition_latency {partitions port_latency} {
+  set latencies [lmap partition $partitions {
+    expr {[get_property [get_pins [$partition getName]/clk] arrival_max_rise] + $port_latency}
+  }]
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# One buffer between a driver's clock input and its net
+proc delay_driver {block inst index} {
+  set input [clock_input $inst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkdelay_$index]
+  lassign [location $inst] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clkdelay_${index}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+}
+
+detailed_placement
+estimate_parasitics -placement
+set leaves [leaf_latencies $block]
+set partition_mean [partition_latency $partitions $partition_port_latency]
+set target [tcl::mathfunc::max $partition_mean {*}[dict values $leaves]]
+puts "FIGURE partition_port_latency_ps [format %.1f $partition_mean]"
+puts "FIGURE clock_target_ps [format %.1f $target]"
+
+# Drivers of the nets above a net, up to the clock port
+proc upstream_nets {block name} {
+  set found {}
+  set net [$block findNet $name]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $found
+    }
+    set input [clock_input [$driver getInst]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $found
+    }
+    set net [$input getNet]
+    lappend found [$net getName]
+  }
+}
+
+# Each early net gets as many buffers as its distance to the target holds,
+# about 25 ps each, in up to three passes. A net that lies below another
+# early net waits for a later pass, since the buffers above delay it too.
+set buffer_delay 25.0
+set delay_buffers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set added 0
+  set count [expr {round(($target - $partition_mean) / $buffer_delay)}]
+  for {set index 0} {$index < $count} {incr index} {
+    delay_driver $block $branch_root $delay_buffers
+    incr delay_buffers
+    incr added
+  }
+  set early [dict filter $leaves script {name latency} {expr {$target - $latency > $buffer_delay / 2}}]
+  dict for {name latency} $early {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL" || [clock_input [$driver getInst]] eq "NULL"} {
+      continue
+    }
+    set nested 0
+    foreach upstream [upstream_nets $block $name] {
+      if {[dict exists $early $upstream]} {
+        set nested 1
+        break
+      }
+    }
+    if {$nested} {
+      continue
+    }
+    set count [expr {round(($target - $latency) / $buffer_delay)}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_driver $block [$driver getInst] $delay_buffers
+      incr delay_buffers
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::delays_invalid
+  set leaves [leaf_latencies $block]
+  puts "pass $pass: $added buffers, leaves [format %.1f [tcl::mathfunc::min {*}[dict values $leaves]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $leaves]]] ps"
+  set partition_mean [partition_latency $partitions $partition_port_latency]
+}
+set latencies [dict values $leaves]
+puts "FIGURE clock_delay_buffers $delay_buffers"
+puts "FIGURE clock_leaf_latency_ps [format %.1f [tcl::mathfunc::min {*}$latencies]] [format %.1f [tcl::mathfunc::max {*}$latencies]]"
+puts "FIGURE partition_port_latency_ps [format %.1f $partition_mean]"
+foreach partition $partitions {
+  puts "[$partition getName]: port registers at [format %.1f [partition_latency [list $partition] $partition_port_latency]] ps"
+}
+
 report_worst_slack -max
 report_worst_slack -min
 write_db $build/7_cts_tree.odb
@@ -265,7 +350,9 @@ write_db $build/7_cts_tree.odb
 # Hold is repaired at SS and FF together, with a margin for the flat timing
 # of the whole design, which reads hold inside a partition a few ps worse.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# Gated branches that land late leave some hold to repair, more than the
+# default fifth of the instance count allows.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 optimize_mirroring
