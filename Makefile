@@ -262,12 +262,74 @@ scripts-bad-inputs:
 	fi
 	grep '^ir_drop_pct VDD .* fail$$' $(SCRIPT_LOGS)/check_targets_bad.log
 
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the command's full run of each,
+# then the project's own scripts. Each step runs even when an earlier one
+# failed, and the last line counts them. The bump file is generated from the
+# top's grid and must match the committed one.
+.PHONY: bumps-check signoff
+bumps-check: $(TOP)/4_power.odb
+	DATABASE=$< OUTPUT=$(TOP)/bumps.toml $(OPENROAD) scripts/gen_bump_sources.tcl
+	cmp $(TOP)/bumps.toml signoff/ulc_top_bumps.toml
+
+SIGNOFF_STEPS := \
+  "$(MAKE) --no-print-directory gds-pair views-pair" \
+  "signoff run signoff/ulc_pair.toml -j $(NUM_CORES)" \
+  "$(MAKE) --no-print-directory gds-top bumps-check" \
+  "signoff run signoff/ulc_top.toml -j $(NUM_CORES)" \
+  "$(MAKE) --no-print-directory scan-shift" \
+  "$(MAKE) --no-print-directory four-state" \
+  "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory clock-report" \
+  "$(MAKE) --no-print-directory check-targets" \
+  "$(MAKE) --no-print-directory scripts-bad-inputs sim-bad-inputs"
+
+signoff:
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# OWN SIMULATIONS
+# A scan shift through every chain of each level's final netlist, and a short
+# four-state run of the RTL. Each must also fail on its bad input, for the
+# reason that it states.
+SCAN_SHIFT := $(PYTHON_EXE) scripts/scan_shift.py --jobs $(NUM_CORES)
+SIM_LOGS ?= build/sim
+
+.PHONY: scan-shift four-state sim-bad-inputs
+scan-shift:
+	$(SCAN_SHIFT) ulc_pair --netlist $(PAIR)/final.v --chains $(PAIR)/scan_chains.txt \
+	  --work $(SIM_LOGS)/scan_shift_pair
+	$(SCAN_SHIFT) ulc_top --netlist $(TOP)/final.v --chains $(TOP)/scan_chains.txt \
+	  --partition-netlist $(PAIR)/final.v --partition-chains $(PAIR)/scan_chains.txt \
+	  --work $(SIM_LOGS)/scan_shift_top
+
+four-state:
+	WORK=$(SIM_LOGS)/four_state scripts/four_state.sh
+
+sim-bad-inputs:
+	mkdir -p $(SIM_LOGS)
+	if $(SCAN_SHIFT) ulc_pair --netlist $(PAIR)/final.v --chains tests/cases/ulc_pair_scan_chains_wrong_length.txt \
+	  --work $(SIM_LOGS)/scan_shift_bad > $(SIM_LOGS)/scan_shift_bad.log 2>&1; then \
+	  echo "FAIL: the scan shift passed a chain list whose lengths do not match the netlist"; exit 1; \
+	fi
+	grep -m 1 'FAIL: .* measured length' $(SIM_LOGS)/scan_shift_bad.log
+	if WORK=$(SIM_LOGS)/four_state_bad scripts/four_state.sh $$(cat tests/cases/four_state_without_reset.args) \
+	  > $(SIM_LOGS)/four_state_bad.log 2>&1; then \
+	  echo "FAIL: the four-state run passed without a reset"; exit 1; \
+	fi
+	grep '^FOUR STATE FAIL: .* is x' $(SIM_LOGS)/four_state_bad.log
+
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts
 # them. signoff's --only and --early runs end PARTIAL at best, with exit 0.
 CI_STEPS := \
-  "signoff run signoff/ulc_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top" \
-  "signoff run signoff/ulc_pair.toml --only lock,design,bench -j 8 --out build/signoff/ci_pair" \
+  "signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_top" \
+  "signoff run signoff/ulc_pair.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_pair" \
   "$(MAKE) --no-print-directory ci-flow" \
   "signoff run signoff/ulc_pair.toml --early $(PAIR)/5_global_place.odb -j 8 --out build/signoff/ci_early_pair" \
   "$(MAKE) --no-print-directory synth-top" \
