@@ -250,7 +250,7 @@ scripts-bad-inputs:
 	fi
 	grep '^FAIL: .* loaded drivers have no parasitics' $(SCRIPT_LOGS)/flat_timing_bad.log | cut -c 1-100
 	if LEVEL=ulc_pair INPUT=$(SIGNOFF_PAIR)/layout/final.odb SETTINGS=flow/ulc_pair/settings.tcl CORNER=SS \
-	  NUM_CORES=$(NUM_CORES) LIMITS=tests/cases/ulc_pair_port_spread_1ps.tcl \
+	  NUM_CORES=$(NUM_CORES) LIMITS=tests/cases/clock_limits_port_spread_1ps.tcl \
 	  $(OPENROAD) scripts/clock_report.tcl > $(SCRIPT_LOGS)/clock_report_bad.log 2>&1; then \
 	  echo "FAIL: the clock report passed port registers held to 1 ps"; exit 1; \
 	fi
