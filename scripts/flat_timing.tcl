@@ -1,0 +1,217 @@
+sta::set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+
+proc stop {message} {
+  puts "FAIL: $message"
+  puts FAIL
+  exit 1
+}
+
+proc input_file {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not given"
+  }
+  if {![file readable $::env($name)]} {
+    stop "$name: no file $::env($name)"
+  }
+  return $::env($name)
+}
+
+# INPUTS
+# One corner and mode a session, setup at SS, hold at SS and FF
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+set sides [dict create SS {max min} FF {min}]
+if {![dict exists $sides $corner]} {
+  stop "CORNER is '$corner', not SS or FF"
+}
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : ""}]
+if {$mode ni {func shift}} {
+  stop "SIGNOFF_MODE is '$mode', not func or shift"
+}
+
+# ESTIMATE=1 times placed netlists with ideal clocks and no parasitics, which
+# gives no sign-off figure.
+set estimate [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "1"}]
+set top_netlist [input_file TOP_NETLIST]
+set pair_netlist [input_file PAIR_NETLIST]
+if {!$estimate} {
+  set top_spef [input_file TOP_SPEF]
+  set pair_spef [input_file PAIR_SPEF]
+}
+
+# LIBERTY
+# The kit's suppression file is written for OpenROAD, so its one message is
+# named here.
+set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_msg 1212
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach vt {LVT RVT SLVT} {
+  foreach {group release} $releases {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+  }
+}
+# SRAMs of both levels, typical view only
+source flow/ulc_top/settings.tcl
+set srams $sram_masters
+source flow/ulc_pair/settings.tcl
+set srams [lsort -unique [concat $srams $sram_masters]]
+foreach macro $srams {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# DESIGN
+read_verilog $pair_netlist
+read_verilog $top_netlist
+if {[catch {link_design ulc_top} message]} {
+  stop "ulc_top does not link: $message"
+}
+set partitions [get_cells -quiet -filter "ref_name == ulc_pair" *]
+if {![llength $partitions]} {
+  stop "$top_netlist holds no ulc_pair instance"
+}
+set partition_names [lsort [lmap partition $partitions {get_full_name $partition}]]
+
+# PARASITICS
+if {!$estimate} {
+  read_spef $top_spef
+  # One extraction for every copy
+  foreach name $partition_names {
+    read_spef -path $name $pair_spef
+  }
+  set ::clock_tree_built 1
+}
+
+# CONSTRAINTS
+# The top SDC derates only its own SRAM. The partitions' SRAMs get the 10% of
+# their own SDC here.
+read_sdc constraints/ulc_top.sdc
+if {!$estimate} {
+  set_propagated_clock [all_clocks]
+}
+set sram_cells [get_lib_cells [lmap macro $srams {format */%s $macro}]]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# Every driver with a load must have parasitics, from its own level's
+# extraction up to the loads in every level. A driver of no load has no wire.
+proc has_load {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  set pins [$net connected_pin_iterator]
+  set found 0
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      set found 1
+    }
+  }
+  $pins finish
+  return $found
+}
+
+if {!$estimate} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} $annotation -> \
+    count unannotated partial_count partial]} {
+    stop "the parasitic annotation report cannot be read: [string range $annotation 0 200]"
+  }
+  set missing {}
+  foreach line [split $unannotated \n] {
+    set name [string trim $line]
+    if {$name ne "" && [has_load $name]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    stop "[llength $missing] loaded drivers have no parasitics: [join [lrange $missing 0 4]]"
+  }
+  if {$partial_count > 0} {
+    set partial [split [regsub -all {\s+} [string trim $partial] " "]]
+    stop "$partial_count drivers reach some loads without parasitics: [join [lrange $partial 0 5]]"
+  }
+}
+
+# TABLE
+# Worst slack and total negative slack
+set failures 0
+set kinds {max setup min hold}
+if {$estimate} {
+  puts "estimate: placed netlists, ideal clocks, no parasitics"
+}
+puts "flat timing of ulc_top with [llength $partition_names] partitions, mode $mode, corner $corner"
+puts [format "%-6s %10s %12s %8s  %s" check slack_ps tns_ps limit result]
+foreach side [dict get $sides $corner] {
+  set worst [sta::worst_slack -$side]
+  set total [sta::total_negative_slack -$side]
+  set result pass
+  if {abs($worst) > 1e6} {
+    set result "fail, no path"
+    incr failures
+  } elseif {$worst < 0} {
+    set result fail
+    incr failures
+  }
+  puts [format "%-6s %10.1f %12.1f %8s  %s" [dict get $kinds $side] $worst $total ">= 0" $result]
+}
+
+# CROSSING PATHS
+# A path crosses a partition boundary when its pins lie in more than one
+# level: the top and a partition, or two partitions.
+proc owner {pin_name partition_names} {
+  foreach name $partition_names {
+    if {[string match $name/* $pin_name]} {
+      return $name
+    }
+  }
+  return top
+}
+
+# Five worst paths through partition pins
+set boundary [get_pins -of_objects $partitions]
+foreach side [dict get $sides $corner] {
+  puts ""
+  puts "worst paths across a partition boundary, [dict get $kinds $side]"
+  puts [format "%10s  %-24s  %-60s  %s" slack_ps levels start end]
+  set path_ends [find_timing_paths -path_delay $side -through $boundary \
+    -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $path_ends]} {
+    puts "FAIL: no [dict get $kinds $side] path crosses a partition boundary"
+    incr failures
+    continue
+  }
+  foreach path_end [lrange $path_ends 0 4] {
+    # The path's pins run from the endpoint back through the launching clock
+    # tree, which is cut off at the startpoint.
+    set pins [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+    set start [get_full_name [get_property $path_end startpoint]]
+    set pins [lrange $pins 0 [lsearch -exact $pins $start]]
+    set levels {}
+    foreach pin [lreverse $pins] {
+      set level [owner $pin $partition_names]
+      if {[lindex $levels end] ne $level} {
+        lappend levels $level
+      }
+    }
+    if {[llength $levels] < 2} {
+      puts "FAIL: the path to [lindex $pins 0] stays in [lindex $levels 0]"
+      incr failures
+      continue
+    }
+    set slack [sta::time_sta_ui [$path_end slack]]
+    puts [format "%10.1f  %-24s  %-60s  %s" $slack [join $levels >] [lindex $pins end] [lindex $pins 0]]
+  }
+}
+
+puts ""
+if {$failures} {
+  puts FAIL
+  exit 1
+}
+puts PASS
