@@ -115,9 +115,11 @@ dict for {sram pins} $sram_pins {
 }
 
 # TRUNK RULE
-# Nets that drive only clock buffers form the trunk. They get twice the width
-# and spacing, which lowers their resistance and coupling.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Nets that drive only clock buffers form the trunk. They get twice the
+# spacing, which lowers their coupling. Twice the width as well left 18
+# rect-only violations at the ends of wide M5 wires after 64 router
+# iterations, so the width stays at the default.
+create_ndr -name clock_trunk -spacing *2
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

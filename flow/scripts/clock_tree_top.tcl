@@ -168,12 +168,12 @@ foreach {first second} $partition_clock_pins side {west east} {
 }
 
 # TRUNK RULE
-# Nets that drive only clock buffers form the trunk. They get twice the width
-# and spacing, which lowers their resistance and coupling. The rule is set
-# before the latencies are measured, since the estimate follows it (the far
-# leaves read 125 ps later without it). The delay chains added below are
-# short hops and keep the default rule.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Nets that drive only clock buffers form the trunk. They get twice the
+# spacing, which lowers their coupling, and the default width, since wide M5
+# wires broke its rect-only rule in the partition. The rule is set before
+# the latencies are measured, since the estimate follows it. The delay chains
+# added below are short hops and keep the default rule.
+create_ndr -name clock_trunk -spacing *2
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
