@@ -38,12 +38,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 report_long_paths $build/final_paths.txt 40
 report_cells $block
-set wire_length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + [$wire getLength]}]
-  }
-}
-puts "FIGURE wire_length_um [format %.0f [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]"
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final.png

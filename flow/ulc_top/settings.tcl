@@ -69,8 +69,9 @@ set clock_cluster_diameter 30
 set setup_margin 5
 set hold_margin 10
 # Mean latency of the partition's port registers at SS, from the clock report
-# of the routed partition
-set partition_port_latency 327.0
+# of the routed partition (283.9 ps midway), counted late with the 5% derate,
+# as the tree step reads the top's own arrivals
+set partition_port_latency 298.1
 
 # ROUTING
 set min_routing_layer M2
