@@ -526,6 +526,42 @@ is therefore fixed at RTL freeze from a trial of the full netlist through
 routing, to land the base between 47 and 48% with half a point kept for the two
 late changes.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the first full pass to GDS. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+The routed trial partition (run P9) holds 7,574 um2 of cells, 77 um2 of taps
+and 1,615 um2 of SRAM, 9,266 um2 in all, which is 46.12% of the trial core of
+108.0 x 186.03 um. We aim the base at 47.25%, so the frozen core is
+9,266 / 0.4725 = 19,610 um2. The height stays at 689 rows, and the width is
+rounded to whole sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - trial
+     - frozen
+   * - partition core
+     - 108.0 x 186.03 um (2,000 sites)
+     - 105.408 x 186.03 um (1,952 sites)
+   * - partition die
+     - 108.864 x 188.73 um
+     - 106.272 x 188.73 um
+   * - base utilisation
+     - 46.12% (routed)
+     - 47.25% (estimate from the routed area)
+   * - top die
+     - 475.5 x 216.81 um
+     - 465.156 x 216.81 um (100,850 um2)
+
+The top's die follows from the partition's width, four partitions on a
+pitch of 112.272 um (the partition and a 6 um channel, on the M5 track
+pitch), the 14 um west column and the 8 um east margin. Its height is
+unchanged.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -550,10 +586,36 @@ and an M8 and M9 mesh, fed from bumps of each rail at a pitch of 50 um or less.
 Clock tree
 ~~~~~~~~~~
 
-The top tree starts at the north-centre pin and drives the four partition
-clock pins and the top's registers. Every top register, port registers
-included, is aimed at one latency at every corner: that of the partitions'
-boundary registers (pin latency plus the partition's own insertion delay).
-The port registers of all edges then lie within 30 ps of one mean, and paths
-across the partition edge see no skew. SRAM clock pins hang on the register
-tree's leaves and are aimed about 50 ps early for their 50 ps hold.
+Every top register, port registers included, is aimed at one latency at every
+corner: that of the partitions' boundary registers (pin latency plus the
+partition's own insertion delay). The port registers of all edges then lie
+within 30 ps of one mean, and paths across the partition edge see no skew.
+SRAM clock pins are aimed about 40 ps early for their 50 ps hold.
+
+Both levels build the tree from LVT buffers (BUFx4, BUFx8, BUFx12f) with
+leaf clusters of at most 20 registers within 30 um, estimated on M5 and
+routed on M4 and above. Nets that drive only clock buffers form the trunk and
+carry a non-default rule of twice the width and spacing. The SRAM clock pins
+are taken off the net before the tree is built, because the tree builder
+would give them a macro tree of their own, clocked far from the registers.
+Each SRAM then gets its own BUFx12f beside its pins, fed from the net three
+levels above the nearest ungated leaf.
+
+The partition's tree is the tree builder's, balanced by levels. The top's is
+built in three steps:
+
+- The four partition clock pins are taken off the net and fed from a branch
+  of their own: a BUFx12f beside the clock port and one BUFx12f between each
+  two partitions.
+- The tree for the top's registers is built without insertion-delay
+  balancing, which would delay the clock gates' subtrees by a gate and two
+  buffers too many.
+- Every net that clocks top registers, the SRAM buffers and the partition
+  branch are delayed by chains of BUFx4 ahead of their drivers, about 25 ps a
+  buffer, until each meets the target: the later of the latest leaf and the
+  partitions' port registers at SS. The partition trees and the chains are
+  the same LVT cells, so the match holds at TT and FF as well.
+
+The partition's insertion delay to its port registers is a setting of the
+top (``partition_port_latency``), read by the clock report from the routed
+partition at SS.

@@ -1,12 +1,13 @@
 Runs
 ====
 
-One row a run. Slack is setup (WNS, TNS) and hold at the slow corner after
-placement, with ideal clocks, estimated parasitics, 5% derates and the
-specification's uncertainty; hold before the tree means little. No run has
-been routed yet, so overflow and DRC count are not measured. Cell area is the
-placed standard cells without taps; utilisation counts cells, taps and macros
-over the core.
+One row a run. Up to placement, slack is setup (WNS, TNS) and hold at the slow
+corner with ideal clocks and estimated parasitics; after the clock tree it is
+propagated, and after routing it is read on the flow's own extraction. All
+use 5% derates and the specification's uncertainty. Overflow is the global
+router's, DRC the detailed router's count. Cell area is the standard cells
+without taps and fillers; utilisation counts cells, taps and macros over the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +144,64 @@ over the core.
      - 14,419
      - 2,154
      - 83.14% (partitions counted as macros)
+   * - P8
+     - pair, 2, core 108.0 x 186.0 um, first full pass
+     - detailed route, stopped in fill
+     - -24.7 (global route)
+     - log not kept
+     - +18.6 (global route)
+     - 0
+     - 18
+     - 58,822 (global route)
+     -
+     - 45.7% (clock tree)
+   * - P9
+     - pair, as P8, trunk rule at default width
+     - GDS
+     - +1.8 (SS, extracted)
+     - 0
+     - +6.2 SS, +3.4 FF
+     - 0
+     - 0
+     - 59,356
+     - 7,574
+     - 46.12%
+   * - T5
+     - top, on views of P8's clock tree (estimate)
+     - clock tree, trials C to E (see the top clock tree record)
+     - -92 (D, before repair)
+     -
+     - -148 (D, before repair)
+     - not routed
+     - not run
+     -
+     -
+     -
+   * - T6
+     - top, on the P9 views, die 475.5 x 216.8 um
+     - detailed route, stopped (DRT-0073 on u_pair1/clk)
+     - -254.6 (global route)
+     -
+     - +7.7 SS, +3.7 FF (clock tree)
+     - 0
+     - not run
+     -
+     -
+     - 83.65% (partitions counted as macros)
+   * - T7
+     - top, as T6, mirrored partitions shifted onto the M5 tracks
+     - detailed route
+     - -378.8 (global route)
+     -
+     - +8.8 SS, +8.2 FF (clock tree)
+     - 0
+     -
+     -
+     -
+     -
 
-P7 and T4 are the current figures. Their SLVT shares are 30.2% and 26.4% of
-cells. The top's slack rests on the partition's placed, pre-tree timing views
-and on typical-only SRAM views, so it is an estimate.
+P9 and T7 are the current figures; P7 and T4 were the last placed ones.
+The SLVT share of P9 is 31.1% of cells. The top's slack rests on the
+partition's timing views and on typical-only SRAM views, so it is an
+estimate. ``runs/signoff.csv`` is written by ``signoff run --record`` and
+holds the figures of each level's last recorded full run.

@@ -32,10 +32,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 if {[llength $partitions] != 4} {
   error "expected four partitions, found [llength $partitions]"
 }
+# A mirrored copy's pins land half a track off the grid (the router found no
+# access point on u_pair1/clk), so mirrored copies move by what puts their
+# clock pin where the unmirrored copies' pins lie.
+set clock_box [[$partition_master findMTerm clk] getBBox]
+set clock_x [ord::dbu_to_microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+set mirror_shift [expr {fmod(fmod(2 * $clock_x - $partition_width, $grid) + $grid, $grid)}]
+puts "FIGURE mirror_shift_um [format %.3f $mirror_shift]"
 set index 0
 foreach partition $partitions {
   set x [expr {$first_x + $index * $partition_pitch}]
   set orientation [expr {$index % 2 ? "MY" : "R0"}]
+  if {$orientation eq "MY"} {
+    set x [expr {$x + $mirror_shift}]
+  }
   place_macro -macro_name [$partition getName] -location [list $x $partition_above_south] -orientation $orientation -exact
   incr index
 }

@@ -9,79 +9,127 @@ shared loop filter track each subarray's delay. The design is `ulc_top` with
 four copies of the hardened partition `ulc_pair` (two subarrays each) and 18
 SRAMs.
 
-![placed partition ulc_pair](doc/images/ulc_pair_placed.png)
+![routed partition ulc_pair](doc/images/ulc_pair_routed.png)
 
-The placed partition, run P7: stream pins at the bottom, delay-line SRAMs in
-the south corners, weight SRAMs at mid-height on the sides. The placed top is
-in `doc/images/ulc_top_placed.png`.
+The routed partition, run P9: stream pins at the bottom, delay-line SRAMs in
+the south corners, weight SRAMs at mid-height on the sides.
 
-**Status: not signed off.** The layout ends at placement. Clock trees,
-routing, GDS and the full `signoff run` come next; every open item stands in
-`signoff/pending`.
+**Status: not signed off.** The partition has been taken through every
+stage on the trial outline. It routes clean, and its full `signoff run`
+(with `--record`) ends SIGNOFF OPEN: 25 checks pass, and two are open, hold
+at one input bus and IR drop. The top has reached global route with no
+overflow, but with 379 ps of setup missed at SS after repair, on the
+configuration broadcast from the west column to the far partitions (run T7
+in `runs/runs.rst`); its GDS and full run are open. Every open item stands
+in `signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen as of this revision. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+The outline is fixed from the routed trial (run P9). The partition used
+9,266 um2 of cells, taps and SRAMs, 46.12% of the trial core of 108.0 x
+186.03 um. To land the base at 47.25%, which keeps half a point below 48% for
+the late changes, the core becomes 105.408 x 186.03 um (1,952 sites by 689
+rows, 19,609 um2). The top's die follows from the partition, the west column,
+the channels and the strips: 465.156 x 216.81 um (100,850 um2), against
+475.5 x 216.8 um on the trial outline. The figures below come from the trial
+outline; the next `make signoff` builds the frozen one.
 
 ## Targets
 
-Figures are from commit c5d8e03 (runs in `runs/runs.rst`). Slack is at the
-slow corner after placement with ideal clocks and estimated parasitics, so it
-is an estimate; SRAM timing rests on typical-only views.
+Figures are from the runs named in `runs/runs.rst`, all built from commit
+e97e4e0 plus the top's floorplan fix that follows it. Slack is the
+command's, on its own extraction, with 5% derates; SRAM timing rests on
+typical-only views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty, 5% derates | pair WNS +1.0 ps, top +1.7 ps (placed) | P7, T4 |
-| hold at SS and FF | 8 ps uncertainty | not measured: no clock tree yet | open |
-| scan shift mode | 10 ns | constrained (early check passes); not timed on a layout | open |
-| port budgets | 356 ps `sa_*`, 445 ps `cfg_*`, 400 ps layer | written with `at_mean_arrival`; `signoff --early` sdc check passes | CI |
-| partition utilisation | 48% | 44.24% placed (room for the tree, routing and the late changes) | P7 |
-| channels between partitions | at most 8 um | 6.0 um | T4 |
-| SLVT share of cells | at most 35% | pair 30.2%, top 26.4% | P7, T4 |
-| static IR drop a rail | 3% (0.5% partition, 2.5% top) | not measured | open |
-| routing layers | M1-M6 partition, M1-M7 top | set in the flow and held by the floorplan check; not routed | CI |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +1.8 ps | P9, `signoff run` |
+| hold at SS, TT and FF | 8 ps uncertainty | pair -8.1, -9.1, -8.0 ps at the `upd_delay` inputs (7 to 9 endpoints); all other endpoints met | P9, `signoff run` (open) |
+| scan shift mode | 10 ns | pair: hold as in func, setup met | P9, `signoff run` |
+| port-register spread | 30 ps about the mean | pair ±14.7 ps SS, ±15.5 TT, ±15.3 FF | P9, `scripts/clock_report.tcl` |
+| partition utilisation | 48% | 46.12% routed on the trial core; 47.25% by construction on the frozen core | P9 |
+| channels between partitions | at most 8 um | 6.0 um | floorplan |
+| SLVT share of cells | at most 35% | pair 31.1% routed | P9 |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 1.00% VDD, 1.05% VSS (open) | P9, `signoff run` |
+| DRC | no class beyond a stock block's | pair: router 0 violations, `drc` passes | P9 |
+| LVS | clean | pair passes | P9 |
+| routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | CI |
 | loop latency | at most 24 cycles | 20 | bench `workload`, `windup` |
 | throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | bench `workload` |
-| partition size | 27,000 cells planned (locked ceiling 54,000) | 53,673 after synthesis at Farrow order 2 | synthesis record |
+| coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | CI |
 
 ## Verification
 
 The self-checking bench (`tb/`) drives `ulc_top` against a bit-true model of
 the specification in eleven runs (workload, ready, reset, boundary, windup,
-framing, cancel, window, preset, tables, integral). All pass, and
-`signoff run --only lock,design,bench,mutants` passes at the top. Its one surviving mutant, a stuck bit below the pair
-sum's rounding point, changes no output (the reason is in `signoff/pending`). Coverage joins CI at
-RTL freeze.
+framing, cancel, window, preset, tables, integral). All pass on RTL and on the
+partition's final netlist. Coverage is in CI. The top's mutants pass with
+one survivor below the pair sum's rounding point, which changes no output (the
+reason is in `signoff/pending`). The partition's own run drew two survivors
+that its check accepts, a stuck term in the delay line's packing phase and an
+inverted write clock at a delay-line SRAM model. Neither has a better test
+yet.
+
+The project's own scripts cover what the command does not measure:
+
+| script | what it does | state |
+|---|---|---|
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on netlists written from the placed and globally routed partition; the run on both final netlists is open |
+| `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | pair passes at SS, TT and FF |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes | waits for the top's full run |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | waits for the top's full run |
+| `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
+
+Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
+sim-bad-inputs`, and the floorplan check in CI).
+
+Known weaknesses: the four-state run is X-optimistic at RTL (a clock gate
+left without its reset made SRAM addresses unknown without any output
+turning X), and it passes with a reset of 5 cycles against the specified 8.
+The scan shift's bad-input case matches today's chain lengths only.
 
 ## Test command
 
     make ci
 
-`.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants` on
-the top and `--only lock,design,bench` on the partition, the partition's flow
-through global placement with the floorplan check (and that check failing on
-two bad settings files), `signoff run --early` on the placed partition and on
-the synthesised top. It takes about half an hour on 8 cores.
+`.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants,coverage`
+on the top and `--only lock,design,bench,coverage` on the partition, the
+partition's flow through global placement with the floorplan check (and that
+check failing on two bad settings files), `signoff run --early` on the placed
+partition and on the synthesised top. It takes about half an hour on 8
+cores, longer than the 20 minutes aimed at.
 
 ## Building
 
 | command | builds |
 |---|---|
-| `make synth-pair`, `make synth-top` | ORFS synthesis into `build/ulc_pair`, `build/ulc_top` |
-| `make place-pair`, `make place-top` | floorplan, scan, power grid, placement (the top needs the partition's views) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own scripts |
+| `make gds-pair views-pair` | the partition to GDS, and its LEF and Liberty for the top (one corner a session) |
+| `make gds-top` | the top to GDS (needs the partition's views) |
+| `make place-pair`, `cts-pair`, `global-route-pair`, `route-pair` | the partition up to a stage; `-top` likewise |
 | `make synth-pair FARROW_ORDER=3` | a trial at another order, in `build/ulc_pair_o3` |
 | `make check-pair`, `make check-top` | the floorplan and scan check on the placed database |
+| `make bumps` | the top's bump feed points for the IR check, from its power grid |
 
 A stage is redone only when the content of its inputs changes. `build/` may be
-a link to a cache folder.
+a link to a cache folder. Stages run on `NUM_CORES` threads (8 by default);
+the partition's runs P9 from the clock tree on used 12.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the asap7
-platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator and
-Icarus Verilog.
+platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`, KLayout, Verilator
+and Icarus Verilog.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with data flow, formats, floorplan,
-  clocking, resets and the loop latency budget
+  clocking, resets, clock trees and the loop latency budget
 - `doc/interface.rst`: ports, packets, registers and the outcome where
   requests meet
 - `doc/design_review.rst`: the review table
