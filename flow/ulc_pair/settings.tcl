@@ -4,14 +4,13 @@ set block_lefs {}
 set block_libs {SS {} TT {} FF {}}
 
 # OUTLINE
-# Core of 2,000 sites by 689 rows (108.0 by 186.0 um), the aspect of the
-# first figures. The placed full netlist at Farrow order 2 has about 7,170 um2
-# of cells with scan and taps and 1,615 um2 of SRAM. This core puts that at
-# 44%, which leaves the growth through the clock tree and routing below 48%.
-# The margins keep the edge rails inside the die. The south one is a multiple
-# of both the row and the M4 track pitch, so the pins of an SRAM flush with
-# the core lie on tracks.
-set core_width 108.0
+# Core of 1,952 sites by 689 rows (105.408 by 186.03 um), fixed at RTL
+# freeze. The routed trial on 2,000 sites used 9,266 um2 of cells, taps and
+# SRAM (46.12%), and this core puts that at 47.25%, half a point below the
+# limit for the late changes. The margins keep the edge rails inside the die.
+# The south one is a multiple of both the row and the M4 track pitch, so the
+# pins of an SRAM flush with the core lie on tracks.
+set core_width 105.408
 set core_height 186.03
 set core_margin_x 0.432
 set core_margin_south 2.16
