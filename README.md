@@ -39,10 +39,10 @@ outline; the next `make signoff` builds the frozen one.
 
 ## Targets
 
-Figures are from the runs named in `runs/runs.rst`, all built from commit
-e97e4e0 plus the top's floorplan fix that follows it. Slack is the
-command's, on its own extraction, with 5% derates; SRAM timing rests on
-typical-only views, so it is an estimate.
+Figures are from the runs named in `runs/runs.rst`: the partition's (P9) were
+built from commit e97e4e0 and the top's (T7) from e7f65b4, both on the trial
+outline. Slack is the command's, on its own extraction, with 5% derates; SRAM
+timing rests on typical-only views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -77,7 +77,7 @@ The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
 |---|---|---|
-| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on netlists written from the placed and globally routed partition; the run on both final netlists is open |
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on the partition's final netlist (eight chains of 510 and 511 flops, Verilator and Icarus); the top's is open |
 | `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
 | `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | pair passes at SS, TT and FF |
 | `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes | waits for the top's full run |
