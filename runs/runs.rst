@@ -190,15 +190,15 @@ core.
      - 83.65% (partitions counted as macros)
    * - T7
      - top, as T6, mirrored partitions shifted onto the M5 tracks
-     - detailed route
-     - -378.8 (global route)
-     -
-     - +8.8 SS, +8.2 FF (clock tree)
+     - GDS
+     - -287.9 (SS, flow's extraction)
+     - -1,593
+     - -29.4 SS, -14.2 FF (flow's extraction)
      - 0
-     -
-     -
-     -
-     -
+     - 0
+     - 21,794
+     - 2,794
+     - 83.76% (partitions counted as macros)
 
 P9 and T7 are the current figures; P7 and T4 were the last placed ones.
 The SLVT share of P9 is 31.1% of cells. The top's slack rests on the

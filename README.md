@@ -14,14 +14,22 @@ SRAMs.
 The routed partition, run P9: stream pins at the bottom, delay-line SRAMs in
 the south corners, weight SRAMs at mid-height on the sides.
 
-**Status: not signed off.** The partition has been taken through every
-stage on the trial outline. It routes clean, and its full `signoff run`
-(with `--record`) ends SIGNOFF OPEN: 25 checks pass, and two are open, hold
-at one input bus and IR drop. The top has reached global route with no
-overflow, but with 379 ps of setup missed at SS after repair, on the
-configuration broadcast from the west column to the far partitions (run T7
-in `runs/runs.rst`); its GDS and full run are open. Every open item stands
-in `signoff/pending` with its figure.
+**Status: not signed off.** Both levels have been taken through every stage
+to GDS on the trial outline, and both route with no DRC violation. The
+partition's full `signoff run` (with `--record`) ends SIGNOFF OPEN: 25 checks
+pass, and two are open, hold at one input bus and IR drop. The top misses
+setup by 288 ps at SS on the configuration broadcast from the west column to
+the far partitions, which has no repeaters, and hold by up to 29 ps; its clock
+tree leaves port-register skew over the limit and two delay-chain inputs over
+the clock slew limit. The state of every check of both levels is in
+`runs/signoff-first.rst`, and every open item stands in `signoff/pending` with
+its figure.
+
+![routed top ulc_top](doc/images/ulc_top_routed.png)
+
+The routed top, run T7: the four partitions in a row, the configuration
+decoder and pilot SRAMs in the west column, the adder tree, loop filter and
+output FIFOs in the north strip.
 
 ## RTL freeze
 
