@@ -103,15 +103,9 @@ proc has_load {name} {
   if {$net eq ""} {
     return 0
   }
-  set pins [$net connected_pin_iterator]
-  set found 0
-  while {[$pins has_next]} {
-    if {[[$pins next] is_load]} {
-      set found 1
-    }
-  }
-  $pins finish
-  return $found
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $outputs] > 0}]
 }
 
 if {!$estimate} {
