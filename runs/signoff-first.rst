@@ -67,3 +67,72 @@ The mutants check passed with two survivors that it accepts, a stuck term in
 the delay line's packing phase (``rtl/pair/ulc_delay_line.sv``, line 172) and
 an inverted write clock at a delay-line SRAM (``rtl/common/ulc_sram_delay.sv``,
 line 12). The bench has no test that kills them yet.
+
+Top
+---
+
+The top's first full run (``signoff run signoff/ulc_top.toml -j 12 --record``,
+run T7) read the partition through its LEF, Liberty views and GDS from run
+P9:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  size         2 of 2 items passed, 23 s
+   PASS  grid         7 of 7 items passed, 24 s
+   PASS  structure    6 of 6 items passed, 29 s
+   FAIL  electrical   7 of 13 items passed, 42 s
+   PASS  parasitics   3 of 3 items passed, 43 s
+   PASS  crossings    3 of 3 items passed, 44 s
+   OPEN  slack        33 of 42 items passed, 46 s
+   PASS  corners      11 of 11 items passed, 53 s
+   PASS  design       14 of 14 items passed, 59 s
+   PASS  macros       11 of 11 items passed, 69 s
+   PASS  bench        14 of 14 items passed, 85 s
+   PASS  coverage     3 of 3 items passed, 97 s
+   FAIL  equiv        5 of 6 items passed, 124 s
+   OPEN  clocks       8 of 10 items passed, 137 s
+   PASS  constrained  19 of 19 items passed, 137 s
+   PASS  exceptions   3 of 3 items passed, 137 s
+   PASS  sdc          20 of 20 items passed, 138 s
+   PASS  power        3 of 3 items passed, 307 s
+   PASS  routing      5 of 5 items passed, 314 s
+   FAIL  lvs          1 of 3 items passed, 316 s
+   PASS  gatesim      22 of 22 items passed, 316 s
+   OPEN  ir           0 of 2 items passed, 376 s
+   FAIL  rtl          4 of 6 items passed, 414 s
+   PASS  mutants      2 of 2 items passed, 504 s
+   FAIL  drc          2 of 6 items passed, 1148 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL ulc_top (not signed off): 20 passed; failed: equiv, rtl, drc, lvs, electrical, record; open: ir, slack, clocks, levels; not applicable: frozen, ant
+
+Its misses, each with its figure in ``signoff/pending``:
+
+- Setup misses by 288 ps at SS on the ``pcfg_data`` broadcast from the
+  configuration decoder in the west column to ``u_pair3``, 450 um away. The
+  net leaves one inverter for the four partitions without a repeater, and its
+  wire alone takes about 455 ps. Repair at global route made the slack worse
+  (-119 to -379 ps at SS). Flat timing of both levels reads -569 ps on the
+  same path. Hold misses by up to 29 ps at SS.
+- The top registers' port skew is 76 ps at SS against 44 ps, led by
+  registers behind clock gates in the loop filter and the decoder, and two
+  delay-chain buffers see 348 ps of clock slew against 320.
+- The GDS's ``ulc_pair`` cell is not drawn as in its library, which stops
+  LVS, and the top's own M4 along the partitions' south edges breaks three
+  rules that stock blocks keep.
+- Static drop is 4.13% on VDD and 7.04% on VSS in the west column, against
+  2.5%.
+- Equivalence and the RTL check see the partitions' ``scan_in`` pins, tied in
+  synthesis and joined by the scan stitching, and the RTL check leaves three
+  phasor registers undecided.
+- The levels check stays open while the partition's run is OPEN.
+
+The record check failed only on a pending row for it, since the run wrote
+the top's figures to ``runs/signoff.csv``.
