@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 26000                  # ceiling: twice the planned 13,000 of the top level's own logic
+cells = 26000                  # planned size: twice the estimate of 13,000 for the top level's own logic
 
 [limits]
 ir_drop_pct = 2.5              # the top grid's share of the 3% per rail; each partition has the other 0.5
@@ -46,3 +46,7 @@ min = 1.0
 [[goal]]
 figure = "bench_max_loop_latency_cycles"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"
+max = 100860                   # outline fixed at RTL freeze: 465.156 x 216.81 um
