@@ -230,6 +230,11 @@ the window read the pilot bank as they are, modulo 4096. A sample is accumulated
 when it is in the pilot window and valid (in revision C, and not overranged).
 The sums are cleared at the first chip of each window.
 
+In revision C an interpolated sample with any overranged tap (review case
+S1) is skipped by all three correlators of its stream, exactly as a sample
+that is not valid. A skipped first chip still clears the sums. The layers
+are unchanged: an overranged sample that is valid is combined as before.
+
 At the last chip the sums are snapped, and the discriminator forms:
 
 - ``mag(z) = max(|re|, |im|) + (min(|re|, |im|) >> 1)``
@@ -254,8 +259,17 @@ For error e:
 - ``D' = min(max(D + delta, D_MIN), D_MAX)`` with D_MIN = 8.0 (8192) and
   D_MAX = 372.0 (380928)
 
-Revision B clamps delta to +-128 (an eighth of a sample) and holds the
-integral while the update is clamped.
+Revision B clamps each update to an eighth of a sample. With delta formed as
+above:
+
+- ``clamped = delta > 128 or delta < -128``
+- ``step = min(max(delta, -128), 128)``
+- ``I_new = clamped ? I : I'``
+- ``D' = min(max(D + step, D_MIN), D_MAX)``
+
+The clamp takes a filter stage of its own, so every update leaves the filter
+one cycle later than in the base revision. A preset cancels an update of its
+subarray in any of the four stages, as in the base revision.
 
 Delay presets. A preset of subarray s sets D to the preset value (limited to
 D_MIN..D_MAX), clears I, and is sent to the partition like any update. The
