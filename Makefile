@@ -4,7 +4,9 @@ SHELL := bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-NUM_CORES ?= 8
+# Every stage runs on this many threads, so that a rebuild repeats the
+# recorded figures. Two levels fit side by side on the 15 cores.
+NUM_CORES := 7
 FARROW_ORDER ?= 2
 OPENROAD := openroad -no_init -exit
 QT_QPA_PLATFORM ?= offscreen
@@ -119,7 +121,8 @@ $(eval $(call stage_rule,ulc_pair,$(PAIR),6_place,flow/scripts/place.tcl,$(PAIR)
 $(eval $(call stage_rule,ulc_pair,$(PAIR),7_cts,flow/scripts/clock_tree.tcl,$(PAIR)/6_place.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),8_global_route,flow/scripts/global_route.tcl,$(PAIR)/7_cts.odb,flow/scripts/useful_skew.tcl))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),9_route,flow/scripts/detail_route.tcl,$(PAIR)/8_global_route.odb))
-$(eval $(call eco_rule,ulc_pair,$(PAIR),$(PAIR)/9_route.odb))
+$(eval $(call stage_rule,ulc_pair,$(PAIR),9_names,flow/scripts/names.tcl,$(PAIR)/9_route.odb))
+$(eval $(call eco_rule,ulc_pair,$(PAIR),$(PAIR)/9_names.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),final,flow/scripts/final.tcl,$(PAIR)/10_eco.odb))
 $(eval $(call gds_rule,ulc_pair,$(PAIR),$(SRAM_LEFS),))
 $(PAIR)/final.spef: $(PAIR)/final.odb ;

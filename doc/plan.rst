@@ -325,27 +325,35 @@ chip (one cycle after that sample is in the interpolator output register):
    * - step
      - where
      - cycles
+     - revisions B and C
    * - magnitudes, error, gate, partition output register
      - pair
+     - 3
      - 3
    * - top input register
      - top
      - 1
-   * - filter, eight subarrays one a cycle, three stages
+     - 1
+   * - filter, eight subarrays one a cycle, three stages (four in revision B)
      - top
      - 10
+     - 11
    * - phase product and cosine table
      - top
+     - 3
      - 3
    * - transport, partition input register
      - pair
      - 1
+     - 1
    * - delay commit, window
      - pair
+     - 2
      - 2
    * - total for subarray 7
      -
      - 20
+     - 21
 
 Subarray s is one cycle ahead of s+1, so subarray 7 sets the figure. The
 revision B clamp adds one cycle (21). The bench measures the figure from the
@@ -631,12 +639,14 @@ built in three steps:
   buffers too many.
 - Clock loads whose estimated slew is over 250 ps get a buffer midway from
   their driver, before any latency is measured.
-- The registers of every net that clocks top registers, and the SRAMs, move
-  behind a chain of BUFx4 fed from that net, counted at 30 ps a buffer and
-  topped up over up to four passes, until each meets the target: the later of
-  the latest leaf and the partitions' port registers at SS. Clock gates and
-  buffers on the net keep their place, so gated registers take only their
-  own chain. The partition branch is delayed ahead of its root. The partition
+- Every leaf is delayed to the target: the later of the latest leaf and the
+  partitions' port registers at SS. A buffer is counted at 30 ps. In the
+  first pass each tree buffer or clock gate gets, ahead of its clock input,
+  a chain of BUFx4 as long as the delay that every leaf below it still
+  needs, so that a delay shared by a branch is built once. The later passes
+  top up each leaf with a chain fed from its net, which carries only that
+  net's registers and SRAMs. Clock gates and buffers on the net keep their
+  place. The partition branch is delayed ahead of its root. The partition
   trees and the chains are the same LVT cells, so the match holds at TT and
   FF as well.
 

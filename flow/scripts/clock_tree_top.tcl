@@ -44,10 +44,17 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # to match the plain registers, but it counts the gate as the sink, so the
 # gated registers came a gate and two buffers late (120 ps). Without that
 # balancing the gated tree starts early and lands close to the plain one.
+# Its repair of long clock wires would take SLVT buffers, whose delay follows
+# the corner otherwise than the LVT chains that balance the leaves (run T8:
+# BUFx16f SLVT buffers on the west branch, the port registers late at FF).
+set slvt_buffers [get_lib_cells {BUF*_SL INV*_SL}]
+set_dont_use $slvt_buffers
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels -apply_ndr none -repair_clock_nets -no_insertion_delay
+unset_dont_use $slvt_buffers
+set_dont_use $::env(DONT_USE)
 
 # SRAMs ON THE TREE
 # An SRAM clock pin loads as much as fifty flops, so each SRAM gets a clock
@@ -372,9 +379,66 @@ proc delay_loads {block net count first_index} {
 # down, so that chains fall short and the next pass tops them up. At 25 ps and
 # rounded, the last buffer of a chain, which drives the registers, overshot
 # the target by up to 35 ps.
+#
+# In the first pass each buffer or clock gate of the tree gets, ahead of its
+# clock input, the delay that every leaf below it still needs, so that a
+# delay shared by a branch is built once. Chains on every leaf (run T8, up to
+# eight buffers each, 996 in all) filled the west column, and legalisation
+# then moved port registers and chain buffers far from their places.
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match ICG* $master])} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend children [list $inst [$output getNet]]
+      }
+    }
+  }
+  return $children
+}
+proc subtree_need {net} {
+  global leaves target needs
+  set name [$net getName]
+  if {[dict exists $needs $name]} {
+    return [dict get $needs $name]
+  }
+  set need Inf
+  if {[dict exists $leaves $name]} {
+    set need [expr {max(0.0, $target - [dict get $leaves $name])}]
+  }
+  foreach child [clock_children $net] {
+    set need [expr {min($need, [subtree_need [lindex $child 1]])}]
+  }
+  dict set needs $name $need
+  return $need
+}
+proc share_delay {block net above} {
+  global buffer_delay delay_buffers shared_buffers
+  foreach child [clock_children $net] {
+    lassign $child inst output
+    set need [subtree_need $output]
+    set count 0
+    if {$need ne "Inf" && $need - $above > 1.5 * $buffer_delay} {
+      set count [expr {int(($need - $above) / $buffer_delay)}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      delay_driver $block $inst $delay_buffers
+      incr delay_buffers
+      incr shared_buffers
+    }
+    share_delay $block $output [expr {$above + $count * $buffer_delay}]
+  }
+}
+
 set buffer_delay 30.0
 set delay_buffers 0
-for {set pass 0} {$pass < 4} {incr pass} {
+set shared_buffers 0
+for {set pass 0} {$pass < 5} {incr pass} {
   set added 0
   set count [expr {round(($target - $partition_mean) / $buffer_delay)}]
   for {set index 0} {$index < $count} {incr index} {
@@ -382,12 +446,19 @@ for {set pass 0} {$pass < 4} {incr pass} {
     incr delay_buffers
     incr added
   }
-  set early [dict filter $leaves script {name latency} {expr {$target - $latency > $buffer_delay / 2}}]
-  dict for {name latency} $early {
-    set count [expr {max(1, int(($target - $latency) / $buffer_delay))}]
-    set inserted [delay_loads $block [$block findNet $name] $count $delay_buffers]
-    incr delay_buffers $inserted
-    incr added $inserted
+  if {$pass == 0} {
+    set needs [dict create]
+    set before $delay_buffers
+    share_delay $block $clock_net 0.0
+    incr added [expr {$delay_buffers - $before}]
+  } else {
+    set early [dict filter $leaves script {name latency} {expr {$target - $latency > $buffer_delay / 2}}]
+    dict for {name latency} $early {
+      set count [expr {max(1, int(($target - $latency) / $buffer_delay))}]
+      set inserted [delay_loads $block [$block findNet $name] $count $delay_buffers]
+      incr delay_buffers $inserted
+      incr added $inserted
+    }
   }
   if {!$added} {
     break
@@ -403,6 +474,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 set latencies [dict values $leaves]
 puts "FIGURE clock_delay_buffers $delay_buffers"
+puts "FIGURE clock_shared_delay_buffers $shared_buffers"
 puts "FIGURE clock_leaf_latency_ps [format %.1f [tcl::mathfunc::min {*}$latencies]] [format %.1f [tcl::mathfunc::max {*}$latencies]]"
 puts "FIGURE partition_port_latency_ps [format %.1f $partition_mean]"
 dict for {name latency} $leaves {

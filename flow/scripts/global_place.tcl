@@ -49,6 +49,30 @@ if {![llength $partitions]} {
     }
   }
   set path [concat [lsort -integer -index 0 $south] [lsort -integer -decreasing -index 0 $rest]]
+
+  # Terminal flops
+  # Each chain ends on the flop nearest its scan_out pin, after the
+  # partitions, since the last partition is 400 um east of the pins and its
+  # chain end missed the output budget in func mode by 22 ps (run T8).
+  set terminals {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest 0
+    set nearest_distance -1
+    for {set index 0} {$index < [llength $path]} {incr index} {
+      lassign [lindex $path $index] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+    lappend terminals [lindex $path $nearest 2]
+    set path [lreplace $path $nearest $nearest]
+  }
+
   set per_chain [expr {double([llength $path]) / $scan_chains}]
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set piece [lrange $path [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]]
@@ -68,6 +92,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     reconnect [$partition findITerm "scan_in\[$chain\]"] [driven_net $block $driver "scan_link_${chain}_[$partition getName]"]
     set driver [$partition findITerm "scan_out\[$chain\]"]
   }
+  if {[llength $partitions]} {
+    set terminal [lindex $terminals $chain]
+    reconnect [$terminal findITerm SI] [driven_net $block $driver "scan_terminal_${chain}"]
+    set driver [$terminal findITerm QN]
+    lappend order $terminal
+  }
   reconnect [$block findBTerm "scan_out\[$chain\]"] [driven_net $block $driver "scan_out\[$chain\]"]
 
   set first [expr {[llength $order] ? [[lindex $order 0] getName] : "-"}]
@@ -80,8 +110,51 @@ puts "FIGURE scan_chain_flops [llength $flops]"
 
 # PORT BUFFERS
 # After stitching, so that the scan ports get theirs too. The clock is left
-# to the tree.
+# to the tree. buffer_ports skips an input whose only load is a buffer
+# already, and the timing-driven placer had put such a repeater 145 um from
+# upd_delay[0] in the partition (372 ps of slew at SS, run P11). Every input
+# without a buffer at its pin therefore gets one there. The buffers are not
+# marked dont_touch, since repair then cannot buffer the nets around them
+# (RSZ-3006 at an output buffer, run P12).
 buffer_ports
+set port_reach [ord::microns_to_dbu 10.0]
+set port_buffers 0
+set added_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] eq "clk" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set beside {}
+  set loads {}
+  set first_load NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [location $inst] x y
+    if {[string match BUF* [[$inst getMaster] getName]] && abs($x - $pin_x) + abs($y - $pin_y) < $port_reach} {
+      lappend beside $inst
+    }
+    if {[$iterm isInputSignal]} {
+      lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      set first_load $iterm
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT" && ![llength $beside] && [llength $loads]} {
+    set name port_buffer_$added_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $loads] \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name $name -net_name ${name}_out
+    lappend beside [[[$first_load getNet] getFirstOutput] getInst]
+    puts "$name at [$bterm getName]"
+    incr added_buffers
+  }
+  incr port_buffers [llength $beside]
+}
+puts "FIGURE port_buffers $port_buffers"
+puts "FIGURE port_buffers_added $added_buffers"
 
 # LEGALISATION
 # The database that CI checks is legal, so no cell overlaps a keep-out that

@@ -53,6 +53,9 @@ set sram_strap_pitch 1.08
 # PLACEMENT
 set asynchronous_inputs {}
 set place_density 0.62
+# The delay updates run 150 um from the north pins to the delay lines in the
+# south corners, so long wires get repeaters as at the top.
+set max_wire_length 80
 set scan_chains 8
 
 # CLOCK TREE

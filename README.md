@@ -130,8 +130,9 @@ cores, longer than the 20 minutes aimed at.
 | `make bumps` | the top's bump feed points for the IR check, from its power grid |
 
 A stage is redone only when the content of its inputs changes. `build/` may be
-a link to a cache folder. Stages run on `NUM_CORES` threads (8 by default);
-runs P11 and T8 used 10 to 12.
+a link to a cache folder. Every stage runs on 7 threads (`NUM_CORES`, pinned
+in the Makefile), so that two levels fit side by side and a rebuild repeats
+the recorded figures; runs P11 and T8 used 10 to 12.
 
 The stages of each level are synthesis, floorplan, scan, power grid, global
 and detailed placement, clock tree, global route (with repair and useful
