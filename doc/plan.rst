@@ -268,8 +268,10 @@ above:
 - ``D' = min(max(D + step, D_MIN), D_MAX)``
 
 The clamp takes a filter stage of its own, so every update leaves the filter
-one cycle later than in the base revision. A preset cancels an update of its
-subarray in any of the four stages, as in the base revision.
+one cycle later than in the base revision. Presets cancel updates as in the
+base revision. An update that has reached the delay write when the preset
+arrives is sent, and the preset follows it, so the preset's delay is the
+last one that the partition takes.
 
 Delay presets. A preset of subarray s sets D to the preset value (limited to
 D_MIN..D_MAX), clears I, and is sent to the partition like any update. The
