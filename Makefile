@@ -369,3 +369,37 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# REVISIONS
+# A revision's sources are a copy of the frozen ones with its patches applied
+# in name order, and revision C starts from revision B's tree. A patch that
+# misses or needs fuzz stops the build.
+REV_B ?= build/rev_b
+REV_C ?= build/rev_c
+REV_SOURCES := $(sort $(shell find rtl tb tests -type f))
+REV_B_PATCHES := $(sort $(wildcard eco/rev_b/*.patch))
+REV_C_PATCHES := $(sort $(wildcard eco/rev_c/*.patch))
+APPLY_PATCH := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
+
+$(eval $(call inputs_rule,$(REV_B)/src.inputs,$(REV_SOURCES) $(REV_B_PATCHES)))
+$(REV_B)/src/patches.txt: $(REV_B)/src.inputs
+	test -n "$(REV_B_PATCHES)"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb tests $(@D)
+	for file in $(REV_B_PATCHES); do $(APPLY_PATCH) -d $(@D) < $$file || exit 1; done
+	printf '%s\n' $(REV_B_PATCHES) > $@
+
+$(eval $(call inputs_rule,$(REV_C)/src.inputs,$(REV_B)/src.inputs $(REV_C_PATCHES)))
+$(REV_C)/src/patches.txt: $(REV_C)/src.inputs $(REV_B)/src/patches.txt
+	test -n "$(REV_C_PATCHES)"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(REV_B)/src/rtl $(REV_B)/src/tb $(REV_B)/src/tests $(@D)
+	for file in $(REV_C_PATCHES); do $(APPLY_PATCH) -d $(@D) < $$file || exit 1; done
+	cat $(REV_B)/src/patches.txt > $@
+	printf '%s\n' $(REV_C_PATCHES) >> $@
+
+.PHONY: rev-b-src rev-c-src
+rev-b-src: $(REV_B)/src/patches.txt
+rev-c-src: $(REV_C)/src/patches.txt
