@@ -304,6 +304,7 @@ SIGNOFF_STEPS := \
   "signoff run signoff/ulc_top.toml -j $(NUM_CORES)" \
   "$(MAKE) --no-print-directory scan-shift" \
   "$(MAKE) --no-print-directory four-state" \
+  "$(MAKE) --no-print-directory four-state-netlist" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory clock-report" \
   "$(MAKE) --no-print-directory check-targets" \
@@ -320,12 +321,14 @@ signoff:
 
 # OWN SIMULATIONS
 # A scan shift through every chain of each level's final netlist, and a short
-# four-state run of the RTL. Each must also fail on its bad input, for the
-# reason that it states.
+# four-state run of the RTL and of the final netlists. Each must also fail on
+# its bad input, for the reason that it states.
 SCAN_SHIFT := $(PYTHON_EXE) scripts/scan_shift.py --jobs $(NUM_CORES)
 SIM_LOGS ?= build/sim
+NETLIST_TOP ?= $(TOP)/final.v
+NETLIST_PAIR ?= $(PAIR)/final.v
 
-.PHONY: scan-shift four-state sim-bad-inputs
+.PHONY: scan-shift four-state four-state-netlist sim-bad-inputs
 scan-shift:
 	$(SCAN_SHIFT) ulc_pair --netlist $(PAIR)/final.v --chains $(PAIR)/scan_chains.txt \
 	  --work $(SIM_LOGS)/scan_shift_pair
@@ -336,18 +339,28 @@ scan-shift:
 four-state:
 	WORK=$(SIM_LOGS)/four_state scripts/four_state.sh
 
+four-state-netlist:
+	WORK=$(SIM_LOGS)/four_state_netlist scripts/four_state.sh --netlist $(NETLIST_TOP) $(NETLIST_PAIR)
+
 sim-bad-inputs:
 	mkdir -p $(SIM_LOGS)
-	if $(SCAN_SHIFT) ulc_pair --netlist $(PAIR)/final.v --chains tests/cases/ulc_pair_scan_chains_wrong_length.txt \
-	  --work $(SIM_LOGS)/scan_shift_bad > $(SIM_LOGS)/scan_shift_bad.log 2>&1; then \
-	  echo "FAIL: the scan shift passed a chain list whose lengths do not match the netlist"; exit 1; \
-	fi
-	grep -m 1 'FAIL: .* measured length' $(SIM_LOGS)/scan_shift_bad.log
+	for mode in length parity; do \
+	  if $(SCAN_SHIFT) ulc_pair --netlist $(PAIR)/final.v --chains $(PAIR)/scan_chains.txt --corrupt $$mode \
+	    --work $(SIM_LOGS)/scan_shift_bad > $(SIM_LOGS)/scan_shift_bad_$$mode.log 2>&1; then \
+	    echo "FAIL: the scan shift passed a chain list with a wrong $$mode"; exit 1; \
+	  fi; \
+	  grep -m 1 '^  chain 0 .* FAIL: .* measured length' $(SIM_LOGS)/scan_shift_bad_$$mode.log; \
+	done
 	if WORK=$(SIM_LOGS)/four_state_bad scripts/four_state.sh $$(cat tests/cases/four_state_without_reset.args) \
 	  > $(SIM_LOGS)/four_state_bad.log 2>&1; then \
 	  echo "FAIL: the four-state run passed without a reset"; exit 1; \
 	fi
 	grep '^FOUR STATE FAIL: .* is x' $(SIM_LOGS)/four_state_bad.log
+	if WORK=$(SIM_LOGS)/four_state_netlist_bad scripts/four_state.sh --netlist $(NETLIST_TOP) $(NETLIST_PAIR) \
+	  $$(cat tests/cases/four_state_netlist_short_reset.args) > $(SIM_LOGS)/four_state_netlist_bad.log 2>&1; then \
+	  echo "FAIL: the netlist four-state run passed a reset of 4 cycles"; exit 1; \
+	fi
+	grep '^FOUR STATE FAIL: layer[01]_valid is x in cycle [0-9]*, 0 cycles after' $(SIM_LOGS)/four_state_netlist_bad.log
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts

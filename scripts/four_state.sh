@@ -6,6 +6,25 @@ work=${WORK:-build/four_state}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p "$work"
 
+# --netlist TOP PAIR runs the final netlists of both levels instead of the RTL.
+top_netlist=
+pair_netlist=
+if [ "${1:-}" = "--netlist" ]; then
+  if [ $# -lt 3 ]; then
+    echo "FAIL: --netlist needs the top's and the partition's netlist"
+    exit 1
+  fi
+  top_netlist=$2
+  pair_netlist=$3
+  shift 3
+  for netlist in "$top_netlist" "$pair_netlist"; do
+    if [ ! -f "$netlist" ]; then
+      echo "FAIL: $netlist does not exist"
+      exit 1
+    fi
+  done
+fi
+
 # MODELS
 # The kit's SRAM models OR each write into the old word and hold a specify
 # block that Icarus cannot parse, so the copies write plainly and drop it.
@@ -38,10 +57,38 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 MODEL
 
+memories=(rtl/models/fakeregfile_128x64.v "$work/fakeram_256x64.v" "$work/fakeram7_256x32.v")
+
+# DESIGN
+# The RTL run takes a few seconds, so a minute means a hang. The netlist run
+# takes about three minutes.
+design=(rtl/common/*.sv rtl/pair/*.sv rtl/top/*.sv "$work/clock_gate.v")
+time_limit=60
+if [ -n "$top_netlist" ]; then
+  # Cell models of the scan shift, from the kit's Liberty
+  mkdir -p "$work/cells"
+  if ! cells=$(${PYTHON_EXE:-python3} - "$work/cells" "$platform" "$top_netlist" "$pair_netlist" "${memories[@]}" <<'MODELS'
+import sys
+
+sys.path.insert(0, "scripts")
+import scan_shift
+
+work, platform, top, pair, *memories = sys.argv[1:]
+models = scan_shift.cell_models(work, platform)
+stubs, _ = scan_shift.physical_cells(work, [top, pair], models + memories)
+print(" ".join(models + [stubs]))
+MODELS
+  ); then
+    echo "FAIL: no cell models for $top_netlist and $pair_netlist"
+    exit 1
+  fi
+  read -r -a design <<< "$top_netlist $pair_netlist $cells"
+  time_limit=1200
+fi
+
 # BUILD
 if ! iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb \
-    rtl/common/*.sv rtl/pair/*.sv rtl/top/*.sv rtl/models/fakeregfile_128x64.v \
-    "$work/fakeram_256x64.v" "$work/fakeram7_256x32.v" "$work/clock_gate.v" \
+    "${design[@]}" "${memories[@]}" \
     tests/four_state/four_state_tb.sv > "$work/build.log" 2>&1; then
   grep -v 'sorry: constant selects' "$work/build.log" | tail -n 20
   echo "FAIL: Icarus could not build the design, see $work/build.log"
@@ -49,8 +96,7 @@ if ! iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb \
 fi
 
 # RUN
-# The run takes a few seconds, so a minute means a hang.
-timeout 60 vvp -n "$work/four_state.vvp" "$@" > "$work/run.log" 2>&1
+timeout $time_limit vvp -n "$work/four_state.vvp" "$@" > "$work/run.log" 2>&1
 status=$?
 grep -v -e '^VCD info' -e '$finish called' "$work/run.log"
 if [ $status -ne 0 ]; then

@@ -69,6 +69,34 @@ def read_chains(path):
     return chains
 
 
+# A wrong chain list for the bad-input case, derived from the real one so that
+# it stays wrong whatever the lengths are. The length mode moves one flop from
+# chain 1 to chain 0, which keeps the flop count right, so only the shift can
+# find it. The parity mode flips the inversion of chain 0.
+def corrupt_chains(source, mode, path):
+    with open(source) as report:
+        lines = [line.rstrip("\n") for line in report]
+    edits = {}
+    for number, line in enumerate(lines):
+        match = CHAIN_LINE.match(line.strip())
+        if match and int(match.group(1)) in (0, 1):
+            edits[int(match.group(1))] = (number, int(match.group(2)), int(match.group(3)))
+    if sorted(edits) != [0, 1] or edits[1][1] < 1:
+        sys.exit(f"{source}: chains 0 and 1 are needed to derive a wrong list")
+    if mode == "length":
+        changes = {0: (edits[0][1] + 1, edits[0][2]), 1: (edits[1][1] - 1, edits[1][2])}
+    else:
+        changes = {0: (edits[0][1], 1 - edits[0][2])}
+    for chain, (flops, inverting) in changes.items():
+        number = edits[chain][0]
+        lines[number] = re.sub(r" flops \d+ inverting [01] ", f" flops {flops} inverting {inverting} ",
+                               lines[number], count=1)
+        print(f"wrong chain list: chain {chain} listed with {flops} flops, inverting {inverting}")
+    with open(path, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    return path
+
+
 # At the top, chain k runs through the top's own segment and then through
 # chain k of each partition in turn.
 def chain_targets(level_chains, partition_chains):
@@ -201,6 +229,8 @@ def main():
     parser.add_argument("--partition-chains", help="ulc_pair scan_chains.txt, for the top")
     parser.add_argument("--work", help="build folder (default build/scan_shift/LEVEL)")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--corrupt", choices=("length", "parity"),
+                        help="shift against a wrong copy of --chains, which must fail")
     arguments = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -219,7 +249,10 @@ def main():
             sys.exit(f"FAIL: {path} does not exist")
 
     # CHAINS
-    level_chains = read_chains(arguments.chains)
+    chains = arguments.chains
+    if arguments.corrupt:
+        chains = corrupt_chains(chains, arguments.corrupt, os.path.join(work, f"scan_chains_{arguments.corrupt}.txt"))
+    level_chains = read_chains(chains)
     partition_chains = read_chains(arguments.partition_chains) if arguments.partition_chains else None
     targets = chain_targets(level_chains, partition_chains)
     on_chains = sum(flops for flops, _ in targets)
