@@ -363,22 +363,54 @@ sim-bad-inputs:
 	grep '^FOUR STATE FAIL: layer[01]_valid is x in cycle [0-9]*, 0 cycles after' $(SIM_LOGS)/four_state_netlist_bad.log
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed, and the last line counts
-# them. signoff's --only and --early runs end PARTIAL at best, with exit 0.
-CI_STEPS := \
-  "signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_top" \
-  "signoff run signoff/ulc_pair.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_pair" \
-  "$(MAKE) --no-print-directory ci-flow" \
-  "signoff run signoff/ulc_pair.toml --early $(PAIR)/5_global_place.odb -j 8 --out build/signoff/ci_early_pair" \
-  "$(MAKE) --no-print-directory synth-top" \
-  "signoff run signoff/ulc_top.toml --early $(TOP)/1_synth.v -j 8 --out build/signoff/ci_early_top"
+# The steps run side by side, each with its own threads, log and result, and
+# a failed step stops only the step that needs its output. The last line
+# counts them. signoff's --only and --early runs end PARTIAL at best, with
+# exit 0.
+#
+# The partition's flow is the longest chain, so it and its early run keep
+# NUM_CORES. The top's mutants take most of the other cores, and the short
+# steps share the rest of the 15.
+CI_RUNS ?= build/signoff
+CI_LOGS = $(CI_RUNS)/ci_logs
+CI_TOP_THREADS ?= 8
+CI_PAIR_THREADS ?= 2
+CI_EARLY_TOP_THREADS ?= 2
 
-.PHONY: ci
+CI_STEPS := top pair flow early-pair synth-top early-top
+CI_STEP_top = signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_THREADS) --out $(CI_RUNS)/ci_top
+CI_STEP_pair = signoff run signoff/ulc_pair.toml --only lock,design,bench,coverage -j $(CI_PAIR_THREADS) --out $(CI_RUNS)/ci_pair
+CI_STEP_flow = $(MAKE) --no-print-directory ci-flow
+CI_STEP_early-pair = signoff run signoff/ulc_pair.toml --early $(PAIR)/5_global_place.odb -j $(NUM_CORES) --out $(CI_RUNS)/ci_early_pair
+CI_STEP_synth-top = $(MAKE) --no-print-directory synth-top
+CI_STEP_early-top = signoff run signoff/ulc_top.toml --early $(TOP)/1_synth.v -j $(CI_EARLY_TOP_THREADS) --out $(CI_RUNS)/ci_early_top
+
+CI_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
+ci-step-early-pair: ci-step-flow
+ci-step-early-top: ci-step-synth-top
+
+.PHONY: ci $(CI_TARGETS)
+$(CI_TARGETS): ci-step-%:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	if $(CI_STEP_$*) > $(CI_LOGS)/$*.log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "=== $(CI_STEP_$*)"; \
+	cat $(CI_LOGS)/$*.log; \
+	echo "$$result $* in $$(($$(date +%s) - start)) s" | tee $(CI_LOGS)/$*.result; \
+	test $$result = passed
+
+# A step without a result counts as failed, since it did not run.
 ci:
+	rm -rf $(CI_LOGS)
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(words $(CI_STEPS)) $(CI_TARGETS) || true
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  if grep -q '^passed' $(CI_LOGS)/$$step.result 2>/dev/null; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  cat $(CI_LOGS)/$$step.result 2>/dev/null || echo "NOT RUN $$step"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -114,8 +114,11 @@ The scan shift's bad-input case matches today's chain lengths only.
 on the top and `--only lock,design,bench,coverage` on the partition, the
 partition's flow through global placement with the floorplan check (and that
 check failing on two bad settings files), `signoff run --early` on the placed
-partition and on the synthesised top. It takes about half an hour on 8
-cores, longer than the 20 minutes aimed at.
+partition and on the synthesised top. The steps run side by side, each on its
+own threads; only the early runs wait for the database they read. From a
+clean copy it took 685 s with the steps held to 5 threads in all; the
+partition's synthesis and global placement, about 500 s together, set the
+length.
 
 ## Building
 
