@@ -365,6 +365,7 @@ Partition timing:
 - ``err_valid`` is high for one cycle, in cycle a + 3, where a is the cycle in
   which the correlators hold the sums that include the last chip (one cycle
   after that sample is in the interpolator output register). The top sends the
-  update of subarray s at the partition pins in cycle a + 10 + s.
+  update of subarray s at the partition pins in cycle a + 10 + s (a + 11 + s
+  in revisions B and C).
 - The partial sums of an interpolated sample in the output register in cycle t
   are at the pins in cycle t + 3.

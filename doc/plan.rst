@@ -318,7 +318,9 @@ Loop latency
 
 The requirement is at most 24 cycles from the cycle in which the last pilot
 chip is accumulated to the cycle in which every interpolator forms its window
-with the new delay. With a the cycle in which the correlator takes in the last
+with the new delay. In revision C the last chip of a window may be skipped,
+and the count then starts in the cycle in which the correlator takes in that
+chip, accumulated or skipped. With a the cycle in which the correlator takes in the last
 chip (one cycle after that sample is in the interpolator output register):
 
 .. list-table::
@@ -403,7 +405,8 @@ Loop filter:
   in the same cycle. Only its send to the partition waits, while the filter
   works through a window's errors (cycles e + 1 to e + 10). With the filter
   idle, a preset whose strobe reaches the filter in cycle p is at the
-  partition pins in cycle p + 6; the worst case is p + 23.
+  partition pins in cycle p + 6; the worst case is p + 23 (p + 7 and p + 24
+  in revisions B and C).
 - An error counts as arriving after a preset only if its ``err_valid`` reaches
   the filter in a later cycle. A preset that arrives in the cycle in which its
   own subarray's update is sent stays pending, so the newer value is sent
