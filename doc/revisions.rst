@@ -18,9 +18,14 @@ when a base file or a patch changes. The design files
 
 Each ECO may add or move at most 250 cells at each level. New flops join
 existing clock leaf nets and scan chains, and no clock buffer or clock gate is
-added, removed or changed. Register
-names below are those of the base netlists (runs P11 and T8), relative to
-``u_loop/u_filter`` at the top and to ``g_stream[s]`` in the partition.
+added, removed or changed. Register names below are those of the base netlists
+(runs P11 and T8), relative to ``u_loop/u_filter`` at the top and to
+``g_stream[s]`` in the partition.
+
+Each new flop is placed beside a neighbour flop of the base database, and its
+leaf is the net on that neighbour's clock pin, read from the routed database
+(``final.odb`` of P11 and T8) rather than from its name. The register counts
+in the tables below are read the same way.
 
 Revision B: update clamp
 ------------------------
@@ -61,7 +66,7 @@ where its value and the clamp are known, and the delay in stage 4. A preset
 that arrives in stage 3 wins the integral write and is pending in time to
 cancel the delay write, so the two banks stay consistent. The step that enters
 stage 4 is 9 bits wide and already zero for a preset send, so the update path
-loses the base's gating cell.
+loses the base's step gating.
 
 We looked at three other places for the stage:
 
@@ -94,26 +99,59 @@ Registers
    * - ``stage3_valid``
      - unchanged (from ``stage2_valid``); it now marks an update in stage 4,
        and the busy term that holds back a preset send is unchanged
+   * - ``stage2_send``, ``pending``
+     - a send also waits while ``emit_valid`` is set for the subarray that it
+       would send (``emit_subarray`` against the lowest pending subarray)
 
 .. list-table:: New registers, plain flops on ``clk``
    :header-rows: 1
 
    * - register
      - input
-     - beside (leaf nets in run T8)
-   * - ``stage3_step[8:0]``
+     - neighbour
+     - leaf in run T8
+     - registers on the leaf
+   * - ``stage3_step[0]`` to ``[3]``, ``[5]``
      - clamped delta, zero when ``stage2_valid`` is low
-     - ``stage2_delta`` (``clkdelay_645_clk``, ``_668_``, ``_690_``,
-       ``_703_``)
+     - ``stage2_delta``, same bit
+     - ``clkdelay_645_clk``
+     - 20 to 25
+   * - ``stage3_step[4]``
+     - as above
+     - ``stage2_delta[4]``
+     - ``clkdelay_668_clk``
+     - 20 to 21
+   * - ``stage3_step[6]`` to ``[8]``
+     - as above
+     - ``stage2_delta[8]``, ``[9]``
+     - ``clkdelay_690_clk``
+     - 20 to 23
    * - ``stage3_subarray[2:0]``
      - ``stage2_subarray``
-     - ``stage2_subarray`` (``clkdelay_940_clk``, ``clkdelay_902_clk``)
-   * - ``stage3_skip``
-     - ``stage2_skip``
-     - ``stage2_skip`` (``clkdelay_936_clk``)
+     - ``emit_subarray``, same bit
+     - ``clkdelay_902_clk``
+     - 20 to 24, with ``stage3_send``
    * - ``stage3_send``
      - ``stage2_send``, synchronous reset
-     - ``stage2_send`` (``clkdelay_902_clk``)
+     - ``stage2_send``
+     - ``clkdelay_902_clk``
+     -
+   * - ``stage3_skip``
+     - ``stage2_skip``
+     - ``stage2_skip``
+     - ``clkdelay_936_clk``
+     - 20 to 21
+
+Every ungated leaf within 20 um of the filter's stage-2 registers already
+drives 20 registers, the tree's cluster size, except ``clkdelay_940_clk``
+(12). That leaf launches ``stage3_delay[4]``, which keeps only 2.1 ps in T8
+(see Update path timing below), and ``clkdelay_939_clk`` launches
+``stage3_delay[1]`` with 16.5 ps, so neither takes a new flop. Each added
+flop (0.46 fF of clock pin and a short stub) delays its leaf by about 0.9 ps
+and adds about 2 ps of slew at SS, from STA of the leaf drivers with the load
+added. The five leaves start at 46 to 53 ps of slew. ``stage3_step[6]`` and
+``[7]`` go to ``clkdelay_690_clk`` rather than beside their own bits, so that
+``clkdelay_668_clk``, which launches bit 4, takes one flop only.
 
 No clock gate is added. The enables of 16 existing gates change, while their
 cells and clock nets stay:
@@ -126,12 +164,159 @@ Presets
 ~~~~~~~
 
 The filter is busy in the same cycles as in the base (e + 1 to e + 10 for a
-window whose errors arrive in cycle e). Every send takes one more cycle, so a
-preset reaches the partition pins in cycle p + 7 with the filter idle, and in
-p + 24 at worst (base p + 6 and p + 23). A preset that reaches the filter while
-the update of its subarray is in stage 1, 2 or 3 cancels it. In stage 4 the
-update is written and sent, and the preset then overwrites the state and is
-sent after it, as in the base's stage 3.
+window whose errors reach the filter in cycle e). Subarray s is in stage 1 in
+cycle e + s, writes its delay in stage 4 in e + s + 3 and reaches the partition
+pins in e + s + 7, which is a + 11 + s. Every send takes one more cycle than in
+the base, so a preset reaches the pins in cycle p + 7 with the filter idle, and
+in p + 24 at worst, with seven presets of lower subarrays queued behind a
+window (base p + 6 and p + 23).
+
+.. list-table:: A preset of subarray s that reaches the filter in cycle p
+   :header-rows: 1
+
+   * - p
+     - at the partition
+     - state of s afterwards
+   * - before e
+     - the error of s in this window is discarded, and the preset is sent
+       when the filter is idle
+     - D is the preset, I is zero
+   * - e to e + s + 2 (stages 1 to 3)
+     - the update is cancelled, and the preset is sent after the window
+     - D is the preset, I is zero, the next error of s is discarded
+   * - e + s + 3 (stage 4, the delay write) or later
+     - the update is sent, and the preset follows it
+     - as above
+
+In stage 3 the preset wins the integral write in its own cycle, and from the
+next cycle the pending bit blocks the stage-4 delay write and ``emit_valid``,
+so the update that read the old delay never reaches the pins. In stages 1 and
+2 the pending bit blocks both writes. A preset that arrives in the cycle of
+its own subarray's send stays pending and is sent again. Since the delay is
+read one cycle after the send, that first send already carries it.
+
+Spacing at the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition needs two updates of one stream at least F - 3 cycles apart,
+4 at order 2, so that the effective weight table does not rewrite an entry
+that a sample of the older delay still selects (specification, section
+Weights and phase rotation). A large step's refill takes three cycles and is
+covered by the same figure. The 8 cycles of the specification's detailed
+behaviour are F - 3 at order 4, not a need of the order-2 partition. We drove
+``ulc_stream_weights`` alone at order 2 with two phasor updates 1 to 8 cycles
+apart, for both raw banks and both delay tags. At 1 to 3 cycles, 1 to 5 weight
+selections of the stream took the other delay's phase, and at 4 to 8 cycles
+none did.
+
+Two updates of one stream come closer than 8 cycles only when a preset meets
+something else of its own subarray:
+
+- A preset that reaches the filter in the delay-write cycle of its subarray's
+  update, or just after it, is sent after the window. Its send reaches the pins
+  10 - s cycles after the update for s = 3 to 6 (7 down to 4 cycles). For
+  subarray 7 the send would come 3 cycles after the update, so revision B
+  holds a send for one cycle while its own subarray's update is in the output
+  register (``emit_valid``), which makes it 4. This costs a 3-bit compare and
+  one more term in the send condition, about five cells, and no register.
+- Two presets of one subarray reach the pins as far apart as they reached the
+  filter, as long as the filter is idle. When the first one is held by a
+  window, it is sent up to 18 cycles after it arrived. A second preset that
+  arrives in that send's cycle or the next one is sent 1 or 2 cycles after it.
+  Presets of one subarray at least 20 cycles apart avoid this in revision B,
+  and at least 21 cycles apart in the base, where the delay is read in the
+  send cycle itself. This is a rule for the sender, which the interface
+  notes do not state yet.
+
+With that rule, revision B keeps every update of one stream at least 4 cycles
+after the previous one. The base gives 3 cycles for subarray 7 when its preset
+meets the update's delay write or the cycle after, and stays as it is.
+
+Update path timing
+~~~~~~~~~~~~~~~~~~
+
+In T8 the delay update ends at ``emit_delay[11]`` with -0.2 ps at SS. That path
+starts at ``stage2_valid``, whose output goes through a ``BUFx6f`` (22 inputs)
+and a ``BUFx4`` behind it (30 inputs) to the 52 adder cells in which
+synthesis merged the step gating. The operands launch with these margins in
+T8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launched by
+     - worst slack to ``emit_delay``
+   * - ``stage2_valid`` (step gating)
+     - -0.2 ps
+   * - ``stage2_delta[4]``, ``stage2_delay[4]``
+     - 2.0 ps, 2.1 ps
+   * - ``stage2_delay[1]``, ``stage2_delta[1]``
+     - 16.5 ps, 26.7 ps
+   * - ``stage2_delta[0]``, ``[5]``, ``[6]``, ``[7]``
+     - 33.0 to 39.6 ps
+   * - ``stage2_delta[8]`` to ``[16]``
+     - 92.0 to 267.7 ps
+
+In revision B the step arrives already zeroed, so the gating input of those 52
+cells is constant. The ECO ties it and lets each cell reduce to a function of
+its other inputs, which removes the -0.2 ps path and both buffers. The
+operands move from ``stage2_delta`` to ``stage3_step``:
+
+- ``stage3_step[k]`` for k = 0 to 7 is placed at the centroid of the adder
+  inputs that ``stage2_delta[k]`` drove (x 125 to 133 um, y 207 to 215 um,
+  next to the ``stage2_delta`` flops), and drives exactly those inputs, so each
+  launches as its base bit did. Bit 4 is the one to watch, at 2.0 ps.
+- ``stage3_step[8]`` replaces bits 8 to 16, about 45 adder inputs in a
+  region of 10 by 9 um. Its flop drives two ``BUFx6f_ASAP7_75t_L``, one at the
+  centroid of the inputs of bits 8 to 12 and one at that of bits 13 to 16, the
+  same cell and about the same load as the base's ``BUFx6f`` gating buffer
+  (22 inputs). A buffer and its wire cost about 50 ps, inside the 92 ps that
+  these bits kept in T8.
+- ``stage3_delay`` is the base's ``stage2_delay`` flops, kept in place with
+  their leaves, so their paths to ``emit_delay`` are unchanged.
+
+The clock tree is frozen, so no useful skew is available. The check is STA at
+SS with extraction on the revision B database.
+
+At module level (``ulc_loop_filter`` synthesised alone with the top's
+settings, SS, no wires) the paths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cells, flop included
+     - arrival
+   * - base: ``stage2_valid`` or ``stage2_delta`` to ``emit_delay``
+     - 26
+     - 716 to 720 ps
+   * - revision B: ``stage3_step`` or ``stage3_delay`` to ``emit_delay``
+     - 21 to 22
+     - 631 to 700 ps
+   * - revision B: ``stage2_delta`` to ``stage3_step`` (clamp)
+     - 6
+     - 253 ps
+   * - revision B: ``emit_subarray`` to ``stage2_send`` (send hold)
+     - 5
+     - 236 ps
+
+The two revision B figures for the update come from two runs that differ only
+in the send hold, which shows the spread of the mapping rather than a change
+in the logic.
+
+Integral saturation
+~~~~~~~~~~~~~~~~~~~
+
+In revision B the integral's saturation can no longer act. The integral starts
+at zero after reset and after a preset, and it changes only with an unclamped
+update, where ``|prop + (I' >>> 8)| <= 128``. The proportional term has the
+sign of e, so for e > 0 we get ``I' <= 128 * 256 + 255 = 33,023``, for e < 0
+``I' >= -32,768``, and the other bound holds because ``I' = I + e * ki`` moves
+away from it. The integral therefore stays within -32,768 to 33,023, and the
+largest ``e * ki`` (2,048 x 255 = 522,240) keeps the sum far below 2^23. The
+overflow branch of ``integral_next`` and ``delta_limited`` are unreachable,
+which is the reason for their coverage exclusions and for mutants there that
+no test can kill.
 
 Cost
 ~~~~
@@ -177,6 +362,9 @@ Counted as fan-in cones in the revision netlist:
    * - integral gate enables
      - 76, of which about 2 new
      - one term added
+   * - send hold (``emit_subarray`` against the lowest pending subarray)
+     - about 5
+     - new
    * - delay update (``emit_delay``)
      - 175
      - kept, step operand rewired
@@ -184,17 +372,13 @@ Counted as fan-in cones in the revision netlist:
      - 299
      - kept, select rewired
 
-With the update and the read multiplexer kept in place, the ECO adds about 70
-cells at the top (14 flops among them), and at most about 210 if every small
-cone above is copied whole. Copying the update and read cones as well would
-take about 680 and break the limit of 250.
-
-The new logic is six cells deep on the loop path (``stage2_delta`` to
-``stage3_step``) and arrives at 249 ps of 889 at SS in module synthesis,
-without wires. The update maps to 19 cells and 652 ps there, against 22 cells
-and 599 ps in the base, which is the spread of the mapping rather than of the
-logic. The ECO should keep the base's update cells, less the gating cell, and
-not take the resynthesised cone.
+With the update and the read multiplexer kept in place, the ECO adds about 75
+cells at the top (14 flops and the two sign-bit buffers among them), and at
+most about 215 if every small cone above is copied whole. Copying the update
+and read cones as well would take about 680 and break the limit of 250. The
+ECO keeps the base's update cells, less the gating, and does not take the
+resynthesised cone, whose depth moves with the mapping (see Update path
+timing).
 
 Loop latency
 ~~~~~~~~~~~~
@@ -240,6 +424,12 @@ The RTL change is one term in the accumulate enable of ``ulc_correlator``
 clears the sums, since the clear does not depend on the term. The term adds
 no stage, so the loop latency stays at 21.
 
+The last-chip marker snaps the sums whether or not the last chip's sample is
+accumulated, so the error leaves the partition in the same cycle either way.
+The loop latency therefore counts from the cycle in which the correlator takes
+in the window's last chip, accumulated or skipped. Counted from the last chip
+actually accumulated, a burst that skips the last four chips would read 25.
+
 The flag pipeline is already in the base RTL: the window's overrange bits,
 ``tap_ovr`` in the tap register, ``ovr[1:6]`` in ``ulc_farrow`` beside
 ``valid[1:6]``, and ``corr_y_ovr`` in the correlators' copy of the output
@@ -253,23 +443,70 @@ still in the base netlist, with no load.
 
    * - register
      - input
-     - beside (leaf nets in run P11, streams 0 and 1)
+     - neighbour
    * - ``u_front.u_farrow.ovr[1]`` to ``ovr[6]``
      - ``tap_ovr``, then the previous stage
-     - ``u_front.u_farrow.valid[k]``, same k (``clknet_leaf_115, 109, 110,
-       107, 106, 104`` and ``clknet_leaf_110, 108, 108, 107, 106, 106``)
+     - ``u_front.u_farrow.valid[k]``, same k
    * - ``u_front.corr_y_ovr``
      - ``ovr[6]``
-     - ``u_front.corr_y_valid`` (``clknet_leaf_27_clk_regs``,
-       ``clknet_leaf_16_clk_regs``)
+     - ``u_front.corr_y_valid``
 
-That is 2N + 3 = 7 flops a stream at order 2. No clock gate is added. The
-enable of each stream's ``u_correlator.u_sums_gate`` gains the term, and so
-does the data path that clears the sums, because both read the accumulate
-term.
-``corr_y_valid`` feeds only the correlator, so the ECO can insert the term on
-its output net (one or two cells a stream) and leave everything after it as
-it is.
+That is 2N + 3 = 7 flops a stream at order 2. Their leaves in run P11, all
+ungated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf
+     - stream 0
+     - stream 1
+     - registers on the leaf
+   * - ``clknet_leaf_115_clk_regs``
+     - ``ovr[1]``
+     -
+     - 20 to 21
+   * - ``clknet_leaf_109_clk_regs``
+     - ``ovr[2]``
+     -
+     - 20 to 21
+   * - ``clknet_leaf_110_clk_regs``
+     - ``ovr[3]``
+     - ``ovr[1]``
+     - 17 to 19
+   * - ``clknet_leaf_108_clk_regs``
+     -
+     - ``ovr[2]``, ``ovr[3]``
+     - 20 to 22
+   * - ``clknet_leaf_107_clk_regs``
+     - ``ovr[4]``
+     - ``ovr[4]``
+     - 20 to 22
+   * - ``clknet_leaf_106_clk_regs``
+     - ``ovr[5]``
+     - ``ovr[5]``, ``ovr[6]``
+     - 20 to 23
+   * - ``clknet_leaf_104_clk_regs``
+     - ``ovr[6]``
+     -
+     - 20 to 21
+   * - ``clknet_leaf_27_clk_regs``
+     - ``corr_y_ovr``
+     -
+     - 20 to 21
+   * - ``clknet_leaf_16_clk_regs``
+     -
+     - ``corr_y_ovr``
+     - 20 to 21
+
+Every neighbour's leaf but ``clknet_leaf_110_clk_regs`` already holds the
+tree's 20 registers. The partition's leaf drivers with the added load are
+checked by the ECO's own timing and slew reports.
+
+No clock gate is added. The enable of each stream's
+``u_correlator.u_sums_gate`` gains the term, and so does the data path that
+clears the sums, because both read the accumulate term. ``corr_y_valid``
+feeds only the correlator, so the ECO can insert the term on its output net
+(one or two cells a stream) and leave everything after it as it is.
 
 .. list-table:: Synthesis of ``ulc_pair`` with the partition's settings
    :header-rows: 1
@@ -293,8 +530,35 @@ it is.
 
 The new flops take 12 inverters in the module netlist, since the kit's flops
 have only an inverting output. The ECO therefore adds about 30 cells to each
-partition. The top has no RTL change in revision C and takes the partition's
-new views.
+partition.
+
+What the top redoes
+~~~~~~~~~~~~~~~~~~~
+
+The top has no RTL change in revision C, but it takes the partition's new
+views, so its revision C database is not revision B's. On it we redo:
+
+- ``partition_port_latency``, read again from the routed revision C partition
+  at SS, and the top's clock report against it;
+- flat timing across the hierarchy with the revision C partition netlist;
+- the top's DRC and LVS with the new partition abstract and GDS;
+- the scan shift through every top chain with the revision C partition
+  netlist and its chain list, since each partition chain that gains a flop
+  changes its length and parity as seen from the top;
+- the top's own sign-off configuration for revision C, with the same limits
+  and a ``[frozen]`` table.
+
+New flops in the scan chains
+----------------------------
+
+The flow turns every flop into ``SDFHx1_ASAP7_75t_L``, which has only an
+inverting output, so each chain inverts once a flop. The new flops of both
+revisions are the same cell. Each one goes into a chain between two
+consecutive chain flops on its own leaf, next to its neighbour, so that its
+shift path sees little skew. The chain gains one flop and its inverting parity
+flips, and the level's ``scan_chains.txt`` is written again from the chains
+as traced in the ECO database. Every ECO netlist then gets a scan-shift run
+through every chain, the top with the partition netlist of its own revision.
 
 Verification
 ------------
@@ -309,20 +573,50 @@ Verification
   alone on the base fails 8 runs (all but ``ready``, ``cancel`` and
   ``window``), because the base bench drives overranged samples inside pilot
   windows and the model still accumulates them.
-- With the revisions' bench patches applied, the 11 runs pass on both trees,
-  and the loop latency figure reads 21.
+- With the revisions' bench patches applied, the 11 runs pass on both trees
+  (Verilator ``--binary --timing``), and the loop latency figure reads 21. The
+  revision bench's runs pass as well: ``burst`` and ``clamp`` on both trees,
+  ``overrange`` on revision C.
 - The revision design files keep the base bench's 11 runs on the revision
   trees. The revisions' own directed runs come with their bench patches and
   go in each revision's sign-off configuration as an extra bench, since a
   bench holds at most 12 runs.
+- A unit-level testbench of ``ulc_loop``, which is not yet part of the
+  revision bench, checks presets against the pipeline at the partition pins
+  (``upd_*``) with kp, ki and the ratio nonzero. It places a preset of each
+  subarray in every cycle from e - 3 to e + 20, two presets of subarray 0 or 7
+  2 to 24 cycles apart (the first one held by a window or not), and eight
+  queued presets, and checks each update's cycle and value, the phasor, that
+  the preset's delay is the last one sent, the next window's update (which
+  shows D and I), and the spacing of updates to one stream. Revision B passes
+  with a minimum spacing of 4 and presets of one subarray at least 20 cycles
+  apart, and misses at 19. Without the send hold it misses the spacing in two
+  cases (subarray 7, 3 cycles), and with the pending term removed from the
+  stage-4 write it fails 598 checks. The base passes everything but the
+  spacing for subarray 7 (3 cycles). A preset that arrives in stage 3 cancels
+  the update with and without the send hold.
+- The unit-level run of ``ulc_stream_weights`` in Spacing at the partition is
+  not part of any bench.
+
+Not run: gate-level simulation, STA, the scan shift and equivalence of the
+ECO netlists, since the ECO databases do not exist yet.
 
 Open points
 -----------
 
 - The estimates above assume that the ECO keeps the delay update and the read
   multiplexer at the top and rewires them. They rest on synthesis of single
-  modules, without placement or repair.
-- In both the base and revision B, a preset of subarray 5, 6 or 7 that reaches
-  the filter while that subarray's update is in the write stage reaches the
-  partition 3 to 7 cycles after the update, closer than the 8 cycles that the
-  specification's detailed behaviour states for updates to one stream.
+  modules and on the T8 timing, without placement or repair of the ECO.
+- The update path after the ECO rests on ``stage3_step[4]`` and
+  ``stage3_delay[4]`` launching as their base bits did (2.0 and 2.1 ps in T8).
+  STA at SS with extraction on the revision B database decides it.
+- The interface notes need the sender's rule for presets of one subarray (at
+  least 20 cycles apart in revision B, 21 in the base), and the
+  specification's 8 cycles between updates of one stream stand for F - 3 at
+  order 4, not for what the top gives.
+- In the base, a preset of subarray 7 that reaches the filter in its update's
+  delay-write cycle or the cycle after reaches the partition 3 cycles after
+  that update, one fewer than the order-2 weight table needs. The base RTL
+  stays as it is.
+- Several leaves take more than the tree's 20 registers (up to 25 at the top
+  and 23 in the partition), since no leaf near the new flops has room.

@@ -1,8 +1,8 @@
 diff --git a/rtl/top/ulc_loop_filter.sv b/rtl/top/ulc_loop_filter.sv
-index 570153e..7273041 100644
+index 570153e..0cb3c0d 100644
 --- a/rtl/top/ulc_loop_filter.sv
 +++ b/rtl/top/ulc_loop_filter.sv
-@@ -134,7 +134,7 @@ module ulc_loop_filter (
+@@ -134,16 +134,22 @@ module ulc_loop_filter (
    end
  
    // PRESET SEND
@@ -11,7 +11,23 @@ index 570153e..7273041 100644
  
    logic       stage2_valid;
    logic       stage3_valid;
-@@ -184,7 +184,6 @@ module ulc_loop_filter (
+   logic       busy;
++  logic       send_held;
+   logic       send;
+   logic [2:0] send_subarray;
+ 
+   assign busy = stage1_valid | stage2_valid | stage3_valid;
+-  assign send = (pending != '0) && !busy;
++
++  // A send waits while its own subarray's update is in the output register. A preset that
++  // meets the delay write of subarray 7 then reaches the partition 4 cycles after that
++  // update rather than 3.
++  assign send_held = emit_valid && (emit_subarray == send_subarray);
++  assign send      = (pending != '0) && !busy && !send_held;
+ 
+   always_comb begin
+     send_subarray = 3'd0;
+@@ -184,7 +190,6 @@ module ulc_loop_filter (
    logic [2:0]         stage2_subarray;
    logic               stage2_skip;
    logic               stage2_hold;
@@ -19,7 +35,7 @@ index 570153e..7273041 100644
    logic signed [23:0] stage2_integral;
    logic signed [16:0] stage2_delta;
  
-@@ -202,16 +201,50 @@ module ulc_loop_filter (
+@@ -202,16 +207,50 @@ module ulc_loop_filter (
      stage2_subarray <= read_subarray;
      stage2_skip     <= stage1_skip;
      stage2_hold     <= stage1_hold;
@@ -73,7 +89,7 @@ index 570153e..7273041 100644
    logic signed [19:0] delay_wide;
    logic [18:0]        delay_sum;
    logic               sum_at_max;
-@@ -219,12 +252,11 @@ module ulc_loop_filter (
+@@ -219,12 +258,11 @@ module ulc_loop_filter (
    logic [18:0]        delay_next;
    logic               loop_write;
  
@@ -90,7 +106,7 @@ index 570153e..7273041 100644
  
    always_comb begin
      if (sum_at_max) begin
-@@ -237,20 +269,18 @@ module ulc_loop_filter (
+@@ -237,20 +275,18 @@ module ulc_loop_filter (
    end
  
    // Cancelled by a pending preset
@@ -115,7 +131,7 @@ index 570153e..7273041 100644
      emit_delay    <= delay_next;
    end
  
-@@ -301,8 +331,8 @@ module ulc_loop_filter (
+@@ -301,8 +337,8 @@ module ulc_loop_filter (
      logic               at_min_held;
      logic signed [23:0] integral_held;
  
