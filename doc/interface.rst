@@ -359,7 +359,11 @@ Partition timing:
   cycles before the ``tb_symbol_start`` that it prepares.
 - An update at the pins in cycle u forms its first window in cycle u + 3, so
   its first interpolated sample is in the output register in cycle u + 3 + F.
-  Updates to one stream come at least 8 cycles apart.
+  Updates to one stream come at least 4 cycles apart (F - 3 at order 2),
+  provided that two delay presets of one subarray reach the top at least 20
+  cycles apart (21 in the base revision). The base revision can send a
+  preset of subarray 7 three cycles after that subarray's loop update (review
+  case E2).
 - ``pcfg_valid`` with words 0, 1 and 2 of an entry in three cycles, the entry
   written at word 2; the next entry's words come at least two cycles later.
 - ``err_valid`` is high for one cycle, in cycle a + 3, where a is the cycle in

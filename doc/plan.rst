@@ -192,8 +192,13 @@ rotator (review case S2). A delay update's four entries are final
 F - 6 cycles before the first sample that needs them (one cycle at order 2).
 An entry is rewritten no earlier than the last sample that needs its old
 value has been selected, as long as updates to one stream come at least
-F - 3 cycles apart and symbols are at least 21 samples long. The top
-guarantees 8 cycles and 64 samples. After reset the table is rebuilt from the
+F - 3 cycles apart and symbols are at least 21 samples long. At order 2
+that is 4 cycles. Revisions B and C keep updates to one stream at least 4
+cycles apart when the sender gives two delay presets of one subarray at
+least 20 cycles apart (21 in the base revision). The base revision can send
+a preset of subarray 7 three cycles after that subarray's loop update
+(review case E2), which its frozen RTL keeps. Symbols are at least 64
+samples long. After reset the table is rebuilt from the
 raw banks and the reset phasors within 19 cycles, before the first valid
 sample reaches the multipliers (24 cycles after reset at the earliest).
 
@@ -371,8 +376,9 @@ part of the specification and the bench holds the design to them.
 
 Delay line and interpolator:
 
-- Updates to one stream come at least 8 cycles apart, which covers the
-  F - 3 that the effective weight table needs at every order.
+- Updates to one stream come at least F - 3 cycles apart (4 at order 2), as
+  the effective weight table needs, with the exception and the preset rule
+  given under Weights and phase rotation.
 - The delay line reads its SRAM every cycle, and writes nothing during reset.
 
 Partition:
