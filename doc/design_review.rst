@@ -4,7 +4,9 @@ Vitosha-ULC design review
 The plan was read against the requirements before design work, by readers who
 had no part in it, working concrete cases step by step. A second read of the
 plan added the cases S1 to S6, and the rows L1 to L6 came from the first
-synthesis, placement and bench runs. Each row gives the failing case, its severity,
+synthesis, placement and bench runs. The rows E1 to E11 come from a read of
+the plans of revisions B and C (``doc/revisions.rst``) against the
+specification alone. Each row gives the failing case, its severity,
 the fix (or the reason for none) and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -204,3 +206,97 @@ Bench runs are named by their ``+test`` argument.
      - None yet: it is within the quadratic interpolator's own error of about
        one input LSB. Keeping fraction bits in h would reduce it.
      - the model's self-test against floating-point Lagrange
+   * - E1
+     - Revision B: a preset that arrives while its subarray's update is in the
+       new stage 3 seems lost, since the stage-4 skip flag was set before the
+       preset arrived.
+     - serious as read; not a fault
+     - None needed. The stage-4 delay write also requires that no preset of
+       its subarray is pending, and a preset in stage 3 is pending by the next
+       cycle. The plan now tabulates the outcome for every arrival cycle.
+     - directed preset grid (each subarray, every cycle from e - 3 to e + 20)
+       run on the filter alone; 598 checks fail with the pending term removed
+   * - E2
+     - Updates to one stream are not 8 cycles apart: a preset of subarray 7
+       that meets its update in the delay write reaches the partition 3
+       cycles after it in the base; two presets of one subarray in
+       consecutive packets arrive 2 cycles apart.
+     - moderate
+     - The partition needs F - 3 = 4 cycles at order 2, not 8. Revision B
+       holds a preset send one cycle while its subarray's update is in the
+       output register (about 5 cells, no flop), so every loop and preset case
+       gives at least 4. Presets of one subarray must come at least 20 cycles
+       apart (21 in the base), a sender rule in the interface notes. The
+       frozen base keeps its 3-cycle case.
+     - preset grid with spacing checks (base fails 2, revision B passes);
+       revision bench run on the top
+   * - E3
+     - The rewired delay update, the top's worst path in T8 (-0.2 ps), takes
+       its operand from new flops, with one sign bit driving nine adder bits.
+     - moderate
+     - The -0.2 ps path started at the step-gating select, which revision B
+       makes constant. The sign bit drives two BUFx6f at the centroids of its
+       loads. The new update path is 21 to 22 cells against the base's 26.
+     - STA at SS on the extracted revision B database
+   * - E4
+     - The 250-cell limit counted added cells only, not cells that
+       legalisation moves or that hold repair adds.
+     - moderate
+     - The ECO's own count takes added, removed, resized and moved cells,
+       and fails above 250 at either level.
+     - ``scripts/eco_cells.tcl`` on each revision's database
+   * - E5
+     - New flops join leaves that already carry 20 registers, and the plan's
+       leaf names were inconsistent.
+     - moderate
+     - Each leaf is read from the neighbour flop's clock pin. Leaves rise to
+       at most 25 registers at the top and 23 in the partition, about 0.9 ps
+       of delay and 2 ps of slew at SS a flop. Only new stubs may join a clock
+       net.
+     - clock report and the command's clock slew on each revision; the
+       command's frozen check of the clock tree
+   * - E6
+     - The base ``cancel`` run passes on both the base and revision B models,
+       so no bench run could see revision B's preset timing.
+     - moderate
+     - Revision runs with the clamp at +-128 and +-129, the delay limits with
+       the hold, the preset grid, back-to-back presets, and revision C's skip
+       cases at the first and last chips, runs of 1, 2 and 5, refills and
+       one-sample delay changes, and windows with every chip overranged.
+     - revision bench runs
+   * - E7
+     - In revision B the integral can no longer saturate: from zero, with the
+       proportional term of the error's sign, an unclamped update keeps it
+       within -32,768 to 33,023, far from 2^23.
+     - minor
+     - The saturation stays (the frozen base has it) and is excluded from
+       revision B's coverage and mutant goals with this proof.
+     - the revision's coverage and mutant runs
+   * - E8
+     - The specification gave only the base's preset and update timing.
+     - minor
+     - Revision B figures added: preset at the pins in p + 7 (worst p + 24),
+       update of subarray s in a + 11 + s.
+     - revision bench runs
+   * - E9
+     - Revision C: with the last chips of a window overranged, a literal
+       reading of the loop latency from the last accumulated chip gives 25
+       cycles.
+     - minor
+     - The latency counts from the cycle in which the correlator takes in the
+       window's last chip, accumulated or skipped.
+     - revision C bench run with the last chips overranged
+   * - E10
+     - What the top redoes in revision C was not stated.
+     - minor
+     - The plan lists it: the partition's port latency, flat timing, DRC, LVS
+       and scan shift of the top with the new partition, and the top's own
+       sign-off configuration with its frozen table.
+     - the revision C sign-off runs
+   * - E11
+     - Scan insertion of the new flops was not specified.
+     - minor
+     - New flops are SDFHx1 like every other, inserted between two
+       neighbouring chain flops on the same leaf, and each level's chain list
+       is rewritten.
+     - scan shift on each revision's netlists
