@@ -92,7 +92,8 @@ The project's own scripts cover what the command does not measure:
 | script | what it does | state |
 |---|---|---|
 | `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P11 and T8 |
-| `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
+| `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
+| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start, reset of the specified 8 cycles | fails on T8 and P11 (see below) |
 | `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | fails on T8 at SS (top port registers ±41.8 ps against 30; TT ±27.6 and FF ±22.2 pass); stops on P11, whose gated-clock cell names the SPEF reader cannot match |
 | `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes | fails: func setup -92 ps at SS on `scan_out`; hold met in both modes |
 | `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes |
@@ -101,10 +102,21 @@ The project's own scripts cover what the command does not measure:
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
 sim-bad-inputs`, and the floorplan check in CI).
 
-Known weaknesses: the four-state run is X-optimistic at RTL (a clock gate
-left without its reset made SRAM addresses unknown without any output
-turning X), and it passes with a reset of 5 cycles against the specified 8.
-The scan shift's bad-input case matches today's chain lengths only.
+Known weaknesses and misses:
+
+- The four-state run of the RTL is X-optimistic (a clock gate left without
+  its reset made SRAM addresses unknown without any output turning X), and
+  it passes with a reset of 5 cycles against the specified 8.
+- The netlist four-state run fails at 8 cycles: each chain's last flop drives
+  `scan_out` in func mode and has no reset, so `scan_out` stays unknown for
+  up to 290 cycles, and layer data are unknown through the first traffic,
+  from the correlator sums, which have no reset and whose first-chip clear
+  the gate-level simulation does not resolve through the sum adder. A reset
+  of 4 cycles fails differently (a layer valid unknown on release), but 5 to
+  7 cycles cannot be told from 8 by unknown values alone.
+- The scan shift's bad inputs are derived from the real chain list at run
+  time (one flop moved from chain 1 to chain 0, one parity flipped), so they
+  fail whatever the chain lengths.
 
 ## Test command
 
@@ -143,8 +155,8 @@ skew), detailed route, the ECO stage (`10_eco`) and the final reports and
 hand-off files. The ECO stage extracts the routed database, and when setup or
 hold misses in the main sign-off mode it delays the leaves that capture setup
 misses, sizes, adds hold buffers with every other cell locked, and routes the
-changed nets again. It stops with an error if the router loses a pin access
-(DRT-1231), since a full reroute in the same session did not converge.
+changed nets again. If the router loses a pin access (DRT-1231), that net
+loses its wires too and the route runs again, at most three times.
 
 ## Tools
 
