@@ -59,7 +59,7 @@ endef
 # extraction drops the router's patches, and repairs in a second one.
 # $(1) level, $(2) build folder, $(3) input, $(4) more inputs
 define eco_rule
-$(eval $(call inputs_rule,$(2)/10_eco.inputs,$(3) flow/scripts/eco.tcl flow/scripts/useful_skew.tcl flow/scripts/setup.tcl \
+$(eval $(call inputs_rule,$(2)/10_eco.inputs,$(3) flow/scripts/eco.tcl flow/scripts/setup.tcl \
   flow/scripts/query.tcl flow/$(1)/settings.tcl constraints/$(1).sdc $(4)))
 $(2)/10_eco.odb: $(2)/10_eco.inputs
 	rm -f $$@

@@ -1,7 +1,6 @@
 set ::env(CORNERS) "SS FF"
 source flow/scripts/setup.tcl
 source flow/scripts/query.tcl
-source flow/scripts/useful_skew.tcl
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
@@ -29,8 +28,6 @@ report_corner_slacks $corners "before the ECO"
 # The routed database goes on unchanged when setup and hold are met. A
 # repair leaves hold a margin.
 set eco_hold_margin 5
-set eco_skew_delay 25
-set eco_skew_margin 10
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "FIGURE eco_worst_setup_ps [format %.1f $worst_setup]"
@@ -43,7 +40,10 @@ if {$worst_setup >= 0 && $worst_hold >= 0} {
 
 # REPAIR
 # Setup by sizing, threshold and pin swaps, then hold buffers. Setup buffers
-# fail here (RSZ-0074: trees from the global routes miss pins). Fillers make
+# fail here (RSZ-0074: trees from the global routes miss pins). Clock nets
+# keep their routes: a skew buffer on a routed leaf (P12) left the router at
+# 265 violations, and after a lost pin access at 515, as a full reroute had
+# on P11, so useful skew ends at global route. Fillers make
 # room, and every cell that the repair leaves alone is locked, so that only
 # new and resized cells move in legalisation.
 remove_fillers
@@ -53,12 +53,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-set skew_buffers 0
-if {$worst_setup < 0} {
-  set skew_buffers [delay_capture_leaves $block $eco_skew_delay $eco_skew_margin ecoskew]
-}
-puts "FIGURE eco_skew_buffers $skew_buffers"
 
 if {$worst_setup < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal

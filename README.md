@@ -153,9 +153,9 @@ The stages of each level are synthesis, floorplan, scan, power grid, global
 and detailed placement, clock tree, global route (with repair and useful
 skew), detailed route, the ECO stage (`10_eco`) and the final reports and
 hand-off files. The ECO stage extracts the routed database, and when setup or
-hold misses in the main sign-off mode it delays the leaves that capture setup
-misses, sizes, adds hold buffers with every other cell locked, and routes the
-changed nets again. If the router loses a pin access (DRT-1231), that net
+hold misses in the main sign-off mode it sizes, adds hold buffers with every
+other cell locked, and routes the changed nets again. It leaves the clock
+nets alone: useful skew ends at global route. If the router loses a pin access (DRT-1231), that net
 loses its wires too and the route runs again, at most three times.
 
 ## Tools
