@@ -95,36 +95,24 @@ puts "FIGURE eco_changed_cells [llength $changed]"
 puts "FIGURE eco_nets_rerouted [dict size $rerouted]"
 global_route -end_incremental
 
-# The router can stop on a pin that lost its access point next to a new
-# cell (DRT-1231), also on a net that the ECO did not touch (P12: the scan
-# enable branch of a neighbouring flop). That net loses its wires too and the
-# route runs again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/10_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || ![llength $pins]} {
-    error "detailed route failed: $message"
-  }
-  foreach {match pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "no instance for the pin $pin that lost its access point"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "route attempt $attempt: [$net getName] rerouted for $pin"
-  }
+# The router stopped three times on P12 on a pin that lost its access point
+# (DRT-1231), on a net that the ECO had not touched, after two passes that
+# left 260 spacing violations on M1 and M2. Rerouting that net too did not
+# help. A route that fails or leaves a violation keeps the routed input, and
+# the misses stand.
+set failed [catch {detailed_route -output_drc $build/10_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
+set violations 0
+if {!$failed} {
+  set report [open $build/10_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
 }
-puts "FIGURE eco_route_attempts $attempt"
+if {$failed || $violations} {
+  puts "FIGURE eco_changed_cells 0"
+  puts "the ECO's route failed ([expr {$failed ? $message : "$violations violations"}]), so the routed input goes on"
+  file copy -force $input $build/10_eco.odb
+  exit
+}
 
 # FILL
 set fillers {}
