@@ -68,6 +68,7 @@ $(2)/10_eco.odb: $(2)/10_eco.inputs
 	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=flow/$(1)/settings.tcl ECO_STEP=repair \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/10_eco.log
 	test -f $$@
+	touch $$@
 endef
 
 # Only the netlist is taken from the stock flow: its database step would need
