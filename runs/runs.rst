@@ -232,8 +232,20 @@ core.
      - 23,642
      - 2,971
      - 83.86% (partitions counted as macros)
+   * - P12
+     - pair, as P11 on 7 threads: port buffers at the pins, 80 um wire limit, names stage, ECO without clock changes
+     - GDS, full sign-off run (OPEN: setup)
+     - -6.2 (SS, sign-off)
+     - -6.2
+     - +4.0 FF, +7.8 SS (sign-off)
+     - 0
+     - 0 (ECO route failed, routed input kept)
+     - 59,454
+     - 7,581
+     - 47.29%
 
-P11 is the current partition and T8 the current top; P9 and T7 were the
+P12 is the current partition (``runs/closure-base.rst``), P11 and T8 the
+last of the first closure round; P9 and T7 were the
 last on the trial outline.
 The SLVT share of P9 is 31.1% of cells. The top's slack rests on the
 partition's timing views and on typical-only SRAM views, so it is an

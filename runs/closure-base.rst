@@ -1,0 +1,155 @@
+Closure of the base revision
+============================
+
+Runs P12 and T9 rebuild both levels on the frozen outline with the fixes
+for the misses of P11 and T8 (``runs/closure-frozen.rst``). Every stage of
+both runs used 7 threads, the count now pinned in the Makefile, so that two
+levels fit side by side on the 15 cores and a rebuild repeats the figures
+that ``runs/signoff.csv`` records. P11 and T8 had used 10 to 12.
+
+Partition slew
+--------------
+
+P11 failed the slew limit at one repeater, 372 ps at SS against 320. The
+input ``upd_delay[0]`` drove it straight from its pin, 145 um away. The
+timing-driven global placer had already put that repeater on the net, and
+``buffer_ports`` skips an input whose only load is a buffer. A listing of
+the worst slew at every partition port of P11 (flow extraction, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - worst load
+     - slew (ps)
+   * - ``upd_delay[0]``
+     - ``wire85/A``
+     - 372.2
+   * - ``upd_delay[1]``
+     - ``wire73/A``
+     - 204.7
+   * - ``upd_delay[13]``
+     - ``hold11523/A``
+     - 55.7
+   * - every other input
+     -
+     - 47.6 or less
+   * - every output
+     -
+     - 33.8 or less (``scan_out[5]``)
+
+After global placement every input without a buffer within 10 um of its pin
+now gets one there (16 in P12, all on ``upd_delay``), and the partition has
+the top's 80 um wire limit, so that the long update wires to the delay lines
+in the south corners are repeated. In P12 the worst port slew is 33.7 ps, at
+``scan_out[5]``, and the worst on an input is below it.
+
+Marking the port buffers dont_touch, tried first, stopped placement repair:
+it could no longer buffer the net into an output buffer (RSZ-3006).
+
+Partition names
+---------------
+
+The partition now has the top's names stage after detailed routing, which
+maps the hierarchy dividers left in gated-clock cell and net names to
+underscores, so that the SPEF reader can annotate every clock driver.
+
+Partition ECO
+-------------
+
+P12 closed detailed routing with no violation and read -6.2 ps of setup at
+SS on one endpoint (``g_stream[1].u_layer0/product_q_q[22]``) and +2.5 ps of
+hold at FF on its own extraction. The ECO stage then failed to route its
+changes three times:
+
+- With a skew buffer on the capturing leaf and 7 hold buffers, the router
+  started at 265 violations (196 M2 and 62 M1 spacing) and stopped in its
+  third pass: ``[ERROR DRT-1231] Pin
+  g_stream\[0\].u_discriminator/absolute\[2\]\[4\]$_DFF_P_/SE does not have
+  access point``. That pin's net was untouched.
+- Rerouting that net as well gave 522 violations and the same stop.
+- Without the skew buffer, pin swaps fixed setup (+1.1 ps) and 5 hold
+  buffers followed, but the router again began at 267 violations and stopped
+  on the same pin.
+
+The stage now keeps its routed input when its route fails or leaves a
+violation, and it no longer touches clock nets; useful skew ends at global
+route. P12's final database is therefore the routed one, with its 6.2 ps
+setup miss, which stands in ``signoff/pending``. The cause of the spacing
+violations that the incremental route starts from is not known yet.
+
+.. list-table:: P12 by stage (SS unless marked)
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - note
+   * - placement
+     - +1.2
+     -
+     - 16 port buffers added
+   * - clock tree, after repair
+     - -1.5
+     - +6.9 FF
+     -
+   * - global route, after repair
+     - -20.8
+     -
+     - 22 leaves delayed, no overflow
+   * - detailed route, extracted
+     - -6.2
+     - +2.5 FF (func)
+     - 0 router violations
+   * - ECO
+     - -6.2
+     - +2.5 FF
+     - route failed, routed input kept
+
+P12 sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/ulc_pair.toml --record`` on P12 (its stages as of
+commit 926a40f) ends OPEN: 27 checks pass, and slack is open on the
+pending row.
+The slew check (electrical) passes, with 13 of 13 items, where P11 failed
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P11
+     - P12
+   * - setup at SS
+     - +4.3 ps
+     - -6.2 ps
+   * - hold at FF, SS
+     - +5.2, +13.6 ps
+     - +4.0, +7.8 ps
+   * - worst data slew
+     - 372 ps (fails)
+     - passes
+   * - port skew
+     - 28 ps
+     - 26.7 ps
+   * - static IR drop
+     - 0.39%
+     - 0.385%
+   * - utilisation
+     - 47.06%
+     - 47.29%
+
+Worst setup path at SS (func)::
+
+    Startpoint: g_stream[1].u_front.layer_y_q[1]$_DFF_P_
+    Endpoint: g_stream[1].u_layer0/product_q_q[22]$_DFF_P_
+      1.1358   data required time
+     -1.1420   data arrival time
+
+Worst hold path at FF (func)::
+
+    Startpoint: g_stream[0].u_weights/weight0[3]$_DFF_P_
+    Endpoint: g_stream[0].u_weights/g_effective[0].value[5]$_DFF_P_
+      0.2030   data required time
+     -0.2070   data arrival time (slack +4.0 ps)
