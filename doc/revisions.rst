@@ -202,8 +202,8 @@ The partition needs two updates of one stream at least F - 3 cycles apart,
 4 at order 2, so that the effective weight table does not rewrite an entry
 that a sample of the older delay still selects (specification, section
 Weights and phase rotation). A large step's refill takes three cycles and is
-covered by the same figure. The 8 cycles of the specification's detailed
-behaviour are F - 3 at order 4, not a need of the order-2 partition. We drove
+covered by the same figure. The specification stated 8 cycles before, which
+is F - 3 at order 4, and now states the order-2 figure. We drove
 ``ulc_stream_weights`` alone at order 2 with two phasor updates 1 to 8 cycles
 apart, for both raw banks and both delay tags. At 1 to 3 cycles, 1 to 5 weight
 selections of the stream took the other delay's phase, and at 4 to 8 cycles
@@ -225,8 +225,7 @@ something else of its own subarray:
   arrives in that send's cycle or the next one is sent 1 or 2 cycles after it.
   Presets of one subarray at least 20 cycles apart avoid this in revision B,
   and at least 21 cycles apart in the base, where the delay is read in the
-  send cycle itself. This is a rule for the sender, which the interface
-  notes do not state yet.
+  send cycle itself. The interface notes give this rule to the sender.
 
 With that rule, revision B keeps every update of one stream at least 4 cycles
 after the previous one. The base gives 3 cycles for subarray 7 when its preset
@@ -563,6 +562,141 @@ through every chain, the top with the partition netlist of its own revision.
 Verification
 ------------
 
+Each revision's bench patch changes ``tb/ulc_tb.sv`` and ``tb/ulc_model.sv``
+in its own tree. The model takes the clamp, the extra filter stage and the
+loop latency of 21, and in revision C the overrange skip. The 11 base runs
+keep their names and seeds. Of their stimulus only ``integral`` changes,
+because the clamp now holds the integral long before it can saturate, so the
+run checks that hold at both signs instead. Each revision adds one run,
+which brings its design file to 12 runs, the most that a bench holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design file
+     - added run
+   * - ``designs/ulc_top_rev_b.json``
+     - ``+test=revision_b +seed=12``
+   * - ``designs/ulc_top_rev_c.json``, ``designs/ulc_pair_rev_c.json``
+     - ``+test=revision_c +seed=13``
+
+The pair has no bench of its own and is checked through the top.
+
+``revision_b`` runs four parts, presets, burst, clamp and limits, each from a
+reset. It then checks that the switch of every subarray to an updated delay
+was seen, and prints the loop latency figure. ``revision_c`` runs the same
+parts and two more, changes and overrange, after presets. Each part also
+keeps other readings of the model, each of which breaks one rule of the
+specification. The layer outputs must rule out every one of them before the
+part ends, or the run fails and names the reading.
+
+- Presets. The gains (kp 40, ki 4) and the ratio are nonzero. The latency
+  of a preset with the filter idle is measured first and then held. A preset
+  of subarray 0 and one of subarray 7 reach the filter in the cycle before
+  their window's errors, in each of filter stages 1 to 4, and in the send
+  cycle. The outcome must be the one in the specification, section Loop
+  filter. A preset that comes before the errors has the window's error
+  discarded, one in stages 1 to 3 cancels the update, and from stage 4 on
+  the update is sent with the preset after it. Either way the preset's
+  delay is the last one that the partition takes, and the next error of the
+  subarray is discarded.
+- Every first window of a preset from 1 to 40 cycles after its packet is a
+  reading, with each of those three outcomes. A preset lost under the
+  update (with and without its integral cleared) and, for a second preset,
+  the earlier one withdrawn are readings too. A reading in which two updates
+  of one stream reach the partition out of order or fewer than 4 cycles
+  apart (F - 3 at order 2) carries that departure, so a run that ends on it
+  names the rule.
+- In stage 4 and in the send cycle, subarray 7 also gets the base
+  revision's timing as a reading, with the preset 3 cycles after the update.
+  The model must flag its spacing, and the outputs rule it out.
+- Two presets of subarray 7 come exactly 20 cycles apart, the sender's
+  minimum. The first reaches the filter with the window's errors, so the
+  update is cancelled and the preset waits for the filter. The partition
+  must take both at least 4 cycles apart (10 in the run) and end on the
+  second, and the next error of subarray 7 must be discarded. A reading in
+  which that error is used is ruled out.
+- Burst. A stronger copy of each stream, one sample early for even subarrays
+  and late for odd ones, corrupts windows 8 to 13. Every loop must be within
+  a quarter sample before the burst, at least half of the burst's updates and
+  every subarray in at least two windows must be clamped, and from the eighth
+  window after the burst on no update may be clamped and every loop must be
+  locked again. Readings ruled out: no clamp on positive or on negative
+  updates, a limit of 127 or 129 on either side, and an integral that moves
+  with a clamped update.
+- Clamp. Constant streams and two pilots give errors of +60 and -60,
+  and kp is set each window so that the update is exactly 40, 128, 40, 129,
+  40, 60, -40, -128, -40, -129, -40 and -60. Readings ruled out: those of the
+  burst, and an update of exactly 128 or -128 counted as clamped.
+- Limits. Four delays start near D_MAX and four near D_MIN, and the gains
+  move between small and clamped updates. Each limit must see the limit hold
+  with an unclamped and with a clamped update, an error pointing inward, an
+  unclamped step landing on the limit and a clamped step cut by it. Readings
+  ruled out: no limit hold, a limit hold that also takes an inward error, a
+  limit hold on the updated delay, an update judged clamped by the change
+  left after the limits, a clamped step not held to the limits, and an
+  integral that moves with a clamped update.
+- Changes (revision C). A preset moves one subarray's delay by +1 or -1
+  sample, or by +5.3 or -4.2 samples so that the window refills, at chips -3
+  to 4 of the next 80-chip window, and the stream moves with it. Overranged
+  samples sit where the old and the new tap positions differ. Readings ruled
+  out: no skip, and the overrange flags of the first sample, or of the first
+  four samples, after a change or after a refill following the old delay.
+- Overrange (revision C). Over 18 windows each subarray gets runs of 1, 2, 3,
+  5 and 24 overranged samples inside the window, a single sample that skips
+  only the first chip and one that skips only the last chip, the first two and
+  the last two chips, samples outside the window only, and a run across the
+  first chip. The model's count of skipped chips in every window must match
+  the stimulus. One window skips every chip of a subarray at threshold 4 and
+  one at threshold 0, and each must give error 0 with the integral alone
+  moving the delay. One window skips the last three chips of every subarray,
+  and subarray 7 must still take its new delay 21 cycles after the last chip.
+  Readings ruled out: no skip in all correlators or in the early, prompt or
+  late one alone, taps ``x_-1``, ``x_0`` or ``x_1`` not marking a sample, a
+  skipped first chip that does not clear the sums, layers that drop an
+  overranged sample, no update or the last error repeated after a window with
+  every chip skipped, and a skipped last chip that ends no window.
+
+Results with Verilator (``--binary --timing``, 2 threads), each tree built by
+``make rev-b-src rev-c-src``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - runs
+     - result
+     - revision run
+     - all 12 runs
+     - loop latency
+   * - revision B
+     - 11 base, ``revision_b``
+     - 12 pass
+     - 0.9 s
+     - 4.1 s
+     - 21
+   * - revision C
+     - 11 base, ``revision_c``
+     - 12 pass
+     - 1.9 s
+     - 7.2 s
+     - 21
+
+``signoff run --only design,bench -j 2`` on a configuration for each of the
+three revision design files passes both checks (``bench`` 15 of 15 items),
+with ``bench_loop_latency_cycles=21``.
+
+With the send hold taken out of a copy of the revision B RTL, ``revision_b``
+fails in stage 4 of subarray 7. The outputs then match none of the
+readings, including those with the preset 3 cycles after the update.
+
+The bench resolves the presets of one subarray at a time, so presets of
+several subarrays queued behind one window, the case behind the sender's
+20 cycles, are not driven. The unit-level testbench of ``ulc_loop`` below
+covers them.
+
+Other runs on the revision RTL:
+
 - ``verilator --lint-only -Wall`` on both levels of each tree gives no new
   warning; revision C clears the base's warning on the unused
   ``sample_overrange``.
@@ -573,16 +707,8 @@ Verification
   alone on the base fails 8 runs (all but ``ready``, ``cancel`` and
   ``window``), because the base bench drives overranged samples inside pilot
   windows and the model still accumulates them.
-- With the revisions' bench patches applied, the 11 runs pass on both trees
-  (Verilator ``--binary --timing``), and the loop latency figure reads 21. The
-  revision bench's runs pass as well: ``burst`` and ``clamp`` on both trees,
-  ``overrange`` on revision C.
-- The revision design files keep the base bench's 11 runs on the revision
-  trees. The revisions' own directed runs come with their bench patches and
-  go in each revision's sign-off configuration as an extra bench, since a
-  bench holds at most 12 runs.
-- A unit-level testbench of ``ulc_loop``, which is not yet part of the
-  revision bench, checks presets against the pipeline at the partition pins
+- A unit-level testbench of ``ulc_loop``, which is not part of the revision
+  bench, checks presets against the pipeline at the partition pins
   (``upd_*``) with kp, ki and the ratio nonzero. It places a preset of each
   subarray in every cycle from e - 3 to e + 20, two presets of subarray 0 or 7
   2 to 24 cycles apart (the first one held by a window or not), and eight
@@ -610,10 +736,6 @@ Open points
 - The update path after the ECO rests on ``stage3_step[4]`` and
   ``stage3_delay[4]`` launching as their base bits did (2.0 and 2.1 ps in T8).
   STA at SS with extraction on the revision B database decides it.
-- The interface notes need the sender's rule for presets of one subarray (at
-  least 20 cycles apart in revision B, 21 in the base), and the
-  specification's 8 cycles between updates of one stream stand for F - 3 at
-  order 4, not for what the top gives.
 - In the base, a preset of subarray 7 that reaches the filter in its update's
   delay-write cycle or the cycle after reaches the partition 3 cycles after
   that update, one fewer than the order-2 weight table needs. The base RTL
