@@ -153,3 +153,59 @@ Worst hold path at FF (func)::
     Endpoint: g_stream[0].u_weights/g_effective[0].value[5]$_DFF_P_
       0.2030   data required time
      -0.2070   data arrival time (slack +4.0 ps)
+
+Top
+---
+
+Scan chain ends
+~~~~~~~~~~~~~~~
+
+In T8 every chain ended on ``u_pair3``, 400 um east of the ``scan_out``
+pins, and missed the 40% output budget in func mode by 22 ps (92 ps in flat
+timing). Each chain now ends on the top flop nearest its ``scan_out`` pin,
+after the four partitions. The link from ``u_pair3`` to that flop is timed in
+shift mode only, where scan enable selects it.
+
+Clock tree
+~~~~~~~~~~
+
+T8 delayed every leaf to the partitions' port-register latency with a chain
+of BUFx4 on each leaf net: 996 buffers, up to eight a leaf, most of them in
+the full west column. Legalisation then moved cells up to 47 um, port
+registers included, and the worst configuration input path took 11 hold
+buffers.
+Two changes:
+
+- In the first pass, every buffer or clock gate of the tree gets, ahead of
+  its clock input, the delay that all leaves below it still need, so that a
+  delay shared by a branch is built once. Later passes top up single leaves.
+- The tree builder's repair of long clock wires is kept to LVT buffers. In
+  T8 it used BUFx16f SLVT buffers on the west branch, whose delay follows
+  the corner otherwise than the LVT chains that balance the leaves: the
+  configuration port registers were then 68 ps later than the mean at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - T8
+     - T9
+   * - delay buffers (shared)
+     - 996 (0)
+     - 537 (269)
+   * - leaf latency after the passes, SS
+     - 502 to 545 ps
+     - 504 to 544 ps
+   * - hold buffers from the tree step's repair
+     - 6,278
+     - 5,235
+   * - cells after the tree step
+     - 22,672
+     - 21,168
+
+The hold repair still adds about 5,000 buffers. Their cause is not settled:
+at FF the branches whose latency is mostly wire and those that are mostly
+chain buffers no longer match once they are balanced at SS. The top's
+``partition_port_latency`` setting (298.1 ps) is from P11; P12's port
+registers read 290.9 ps at SS (305.4 ps with the derate), so T9 was aimed
+7 ps early.

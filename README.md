@@ -11,7 +11,7 @@ SRAMs.
 
 ![routed partition ulc_pair](doc/images/ulc_pair_routed.png)
 
-The routed partition, run P11: stream pins at the bottom, delay-line SRAMs in
+The routed partition, run P12: stream pins at the bottom, delay-line SRAMs in
 the south corners, weight SRAMs at mid-height on the sides.
 
 **Status: not signed off.** Both levels are built on the outline frozen at RTL
