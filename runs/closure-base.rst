@@ -209,3 +209,83 @@ chain buffers no longer match once they are balanced at SS. The top's
 ``partition_port_latency`` setting (298.1 ps) is from P11; P12's port
 registers read 290.9 ps at SS (305.4 ps with the derate), so T9 was aimed
 7 ps early.
+
+T9 by stage
+~~~~~~~~~~~
+
+T9 routed with no violation. On the flow's extraction it read -4.5 ps of
+setup at SS on two loop-filter-to-phasor paths and +5.9 ps of hold at FF.
+The ECO stage fixed setup with one threshold swap (+3.8 ps), but its route
+stopped like the partition's, on a scan flop's enable pin that the ECO had
+not touched: ``[ERROR DRT-1231] Pin u_layer1/entry\[0\]\[24\]$_DFFE_PP_/SE
+does not have access point``, after passes at 208 to 244 violations. The
+routed input went on. Both levels' ECO routes now stop the same way, on a
+scan enable pin; P11's and T8's had routed clean.
+
+T9 sign-off
+~~~~~~~~~~~
+
+``signoff run signoff/ulc_top.toml --record`` on T9 ends FAIL: 26 checks
+pass, clocks fails on port skew (it was not in the pending list when the run
+started), and slack and levels are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T8
+     - T9
+   * - setup at SS
+     - -22.1 ps (``scan_out``, ``cfg_data``)
+     - -4.5 ps (loop filter to phasor)
+   * - hold, worst
+     - +3.6 ps
+     - +2.2 ps (TT), +4.7 FF, +6.8 SS
+   * - port skew at SS
+     - 42 ps (passes)
+     - 50.3 ps against 44.45 (fails)
+   * - own clock report, port registers SS / TT / FF
+     - ±41.8 / 27.6 / 22.2 ps
+     - ±43.5 / 34.0 / 28.4 ps
+   * - static IR drop
+     - 0.93% VDD, 1.45% VSS
+     - 1.45%
+   * - placed cells
+     - 23,642
+     - 22,179
+
+Worst setup path at SS (func)::
+
+    Startpoint: u_loop/u_filter/emit_delay[5]$_DFF_P_
+    Endpoint: u_loop/u_phasor/stage1_low[18]$_DFF_P_
+     -0.0045   slack (VIOLATED)
+
+Worst hold path (func, TT)::
+
+    Startpoint: layer0_ready (input port)
+    Endpoint: u_layer0/overflow$_SDFF_PP0_
+      0.0022   slack (MET)
+
+The scan chain ends and the configuration inputs now keep more than 4.7 ps
+of setup: every path in the report's worst five is the phasor's. The port
+skew got worse. The stream input registers in the south strip land earliest
+(``sa_q_reg[32]`` at 403.8 ps against a mean of 454.1), which points at the
+shared chain delays, whose first pass reached only 365 to 509 ps of the
+519 ps target, and at the target itself, 7 ps early against P12. This is the
+first of the attempts at the top's port-register spread; the next one aims
+the leaves at P12's figure and measures each shared chain's delay instead of
+counting 30 ps a buffer.
+
+Own scripts on P12 and T9
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Scan shift passes on both levels with the new chain ends (top chains of
+  2,354 to 2,355 cells).
+- The four-state run passes on the RTL and fails on the netlists:
+  ``scan_out[1] is x in cycle 8, 0 cycles after rst_n went high``.
+- Flat timing fails (table in ``signoff/pending``); the worst hold paths
+  are inside the levels, none across a partition boundary (+5.1 ps there).
+- The partition's clock report passes at every corner; the top's fails at
+  SS and TT.
+- The target check passes: utilisation 47.29%, channels 5.976 to 6.024 um,
+  SLVT 32.5% of the design, IR sum 1.31% on VDD and 1.84% on VSS.

@@ -243,9 +243,20 @@ core.
      - 59,454
      - 7,581
      - 47.29%
+   * - T9
+     - top on P12's views, 7 threads: chains end at the scan_out pins, shared clock delays, LVT clock repair
+     - GDS, full sign-off run (FAIL: port skew; OPEN: setup, levels)
+     - -4.5 (SS, sign-off)
+     - -5.4 (flow's extraction)
+     - +2.2 worst, +4.7 FF, +6.8 SS (sign-off)
+     - 0
+     - 0 (ECO route failed, routed input kept)
+     - 22,179
+     - 2,851
+     - 83.74% (partitions counted as macros)
 
-P12 is the current partition (``runs/closure-base.rst``), P11 and T8 the
-last of the first closure round; P9 and T7 were the
+P12 and T9 are the current partition and top (``runs/closure-base.rst``);
+P11 and T8 closed the first round on the frozen outline; P9 and T7 were the
 last on the trial outline.
 The SLVT share of P9 is 31.1% of cells. The top's slack rests on the
 partition's timing views and on typical-only SRAM views, so it is an

@@ -14,22 +14,24 @@ SRAMs.
 The routed partition, run P12: stream pins at the bottom, delay-line SRAMs in
 the south corners, weight SRAMs at mid-height on the sides.
 
-**Status: not signed off.** Both levels are built on the outline frozen at RTL
-freeze, through every stage to GDS with no router violation, and each has had
-a full `signoff run --record`. The partition (run P11, built from commit
-4fca8cf) passes 26 checks and fails one: a slew of 372 ps against 320 at SS on
-the repeater behind the `upd_delay[0]` input. It meets setup (+4.3 ps), hold
-(+5.2 ps at FF) and IR drop (0.39%). The top (run T8, built from commit
-3585a5f on P11's views) meets hold, clock skew, clock slew and IR drop. It
-misses setup at SS by 22 ps on three `scan_out` ports and by 19 ps on 14
-`cfg_data` input paths; the rest of its state is in
-`runs/closure-frozen.rst`. Every open item stands in `signoff/pending` with
-its figure. The top's recorded run ends FAIL, partly on pending rows that the
-run showed to be fixed (clocks, electrical, IR), which were removed after it.
+**Status: not signed off.** Both levels are rebuilt on the outline frozen at
+RTL freeze, on 7 pinned threads, through every stage to GDS with no router
+violation, and each has had a full `signoff run --record`. The partition
+(run P12, its stages as of commit 926a40f) ends OPEN: 27 checks pass, and
+setup misses by 6.2 ps at SS on one endpoint, because the ECO stage's route
+on the routed database failed and its repair was dropped. P11's slew miss is
+gone, hold is met (+4.0 ps at FF) and IR drop is 0.385%. The top (run T9,
+built on P12's views from the same flow) ends FAIL: 26 checks pass, port
+skew is 50.3 ps against 44.45 at SS, setup misses by 4.5 ps at SS on one
+loop-filter path (its ECO route failed too), and levels is open because the
+partition is not PASS. T8's `scan_out` and `cfg_data` setup misses are gone.
+Flat timing, the top's clock report and the netlist four-state run fail.
+Every miss stands in `signoff/pending` with its figure and cause, and
+`runs/closure-base.rst` has the record of both runs.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
-The routed top, run T8: the four partitions in a row, the configuration
+The routed top, run T9: the four partitions in a row, the configuration
 decoder and pilot SRAMs in the west column, the adder tree, loop filter and
 output FIFOs in the north strip.
 
@@ -49,27 +51,28 @@ frozen outline; P11 routes at 47.06%.
 
 ## Targets
 
-Figures are from the runs named in `runs/runs.rst`: the partition's (P11)
-were built from commit 4fca8cf and the top's (T8) from commit 3585a5f, both
-on the frozen outline. Slack is the command's, on its own extraction, with 5%
-derates; SRAM timing rests on typical-only views, so it is an estimate.
+Figures are from the runs named in `runs/runs.rst`: P12 and T9, whose stages
+are those of commit 926a40f, on the frozen outline. Slack is the command's,
+on its own extraction, with 5% derates; SRAM timing rests on typical-only
+views, so it is an estimate. Revisions B and C are not built yet, so the
+table has no column for them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +4.3 ps; top -22 ps on three `scan_out` ports and -19 ps on 14 `cfg_data` inputs (open); flat -92 ps on `scan_out` (open) | P11, T8, `signoff run`, flat timing |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +13.6 SS, +5.2 FF; top met (+3.6 ps); flat +1.7 SS, +2.2 FF | P11, T8, `signoff run`, flat timing |
-| scan shift mode | 10 ns | setup met at both levels; hold as in func | P11, T8, `signoff run` |
-| port-register spread | 30 ps about the mean | pair: sign-off port skew 28 ps (limit 44); top: sign-off port skew 42 ps (limit 44), own report ±41.8 ps at SS (open) | P11, T8, `signoff run`, `scripts/clock_report.tcl` |
-| clock slew | 60 ps TT, 320 ps any pin SS | met at both levels | P11, T8 |
-| data slew | 320 ps | pair 372 ps at one repeater behind `upd_delay[0]` (open); top met | P11, T8 |
-| partition utilisation | 48% | 47.06% | P11, `scripts/check_targets.tcl` |
-| channels between partitions | at most 8 um | 5.976 to 6.024 um | T8, `scripts/check_targets.tcl` |
-| SLVT share of cells | at most 35% | pair 34.0%, top 17.0%, whole design 32.4% | P11, T8, `scripts/check_targets.tcl` |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.39%, top 1.45% (VSS), sum 1.84% | P11, T8, `signoff run`, `scripts/check_targets.tcl` |
-| DRC | no class beyond a stock block's | router 0 violations; passes at both levels | P11, T8 |
-| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | P11, T8 |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair -6.2 ps (open); top -4.5 ps (open); flat -6.2 ps | P12, T9, `signoff run`, flat timing |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +4.0 FF, +7.8 SS; top +2.2 (worst), +4.7 FF, +6.8 SS; flat -35.9 SS, -6.9 FF (open) | P12, T9, `signoff run`, flat timing |
+| scan shift mode | 10 ns | setup met at both levels | P12, T9, `signoff run` |
+| port-register spread | 30 ps about the mean | pair: port skew 26.7 ps (limit 44.45), own report ±23.5 ps SS, ±16.8 TT, ±13.0 FF; top: port skew 50.3 ps (fails), own report ±43.5 SS and ±34.0 TT (fail), ±28.4 FF | P12, T9, `signoff run`, `scripts/clock_report.tcl` |
+| clock slew | 320 ps any pin SS | met at both levels (pair 49.9 ps, top 47.3 ps) | P12, T9 |
+| data slew | 320 ps | met at both levels (worst partition port 33.7 ps) | P12, T9 |
+| partition utilisation | 48% | 47.29% | P12, `scripts/check_targets.tcl` |
+| channels between partitions | at most 8 um | 5.976 to 6.024 um | T9, `scripts/check_targets.tcl` |
+| SLVT share of cells | at most 35% | pair 33.9%, top 17.7%, whole design 32.5% | P12, T9, `scripts/check_targets.tcl` |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.45%, sum 1.31% VDD and 1.84% VSS | P12, T9, `signoff run`, `scripts/check_targets.tcl` |
+| DRC | no class beyond a stock block's | router 0 violations; passes at both levels | P12, T9 |
+| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | P12, T9 |
 | routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | CI |
-| loop latency | at most 24 cycles | 20 | bench `workload`, `windup` |
+| loop latency | at most 24 cycles | 20 (21 in revisions B and C, RTL bench) | bench `workload`, `windup` |
 | throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | bench `workload` |
 | coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | CI |
 
@@ -91,12 +94,12 @@ The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
 |---|---|---|
-| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P11 and T8 |
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P12 and T9 |
 | `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
-| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start, reset of the specified 8 cycles | fails on T8 and P11 (see below) |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | fails on T8 at SS (top port registers ±41.8 ps against 30; TT ±27.6 and FF ±22.2 pass); stops on P11, whose gated-clock cell names the SPEF reader cannot match |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes | fails: func setup -92 ps at SS on `scan_out`; hold met in both modes |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes |
+| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start, reset of the specified 8 cycles | fails on T9 and P12 (see below) |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P12 (±23.5 ps SS, ±16.8 TT, ±13.0 FF); fails on T9 at SS (±43.5 ps against 30) and TT (±34.0), FF ±28.4 passes |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes | fails: func setup -6.2 ps at SS (the partition's miss); hold -35.9 ps SS and -6.9 FF in func, -31.7 SS and -2.4 FF in shift, none across a partition boundary |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P12 and T9 |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
@@ -147,7 +150,7 @@ length.
 A stage is redone only when the content of its inputs changes. `build/` may be
 a link to a cache folder. Every stage runs on 7 threads (`NUM_CORES`, pinned
 in the Makefile), so that two levels fit side by side and a rebuild repeats
-the recorded figures; runs P11 and T8 used 10 to 12.
+the recorded figures; runs P11 and T8 used 10 to 12, P12 and T9 used 7.
 
 The stages of each level are synthesis, floorplan, scan, power grid, global
 and detailed placement, clock tree, global route (with repair and useful
