@@ -280,7 +280,7 @@ Own scripts on P12 and T9
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Scan shift passes on both levels with the new chain ends (top chains of
-  2,354 to 2,355 cells).
+  2,350 to 2,355 cells).
 - The four-state run passes on the RTL and fails on the netlists:
   ``scan_out[1] is x in cycle 8, 0 cycles after rst_n went high``.
 - Flat timing fails (table in ``signoff/pending``); the worst hold paths
