@@ -131,9 +131,9 @@ partition's flow through global placement with the floorplan check (and that
 check failing on two bad settings files), `signoff run --early` on the placed
 partition and on the synthesised top. The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
-clean copy it took 685 s with the steps held to 5 threads in all; the
-partition's synthesis and global placement, about 500 s together, set the
-length.
+clean worktree of commit aff4c93 it passed in 7.5 minutes on the 15 cores
+(685 s with the steps held to 5 threads in all). The partition's synthesis
+and global placement set the length.
 
 ## Building
 
