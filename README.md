@@ -90,6 +90,12 @@ left change no output under any input that the specification allows, by
 reasoning and by probes in all eleven runs, and each is listed with its
 reason in `signoff/pending`.
 
+Revisions B and C exist as patches so far. `make rev-b-src rev-c-src`
+copies the sources and applies them; each revision's bench has the eleven
+base runs and one revision run (`revision_b`, `revision_c`), and all twelve
+pass on each revision's RTL. Their ECOs on the routed databases, sign-off
+configurations and hand-off views are not built yet.
+
 The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
@@ -175,5 +181,7 @@ and Icarus Verilog.
 - `doc/interface.rst`: ports, packets, registers and the outcome where
   requests meet
 - `doc/design_review.rst`: the review table
+- `doc/revisions.rst`: the plans of revisions B and C, the two late
+  changes, whose RTL, model and bench changes are patches in `eco/`
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the run table and records
