@@ -259,6 +259,19 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $distances] 0 4] {
   puts [format "  %+8.1f ps  %-32s %s" [expr {$value - $port_mean}] [dict get $register_port $register] $register]
 }
 
+# Every port register with its leaf net and place, when a list is asked for
+if {[info exists ::env(PORT_LIST)]} {
+  set list_file [open $::env(PORT_LIST) w]
+  foreach entry [lsort -real -index 1 [lmap {register value} $port_registers {list $register $value}]] {
+    lassign $entry register value
+    set inst [$block findInst $register]
+    lassign [$inst getLocation] x y
+    puts $list_file [format "%8.1f %8.1f %8.1f  %-40s %-24s %s" $value [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [[[$inst findITerm CLK] getNet] getName] [dict get $register_port $register] $register]
+  }
+  close $list_file
+}
+
 # SRAM clock pins by master, then each partition's clock pin
 foreach master $sram_masters {
   set values [lmap {name entry} $macro_latency {

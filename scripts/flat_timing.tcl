@@ -80,10 +80,85 @@ if {!$estimate} {
   set ::clock_tree_built 1
 }
 
+# LEVELS
+# A path crosses a partition boundary when its pins lie in more than one
+# level: the top and a partition, or two partitions.
+proc owner {pin_name partition_names} {
+  foreach name $partition_names {
+    if {[string match $name/* $pin_name]} {
+      return $name
+    }
+  }
+  return top
+}
+
+# PORT REFERENCE
+# The top's port budgets count from the mean clock arrival at its own
+# registers, as its sign-off reads them with the partitions as macros. Read
+# flat, the partitions' registers would move that mean (they are nine in ten),
+# so the SDC's reference register is chosen among the top's registers alone.
+proc top_reference {clock} {
+  global partition_names
+  set_propagated_clock [all_clocks]
+  set all [::clock_arrival::latencies]
+  if {![dict exists $all $clock]} {
+    stop "no register latency of $clock"
+  }
+  set top_pins {}
+  set sums [dict create]
+  set all_sums [dict create]
+  dict for {pin corners} [dict get $all $clock] {
+    set own [expr {[owner [get_full_name $pin] $partition_names] eq "top"}]
+    dict for {corner time} $corners {
+      dict set all_sums $corner [expr {([dict exists $all_sums $corner] ? [dict get $all_sums $corner] : 0.0) + $time}]
+      if {$own} {
+        dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+      }
+    }
+    if {$own} {
+      lappend top_pins $pin $corners
+    }
+  }
+  set count [expr {[llength $top_pins] / 2}]
+  if {!$count} {
+    stop "no top register is clocked by $clock"
+  }
+  set total [dict size [dict get $all $clock]]
+  set ranked {}
+  foreach {pin corners} $top_pins {
+    set off 0
+    dict for {corner time} $corners {
+      set off [expr {max($off, abs($time - [dict get $sums $corner] / $count))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+  dict for {corner sum} $sums {
+    puts [format "port reference: mean clock arrival %.1f ps at %d top registers, %.1f ps at all %d, corner %s; reference %s" \
+      [sta::time_sta_ui [expr {$sum / $count}]] $count [sta::time_sta_ui [expr {[dict get $all_sums $corner] / $total}]] $total $corner $name]
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # CONSTRAINTS
 # The top SDC derates only its own SRAM. The partitions' SRAMs get the 10% of
 # their own SDC here.
-read_sdc constraints/ulc_top.sdc
+set sdc_file [open constraints/ulc_top.sdc]
+set sdc [read $sdc_file]
+close $sdc_file
+set reference_line {set outside [at_mean_arrival clk]}
+if {!$estimate} {
+  set count [llength [lsearch -all -exact [lmap sdc_line [split $sdc \n] {string trim $sdc_line}] $reference_line]]
+  if {$count != 1} {
+    stop "constraints/ulc_top.sdc sets its port reference $count times by '$reference_line', not once"
+  }
+  set sdc [string map [list $reference_line {set outside [top_reference clk]}] $sdc]
+}
+set flat_sdc [file tempfile flat_sdc_name flat_timing.sdc]
+puts -nonewline $flat_sdc $sdc
+close $flat_sdc
+read_sdc $flat_sdc_name
+file delete $flat_sdc_name
 if {!$estimate} {
   set_propagated_clock [all_clocks]
 }
@@ -155,19 +230,36 @@ foreach side [dict get $sides $corner] {
   puts [format "%-6s %10.1f %12.1f %8s  %s" [dict get $kinds $side] $worst $total ">= 0" $result]
 }
 
-# CROSSING PATHS
-# A path crosses a partition boundary when its pins lie in more than one
-# level: the top and a partition, or two partitions.
-proc owner {pin_name partition_names} {
-  foreach name $partition_names {
-    if {[string match $name/* $pin_name]} {
-      return $name
+
+# Five worst paths of each side, anywhere, and five through partition pins
+proc path_levels {path_end partition_names} {
+  # The path's pins run from the endpoint back through the launching clock
+  # tree, which is cut off at the startpoint.
+  set pins [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+  set start [get_full_name [get_property $path_end startpoint]]
+  set pins [lrange $pins 0 [lsearch -exact $pins $start]]
+  set levels {}
+  foreach pin [lreverse $pins] {
+    set level [owner $pin $partition_names]
+    if {[lindex $levels end] ne $level} {
+      lappend levels $level
     }
   }
-  return top
+  return [list $levels [lindex $pins end] [lindex $pins 0]]
 }
 
-# Five worst paths through partition pins
+foreach side [dict get $sides $corner] {
+  puts ""
+  puts "worst paths, [dict get $kinds $side]"
+  puts [format "%10s  %-24s  %-60s  %s" slack_ps levels start end]
+  set path_ends [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end [lrange $path_ends 0 4] {
+    lassign [path_levels $path_end $partition_names] levels start end
+    set slack [sta::time_sta_ui [$path_end slack]]
+    puts [format "%10.1f  %-24s  %-60s  %s" $slack [join $levels >] $start $end]
+  }
+}
+
 set boundary [get_pins -of_objects $partitions]
 foreach side [dict get $sides $corner] {
   puts ""
@@ -181,25 +273,14 @@ foreach side [dict get $sides $corner] {
     continue
   }
   foreach path_end [lrange $path_ends 0 4] {
-    # The path's pins run from the endpoint back through the launching clock
-    # tree, which is cut off at the startpoint.
-    set pins [lmap pin [[$path_end path] pins] {get_full_name $pin}]
-    set start [get_full_name [get_property $path_end startpoint]]
-    set pins [lrange $pins 0 [lsearch -exact $pins $start]]
-    set levels {}
-    foreach pin [lreverse $pins] {
-      set level [owner $pin $partition_names]
-      if {[lindex $levels end] ne $level} {
-        lappend levels $level
-      }
-    }
+    lassign [path_levels $path_end $partition_names] levels start end
     if {[llength $levels] < 2} {
-      puts "FAIL: the path to [lindex $pins 0] stays in [lindex $levels 0]"
+      puts "FAIL: the path to $end stays in [lindex $levels 0]"
       incr failures
       continue
     }
     set slack [sta::time_sta_ui [$path_end slack]]
-    puts [format "%10.1f  %-24s  %-60s  %s" $slack [join $levels >] [lindex $pins end] [lindex $pins 0]]
+    puts [format "%10.1f  %-24s  %-60s  %s" $slack [join $levels >] $start $end]
   }
 }
 
