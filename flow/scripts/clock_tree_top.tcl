@@ -5,6 +5,46 @@ source flow/scripts/query.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
 
+# SCAN OUTPUTS
+# The RTL ties scan_out low outside shift. The chains end on flops without a
+# reset, so an ungated scan_out was unknown after reset in the netlist's
+# four-state run (T9). Each scan_out is gated by scan_en at its driver.
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    set scan_enable [[$inst findITerm Y] getNet]
+    break
+  }
+}
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_gates 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$scan_gates]
+  $gate setLocation {*}[location [$driver getInst]]
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block scan_out_gated_$scan_gates]
+  $bterm disconnect
+  $bterm connect $gated
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  incr scan_gates
+}
+puts "FIGURE scan_out_gates $scan_gates"
+
+# LEGALISATION
+# The chains pile up where the west column is full. With the default reach
+# of 100 rows one repair buffer of the pilot store found no site (DPL-0036),
+# so cells may move further.
+set legal_reach {1000 400}
+detailed_placement -max_displacement $legal_reach
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # far from the registers. Their clock pins are taken off the net here and
@@ -190,7 +230,7 @@ foreach entry $slow_loads {
 }
 puts "FIGURE clock_slew_buffers $slew_buffers"
 if {$slew_buffers} {
-  detailed_placement
+  detailed_placement -max_displacement $legal_reach
   estimate_parasitics -placement
 }
 
@@ -250,12 +290,6 @@ foreach net [$block getNets] {
   }
 }
 puts "FIGURE clock_trunk_nets $trunk_nets"
-
-# LEGALISATION
-# The chains pile up where the west column is full. With the default reach
-# of 100 rows one repair buffer of the pilot store found no site (DPL-0036),
-# so cells may move further.
-set legal_reach {1000 400}
 
 # LATENCY TARGET
 # Every top register is aimed at one latency, equal to that of the

@@ -32,77 +32,341 @@ set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "FIGURE eco_worst_setup_ps [format %.1f $worst_setup]"
 puts "FIGURE eco_worst_hold_ps [format %.1f $worst_hold]"
-if {$worst_setup >= 0 && $worst_hold >= 0} {
+
+# LEAF LATENCIES
+# The tree step balances the top's leaves on estimated wires. Routed, they
+# spread over 83 ps at SS (T9): the stream input registers 50 ps before the
+# mean, the layer output registers 31 ps after it, so the port skew failed.
+# Here each leaf's mean is read on the extraction, and a leaf that lies more
+# than leaf_window from the mean of all registers is moved towards it by
+# whole delay buffers, as many as the measured buffer delay fits.
+proc register_pins {block} {
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match *DF* [[$inst getMaster] getName]]} {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [$inst getName]
+    }
+  }
+  return $leaves
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set leaf_moves {}
+if {[info exists leaf_window]} {
+  set leaf_registers [register_pins $block]
+  set leaf_means [dict create]
+  set all_latencies {}
+  dict for {name registers} $leaf_registers {
+    set values [lmap register $registers {get_property [get_pins $register/CLK] arrival_max_rise}]
+    dict set leaf_means $name [mean $values]
+    lappend all_latencies {*}$values
+  }
+  set register_mean [mean $all_latencies]
+  set chain_delays {}
+  foreach inst [$block getInsts] {
+    if {[string match clkdelay_* [$inst getName]]} {
+      lappend chain_delays [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+    }
+  }
+  set buffer_delay [mean $chain_delays]
+  puts "FIGURE eco_register_mean_ps [format %.1f $register_mean]"
+  puts "FIGURE eco_leaf_range_ps [format %.1f [tcl::mathfunc::min {*}[dict values $leaf_means]]] [format %.1f [tcl::mathfunc::max {*}[dict values $leaf_means]]]"
+  puts "FIGURE eco_delay_buffer_ps [format %.1f $buffer_delay]"
+  dict for {name leaf_mean} $leaf_means {
+    set off [expr {$leaf_mean - $register_mean}]
+    if {abs($off) > $leaf_window} {
+      lappend leaf_moves [list $name $off]
+    }
+  }
+}
+
+if {$worst_setup >= 0 && $worst_hold >= 0 && ![llength $leaf_moves]} {
   puts "FIGURE eco_changed_cells 0"
   file copy -force $input $build/10_eco.odb
   exit
 }
 
 # REPAIR
-# Setup by sizing, threshold and pin swaps, then hold buffers. Setup buffers
-# fail here (RSZ-0074: trees from the global routes miss pins). Clock nets
-# keep their routes: a skew buffer on a routed leaf (P12) left the router at
-# 265 violations, and after a lost pin access at 515, as a full reroute had
-# on P11, so useful skew ends at global route. Fillers make
-# room, and every cell that the repair leaves alone is locked, so that only
-# new and resized cells move in legalisation.
+# Leaves first, then setup by sizing, threshold and pin swaps, then hold
+# buffers. Setup buffers fail here (RSZ-0074: trees from the global routes
+# miss pins). Fillers make room, and every cell that the repair leaves alone
+# is locked, so that only new and resized cells move in legalisation.
 remove_fillers
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
 set before [dict create]
+set before_nets [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before_nets [$inst getName] [pin_nets $inst]
 }
 
 global_route -start_incremental
 
-if {$worst_setup < 0} {
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# An early leaf gets a chain of buffers at its registers, when the paths
+# that they launch keep the delay and a margin. A late leaf loses the last
+# buffer of its delay chain, when the paths that its registers capture keep
+# the buffer's delay and a margin. The new wires carry no extraction until
+# the final stage, so the repair below reads them as pin loads only.
+proc worst_slack_at {registers pins} {
+  set worst 1e9
+  foreach register $registers {
+    foreach pin [get_pins -quiet [lmap name $pins {format %s/%s $register $name}]] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
 }
+set leaf_margin 5.0
+set balance_buffers 0
+set removed_buffers 0
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach move $leaf_moves {
+  lassign $move name off
+  set net [$block findNet $name]
+  set registers [dict get $leaf_registers $name]
+  if {$off < 0} {
+    set count [expr {max(1, int(round(-$off / $buffer_delay)))}]
+    set headroom [worst_slack_at $registers {Q QN}]
+    while {$count && $headroom < $count * $buffer_delay + $leaf_margin} {
+      incr count -1
+    }
+    if {!$count} {
+      puts "leaf $name kept at [format %+.1f $off] ps: [format %.1f $headroom] ps of setup on the paths it launches"
+      continue
+    }
+    set sinks [lmap register $registers {[$block findInst $register] findITerm CLK}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [location [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set feed $net
+    for {set step 0} {$step < $count} {incr step} {
+      set buffer [odb::dbInst_create $block $buffer_master clkbalance_$balance_buffers]
+      $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clkbalance_${balance_buffers}_clk]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $output
+      set feed $output
+      incr balance_buffers
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    puts "leaf $name at [format %+.1f $off] ps: $count buffers ahead of [llength $registers] registers"
+  } else {
+    set driver [$net getFirstOutput]
+    set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$driver_inst eq "NULL" || ![string match clkdelay_* [$driver_inst getName]]} {
+      puts "leaf $name kept at [format %+.1f $off] ps: no delay buffer drives it"
+      continue
+    }
+    set headroom [worst_slack_at $registers {D}]
+    if {$headroom < $buffer_delay + $leaf_margin} {
+      puts "leaf $name kept at [format %+.1f $off] ps: [format %.1f $headroom] ps of setup on the paths it captures"
+      continue
+    }
+    set feed [[$driver_inst findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set driver_name [$driver_inst getName]
+    odb::dbInst_destroy $driver_inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    odb::dbNet_destroy $net
+    incr removed_buffers
+    puts "leaf $name at [format %+.1f $off] ps: $driver_name taken out"
+  }
+}
+puts "FIGURE eco_balance_buffers_added $balance_buffers"
+puts "FIGURE eco_balance_buffers_removed $removed_buffers"
+
+# A leaf that captures a setup miss gets one buffer ahead of its driver
+# where the paths that it launches keep 25 ps and 10 to spare, as at global
+# route. Pin swaps are left out: on P12 the repair read a swap on the old
+# extraction as 7.3 ps gained, and the rerouted nets then lost 9.5 ps (P13).
+source flow/scripts/useful_skew.tcl
+set skew_buffers [delay_capture_leaves $block 25 10 ecoskew]
+puts "FIGURE eco_skew_buffers $skew_buffers"
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 
+# A threshold swap keeps the cell's footprint and pin shapes (the kit's
+# flavours differ in implant only), so its wires stay. A new or resized cell,
+# and a cell whose pins were swapped, has its nets routed again, since a pin
+# swap leaves the old wires on the other pin.
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
+}
 set changed {}
+set swapped {}
+set rewired {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[dict get $before $name] ne $master} {
+    if {[footprint [dict get $before $name]] eq [footprint $master] && [dict get $before_nets $name] eq [pin_nets $inst]} {
+      lappend swapped $inst
+    } else {
+      lappend changed $inst
+    }
+  } elseif {[dict get $before_nets $name] ne [pin_nets $inst]} {
+    lappend rewired $inst
+  }
+  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "FIGURE eco_threshold_swaps [llength $swapped]"
+puts "FIGURE eco_pin_swapped_cells [llength $rewired]"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
 # The nets on every new or resized cell lose their old wires and are routed
-# again
+# again. A cell that only changed nets keeps the wires of the nets it stayed
+# on, while its old and new nets are routed again.
 set rerouted [dict create]
+proc reroute {net} {
+  upvar rerouted rerouted
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    return
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict set rerouted [$net getName] 1
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set rerouted [$net getName] 1
+    reroute [$iterm getNet]
   }
 }
-puts "FIGURE eco_changed_cells [llength $changed]"
+foreach inst $rewired {
+  foreach iterm [$inst getITerms] old_name [dict get $before_nets [$inst getName]] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" ? $old_name ne "" : [$net getName] ne $old_name} {
+      reroute $net
+      if {$old_name ne ""} {
+        reroute [$block findNet $old_name]
+      }
+    }
+  }
+}
+puts "FIGURE eco_changed_cells [expr {[llength $changed] + [llength $swapped] + [llength $rewired]}]"
 puts "FIGURE eco_nets_rerouted [dict size $rerouted]"
 global_route -end_incremental
 
-# The router stopped three times on P12 on a pin that lost its access point
-# (DRT-1231), on a net that the ECO had not touched, after two passes that
-# left 260 spacing violations on M1 and M2. Rerouting that net too did not
-# help. A route that fails or leaves a violation keeps the routed input, and
-# the misses stand.
-set failed [catch {detailed_route -output_drc $build/10_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
+# With only threshold swaps nothing is routed again. A route that fails or
+# leaves a violation keeps the routed input, and the misses stand.
+# The router can stop on a pin that lost its access point (DRT-1231), on a
+# net that the ECO did not touch: the scan enable of an SDFHx1, whose pin
+# has an M2 strap along the cell's edge, each time at the same flop (P12,
+# T9). Rerouting that net alone stopped again at the same pin, since the
+# wires around it block every access point. Every net with a pin within a
+# micron of the flop then loses its wires, and the route runs again, at most
+# three times.
+proc pin_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    if {![llength $box]} {
+      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+    }
+  }
+  return $box
+}
+# The trunk's double spacing rule reads as 258 spacing violations of the
+# routed trunks against the rails on M1 and M2 (P12), which the first route
+# had left and which are legal at the default spacing. The router would
+# keep ripping up around them, so the rule is taken off for the ECO.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr trunk_nets
+  }
+}
+puts "FIGURE eco_rule_cleared_nets $trunk_nets"
+
+set failed 0
 set violations 0
-if {!$failed} {
+set reach [ord::microns_to_dbu 1.0]
+for {set attempt 1} {[dict size $rerouted]} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/10_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {!$failed || $attempt == 3 || ![llength $pins]} {
+    break
+  }
+  set windows {}
+  foreach {match pin} $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $pin that lost its access point"
+    }
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [pin_box $net]
+    if {![llength $box]} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+        break
+      }
+    }
+  }
+  puts "route attempt $attempt: [expr {[llength $pins] / 2}] pins without access point, $cleared nets around them rerouted"
+}
+puts "FIGURE eco_route_attempts $attempt"
+if {!$failed && [dict size $rerouted]} {
   set report [open $build/10_eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $report]]
   close $report

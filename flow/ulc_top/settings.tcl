@@ -79,9 +79,12 @@ set clock_cluster_diameter 30
 set setup_margin 10
 set hold_margin 20
 # Mean latency of the partition's port registers at SS, from the clock report
-# of the routed partition (283.9 ps midway), counted late with the 5% derate,
-# as the tree step reads the top's own arrivals
-set partition_port_latency 298.1
+# of the routed partition (290.9 ps midway, P12), counted late with the 5%
+# derate, as the tree step reads the top's own arrivals
+set partition_port_latency 305.4
+# The ECO stage moves a leaf whose registers lie further than this from the
+# mean of all registers on the extraction, by whole delay buffers
+set leaf_window 20.0
 # Estimated clock slew above which a load gets a buffer midway. The estimate
 # read 471 ps where the routed net gave 348 ps.
 set clock_slew_threshold 250.0
