@@ -124,7 +124,11 @@ $(eval $(call stage_rule,ulc_pair,$(PAIR),8_global_route,flow/scripts/global_rou
 $(eval $(call stage_rule,ulc_pair,$(PAIR),9_route,flow/scripts/detail_route.tcl,$(PAIR)/8_global_route.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),9_names,flow/scripts/names.tcl,$(PAIR)/9_route.odb))
 $(eval $(call eco_rule,ulc_pair,$(PAIR),$(PAIR)/9_names.odb))
-$(eval $(call stage_rule,ulc_pair,$(PAIR),final,flow/scripts/final.tcl,$(PAIR)/10_eco.odb))
+# A second round on the first one's routed result: the first reads its new
+# clock wires as pin loads only, and a useful-skew leaf missed hold by 7.8 ps
+# at FF once routed (P13).
+$(eval $(call eco_rule,ulc_pair,$(PAIR)/eco_round2,$(PAIR)/10_eco.odb))
+$(eval $(call stage_rule,ulc_pair,$(PAIR),final,flow/scripts/final.tcl,$(PAIR)/eco_round2/10_eco.odb))
 $(eval $(call gds_rule,ulc_pair,$(PAIR),$(SRAM_LEFS),))
 $(PAIR)/final.spef: $(PAIR)/final.odb ;
 

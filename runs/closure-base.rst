@@ -289,3 +289,70 @@ Own scripts on P12 and T9
   SS and TT.
 - The target check passes: utilisation 47.29%, channels 5.976 to 6.024 um,
   SLVT 32.5% of the design, IR sum 1.31% on VDD and 1.84% on VSS.
+
+Routed-database ECO, P13
+------------------------
+
+The ECO stage's route had stopped on P12 and T9 after passes at 200 to 270
+violations. A reroute of P12 with no change at all gave the same count, so
+the edits were not the cause. The router's report showed what the count
+was: 257 of 258 were spacing violations of the clock trunks against the
+VDD and VSS rails on M1 and M2, with gaps of 27 nm and more, which meet the
+default spacing (18 nm) and break only the trunks' double-spacing rule::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_g_stream\[0\].u_correlator.sums_clk net:VDD
+        bbox = (23.3860, 127.7190) - (23.4230, 127.7460) on Layer M2
+
+The first route had left these geometries and reported none. In the ECO
+session the router kept ripping up around them, and in its third pass it
+lost the access to a scan enable pin (DRT-1231, ``SE`` of an SDFHx1, whose
+pin has an M2 strap along the cell edge), each time at the same flop.
+Rerouting that one net stopped again at the same pin. The ECO stage now:
+
+- takes the double-spacing rule off before its route (P13's first round:
+  10, 1 and 0 violations in three passes);
+- reroutes every net with a pin within a micron of a flop that loses its
+  pin access, and routes again, at most three times (needed once, on the
+  run before the rule change);
+- reroutes the nets of a cell whose pins were swapped, and only the nets
+  that changed of a cell that was rewired; a threshold swap keeps its wires.
+
+The first P13 trial fixed the -6.2 ps with twelve pin swaps, which the
+repair read on the old extraction as +7.3 ps. Routed, the endpoint read
+-15.7 ps. The stage now meets a setup miss first by useful skew, one buffer
+ahead of the capturing leaf where the paths that it launches keep 25 ps and
+10 to spare, and no longer swaps pins. P13 took one skew buffer and seven
+hold buffers and routed clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flow's extraction
+     - P12
+     - P13 trial (pin swaps)
+     - P13
+   * - setup at SS
+     - -6.2 ps
+     - -15.7 ps
+     - +11.1 ps
+   * - hold at FF, func
+     - +2.5 ps
+     - not read
+     - +5.5 ps
+   * - cells changed
+     - 0
+     - 22
+     - 16
+   * - router violations
+     - 258 (route dropped)
+     - 0
+     - 0
+
+A second ECO round on the routed result of the first now runs on the
+partition, since the first reads its new clock wires as pin loads only. On
+P13 it found nothing to repair and kept the database. The final stage's
+own hold figure at FF, read with both corners in one session, was -7.8 ps,
+while a session with the FF corner alone read +5.5 ps on the same
+extraction, so the final report's FF hold is not used. The partition's
+views came out byte-identical to those that T10 was built on.
