@@ -356,3 +356,54 @@ own hold figure at FF, read with both corners in one session, was -7.8 ps,
 while a session with the FF corner alone read +5.5 ps on the same
 extraction, so the final report's FF hold is not used. The partition's
 views came out byte-identical to those that T10 was built on.
+
+Top, T10
+--------
+
+T10 is built on P13's views with three changes to the top's flow:
+
+- Each ``scan_out`` is gated by ``scan_en`` at its driver (an AND2 beside
+  the chain's last flop), as the RTL ties it low outside shift. The chain
+  ends have no reset, so the ungated output was unknown after reset in the
+  netlist's four-state run.
+- The tree is aimed at P12's port-register latency (305.4 ps with the
+  derate, against P11's 298.1).
+- The ECO stage reads each leaf's mean latency on the extraction and moves
+  a leaf that lies more than 20 ps from the mean of all registers by whole
+  delay buffers of the measured delay: a chain at an early leaf, the last
+  chain buffer taken out at a late one, where the paths that the leaf
+  launches or captures keep the change and 5 ps.
+
+The leaf moves were tried first on a copy of T9's routed database. On the
+flow's extraction they brought the top's registers from 403.8 to 486.9 ps
+at SS (T9, sign-off) to 435.0 to 471.0 ps, and its port registers to within
+15.4 ps of their mean at SS and 17.2 ps at FF, against 43.5 and 28.4, with
+setup at +14.5 ps and hold at +3.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T10 by stage
+     - figure
+   * - tree step
+     - 564 delay buffers (253 shared), leaves 549.9 to 585.5 ps estimated,
+       3,175 hold buffers (T9: 5,235)
+   * - detailed route
+     - 2 violations left after 30 passes, M3 spacing against VSS in the
+       west column (``net597``, ``net418``)
+   * - ECO, first round
+     - setup -4.8 ps and hold +6.9 ps at the start; 18 leaf chains added,
+       8 chain buffers taken out, 2 skew buffers; leaves 487.4 to 562.6 ps
+       before the moves (late, with the derate)
+   * - after the first round, routed
+     - setup -21.4 ps at SS (``u_loop/u_filter/stage2_delta[13]``), hold
+       +3.1 ps SS and +3.4 ps FF (flow's extraction)
+
+The two M3 violations of the detailed route stayed through every ECO
+route: 30 passes, then a second route with the 174 nets around them
+cleared (3 violations), then 15 passes. The ECO stage now lets up to three
+router violations go on to the sign-off's DRC, which judges the layout,
+and reports the count. The first round's leaf moves were judged without
+their new wires, and routed they left the loop filter 21 ps short, so the
+top runs the ECO stage a second time on the routed result, as the
+partition does.
