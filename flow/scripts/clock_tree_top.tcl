@@ -8,7 +8,10 @@ set_dont_use $::env(DONT_USE)
 # SCAN OUTPUTS
 # The RTL ties scan_out low outside shift. The chains end on flops without a
 # reset, so an ungated scan_out was unknown after reset in the netlist's
-# four-state run (T9). Each scan_out is gated by scan_en at its driver.
+# four-state run (T9). Each scan_out is gated by scan_en ahead of its output
+# buffer, which keeps the buffer at the port and the port's net name (T10 had
+# the gate behind the buffer, on a new net, and its netlist then drove each
+# scan_out twice).
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach iterm [$scan_enable getITerms] {
   set inst [$iterm getInst]
@@ -23,17 +26,21 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} {
     continue
   }
-  set net [$bterm getNet]
-  set driver [$net getFirstOutput]
+  set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+    error "[$bterm getName] is driven by [$port_buffer getName], not by a port buffer"
+  }
+  set input [$port_buffer findITerm A]
+  set net [$input getNet]
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$scan_gates]
-  $gate setLocation {*}[location [$driver getInst]]
+  $gate setLocation {*}[location $port_buffer]
   $gate setPlacementStatus PLACED
   set gated [odb::dbNet_create $block scan_out_gated_$scan_gates]
-  $bterm disconnect
-  $bterm connect $gated
+  $input disconnect
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_enable
   [$gate findITerm Y] connect $gated
+  $input connect $gated
   incr scan_gates
 }
 puts "FIGURE scan_out_gates $scan_gates"

@@ -322,7 +322,6 @@ puts "FIGURE eco_rule_cleared_nets $trunk_nets"
 
 set failed 0
 set violations 0
-set eco_violation_limit 3
 set reach [ord::microns_to_dbu 1.0]
 for {set attempt 1} {[dict size $rerouted]} {incr attempt} {
   utl::teeStringBegin
@@ -348,18 +347,16 @@ for {set attempt 1} {[dict size $rerouted]} {incr attempt} {
       lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
   } else {
-    # Two M3 spacing violations against VSS in the west column stayed
-    # through 30 passes on T10, and through a second route with the nets
-    # around them cleared. Up to eco_violation_limit such violations go on
-    # to the sign-off's DRC, which judges the layout, and the count is
-    # reported. More are cleared the same way as a lost pin access.
+    # A violation that the router leaves is cleared the same way as a lost
+    # pin access. The sign-off's routing check counts what stays (two M3
+    # spacing violations against VSS in T10's west column, let through to
+    # it), so a route that leaves any keeps the routed input.
     set report [open $build/10_eco_drc.rpt]
     set text [read $report]
     close $report
     set violations [regexp -all -line {^\s*violation type} $text]
     puts "FIGURE eco_router_violations $violations"
-    if {$violations <= $eco_violation_limit} {
-      set violations 0
+    if {!$violations} {
       break
     }
     foreach {match sources x0 y0 x1 y1} [regexp -all -inline -line {srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
