@@ -407,3 +407,51 @@ and reports the count. The first round's leaf moves were judged without
 their new wires, and routed they left the loop filter 21 ps short, so the
 top runs the ECO stage a second time on the routed result, as the
 partition does.
+
+T10 sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/ulc_top.toml --record`` on T10 ends FAIL. Setup is
+open (pending), and six checks fail that were not in the pending list when
+the run started:
+
+- structure, electrical, equiv and rtl, all at ``scan_out``: the gate stood
+  behind the port buffer on a new net, and the netlist kept the port's old
+  net too, so each ``scan_out`` had two drivers and a loop::
+
+      fail drivers: 8 nets with drivers that can fight ...: scan_out[0], ...
+      fail port_buffers: 8 ports meet logic with no buffer or pad between
+
+  The flow now puts the gate on the port buffer's input, which keeps the
+  buffer at the port and the port's net. That was checked on the netlist of
+  T10's placed database only.
+- clocks: port skew at FF 54.4 ps against 44.45. At SS the port registers
+  lie within 24.2 ps of their mean (own report), but the leaf moves were
+  judged at SS alone and leaves with long wires land late at FF (TT 37.8 ps,
+  FF 45.2 ps in the own report). The moves need to be judged at both
+  corners.
+- routing: the two M3 violations of the detailed route, which the ECO stage
+  of that commit let through. The stage refuses them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T9
+     - T10
+   * - setup at SS
+     - -4.5 ps
+     - -21.4 ps (loop filter, 32 endpoints)
+   * - port skew
+     - 50.3 ps at SS (fails)
+     - 54.4 ps at FF (fails), SS passes
+   * - own clock report SS / TT / FF
+     - ±43.5 / 34.0 / 28.4 ps
+     - ±24.2 / 37.8 / 45.2 ps
+   * - hold buffers from the tree step
+     - 5,235
+     - 3,175
+
+Flat timing, the netlist four-state run and the target check's IR sum did
+not run on T10 to a result: the first two stop on the double-driven
+``scan_out`` nets. Scan shift ran on P13 alone and passes.

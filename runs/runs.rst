@@ -254,8 +254,30 @@ core.
      - 22,179
      - 2,851
      - 83.74% (partitions counted as macros)
+   * - P13
+     - pair, P12's route with the ECO stage mended: trunk rule off for the ECO route, useful skew instead of pin swaps, a second round
+     - GDS, full sign-off run (PASS)
+     - +11.1 (SS, sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 59,462
+     - 7,582
+     - 47.29%
+   * - T10
+     - top on P13's views: scan_out gated by scan_en, tree aimed at P12's port latency, ECO stage moves leaves by measured delay buffers
+     - GDS, full sign-off run (FAIL: scan_out netlist, FF port skew, 2 route violations; OPEN: setup)
+     - -21.4 (SS, sign-off)
+     - 32 endpoints
+     - +2.8 (sign-off)
+     - 0
+     - 2 (M3 against VSS, let through)
+     - 21,668 after the tree step
+     - 2,871
+     - not read
 
-P12 and T9 are the current partition and top (``runs/closure-base.rst``);
+P13 and T10 are the current partition and top; P12 and T9 were the partition and top (``runs/closure-base.rst``);
 P11 and T8 closed the first round on the frozen outline; P9 and T7 were the
 last on the trial outline.
 The SLVT share of P9 is 31.1% of cells. The top's slack rests on the

@@ -11,27 +11,30 @@ SRAMs.
 
 ![routed partition ulc_pair](doc/images/ulc_pair_routed.png)
 
-The routed partition, run P12: stream pins at the bottom, delay-line SRAMs in
+The routed partition, run P13: stream pins at the bottom, delay-line SRAMs in
 the south corners, weight SRAMs at mid-height on the sides.
 
-**Status: not signed off.** Both levels are rebuilt on the outline frozen at
-RTL freeze, on 7 pinned threads, through every stage to GDS with no router
-violation, and each has had a full `signoff run --record`. The partition
-(run P12, its stages as of commit 926a40f) ends OPEN: 27 checks pass, and
-setup misses by 6.2 ps at SS on one endpoint, because the ECO stage's route
-on the routed database failed and its repair was dropped. P11's slew miss is
-gone, hold is met (+4.0 ps at FF) and IR drop is 0.385%. The top (run T9,
-built on P12's views from the same flow) ends FAIL: 26 checks pass, port
-skew is 50.3 ps against 44.45 at SS, setup misses by 4.5 ps at SS on one
-loop-filter path (its ECO route failed too), and levels is open because the
-partition is not PASS. T8's `scan_out` and `cfg_data` setup misses are gone.
-Flat timing, the top's clock report and the netlist four-state run fail.
-Every miss stands in `signoff/pending` with its figure and cause, and
-`runs/closure-base.rst` has the record of both runs.
+**Status: the partition is signed off, the top is not.** Both levels are
+built on the outline frozen at RTL freeze, on 7 pinned threads, through
+every stage to GDS, and each has had a full `signoff run --record`. The
+partition (run P13, commit a21be97) ends **SIGNOFF PASS**: 28 checks pass,
+setup +11.1 ps at SS, hold +5.5 ps, after the ECO stage's route on the
+routed database was mended (`runs/closure-base.rst`). The top (run T10, on
+P13's views, commit 7ea099a) ends FAIL. Its
+setup misses by 21.4 ps at SS, because the ECO stage's clock-leaf moves were
+judged without their new wires. Its port skew passes at SS (24.2 ps in the
+own report, against 43.5 in T9) but fails at FF (54.4 ps against 44.45),
+since the moves were judged at SS alone. A `scan_out` gate that the flow
+added behind each port buffer left every `scan_out` with two drivers, which
+fails structure, electrical and both equivalence checks, and two M3 spacing
+violations of its detailed route went through to the routing check. The
+gate has since been moved ahead of the port buffer and the ECO stage again
+refuses any router violation; neither change has run through a layout yet. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
-The routed top, run T9: the four partitions in a row, the configuration
+The routed top, run T10: the four partitions in a row, the configuration
 decoder and pilot SRAMs in the west column, the adder tree, loop filter and
 output FIFOs in the north strip.
 
@@ -51,26 +54,26 @@ frozen outline; P11 routes at 47.06%.
 
 ## Targets
 
-Figures are from the runs named in `runs/runs.rst`: P12 and T9, whose stages
-are those of commit 926a40f, on the frozen outline. Slack is the command's,
-on its own extraction, with 5% derates; SRAM timing rests on typical-only
-views, so it is an estimate. Revisions B and C are not built yet, so the
-table has no column for them.
+Figures are from the runs named in `runs/runs.rst`: the partition P13
+(commit a21be97) and the top T10 (commit 7ea099a), on the frozen outline.
+Slack is the command's, on its own extraction, with 5% derates; SRAM timing
+rests on typical-only views, so it is an estimate. Revisions B and C are
+not built on this base, so the table has no column for them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair -6.2 ps (open); top -4.5 ps (open); flat -6.2 ps | P12, T9, `signoff run`, flat timing |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +4.0 FF, +7.8 SS; top +2.2 (worst), +4.7 FF, +6.8 SS; flat -35.9 SS, -6.9 FF (open) | P12, T9, `signoff run`, flat timing |
-| scan shift mode | 10 ns | setup met at both levels | P12, T9, `signoff run` |
-| port-register spread | 30 ps about the mean | pair: port skew 26.7 ps (limit 44.45), own report ±23.5 ps SS, ±16.8 TT, ±13.0 FF; top: port skew 50.3 ps (fails), own report ±43.5 SS and ±34.0 TT (fail), ±28.4 FF | P12, T9, `signoff run`, `scripts/clock_report.tcl` |
-| clock slew | 320 ps any pin SS | met at both levels (pair 49.9 ps, top 47.3 ps) | P12, T9 |
-| data slew | 320 ps | met at both levels (worst partition port 33.7 ps) | P12, T9 |
-| partition utilisation | 48% | 47.29% | P12, `scripts/check_targets.tcl` |
-| channels between partitions | at most 8 um | 5.976 to 6.024 um | T9, `scripts/check_targets.tcl` |
-| SLVT share of cells | at most 35% | pair 33.9%, top 17.7%, whole design 32.5% | P12, T9, `scripts/check_targets.tcl` |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.45%, sum 1.31% VDD and 1.84% VSS | P12, T9, `signoff run`, `scripts/check_targets.tcl` |
-| DRC | no class beyond a stock block's | router 0 violations; passes at both levels | P12, T9 |
-| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | P12, T9 |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps (passes); top -21.4 ps (open) | P13, T10, `signoff run` |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps (passes); top +2.8 ps (passes) | P13, T10, `signoff run` |
+| scan shift mode | 10 ns | setup met at both levels | P13, T10, `signoff run` |
+| port-register spread | 30 ps about the mean | pair: own report ±23.7 ps SS, ±17.2 TT, ±13.3 FF (pass); top: port skew 54.4 ps at FF (fails, limit 44.45), own report ±24.2 SS (pass), ±37.8 TT and ±45.2 FF (fail) | P13, T10, `signoff run`, `scripts/clock_report.tcl` |
+| clock slew | 320 ps any pin SS | met at both levels | P13, T10 |
+| data slew | 320 ps | met in the partition; the top's electrical check fails on the scan_out port buffers | P13, T10 |
+| partition utilisation | 48% | 47.29% (P12; P13 adds 8 cells) | P12, `scripts/check_targets.tcl` |
+| channels between partitions | at most 8 um | 5.976 to 6.024 um | T10, `scripts/check_targets.tcl` |
+| SLVT share of cells | at most 35% | top 17.6%, whole design 32.5% | P13, T10, `scripts/check_targets.tcl` |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.45% (pass) | P13, T10, `signoff run` |
+| DRC | no class beyond a stock block's | passes in the partition; the top's routing check fails on 2 M3 spacing violations | P13, T10 |
+| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | P13, T10 |
 | routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | CI |
 | loop latency | at most 24 cycles | 20 (21 in revisions B and C, RTL bench) | bench `workload`, `windup` |
 | throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | bench `workload` |
@@ -90,22 +93,25 @@ left change no output under any input that the specification allows, by
 reasoning and by probes in all eleven runs, and each is listed with its
 reason in `signoff/pending`.
 
-Revisions B and C exist as patches so far. `make rev-b-src rev-c-src`
-copies the sources and applies them; each revision's bench has the eleven
-base runs and one revision run (`revision_b`, `revision_c`), and all twelve
-pass on each revision's RTL. Their ECOs on the routed databases, sign-off
-configurations and hand-off views are not built yet.
+Revisions B and C exist as patches, with each revision's bench passing on
+its RTL (`make rev-b-src rev-c-src`; the eleven base runs and one revision
+run, `revision_b` or `revision_c`). The ECO scripts that apply them to a
+routed database (`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_revision.tcl`,
+`scripts/eco_cells.tcl`, the Makefile's ECO section), their sign-off
+configurations (`signoff/*_rev_*.toml`) and the hand-off rules (`make
+handoff`) are in development: they have run on copies of the earlier base
+(P12, T9) only, and no revision is built or signed off on P13 and T10.
 
 The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
 |---|---|---|
-| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P12 and T9 |
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P13 and T10 |
 | `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
-| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start, reset of the specified 8 cycles | fails on T9 and P12 (see below) |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P12 (±23.5 ps SS, ±16.8 TT, ±13.0 FF); fails on T9 at SS (±43.5 ps against 30) and TT (±34.0), FF ±28.4 passes |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes | fails: func setup -6.2 ps at SS (the partition's miss); hold -35.9 ps SS and -6.9 FF in func, -31.7 SS and -2.4 FF in shift, none across a partition boundary |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P12 and T9 |
+| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start, reset of the specified 8 cycles | fails: Icarus cannot build T10's netlist (two drivers on `scan_out`); failed on T9 and P12 (see below) |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P13 (±23.7 ps SS, ±17.2 TT, ±13.3 FF); on T10 passes at SS (±24.2) and fails at TT (±37.8) and FF (±45.2) |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | fails on T10 before timing (the double-driven `scan_out` nets have no parasitics); on P12 in T9 hold passes in both modes (func +5.1 ps SS, +1.0 FF) and func setup fails only on each level's own miss |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P12 and T9; on P13 and T10 its IR sum was not read (it ran before the top's report was written) |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
@@ -126,6 +132,14 @@ Known weaknesses and misses:
 - The scan shift's bad inputs are derived from the real chain list at run
   time (one flop moved from chain 1 to chain 0, one parity flipped), so they
   fail whatever the chain lengths.
+- On T10 the netlist four-state run's bad input (a 4-cycle reset) no longer
+  fails for its stated reason, because Icarus cannot build the netlist at
+  all; `make sim-bad-inputs` therefore fails until the top is rebuilt with
+  the corrected `scan_out` gate.
+- The ECO stage judges its clock-leaf moves and useful-skew buffers without
+  their new wires and at SS alone. On T10 that left setup 21 ps short and the
+  FF port skew over its limit. A second ECO round on the top stopped on an
+  error in its leaf-move step and is not in the flow.
 
 ## Test command
 
@@ -156,16 +170,21 @@ and global placement set the length.
 A stage is redone only when the content of its inputs changes. `build/` may be
 a link to a cache folder. Every stage runs on 7 threads (`NUM_CORES`, pinned
 in the Makefile), so that two levels fit side by side and a rebuild repeats
-the recorded figures; runs P11 and T8 used 10 to 12, P12 and T9 used 7.
+the recorded figures; runs P11 and T8 used 10 to 12, P12, T9, P13 and T10 used 7.
 
 The stages of each level are synthesis, floorplan, scan, power grid, global
 and detailed placement, clock tree, global route (with repair and useful
 skew), detailed route, the ECO stage (`10_eco`) and the final reports and
-hand-off files. The ECO stage extracts the routed database, and when setup or
-hold misses in the main sign-off mode it sizes, adds hold buffers with every
-other cell locked, and routes the changed nets again. It leaves the clock
-nets alone: useful skew ends at global route. If the router loses a pin access (DRT-1231), that net
-loses its wires too and the route runs again, at most three times.
+hand-off files. The ECO stage extracts the routed database and, in the main
+sign-off mode, moves the top's clock leaves that lie more than 20 ps from
+the register mean by measured delay buffers, meets setup misses by useful
+skew on the capturing leaf and by sizing and threshold swaps, and adds hold
+buffers, with every other cell locked. It then routes the changed nets
+again, with the clock trunks' double-spacing rule taken off. A pin that
+loses its access point, or a violation that the router leaves, gets the
+nets around it rerouted, at most three times; a route that still leaves a
+violation keeps the routed input. The partition runs the stage twice, the
+second time on the first one's routed result.
 
 ## Tools
 
