@@ -453,3 +453,273 @@ $(REV_C)/src/patches.txt: $(REV_C)/src.inputs $(REV_B)/src/patches.txt
 .PHONY: rev-b-src rev-c-src
 rev-b-src: $(REV_B)/src/patches.txt
 rev-c-src: $(REV_C)/src/patches.txt
+
+# ECO
+# Each revision is an ECO on a routed database. Its RTL is synthesised with
+# the base's settings in a folder that links the revision's sources, both
+# netlists are compared into a patch netlist of new cells and moved pins,
+# and the patch is applied to a copy of the database. Timing is repaired
+# again on the routed and extracted result, with the clock tree left as it
+# is, and the final stage writes the hand-off files. Revision C's top starts
+# from revision B's and reads the revision C partition's views.
+ECO_CELLS := $(OPENROAD) scripts/eco_cells.tcl
+ECO_TIMING := $(OPENROAD) scripts/eco_timing.tcl
+ECO_TRIAL ?= build/eco_trial
+REV_C_PAIR_VIEWS := $(foreach view,ulc_pair.lef ulc_pair_slow.lib ulc_pair_typical.lib ulc_pair_fast.lib,$(REV_C)/ulc_pair/$(view))
+
+# $(1) level, $(2) revision folder, $(3) its source folder
+define eco_synth_rule
+$(eval $(call inputs_rule,$(2)/$(1)/1_synth.inputs,$(3)/src.inputs flow/$(1)/config.mk constraints/$(1).sdc))
+$(2)/$(1)/1_synth.v: $(2)/$(1)/1_synth.inputs $(3)/src/patches.txt
+	rm -rf $(2)/$(1)/synth
+	mkdir -p $(2)/$(1)/synth
+	ln -s $(abspath $(3)/src/rtl) $(abspath flow) $(abspath constraints) $(2)/$(1)/synth/
+	cd $(2)/$(1)/synth && TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=orfs \
+	  FARROW_ORDER=$(FARROW_ORDER) orfs/results/asap7/$(1)/base/1_2_yosys.v 2>&1 | tail -n 20
+	perl -0pe 's/\bulc_pair #\((?:[^()]|\([^()]*\))*\) /ulc_pair /g' \
+	  $(2)/$(1)/synth/orfs/results/asap7/$(1)/base/1_2_yosys.v > $$@
+endef
+
+# $(1) level, $(2) revision folder, $(3) base netlist, $(4) start database,
+# $(5) its chain list, $(6) settings, $(7) revision tag, $(8) more inputs,
+# $(9) the revision plan's renames and rewired cones, if any
+define eco_revision_rule
+$(eval $(call inputs_rule,$(2)/$(1)/base.inputs,$(3) flow/scripts/eco_patch.tcl flow/scripts/setup.tcl $(6) $(8)))
+$(2)/$(1)/base.flat: $(2)/$(1)/base.inputs
+	ECO_STEP=flatten LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(3) SETTINGS=$(6) OUTPUT=$$@ \
+	  $(OPENROAD) flow/scripts/eco_patch.tcl > $$@.log 2>&1
+
+$(eval $(call inputs_rule,$(2)/$(1)/revision.inputs,$(2)/$(1)/1_synth.v flow/scripts/eco_patch.tcl flow/scripts/setup.tcl $(6) $(8)))
+$(2)/$(1)/revision.flat: $(2)/$(1)/revision.inputs
+	ECO_STEP=flatten LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/1_synth.v SETTINGS=$(6) OUTPUT=$$@ \
+	  $(OPENROAD) flow/scripts/eco_patch.tcl > $$@.log 2>&1
+
+$(eval $(call inputs_rule,$(2)/$(1)/patch.inputs,$(2)/$(1)/base.flat $(2)/$(1)/revision.flat flow/scripts/eco_patch.tcl $(9)))
+$(2)/$(1)/patch.v: $(2)/$(1)/patch.inputs
+	ECO_STEP=patch LEVEL=$(1) ECO_TAG=$(7) BASE_FLAT=$(2)/$(1)/base.flat REVISION_FLAT=$(2)/$(1)/revision.flat \
+	  HINTS=$(9) OUTPUT=$$@ $(OPENROAD) flow/scripts/eco_patch.tcl 2>&1 | tee $(2)/$(1)/patch.log
+	test -f $$@
+
+$(eval $(call inputs_rule,$(2)/$(1)/eco.inputs,$(4) $(5) $(2)/$(1)/base.flat $(2)/$(1)/patch.v flow/scripts/eco_revision.tcl \
+  flow/scripts/setup.tcl flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8) $(9)))
+$(2)/$(1)/eco.odb: $(2)/$(1)/eco.inputs
+	rm -f $$@
+	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(4) SETTINGS=$(6) CHAINS=$(5) PATCH=$(2)/$(1)/patch.v BASE_FLAT=$(2)/$(1)/base.flat \
+	  ECO_TAG=$(7) HINTS=$(9) $(OPENROAD) flow/scripts/eco_revision.tcl 2>&1 | tee $(2)/$(1)/eco.log
+	test -f $$@
+$(2)/$(1)/scan_chains.txt: $(2)/$(1)/eco.odb ;
+
+$(eval $(call inputs_rule,$(2)/$(1)/repair.inputs,$(2)/$(1)/eco.odb flow/scripts/eco_repair.tcl flow/scripts/setup.tcl \
+  flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8)))
+$(2)/$(1)/repair.odb: $(2)/$(1)/repair.inputs
+	rm -f $$@
+	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/eco.odb SETTINGS=$(6) ECO_STEP=extract \
+	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/$(1)/repair_extract.log
+	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/eco.odb SETTINGS=$(6) ECO_STEP=repair \
+	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/$(1)/repair.log
+	test -f $$@
+	touch $$@
+
+$(eval $(call inputs_rule,$(2)/$(1)/final.inputs,$(2)/$(1)/repair.odb flow/scripts/final.tcl flow/scripts/setup.tcl \
+  flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8)))
+$(2)/$(1)/final.odb: $(2)/$(1)/final.inputs
+	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/repair.odb SETTINGS=$(6) \
+	  $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(2)/$(1)/final.log
+$(2)/$(1)/final.spef $(2)/$(1)/final.v: $(2)/$(1)/final.odb ;
+endef
+
+# Setup and hold in the sign-off's func mode at SS and FF, on the final
+# stage's extraction
+# $(1) level, $(2) revision folder, $(3) settings
+eco_timing = LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/final.odb SPEF=$(2)/$(1)/final.spef SETTINGS=$(3) \
+  $(ECO_TIMING) 2>&1 | tee $(2)/$(1)/timing.log | sed -n '/^FIGURE\|^FAIL\|^PASS/p'
+
+# Revision B at the top, on the base partition
+$(eval $(call eco_synth_rule,ulc_top,$(REV_B),$(REV_B)))
+$(eval $(call eco_revision_rule,ulc_top,$(REV_B),$(TOP)/1_synth.v,$(TOP)/final.odb,$(TOP)/scan_chains.txt,flow/ulc_top/settings.tcl,rev_b,$(PAIR_VIEWS),flow/ulc_top/eco_rev_b.tcl))
+
+# Revision C in the partition, its views, then the top
+$(eval $(call eco_synth_rule,ulc_pair,$(REV_C),$(REV_C)))
+$(eval $(call eco_revision_rule,ulc_pair,$(REV_C),$(PAIR)/1_synth.v,$(PAIR)/final.odb,$(PAIR)/scan_chains.txt,flow/ulc_pair/settings.tcl,rev_c))
+$(eval $(call inputs_rule,$(REV_C)/ulc_pair/views.inputs,$(REV_C)/ulc_pair/final.odb $(REV_C)/ulc_pair/final.spef \
+  flow/scripts/views.tcl flow/scripts/setup.tcl constraints/ulc_pair.sdc))
+$(REV_C_PAIR_VIEWS) &: $(REV_C)/ulc_pair/views.inputs
+	for corner in SS TT FF; do \
+	  LEVEL=ulc_pair BUILD=$(REV_C)/ulc_pair INPUT=$(REV_C)/ulc_pair/final.odb SETTINGS=flow/ulc_pair/settings.tcl \
+	  CORNER=$$corner TIMING_VIEW=1 $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(REV_C)/ulc_pair/views_$$corner.log; \
+	done
+
+# The top's settings with the revision C partition's views
+$(REV_C)/ulc_top/settings.tcl: flow/ulc_top/settings.tcl Makefile
+	mkdir -p $(@D)
+	printf '%s\n' 'source flow/ulc_top/settings.tcl' 'set partition_build $(REV_C)/ulc_pair' \
+	  'set block_lefs [list $$partition_build/ulc_pair.lef]' \
+	  'set block_libs [dict create SS $$partition_build/ulc_pair_slow.lib TT $$partition_build/ulc_pair_typical.lib FF $$partition_build/ulc_pair_fast.lib]' > $@
+
+$(eval $(call eco_synth_rule,ulc_top,$(REV_C),$(REV_C)))
+$(eval $(call eco_revision_rule,ulc_top,$(REV_C),$(REV_B)/ulc_top/1_synth.v,$(REV_B)/ulc_top/final.odb,$(REV_B)/ulc_top/scan_chains.txt,$(REV_C)/ulc_top/settings.tcl,rev_c,$(REV_C_PAIR_VIEWS)))
+
+.PHONY: eco-top-b eco-pair-c eco-top-c eco-trial eco-cells eco-cells-bad-inputs eco-timing-bad-input
+eco-top-b: $(REV_B)/ulc_top/final.odb
+	$(call eco_timing,ulc_top,$(REV_B),flow/ulc_top/settings.tcl)
+
+eco-pair-c: $(REV_C)/ulc_pair/final.odb $(REV_C_PAIR_VIEWS)
+	$(call eco_timing,ulc_pair,$(REV_C),flow/ulc_pair/settings.tcl)
+
+eco-top-c: $(REV_C)/ulc_top/final.odb
+	$(call eco_timing,ulc_top,$(REV_C),$(REV_C)/ulc_top/settings.tcl)
+
+# The timing check must fail when it asks for more slack than any run has.
+eco-timing-bad-input:
+	mkdir -p $(SCRIPT_LOGS)
+	if LEVEL=ulc_top BUILD=$(SCRIPT_LOGS) INPUT=$(REV_B)/ulc_top/final.odb SPEF=$(REV_B)/ulc_top/final.spef \
+	  SETTINGS=flow/ulc_top/settings.tcl LIMITS=tests/cases/eco_slack_one_period.tcl \
+	  $(ECO_TIMING) > $(SCRIPT_LOGS)/eco_timing_bad.log 2>&1; then \
+	  echo "FAIL: the timing check passed with a required slack of one period"; exit 1; \
+	fi
+	grep -m 2 '^FAIL: setup' $(SCRIPT_LOGS)/eco_timing_bad.log
+
+# The mechanics on one new flop and gate in a copy of the routed partition
+eco-trial: $(PAIR)/final.odb tests/cases/ulc_pair_eco_trial.v
+	mkdir -p $(ECO_TRIAL)
+	LEVEL=ulc_pair BUILD=$(ECO_TRIAL) INPUT=$(PAIR)/final.odb SETTINGS=flow/ulc_pair/settings.tcl \
+	  CHAINS=$(PAIR)/scan_chains.txt PATCH=tests/cases/ulc_pair_eco_trial.v ECO_TAG=trial \
+	  $(OPENROAD) flow/scripts/eco_revision.tcl 2>&1 | tee $(ECO_TRIAL)/eco.log
+	START=$(PAIR)/final.odb INPUT=$(ECO_TRIAL)/eco.odb $(ECO_CELLS) 2>&1 | sed -n '/^FIGURE\|^FAIL\|^PASS/p'
+
+# Cells added, removed, resized and moved by each revision against its start,
+# the timing repair included
+eco-cells:
+	failed=0; \
+	for entry in "ulc_top $(TOP)/final.odb $(REV_B)" "ulc_pair $(PAIR)/final.odb $(REV_C)" \
+	  "ulc_top $(REV_B)/ulc_top/final.odb $(REV_C)"; do \
+	  set -- $$entry; \
+	  START=$$2 INPUT=$$3/$$1/final.odb $(ECO_CELLS) > $$3/$$1/eco_cells.log 2>&1 || failed=1; \
+	  echo "$$3 $$1"; sed -n '/^FIGURE\|^FAIL\|^PASS/p' $$3/$$1/eco_cells.log; \
+	done; \
+	test $$failed -eq 0
+
+# The count must fail with no budget, and on a pair of databases that the
+# clock tree step lies between.
+eco-cells-bad-inputs:
+	mkdir -p $(SCRIPT_LOGS)
+	if LIMITS=tests/cases/eco_budget_zero.tcl START=$(TOP)/final.odb INPUT=$(REV_B)/ulc_top/final.odb \
+	  $(ECO_CELLS) > $(SCRIPT_LOGS)/eco_cells_budget_bad.log 2>&1; then \
+	  echo "FAIL: the cell count passed an ECO with a budget of 0"; exit 1; \
+	fi
+	grep '^FAIL: .* over the budget of 0$$' $(SCRIPT_LOGS)/eco_cells_budget_bad.log
+	if START=$(PAIR)/6_place.odb INPUT=$(PAIR)/final.odb \
+	  $(ECO_CELLS) > $(SCRIPT_LOGS)/eco_cells_tree_bad.log 2>&1; then \
+	  echo "FAIL: the cell count passed a database with a new clock tree"; exit 1; \
+	fi
+	grep -m 3 '^FAIL: clock tree: added' $(SCRIPT_LOGS)/eco_cells_tree_bad.log
+
+# HAND-OFF
+# GDS, LEF, Liberty, netlist, SPEF and SDC of the base and both revisions at
+# each level, under build/handoff/RELEASE/LEVEL. Revision B's partition is the
+# base partition.
+HANDOFF ?= build/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+VIEW_ROLES := slow typical fast
+
+# $(1) release, $(2) level
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2)/,$(2).gds $(2).v $(2).lef \
+  $(foreach role,$(VIEW_ROLES),$(2)_$(role).lib) $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).spef) \
+  parasitics.txt $(foreach mode,$(HANDOFF_MODES),$(2)_$(mode).sdc))
+
+# The ECO targets end at the database, so the revisions' GDS are built here.
+$(eval $(call gds_rule,ulc_top,$(REV_B)/ulc_top,$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PAIR)/ulc_pair.lef,$(PAIR)/final.gds))
+$(eval $(call gds_rule,ulc_pair,$(REV_C)/ulc_pair,$(SRAM_LEFS),))
+$(eval $(call gds_rule,ulc_top,$(REV_C)/ulc_top,$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(REV_C)/ulc_pair/ulc_pair.lef,$(REV_C)/ulc_pair/final.gds))
+
+# The SPEF is the sign-off run's extraction when that run holds this netlist,
+# else the final stage's. Both use the kit's one set of extraction rules, so
+# every corner gets the same file. The SDC of each mode is written from the
+# constraints with SIGNOFF_MODE set.
+# $(1) level, $(2) release, $(3) build folder, $(4) settings, $(5) sign-off run, $(6) more inputs
+define handoff_rule
+$(HANDOFF)/$(2)/$(1)/$(1).gds: $(3)/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(2)/$(1)/$(1).v: $(3)/final.odb
+	mkdir -p $$(@D)
+	cp $(3)/final.v $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(2)/$(1)/$(1)_$(corner).spef) $(HANDOFF)/$(2)/$(1)/parasitics.txt &: \
+  $(3)/final.odb $(3)/final.spef $(wildcard $(5)/layout/final.v $(5)/parasitics/*.spef)
+	mkdir -p $$(@D)
+	if cmp -s $(5)/layout/final.v $(3)/final.v; then \
+	  for corner in $(HANDOFF_CORNERS); do cp $(5)/parasitics/$$$$corner.spef $$(@D)/$(1)_$$$$corner.spef; done; \
+	  echo "$(1): extracted by the sign-off run in $(5)" > $$(@D)/parasitics.txt; \
+	else \
+	  for corner in $(HANDOFF_CORNERS); do cp $(3)/final.spef $$(@D)/$(1)_$$$$corner.spef; done; \
+	  echo "$(1): extracted by the final stage in $(3)" > $$(@D)/parasitics.txt; \
+	fi
+	cat $$(@D)/parasitics.txt
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(2)/$(1)/$(1)_$(mode).sdc) &: \
+  $(3)/final.odb $(3)/final.spef constraints/$(1).sdc flow/scripts/mode_sdc.tcl flow/scripts/setup.tcl $(4) $(6)
+	mkdir -p $$(@D) $(HANDOFF_WORK)/$(2)_$(1)
+	for mode in $(HANDOFF_MODES); do \
+	  LEVEL=$(1) BUILD=$(HANDOFF_WORK)/$(2)_$(1) INPUT=$(3)/final.odb SETTINGS=$(4) SIGNOFF_MODE=$$$$mode \
+	    SPEF=$(3)/final.spef OUTPUT=$$(@D)/$(1)_$$$$mode.sdc $(OPENROAD) flow/scripts/mode_sdc.tcl > $(HANDOFF_WORK)/$(2)_$(1)/sdc_$$$$mode.log 2>&1; \
+	  test -s $$(@D)/$(1)_$$$$mode.sdc; \
+	done
+endef
+
+# The partition's abstract and timing views are those that the flow wrote.
+# $(1) release, $(2) build folder
+define handoff_pair_views_rule
+$(HANDOFF)/$(1)/ulc_pair/ulc_pair.lef $(foreach role,$(VIEW_ROLES),$(HANDOFF)/$(1)/ulc_pair/ulc_pair_$(role).lib) &: \
+  $(2)/ulc_pair.lef $(foreach role,$(VIEW_ROLES),$(2)/ulc_pair_$(role).lib)
+	mkdir -p $$(@D)
+	cp $$^ $$(@D)
+endef
+
+# The top's views are new. They are written like the partition's, one corner
+# a session, from the SDC without its driving cell and with the final
+# stage's extraction.
+# $(1) release, $(2) build folder, $(3) settings, $(4) partition views
+define handoff_top_views_rule
+$(HANDOFF)/$(1)/ulc_top/ulc_top.lef $(foreach role,$(VIEW_ROLES),$(HANDOFF)/$(1)/ulc_top/ulc_top_$(role).lib) &: \
+  $(2)/final.odb $(2)/final.spef flow/scripts/views.tcl flow/scripts/setup.tcl constraints/ulc_top.sdc $(3) $(4)
+	rm -rf $(HANDOFF_WORK)/$(1)_views
+	mkdir -p $(HANDOFF_WORK)/$(1)_views $$(@D)
+	ln -s $(abspath $(2)/final.spef) $(HANDOFF_WORK)/$(1)_views/final.spef
+	for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=ulc_top BUILD=$(HANDOFF_WORK)/$(1)_views INPUT=$(2)/final.odb SETTINGS=$(3) CORNER=$$$$corner TIMING_VIEW=1 \
+	    $(OPENROAD) flow/scripts/views.tcl > $(HANDOFF_WORK)/$(1)_views/views_$$$$corner.log 2>&1; \
+	done
+	cp $(HANDOFF_WORK)/$(1)_views/ulc_top.lef $(foreach role,$(VIEW_ROLES),$(HANDOFF_WORK)/$(1)_views/ulc_top_$(role).lib) $$(@D)
+endef
+
+# Base
+$(eval $(call handoff_rule,ulc_pair,base,$(PAIR),flow/ulc_pair/settings.tcl,$(SIGNOFF_RUNS)/ulc_pair))
+$(eval $(call handoff_pair_views_rule,base,$(PAIR)))
+$(eval $(call handoff_rule,ulc_top,base,$(TOP),flow/ulc_top/settings.tcl,$(SIGNOFF_RUNS)/ulc_top,$(PAIR_VIEWS)))
+$(eval $(call handoff_top_views_rule,base,$(TOP),flow/ulc_top/settings.tcl,$(PAIR_VIEWS)))
+
+# Revision B
+$(HANDOFF)/rev_b/ulc_pair/%: $(HANDOFF)/base/ulc_pair/%
+	mkdir -p $(@D)
+	cp $< $@
+$(eval $(call handoff_rule,ulc_top,rev_b,$(REV_B)/ulc_top,flow/ulc_top/settings.tcl,$(SIGNOFF_RUNS)/ulc_top_rev_b,$(PAIR_VIEWS)))
+$(eval $(call handoff_top_views_rule,rev_b,$(REV_B)/ulc_top,flow/ulc_top/settings.tcl,$(PAIR_VIEWS)))
+
+# Revision C
+$(eval $(call handoff_rule,ulc_pair,rev_c,$(REV_C)/ulc_pair,flow/ulc_pair/settings.tcl,$(SIGNOFF_RUNS)/ulc_pair_rev_c))
+$(eval $(call handoff_pair_views_rule,rev_c,$(REV_C)/ulc_pair))
+$(eval $(call handoff_rule,ulc_top,rev_c,$(REV_C)/ulc_top,$(REV_C)/ulc_top/settings.tcl,$(SIGNOFF_RUNS)/ulc_top_rev_c,$(REV_C_PAIR_VIEWS)))
+$(eval $(call handoff_top_views_rule,rev_c,$(REV_C)/ulc_top,$(REV_C)/ulc_top/settings.tcl,$(REV_C_PAIR_VIEWS)))
+
+.PHONY: gds-rev-b-top gds-rev-c-pair gds-rev-c-top handoff-base handoff-rev-b handoff-rev-c handoff
+gds-rev-b-top: $(REV_B)/ulc_top/final.gds
+gds-rev-c-pair: $(REV_C)/ulc_pair/final.gds
+gds-rev-c-top: $(REV_C)/ulc_top/final.gds
+handoff-base: $(call handoff_files,base,ulc_pair) $(call handoff_files,base,ulc_top)
+handoff-rev-b: $(call handoff_files,rev_b,ulc_pair) $(call handoff_files,rev_b,ulc_top)
+handoff-rev-c: $(call handoff_files,rev_c,ulc_pair) $(call handoff_files,rev_c,ulc_top)
+handoff: handoff-base handoff-rev-b handoff-rev-c

@@ -7,6 +7,11 @@ it must provide and in which order it brings the block up. Ports, packets and
 registers are in the interface notes, formats and timing in the
 specification.
 
+The block is 465.156 by 216.81 um, and each partition 106.272 by 188.73 um.
+The figures below come from the current base layouts, run P13 for the
+partition and run T10 for the top. The partition is signed off; the top is
+not, and the README lists what is still open there.
+
 Clock, reset and test
 ---------------------
 
@@ -23,22 +28,61 @@ Clock, reset and test
   writes the length and parity of every segment to ``scan_chains.txt`` beside
   the placed database.
 
-Bring-up
---------
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
 
-Configuration packets may be sent in any order while the timebase is
-stopped. A usual sequence is:
+The chip's tree ends at the ``clk`` pin, and the block's own tree is built
+and frozen. We measured the arrivals from that pin with
+``scripts/clock_report.tcl`` on the sign-off extraction of each run:
 
-1. timing (symbol length, pilot offset, length and period);
-2. gains, threshold and carrier ratio;
-3. weight entries (one packet an entry and partition) and pilot words (one
-   packet a word, into the inactive bank), then a pilot bank swap;
-4. delay presets for each subarray, if the skews are known;
-5. the weight index and the timebase start.
+.. list-table:: Clock arrival from the block's ``clk`` pin (run T10), ps
+   :header-rows: 1
 
-The layer outputs then carry one sample a cycle on each layer, 46 cycles
-after the start command's last word. A sink that holds ready low for more
-than four cycles loses samples, which ``layer_overflow`` records.
+   * - corner
+     - all registers, min / mean / max
+     - port registers, mean
+     - port registers, furthest from the mean
+     - partition ``clk`` pins
+   * - SS
+     - 478.4 / 499.5 / 522.4
+     - 498.2
+     - 24.2
+     - 178.9 to 205.5
+   * - TT
+     - 355.4 / 378.1 / 421.4
+     - 383.6
+     - 37.8
+     - 139.9 to 168.2
+   * - FF
+     - 281.9 / 307.5 / 361.9
+     - 316.7
+     - 45.2
+     - 119.0 to 148.4
+
+.. list-table:: Clock arrival from the partition's ``clk`` pin (run P13), ps
+   :header-rows: 1
+
+   * - corner
+     - all registers, min / mean / max
+     - port registers, mean
+     - port registers, furthest from the mean
+   * - SS
+     - 260.6 / 288.0 / 318.5
+     - 291.1
+     - 23.7
+   * - TT
+     - 185.9 / 209.0 / 232.3
+     - 212.6
+     - 17.2
+   * - FF
+     - 145.5 / 166.3 / 185.7
+     - 169.8
+     - 13.3
+
+The top's leaves were balanced at SS only, so its port registers spread
+by 24.2 ps at SS but by 37.8 ps at TT and 45.2 ps at FF, against the 30 ps
+that the clock report allows. These figures will change with the next top
+run.
 
 Port timing
 -----------
@@ -47,20 +91,155 @@ Every functional input but the layer ready inputs is registered next to its
 pin, and every output leaves a register. The budgets count from the mean clock
 arrival at the port registers: 356 ps of input delay on ``sa_*``, 445 ps on
 ``cfg_*``, 400 ps on the ready inputs and on the layer outputs. Minimum delays
-are 0.
+are 0. At SS that mean arrival is 498.2 ps after the edge at ``clk`` (run T10), and
+the chip's registers at the interface must be balanced against it rather than
+against the edge at the pin.
+
+Modes
+-----
+
+The constraints select the mode by ``SIGNOFF_MODE``. The hand-off SDC files
+have it resolved, one file a mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk`` period
+     - ``scan_en``
+     - port budgets
+   * - func
+     - 889 ps
+     - 0 (case analysis)
+     - as above
+   * - shift
+     - 10 ns
+     - 1 (case analysis)
+     - as in func; scan ports 356 ps in and out
+
+Without ``SIGNOFF_MODE`` the constraints give the flow's own mode, with
+``scan_en`` free, which is not meant for the chip.
 
 Pins
 ----
 
 Streams enter on the south edge under the partition that they feed, layer
 outputs leave on the north edge on either side of the clock pin (layer 0 to
-the west), and packets, reset and scan arrive on the west edge. North and
-south pins are on M5, west pins on M4. The block routes signals up to M7 and
-its supply mesh is on M8 and M9.
+the west), and packets, reset and scan arrive on the west edge.
 
-Deliverables not yet built
---------------------------
+.. list-table::
+   :header-rows: 1
 
-The layout currently ends at placement. The clock trees, routing, GDS, the
-partition's final LEF and Liberty abstracts, SPEF and the sign-off netlist
-come with the first full pass, so no hand-off view exists yet.
+   * - level
+     - edge
+     - pins
+     - layer
+   * - ``ulc_top``
+     - south
+     - 144 (``sa_*``)
+     - M5
+   * - ``ulc_top``
+     - north
+     - 71 (``layer*``, ``clk``)
+     - M5
+   * - ``ulc_top``
+     - west
+     - 52 (``cfg_*``, ``rst_n``, ``scan_*``)
+     - M4
+   * - ``ulc_pair``
+     - south and north
+     - 250
+     - M5
+
+The top routes signals on M2 to M7 and each partition on M2 to M6. The top's
+abstract blocks M1 to M9 over the whole block, so the chip does not route
+across it.
+
+Power
+-----
+
+The block has one supply, ``VDD`` with ``VSS``. Its pins are the M9 straps of
+the top's mesh, 1.6 um wide, with the straps of each net 21.6 um apart. The
+partitions' rails end on M6 and are joined by the top's grid, so the chip
+connects to M9 alone.
+
+The IR-drop figures assume bumps of 16 um on every second M9 strap of each
+net, 43.2 um apart across the block and 50 um apart along the straps, with
+each VSS column 19.6 um east of a VDD column. That is 44 bumps a net, four
+rows of eleven. The feed points are those in ``signoff/ulc_top_bumps.toml``, which
+``make bumps`` writes from the top's grid. A sparser feed raises the drop.
+
+The specification's 3% per rail is shared between the levels: 2.5% for the
+top's grid and 0.5% for a partition's. Run T10 reads 1.45% at the top and
+run P13 0.385% in the partition, with 3 mW counted for each SRAM.
+
+SRAM views
+----------
+
+The 18 SRAMs (a ``fakeregfile_128x64`` delay line for each stream, a
+``fakeram_256x64`` and a ``fakeram7_256x32`` weight table in each partition,
+and two ``fakeram7_256x32`` pilot stores at the top) have a typical Liberty
+view only. Every corner reads it, with a 10% cell-delay derate early and late.
+Every figure that rests on an SRAM path, in the block's slow and fast views
+too, is therefore an estimate. The SRAMs are abstracts with no layout, and
+the GDS leaves their cells empty, so the chip's DRC and LVS need the real
+memories' layouts in their place.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of the base and of both revisions under
+``build/handoff/RELEASE/LEVEL``, with ``base``, ``rev_b`` and ``rev_c`` for
+RELEASE. Revision B's partition is the base partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - layout, with the partitions merged into the top
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS, TT and FF
+   * - ``LEVEL.v``
+     - netlist, without fill, decap and tap cells
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+   * - ``parasitics.txt``
+     - where the SPEF was extracted
+
+The timing views are written one corner a session, from the constraints
+without a driving cell, since several corners in one session give the fast
+view the slow clock-to-output. The top's views are new and are written the
+same way as the partition's.
+
+The SPEF comes from the level's sign-off run when that run holds the same
+netlist, and from the flow's final stage otherwise. ASAP7 has one set of
+extraction rules, so the three corners carry the same extraction.
+
+Revisions B and C
+-----------------
+
+Both revisions are ECOs on the routed base, and both ship. The ports, pin
+places, outline and clock tree are those of the base at both levels, and each
+revision's sign-off configuration holds them to that.
+
+- Revision B clamps each delay update of the loop filter to an eighth of a
+  sample. The clamp adds a filter stage, so the loop latency is 21 cycles
+  (base 20, limit 24), and a delay preset reaches the partitions one cycle
+  later than in the base. The sender must space two presets of one subarray
+  at least 20 cycles apart (21 in the base).
+- Revision C adds revision B's clamp and makes the correlators skip every
+  interpolated sample with an overranged tap. The layer outputs are those of
+  revision B, and the loop latency stays at 21.
+
+The interface notes, sections Stream input and Partition ports, give the
+cycle-level behaviour. Revision C changes the partition's netlist and views,
+so its top reads the revision C partition. The clock and power figures above
+are those of the base. The revisions add flops to existing clock leaves
+(about 0.9 ps each on the leaf) and have not been measured, because their
+ECO databases are not built yet.
