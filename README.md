@@ -151,9 +151,10 @@ partition's flow through global placement with the floorplan check (and that
 check failing on two bad settings files), `signoff run --early` on the placed
 partition and on the synthesised top. The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
-clean worktree of commit aff4c93 it passed in 7.5 minutes on the 15 cores
-(685 s with the steps held to 5 threads in all). The partition's synthesis
-and global placement set the length.
+clean worktree of commit 2109f1d it passed 6 of 6 steps in 9 minutes on
+the 15 cores, 4 of which were busy with another job (aff4c93: 7.5 minutes
+on an idle machine). The partition's synthesis and global placement set the
+length.
 
 ## Building
 
