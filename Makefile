@@ -153,7 +153,11 @@ $(eval $(call stage_rule,ulc_top,$(TOP),8_global_route,flow/scripts/global_route
 $(eval $(call stage_rule,ulc_top,$(TOP),9_route,flow/scripts/detail_route.tcl,$(TOP)/8_global_route.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),9_names,flow/scripts/names.tcl,$(TOP)/9_route.odb,$(PAIR_VIEWS)))
 $(eval $(call eco_rule,ulc_top,$(TOP),$(TOP)/9_names.odb,$(PAIR_VIEWS)))
-$(eval $(call stage_rule,ulc_top,$(TOP),final,flow/scripts/final.tcl,$(TOP)/10_eco.odb,$(PAIR_VIEWS)))
+# A second round judges the first round's leaf moves and useful skew on
+# their routed wires: T10's moves, judged on pin loads alone, left setup
+# 21.4 ps short once routed.
+$(eval $(call eco_rule,ulc_top,$(TOP)/eco_round2,$(TOP)/10_eco.odb,$(PAIR_VIEWS)))
+$(eval $(call stage_rule,ulc_top,$(TOP),final,flow/scripts/final.tcl,$(TOP)/eco_round2/10_eco.odb,$(PAIR_VIEWS)))
 $(eval $(call gds_rule,ulc_top,$(TOP),$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PAIR)/ulc_pair.lef,$(PAIR)/final.gds))
 
 # TARGETS

@@ -37,9 +37,12 @@ puts "FIGURE eco_worst_hold_ps [format %.1f $worst_hold]"
 # The tree step balances the top's leaves on estimated wires. Routed, they
 # spread over 83 ps at SS (T9): the stream input registers 50 ps before the
 # mean, the layer output registers 31 ps after it, so the port skew failed.
-# Here each leaf's mean is read on the extraction, and a leaf that lies more
-# than leaf_window from the mean of all registers is moved towards it by
-# whole delay buffers, as many as the measured buffer delay fits.
+# Here each leaf's mean is read on the extraction at SS and at FF, and a leaf
+# that lies more than leaf_window from the mean of all registers at either
+# corner is moved by whole delay buffers, by the count that brings its worse
+# corner nearest the mean. Wire delay does not scale with the cells, so a
+# leaf with long wires lies later at FF than at SS: T10 judged the moves at
+# SS alone, and its port registers spread to 45.2 ps at FF.
 proc register_pins {block} {
   set leaves [dict create]
   foreach inst [$block getInsts] {
@@ -52,31 +55,78 @@ proc register_pins {block} {
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+# The latest rising arrival at a pin at each corner, in ps. A pin with none
+# stops the stage.
+proc corner_arrivals {pin} {
+  set arrivals {}
+  foreach scene $::corners {
+    utl::redirectStringBegin
+    report_arrival -scene $scene [get_pins $pin]
+    set text [utl::redirectStringEnd]
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text match arrival]} {
+      error "no rising clock arrival at $pin at $scene: $text"
+    }
+    lappend arrivals $arrival
+  }
+  return $arrivals
+}
+# Each round's new cells take a prefix that no earlier round used.
+proc fresh_prefix {block prefix} {
+  set candidate $prefix
+  for {set round 2} {[$block findInst ${candidate}_0] ne "NULL"} {incr round} {
+    set candidate $prefix$round
+  }
+  return $candidate
+}
+# The worse corner's distance from the mean after a move by a number of
+# delay buffers (negative: buffers taken out)
+proc leaf_score {offsets delays count} {
+  set worst 0.0
+  foreach off $offsets delay $delays {
+    set worst [expr {max($worst, abs($off + $count * $delay))}]
+  }
+  return $worst
+}
 set leaf_moves {}
 if {[info exists leaf_window]} {
   set leaf_registers [register_pins $block]
   set leaf_means [dict create]
-  set all_latencies {}
+  set all_latencies [lrepeat [llength $corners] {}]
   dict for {name registers} $leaf_registers {
-    set values [lmap register $registers {get_property [get_pins $register/CLK] arrival_max_rise}]
-    dict set leaf_means $name [mean $values]
-    lappend all_latencies {*}$values
+    set columns [lrepeat [llength $corners] {}]
+    foreach register $registers {
+      set index 0
+      foreach arrival [corner_arrivals $register/CLK] {
+        lset columns $index [concat [lindex $columns $index] $arrival]
+        lset all_latencies $index [concat [lindex $all_latencies $index] $arrival]
+        incr index
+      }
+    }
+    dict set leaf_means $name [lmap column $columns {mean $column}]
   }
-  set register_mean [mean $all_latencies]
-  set chain_delays {}
+  set register_means [lmap column $all_latencies {mean $column}]
+  set delay_columns [lrepeat [llength $corners] {}]
   foreach inst [$block getInsts] {
     if {[string match clkdelay_* [$inst getName]]} {
-      lappend chain_delays [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+      set index 0
+      foreach a [corner_arrivals [$inst getName]/A] y [corner_arrivals [$inst getName]/Y] {
+        lset delay_columns $index [concat [lindex $delay_columns $index] [expr {$y - $a}]]
+        incr index
+      }
     }
   }
-  set buffer_delay [mean $chain_delays]
-  puts "FIGURE eco_register_mean_ps [format %.1f $register_mean]"
-  puts "FIGURE eco_leaf_range_ps [format %.1f [tcl::mathfunc::min {*}[dict values $leaf_means]]] [format %.1f [tcl::mathfunc::max {*}[dict values $leaf_means]]]"
-  puts "FIGURE eco_delay_buffer_ps [format %.1f $buffer_delay]"
-  dict for {name leaf_mean} $leaf_means {
-    set off [expr {$leaf_mean - $register_mean}]
-    if {abs($off) > $leaf_window} {
-      lappend leaf_moves [list $name $off]
+  set buffer_delays [lmap column $delay_columns {mean $column}]
+  set buffer_delay [lindex $buffer_delays 0]
+  foreach report_corner $corners register_mean $register_means delay $buffer_delays index [lsearch -all $corners *] {
+    set offsets [lmap {name means} $leaf_means {expr {[lindex $means $index] - $register_mean}}]
+    puts "FIGURE eco_register_mean_ps_$report_corner [format %.1f $register_mean]"
+    puts "FIGURE eco_leaf_spread_ps_$report_corner [format %.1f [tcl::mathfunc::min {*}$offsets]] [format %+.1f [tcl::mathfunc::max {*}$offsets]]"
+    puts "FIGURE eco_delay_buffer_ps_$report_corner [format %.1f $delay]"
+  }
+  dict for {name means} $leaf_means {
+    set offsets [lmap value $means register_mean $register_means {expr {$value - $register_mean}}]
+    if {[leaf_score $offsets $buffer_delays 0] > $leaf_window} {
+      lappend leaf_moves [list $name $offsets]
     }
   }
 }
@@ -131,20 +181,42 @@ set leaf_margin 5.0
 set balance_buffers 0
 set removed_buffers 0
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balance_prefix [fresh_prefix $block clkbalance]
+proc format_offsets {offsets} {
+  return [join [lmap off $offsets corner $::corners {format "%+.1f ps at %s" $off $corner}] ", "]
+}
 foreach move $leaf_moves {
-  lassign $move name off
+  lassign $move name offsets
   set net [$block findNet $name]
   set registers [dict get $leaf_registers $name]
-  if {$off < 0} {
-    set count [expr {max(1, int(round(-$off / $buffer_delay)))}]
-    set headroom [worst_slack_at $registers {Q QN}]
-    while {$count && $headroom < $count * $buffer_delay + $leaf_margin} {
-      incr count -1
+  set score [leaf_score $offsets $buffer_delays 0]
+  # The late option takes out the last delay buffer of the leaf's chain.
+  set driver [$net getFirstOutput]
+  set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  set removable [expr {$driver_inst ne "NULL" && [regexp {^(clkdelay_|clkbalance)} [$driver_inst getName]]}]
+  set best 0
+  set best_score $score
+  set most [expr {int(ceil([tcl::mathfunc::max {*}[lmap off $offsets delay $buffer_delays {expr {-$off / $delay}}]])) + 1}]
+  for {set count 1} {$count <= $most} {incr count} {
+    if {[leaf_score $offsets $buffer_delays $count] < $best_score} {
+      set best $count
+      set best_score [leaf_score $offsets $buffer_delays $count]
     }
-    if {!$count} {
-      puts "leaf $name kept at [format %+.1f $off] ps: [format %.1f $headroom] ps of setup on the paths it launches"
+  }
+  if {$removable && [leaf_score $offsets $buffer_delays -1] < $best_score} {
+    set best -1
+    set best_score [leaf_score $offsets $buffer_delays -1]
+  }
+  if {$best > 0} {
+    set headroom [worst_slack_at $registers {Q QN}]
+    while {$best && $headroom < $best * $buffer_delay + $leaf_margin} {
+      incr best -1
+    }
+    if {!$best || [leaf_score $offsets $buffer_delays $best] >= $score} {
+      puts "leaf $name kept at [format_offsets $offsets]: [format %.1f $headroom] ps of setup on the paths it launches"
       continue
     }
+    set count $best
     set sinks [lmap register $registers {[$block findInst $register] findITerm CLK}]
     set sum_x 0
     set sum_y 0
@@ -155,10 +227,10 @@ foreach move $leaf_moves {
     }
     set feed $net
     for {set step 0} {$step < $count} {incr step} {
-      set buffer [odb::dbInst_create $block $buffer_master clkbalance_$balance_buffers]
+      set buffer [odb::dbInst_create $block $buffer_master ${balance_prefix}_$balance_buffers]
       $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block clkbalance_${balance_buffers}_clk]
+      set output [odb::dbNet_create $block ${balance_prefix}_${balance_buffers}_clk]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $output
@@ -169,17 +241,11 @@ foreach move $leaf_moves {
       $iterm disconnect
       $iterm connect $feed
     }
-    puts "leaf $name at [format %+.1f $off] ps: $count buffers ahead of [llength $registers] registers"
-  } else {
-    set driver [$net getFirstOutput]
-    set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-    if {$driver_inst eq "NULL" || ![string match clkdelay_* [$driver_inst getName]]} {
-      puts "leaf $name kept at [format %+.1f $off] ps: no delay buffer drives it"
-      continue
-    }
+    puts "leaf $name at [format_offsets $offsets]: $count buffers ahead of [llength $registers] registers, [format %.1f [leaf_score $offsets $buffer_delays $count]] ps from the mean after"
+  } elseif {$best < 0} {
     set headroom [worst_slack_at $registers {D}]
     if {$headroom < $buffer_delay + $leaf_margin} {
-      puts "leaf $name kept at [format %+.1f $off] ps: [format %.1f $headroom] ps of setup on the paths it captures"
+      puts "leaf $name kept at [format_offsets $offsets]: [format %.1f $headroom] ps of setup on the paths it captures"
       continue
     }
     set feed [[$driver_inst findITerm A] getNet]
@@ -197,7 +263,9 @@ foreach move $leaf_moves {
     }
     odb::dbNet_destroy $net
     incr removed_buffers
-    puts "leaf $name at [format %+.1f $off] ps: $driver_name taken out"
+    puts "leaf $name at [format_offsets $offsets]: $driver_name taken out, [format %.1f [leaf_score $offsets $buffer_delays -1]] ps from the mean after"
+  } else {
+    puts "leaf $name kept at [format_offsets $offsets]: no move brings its worse corner nearer the mean"
   }
 }
 puts "FIGURE eco_balance_buffers_added $balance_buffers"
@@ -208,7 +276,7 @@ puts "FIGURE eco_balance_buffers_removed $removed_buffers"
 # route. Pin swaps are left out: on P12 the repair read a swap on the old
 # extraction as 7.3 ps gained, and the rerouted nets then lost 9.5 ps (P13).
 source flow/scripts/useful_skew.tcl
-set skew_buffers [delay_capture_leaves $block 25 10 ecoskew]
+set skew_buffers [delay_capture_leaves $block 25 10 [fresh_prefix $block ecoskew]]
 puts "FIGURE eco_skew_buffers $skew_buffers"
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
@@ -322,6 +390,7 @@ puts "FIGURE eco_rule_cleared_nets $trunk_nets"
 
 set failed 0
 set violations 0
+set cells_moved_off_stacks 0
 set reach [ord::microns_to_dbu 1.0]
 for {set attempt 1} {[dict size $rerouted]} {incr attempt} {
   utl::teeStringBegin
@@ -329,6 +398,7 @@ for {set attempt 1} {[dict size $rerouted]} {incr attempt} {
   set route_log [utl::teeStringEnd]
   set windows {}
   set named {}
+  set moves {}
   if {$failed} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
     if {![llength $pins]} {
@@ -360,10 +430,41 @@ for {set attempt 1} {[dict size $rerouted]} {incr attempt} {
       break
     }
     foreach {match sources x0 y0 x1 y1} [regexp -all -inline -line {srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-      lappend windows [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
+      set window [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
         [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
+      lappend windows $window
+      set special 0
+      set signal {}
       foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
         lappend named $name
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+          set special 1
+        } elseif {$net ne "NULL"} {
+          lappend signal $net
+        }
+      }
+      # A wire that stays too near a supply via stack reaches a pin under
+      # it: the scan enable of an SDFHx1 in T10's west column, whose only
+      # access via lay beside the M3 pad of the M2-to-M7 stack under a VSS
+      # strap, through 30 passes and three reroutes. The cell moves out
+      # from under the stack by the stack's width and a margin.
+      if {$special} {
+        lassign $window wx0 wy0 wx1 wy1
+        set centre [expr {($wx0 + $wx1) / 2}]
+        foreach net $signal {
+          foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set inst [$iterm getInst]
+            if {[$box xMax] < $wx0 || [$box xMin] > $wx1 || [$box yMax] < $wy0 || [$box yMin] > $wy1} continue
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+            set cell [$inst getBBox]
+            lappend moves [list $inst [expr {[$cell xMin] + [$cell xMax] < 2 * $centre ? -1 : 1}]]
+          }
+        }
       }
     }
   }
@@ -371,6 +472,40 @@ for {set attempt 1} {[dict size $rerouted]} {incr attempt} {
     break
   }
   set cleared 0
+  if {[llength $moves]} {
+    set shift [ord::microns_to_dbu 0.864]
+    set moved {}
+    foreach move $moves {
+      lassign $move inst direction
+      if {[lsearch -exact $moved $inst] >= 0} continue
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + $direction * $shift}] $y
+      lappend moved $inst
+      puts "[$inst getName] moved [expr {$direction < 0 ? "west" : "east"}] by 0.864 um, out from under a supply via stack"
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $moved {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    incr cells_moved_off_stacks [llength $moved]
+  }
   foreach name $named {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -402,6 +537,7 @@ for {set attempt 1} {[dict size $rerouted]} {incr attempt} {
   puts "route attempt $attempt: [expr {$failed ? "a pin without access point" : "$violations violations"}], $cleared nets around them rerouted"
 }
 puts "FIGURE eco_route_attempts $attempt"
+puts "FIGURE eco_cells_moved_off_stacks $cells_moved_off_stacks"
 if {$failed || $violations} {
   puts "FIGURE eco_changed_cells 0"
   puts "the ECO's route failed ([expr {$failed ? $message : "$violations violations"}]), so the routed input goes on"
