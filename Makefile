@@ -255,14 +255,16 @@ flat-timing:
 	done; \
 	test $$failed -eq 0
 
+TOP_SETTINGS ?= flow/ulc_top/settings.tcl
 clock-report:
 	mkdir -p $(SCRIPT_LOGS)
 	failed=0; \
-	for level in ulc_pair ulc_top; do \
+	for entry in "ulc_pair $(SIGNOFF_PAIR) flow/ulc_pair/settings.tcl" "ulc_top $(SIGNOFF_TOP) $(TOP_SETTINGS)"; do \
+	  set -- $$entry; level=$$1; \
 	  for corner in SS TT FF; do \
 	    log=$(SCRIPT_LOGS)/$${level}_clock_$$corner.log; \
-	    LEVEL=$$level INPUT=$(SIGNOFF_RUNS)/$$level/layout/final.odb SETTINGS=flow/$$level/settings.tcl \
-	      SPEF=$(SIGNOFF_RUNS)/$$level/parasitics/$$corner.spef CORNER=$$corner NUM_CORES=$(NUM_CORES) \
+	    LEVEL=$$level INPUT=$$2/layout/final.odb SETTINGS=$$3 \
+	      SPEF=$$2/parasitics/$$corner.spef CORNER=$$corner NUM_CORES=$(NUM_CORES) \
 	      $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
 	    sed -n '/^FAIL:\|^clock tree/,$$p' $$log; \
 	  done; \
@@ -317,7 +319,42 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory clock-report" \
   "$(MAKE) --no-print-directory check-targets" \
-  "$(MAKE) --no-print-directory scripts-bad-inputs sim-bad-inputs"
+  "$(MAKE) --no-print-directory scripts-bad-inputs sim-bad-inputs" \
+  "$(MAKE) --no-print-directory gds-rev-b-top" \
+  "signoff run signoff/ulc_top_rev_b.toml -j $(NUM_CORES)" \
+  "$(MAKE) --no-print-directory gds-rev-c-pair eco-pair-c" \
+  "signoff run signoff/ulc_pair_rev_c.toml -j $(NUM_CORES)" \
+  "$(MAKE) --no-print-directory gds-rev-c-top" \
+  "signoff run signoff/ulc_top_rev_c.toml -j $(NUM_CORES)" \
+  "$(MAKE) --no-print-directory eco-cells eco-cells-bad-inputs" \
+  "$(MAKE) --no-print-directory scripts-rev-b" \
+  "$(MAKE) --no-print-directory scripts-rev-c" \
+  "$(MAKE) --no-print-directory handoff"
+
+# The own scripts on each revision: revision B's top on the base partition,
+# and revision C's partition and top. Each step runs even when an earlier one
+# failed, and the last line counts them.
+REVISION_SCRIPTS := scan-shift four-state-netlist flat-timing clock-report check-targets
+REV_B_VARS = TOP=$(REV_B)/ulc_top SIGNOFF_TOP=$(SIGNOFF_RUNS)/ulc_top_rev_b \
+  SCRIPT_LOGS=$(SCRIPT_LOGS)/rev_b SIM_LOGS=$(SIM_LOGS)/rev_b
+REV_C_VARS = PAIR=$(REV_C)/ulc_pair TOP=$(REV_C)/ulc_top SIGNOFF_PAIR=$(SIGNOFF_RUNS)/ulc_pair_rev_c \
+  SIGNOFF_TOP=$(SIGNOFF_RUNS)/ulc_top_rev_c TOP_SETTINGS=$(REV_C)/ulc_top/settings.tcl \
+  SCRIPT_LOGS=$(SCRIPT_LOGS)/rev_c SIM_LOGS=$(SIM_LOGS)/rev_c
+# $(1) revision, $(2) its variables
+define revision_scripts
+	passed=0; failed=0; \
+	for step in $(REVISION_SCRIPTS); do \
+	  echo "=== $(1) $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(2); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $(1) $$step"; fi; \
+	done; \
+	echo "$(1) scripts: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+.PHONY: scripts-rev-b scripts-rev-c
+scripts-rev-b:
+	$(call revision_scripts,rev_b,$(REV_B_VARS))
+scripts-rev-c:
+	$(call revision_scripts,rev_c,$(REV_C_VARS))
 
 signoff:
 	passed=0; failed=0; \

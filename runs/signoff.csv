@@ -14,6 +14,22 @@ ulc_pair,setup_slack_ns,0.011094
 ulc_pair,synth_cells,53673
 ulc_pair,timed_endpoints,17082
 ulc_pair,wire_length_um,220193
+ulc_pair_rev_c,bench_cycles,5207
+ulc_pair_rev_c,bench_layer_samples_per_cycle,1
+ulc_pair_rev_c,bench_loop_latency_cycles,21
+ulc_pair_rev_c,cell_area_um2,7587.88
+ulc_pair_rev_c,core_area_um2,19609.1
+ulc_pair_rev_c,die_area_um2,20056.7
+ulc_pair_rev_c,eco_cells_added_or_moved,38
+ulc_pair_rev_c,excepted_endpoints,0
+ulc_pair_rev_c,exceptions,2
+ulc_pair_rev_c,hold_slack_ns,0.006123
+ulc_pair_rev_c,period_ns,0.889
+ulc_pair_rev_c,power_mw,50.6254
+ulc_pair_rev_c,setup_slack_ns,0.012323
+ulc_pair_rev_c,synth_cells,52895
+ulc_pair_rev_c,timed_endpoints,17138
+ulc_pair_rev_c,wire_length_um,220661
 ulc_top,bench_cycles,5207
 ulc_top,bench_layer_samples_per_cycle,1
 ulc_top,bench_loop_latency_cycles,20
