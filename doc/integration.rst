@@ -32,7 +32,7 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The chip's tree ends at the ``clk`` pin, and the block's own tree is built
-and frozen. We measured the arrivals from that pin with
+and frozen. The arrivals from that pin are measured with
 ``scripts/clock_report.tcl`` on the sign-off extraction of each run:
 
 .. list-table:: Clock arrival from the block's ``clk`` pin (run T10), ps

@@ -567,7 +567,7 @@ reason from a report, a review or a failing test.
 
 The routed trial partition (run P9) holds 7,574 um2 of cells, 77 um2 of taps
 and 1,615 um2 of SRAM, 9,266 um2 in all, which is 46.12% of the trial core of
-108.0 x 186.03 um. We aim the base at 47.25%, so the frozen core is
+108.0 x 186.03 um. The base is aimed at 47.25%, so the frozen core is
 9,266 / 0.4725 = 19,610 um2. The height stays at 689 rows, and the width is
 rounded to whole sites:
 
@@ -602,7 +602,7 @@ Top port budgets are those of the specification's limits and count from the
 mean clock arrival at the port registers: 356 ps input delay on ``sa_*``,
 445 ps on ``cfg_*``, 400 ps on the layer outputs and on the layer ready
 inputs, whose sink drives them from its own register with the same share of
-the cycle as it gives our outputs. The ready path goes from the pin straight
+the cycle as it gives the block's outputs. The ready path goes from the pin straight
 to the FIFO read pointer and the output register's load enable, which leaves
 889 - 400 - 27 = 462 ps for that logic.
 

@@ -68,7 +68,7 @@ cancel the delay write, so the two banks stay consistent. The step that enters
 stage 4 is 9 bits wide and already zero for a preset send, so the update path
 loses the base's step gating.
 
-We looked at three other places for the stage:
+Three other places for the stage were weighed:
 
 - an output register after the update, with the clamp in stage 3: 23 flops,
   but the clamp lands on the worst path;
@@ -203,7 +203,7 @@ The partition needs two updates of one stream at least F - 3 cycles apart,
 that a sample of the older delay still selects (specification, section
 Weights and phase rotation). A large step's refill takes three cycles and is
 covered by the same figure. The specification stated 8 cycles before, which
-is F - 3 at order 4, and now states the order-2 figure. We drove
+is F - 3 at order 4, and now states the order-2 figure. A bench run drove
 ``ulc_stream_weights`` alone at order 2 with two phasor updates 1 to 8 cycles
 apart, for both raw banks and both delay tags. At 1 to 3 cycles, 1 to 5 weight
 selections of the stream took the other delay's phase, and at 4 to 8 cycles
@@ -309,7 +309,7 @@ Integral saturation
 In revision B the integral's saturation can no longer act. The integral starts
 at zero after reset and after a preset, and it changes only with an unclamped
 update, where ``|prop + (I' >>> 8)| <= 128``. The proportional term has the
-sign of e, so for e > 0 we get ``I' <= 128 * 256 + 255 = 33,023``, for e < 0
+sign of e, so for e > 0 it gives ``I' <= 128 * 256 + 255 = 33,023``, for e < 0
 ``I' >= -32,768``, and the other bound holds because ``I' = I + e * ki`` moves
 away from it. The integral therefore stays within -32,768 to 33,023, and the
 largest ``e * ki`` (2,048 x 255 = 522,240) keeps the sum far below 2^23. The
@@ -320,7 +320,7 @@ no test can kill.
 Cost
 ~~~~
 
-We synthesised ``ulc_loop_filter`` alone with the top's settings (slang, SS
+``ulc_loop_filter`` was synthesised alone with the top's settings (slang, SS
 mapping, the Makefile's DONT_USE list) from the base and revision trees:
 
 .. list-table::
@@ -535,7 +535,7 @@ What the top redoes
 ~~~~~~~~~~~~~~~~~~~
 
 The top has no RTL change in revision C, but it takes the partition's new
-views, so its revision C database is not revision B's. On it we redo:
+views, so its revision C database is not revision B's. On it the ECO redoes:
 
 - ``partition_port_latency``, read again from the routed revision C partition
   at SS, and the top's clock report against it;

@@ -15,8 +15,8 @@ planned size:
    FIGURE utilisation_pct 50.56
 
 The floorplan check failed on utilisation, as it should. The planned core of
-78 x 134 um would have held this netlist at about 96%. We grew the core with
-the same aspect and then cut the logic (runs P2 to P5): one rotator a stream
+78 x 134 um would have held this netlist at about 96%. The core grew with
+the same aspect, and then the logic was cut (runs P2 to P5): one rotator a stream
 filling a table of effective weights removed 8,200 cells with bit-identical
 outputs, and a second round of design-rule repair after timing repair cleared
 the slew misses on the top's scan links, which cross partitions where no row

@@ -1,7 +1,7 @@
 Trial synthesis at each Farrow order
 ====================================
 
-We synthesised the full ``ulc_pair`` RTL (first version: one Horner step a
+The full ``ulc_pair`` RTL was synthesised (first version: one Horner step a
 stage, four rotators running every cycle) at each ``FARROW_ORDER`` with the
 project's flow settings (ORFS synthesis at the slow corner, hierarchy kept,
 LVT, RVT and SLVT allowed, ``DFFHQx4`` not used), to choose the order that
