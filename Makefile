@@ -61,13 +61,25 @@ endef
 define eco_rule
 $(eval $(call inputs_rule,$(2)/10_eco.inputs,$(3) flow/scripts/eco.tcl flow/scripts/setup.tcl \
   flow/scripts/query.tcl flow/$(1)/settings.tcl constraints/$(1).sdc $(4)))
+# Each detailed route of the stage runs in a session of its own, at most
+# three; when none ends clean, the routed input goes on and the misses stand.
 $(2)/10_eco.odb: $(2)/10_eco.inputs
-	rm -f $$@
+	rm -f $$@ $(2)/10_eco_retry.odb $(2)/10_eco_route_state.txt $(2)/10_eco_retry_*.log
 	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=flow/$(1)/settings.tcl ECO_STEP=extract \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/10_eco_extract.log
 	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=flow/$(1)/settings.tcl ECO_STEP=repair \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/10_eco.log
-	test -f $$@
+	for retry in 2 3; do \
+	  if test ! -f $$@ && test -f $(2)/10_eco_retry.odb; then \
+	    LEVEL=$(1) BUILD=$(2) INPUT=$(2)/10_eco_retry.odb SETTINGS=flow/$(1)/settings.tcl ECO_STEP=retry \
+	      $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/10_eco_retry_$$$$retry.log; \
+	  fi; \
+	done
+	if test ! -f $$@; then \
+	  echo "FIGURE eco_changed_cells 0"; \
+	  echo "the ECO's route did not end clean in three routes, so the routed input goes on"; \
+	  cp $(3) $$@; \
+	fi
 	touch $$@
 endef
 

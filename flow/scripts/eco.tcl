@@ -20,6 +20,254 @@ if {$::env(ECO_STEP) eq "extract"} {
   write_spef $build/10_eco_start.spef
   exit
 }
+
+# ROUTE
+# Each detailed route runs in a session of its own. A second detailed_route
+# in one session kept the first one's result: T10's two M3 violations came
+# back at the same coordinates after the cell under them had moved, and the
+# same move routed clean in a new session. A clean route is filled and
+# written as the stage's result. A route that leaves violations is written
+# for the next session (ECO_STEP=retry, at most three routes in all); a
+# route that stops on a pin without an access point (DRT-1231) is retried
+# from the database before it. What stays unrouted or in violation after
+# the third route leaves the routed input to go on (the Makefile's rule).
+#
+# The router can stop on a pin that lost its access point, on a net that the
+# ECO did not touch: the scan enable of an SDFHx1, whose pin has an M2 strap
+# along the cell's edge, each time at the same flop (P12, T9). Rerouting that
+# net alone stopped again at the same pin, since the wires around it block
+# every access point. Every net with a pin within a micron of the flop then
+# loses its wires. A violation that the router leaves is cleared the same
+# way, and a violation against a supply via stack moves the cells whose pin
+# of the net lies within a micron of it out from under the stack.
+proc pin_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    if {![llength $box]} {
+      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+    }
+  }
+  return $box
+}
+
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+proc fill_and_write {} {
+  global filler_masters build
+  set fillers {}
+  foreach master $filler_masters {
+    foreach flavour {L R SL} {
+      set name [regsub {_R$} $master _$flavour]
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        lappend fillers $name
+      }
+    }
+  }
+  filler_placement [lsort -unique $fillers]
+  global_connect
+  check_placement -verbose
+  write_db $build/10_eco.odb
+}
+
+proc route_and_judge {attempt} {
+  global build
+  file delete -force $build/10_eco_retry.odb $build/10_eco_route_state.txt
+  write_db $build/10_eco_before_route.odb
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/10_eco_drc.rpt -droute_end_iter 15 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  puts "FIGURE eco_route_attempts $attempt"
+  if {$failed} {
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {set pin}]
+    if {![llength $pins]} {
+      puts "route attempt $attempt stopped: $message"
+      return
+    }
+    file rename -force $build/10_eco_before_route.odb $build/10_eco_retry.odb
+    set state [open $build/10_eco_route_state.txt w]
+    puts $state [list failed $attempt $pins]
+    close $state
+    puts "route attempt $attempt stopped on [llength $pins] pins without an access point"
+    return
+  }
+  file delete -force $build/10_eco_before_route.odb
+  set report [open $build/10_eco_drc.rpt]
+  set text [read $report]
+  close $report
+  set violations [regexp -all -line {^\s*violation type} $text]
+  puts "FIGURE eco_router_violations $violations"
+  if {!$violations} {
+    fill_and_write
+    return
+  }
+  write_db $build/10_eco_retry.odb
+  set state [open $build/10_eco_route_state.txt w]
+  puts $state [list violations $attempt {}]
+  close $state
+  puts "route attempt $attempt left $violations violations"
+}
+
+# Clears the wires around what the last route left, and moves cells out
+# from under supply via stacks. Returns the number of nets cleared.
+proc prepare_retry {kind pins} {
+  global build
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 1.0]
+  set windows {}
+  set named {}
+  set moves {}
+  set stack_boxes {}
+  if {$kind eq "failed"} {
+    foreach pin $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "no instance for the pin $pin that lost its access point"
+      }
+      set box [$inst getBBox]
+      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  } else {
+    set report [open $build/10_eco_drc.rpt]
+    set text [read $report]
+    close $report
+    foreach {match sources x0 y0 x1 y1} [regexp -all -inline -line {srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      set window [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
+        [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
+      lappend windows $window
+      set special 0
+      set signal {}
+      foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend named $name
+        set net [find_net $block $name]
+        if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+          set special 1
+        } elseif {$net ne "NULL"} {
+          lappend signal $net
+        }
+      }
+      if {$special} {
+        lappend stack_boxes [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+        lassign $window wx0 wy0 wx1 wy1
+        foreach net $signal {
+          foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set inst [$iterm getInst]
+            if {[$box xMax] < $wx0 || [$box xMin] > $wx1 || [$box yMax] < $wy0 || [$box yMin] > $wy1} continue
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+            lappend moves $inst
+          }
+        }
+      }
+    }
+  }
+  set cleared 0
+  set moved 0
+  if {[llength $moves]} {
+    # A placement blockage over the via stack, 0.6 um to either side of the
+    # violation and 1.5 um above and below it, so that the legaliser takes
+    # the cell out sideways or past the next rails of the same strap. Every
+    # other cell is locked; the moved cells' nets are routed again globally
+    # and in detail.
+    global_route -start_incremental
+    set blockages {}
+    foreach box $stack_boxes {
+      lassign $box bx0 by0 bx1 by1
+      lappend blockages [odb::dbBlockage_create $block [expr {$bx0 - [ord::microns_to_dbu 0.6]}] [expr {$by0 - [ord::microns_to_dbu 1.5]}] \
+        [expr {$bx1 + [ord::microns_to_dbu 0.6]}] [expr {$by1 + [ord::microns_to_dbu 1.5]}]]
+    }
+    set candidates [lsort -unique $moves]
+    set places [dict create]
+    foreach inst $candidates {
+      dict set places $inst [$inst getLocation]
+      $inst setPlacementStatus PLACED
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $candidates $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $candidates {
+      if {[$inst getLocation] eq [dict get $places $inst]} continue
+      incr moved
+      lassign [dict get $places $inst] x0 y0
+      lassign [$inst getLocation] x1 y1
+      puts "[$inst getName] moved from [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] to [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] um, out from under a supply via stack"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    global_route -end_incremental
+  }
+  puts "FIGURE eco_cells_moved_off_stacks $moved"
+  foreach name $named {
+    set net [find_net $block $name]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [pin_box $net]
+    if {![llength $box]} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+        break
+      }
+    }
+  }
+  return $cleared
+}
+
+if {$::env(ECO_STEP) eq "retry"} {
+  set state_file $build/10_eco_route_state.txt
+  if {[file exists $build/10_eco.odb] || ![file exists $state_file]} {
+    puts "no route to retry"
+    exit
+  }
+  set state [open $state_file]
+  lassign [read $state] kind attempt pins
+  close $state
+  set cleared [prepare_retry $kind $pins]
+  puts "route attempt $attempt: [expr {$kind eq "failed" ? "pins without an access point" : "violations"}], $cleared nets around them cleared"
+  route_and_judge [expr {$attempt + 1}]
+  exit
+}
 foreach report_corner $corners {
   read_spef -corner $report_corner $build/10_eco_start.spef
 }
@@ -353,28 +601,6 @@ puts "FIGURE eco_changed_cells [expr {[llength $changed] + [llength $swapped] + 
 puts "FIGURE eco_nets_rerouted [dict size $rerouted]"
 global_route -end_incremental
 
-# With only threshold swaps nothing is routed again. A route that fails or
-# leaves a violation keeps the routed input, and the misses stand.
-# The router can stop on a pin that lost its access point (DRT-1231), on a
-# net that the ECO did not touch: the scan enable of an SDFHx1, whose pin
-# has an M2 strap along the cell's edge, each time at the same flop (P12,
-# T9). Rerouting that net alone stopped again at the same pin, since the
-# wires around it block every access point. Every net with a pin within a
-# micron of the flop then loses its wires, and the route runs again, at most
-# three times.
-proc pin_box {net} {
-  set box {}
-  foreach iterm [$net getITerms] {
-    set pin [$iterm getBBox]
-    if {![llength $box]} {
-      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
-    } else {
-      lassign $box x0 y0 x1 y1
-      set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
-    }
-  }
-  return $box
-}
 # The trunk's double spacing rule reads as 258 spacing violations of the
 # routed trunks against the rails on M1 and M2 (P12), which the first route
 # had left and which are legal at the default spacing. The router would
@@ -388,175 +614,10 @@ foreach net [$block getNets] {
 }
 puts "FIGURE eco_rule_cleared_nets $trunk_nets"
 
-set failed 0
-set violations 0
-set cells_moved_off_stacks 0
-set reach [ord::microns_to_dbu 1.0]
-for {set attempt 1} {[dict size $rerouted]} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/10_eco_drc.rpt -droute_end_iter 15 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  set windows {}
-  set named {}
-  set moves {}
-  if {$failed} {
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins]} {
-      break
-    }
-    foreach {match pin} $pins {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "no instance for the pin $pin that lost its access point"
-      }
-      set box [$inst getBBox]
-      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-  } else {
-    # A violation that the router leaves is cleared the same way as a lost
-    # pin access. The sign-off's routing check counts what stays (two M3
-    # spacing violations against VSS in T10's west column, let through to
-    # it), so a route that leaves any keeps the routed input.
-    set report [open $build/10_eco_drc.rpt]
-    set text [read $report]
-    close $report
-    set violations [regexp -all -line {^\s*violation type} $text]
-    puts "FIGURE eco_router_violations $violations"
-    if {!$violations} {
-      break
-    }
-    foreach {match sources x0 y0 x1 y1} [regexp -all -inline -line {srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-      set window [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
-        [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
-      lappend windows $window
-      set special 0
-      set signal {}
-      foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
-        lappend named $name
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
-          set special 1
-        } elseif {$net ne "NULL"} {
-          lappend signal $net
-        }
-      }
-      # A wire that stays too near a supply via stack reaches a pin under
-      # it: the scan enable of an SDFHx1 in T10's west column, whose only
-      # access via lay beside the M3 pad of the M2-to-M7 stack under a VSS
-      # strap, through 30 passes and three reroutes. The cell moves out
-      # from under the stack by the stack's width and a margin.
-      if {$special} {
-        lassign $window wx0 wy0 wx1 wy1
-        set centre [expr {($wx0 + $wx1) / 2}]
-        foreach net $signal {
-          foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            set inst [$iterm getInst]
-            if {[$box xMax] < $wx0 || [$box xMin] > $wx1 || [$box yMax] < $wy0 || [$box yMin] > $wy1} continue
-            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
-            set cell [$inst getBBox]
-            lappend moves [list $inst [expr {[$cell xMin] + [$cell xMax] < 2 * $centre ? -1 : 1}]]
-          }
-        }
-      }
-    }
-  }
-  if {$attempt == 3} {
-    break
-  }
-  set cleared 0
-  if {[llength $moves]} {
-    set shift [ord::microns_to_dbu 0.864]
-    set moved {}
-    foreach move $moves {
-      lassign $move inst direction
-      if {[lsearch -exact $moved $inst] >= 0} continue
-      lassign [$inst getLocation] x y
-      $inst setPlacementStatus PLACED
-      $inst setLocation [expr {$x + $direction * $shift}] $y
-      lappend moved $inst
-      puts "[$inst getName] moved [expr {$direction < 0 ? "west" : "east"}] by 0.864 um, out from under a supply via stack"
-    }
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    detailed_placement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
-    foreach inst $moved {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
-    incr cells_moved_off_stacks [llength $moved]
-  }
-  foreach name $named {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set box [pin_box $net]
-    if {![llength $box]} {
-      continue
-    }
-    lassign $box x0 y0 x1 y1
-    foreach window $windows {
-      lassign $window wx0 wy0 wx1 wy1
-      if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-        break
-      }
-    }
-  }
-  puts "route attempt $attempt: [expr {$failed ? "a pin without access point" : "$violations violations"}], $cleared nets around them rerouted"
-}
-puts "FIGURE eco_route_attempts $attempt"
-puts "FIGURE eco_cells_moved_off_stacks $cells_moved_off_stacks"
-if {$failed || $violations} {
-  puts "FIGURE eco_changed_cells 0"
-  puts "the ECO's route failed ([expr {$failed ? $message : "$violations violations"}]), so the routed input goes on"
-  file copy -force $input $build/10_eco.odb
+# With only threshold swaps nothing is routed again.
+if {![dict size $rerouted]} {
+  puts "FIGURE eco_route_attempts 0"
+  fill_and_write
   exit
 }
-
-# FILL
-set fillers {}
-foreach master $filler_masters {
-  foreach flavour {L R SL} {
-    set name [regsub {_R$} $master _$flavour]
-    if {[[ord::get_db] findMaster $name] ne "NULL"} {
-      lappend fillers $name
-    }
-  }
-}
-filler_placement [lsort -unique $fillers]
-global_connect
-check_placement -verbose
-
-write_db $build/10_eco.odb
+route_and_judge 1
