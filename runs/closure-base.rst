@@ -455,3 +455,113 @@ the run started:
 Flat timing, the netlist four-state run and the target check's IR sum did
 not run on T10 to a result: the first two stop on the double-driven
 ``scan_out`` nets. Scan shift ran on P13 alone and passes.
+
+Top, T11
+--------
+
+T11 is T10's flow from the tree step on, at commit 119a8eb (tree, global
+route and detailed route as built at 19c18e5, whose tree step first put the
+``scan_out`` gate on the port buffer's input), with three changes to the
+ECO stage:
+
+- Leaves are judged at SS and FF together. Each leaf's mean latency is read
+  at both corners (``report_arrival -scene``) against the mean of all
+  registers at that corner, and the number of delay buffers, or the chain
+  buffer taken out, is the one that brings the worse corner nearest the
+  mean. Leaves whose wires make them early at SS and late at FF (the
+  stream input registers along the south strip, up to -17 ps at SS and
+  +36 ps at FF) are left alone, since no whole buffer brings them nearer.
+- Each detailed route of the stage runs in an OpenROAD session of its own.
+  In one session a second ``detailed_route`` kept the first one's result:
+  on a copy of T10, T10's two M3 violations came back at the same
+  coordinates after the flops under them had moved, and the same move
+  routed clean in a new session (5 flops moved, 174 nets cleared, no
+  violation).
+- A violation against a supply via stack moves the cells whose pin of the
+  net lies within a micron of it out from under the stack (a placement
+  blockage over the stack while only those cells are legalised), and
+  clears the nets around it. The top runs the stage twice, like the
+  partition.
+
+The first detailed route was killed by the kernel's out-of-memory handler
+in its stubborn-tile passes (21 GB), while a revision ECO and a trial ran
+beside it; it was started again alone and is the route below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T11 by stage
+     - figure
+   * - tree step
+     - 564 delay buffers (253 shared), leaves 549.9 to 585.5 ps estimated,
+       3,175 hold buffers, 8 ``scan_out`` gates ahead of the port buffers
+   * - global route
+     - setup -82.7 ps before repair, +10.1 ps after; 166 hold buffers; no
+       overflow
+   * - detailed route
+     - 1 violation after 30 passes: M3 spacing against the VSS via stack
+       at (303.8, 200.36) um in the north strip (``net524``)
+   * - ECO, first round
+     - setup -10.1 ps and hold +6.3 ps at the start; leaves -46.7 to
+       +28.5 ps about the mean at SS and -28.2 to +43.6 ps at FF; 15 delay
+       buffers added, 14 chain buffers taken out, 4 skew buffers, 167
+       threshold swaps, 5 hold buffers. The first route left the ``net524``
+       violation; the retry moved three loop-filter flops
+       (``queue_error[57..59]``) from under the stack, cleared 153 nets and
+       routed clean
+   * - ECO, second round
+     - setup +6.5 ps and hold +0.4 ps at the start (routed first round);
+       leaves -23.4 to +36.1 ps at SS and -20.7 to +36.1 ps at FF; 3 delay
+       buffers added, 2 chain buffers taken out, 3 hold buffers; routed
+       clean in one route
+   * - final stage
+     - setup +6.3 ps at SS, hold +9.6 ps at SS and +6.4 ps at FF (flow's
+       extraction)
+
+T11 sign-off
+~~~~~~~~~~~~
+
+A first ``signoff run signoff/ulc_top.toml --record`` on T11 found nothing
+failing under the seven pending rows of the top (slack, clocks, structure,
+electrical, equiv, rtl, routing), which the command fails as stale rows;
+it was stopped, the rows were taken out, and the run was repeated:
+**SIGNOFF PASS**, 29 checks (frozen, antenna, rebuilt, faults and record
+not applicable). Its figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T10
+     - T11
+   * - setup at SS
+     - -21.4 ps
+     - +6.3 ps, ``u_cfg_decoder/pcfg_entry[7]`` to ``u_pair3``
+   * - hold
+     - +2.8 ps
+     - +6.4 ps at FF, ``u_timebase/index_history[7][2]`` to
+       ``index_history[8][2]``; +9.1 ps at SS, ``layer1_ready`` to
+       ``u_layer1/out_i[0]``
+   * - port skew SS / TT / FF (limit 44.45)
+     - fails at FF, 54.4 ps
+     - 19.2 / 19.3 / 35.5 ps, ``sa_i_reg[16]`` at FF
+   * - own clock report SS / TT / FF (limit 30)
+     - ±24.2 / 37.8 / 45.2 ps
+     - ±17.1 / 19.0 / 28.0 ps
+   * - routing, structure, electrical, equiv, rtl
+     - fail (scan_out drivers, 2 M3 violations)
+     - pass
+   * - IR drop VDD / VSS
+     - 1.45% (worse rail)
+     - 1.09% / 1.45%
+
+Own scripts on P13 and T11: scan shift passes through every chain;
+the clock report passes at every corner at both levels; ``check_targets``
+passes (IR sum 1.46% VDD and 1.84% VSS, SLVT 32.5% of the design). Flat
+timing passes hold in both modes and shift setup, and fails func setup at
+SS at -19.2 ps on ``u_cfg_decoder/pcfg_entry[7]`` to
+``u_pair3/pcfg_entry_reg[7]`` (and -1.7 ps on ``pcfg_data[8]``), the path
+that the top's sign-off reads at +6.3 ps through the partition's timing
+view; the 25 ps between the two is not explained. The netlist four-state
+run no longer stops on ``scan_out``; it fails on layer1 data unknown with
+``layer1_valid`` high in cycle 323.

@@ -276,8 +276,30 @@ core.
      - 21,668 after the tree step
      - 2,871
      - not read
+   * - T11
+     - top on P13's views: T10's flow with the scan_out gate ahead of the port buffer, ECO leaves judged at SS and FF, each ECO route in its own session with cells moved off supply via stacks, two ECO rounds
+     - GDS, full sign-off run (PASS)
+     - +6.3 (SS, sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 1 after 30 passes (M3 against VSS), 0 after the ECO
+     - 21,668 after the tree step
+     - 2,871
+     - not read
+   * - RC-P1
+     - revision C in the partition, ECO on P13 (``runs/revisions.rst``)
+     - GDS, full sign-off run (PASS)
+     - +12.3 (SS, sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 38 added or moved
+     - 7,588
+     - as P13
 
-P13 and T10 are the current partition and top; P12 and T9 were the partition and top (``runs/closure-base.rst``);
+P13 and T11 are the current partition and top, T10 the top before it, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst``;
 P11 and T8 closed the first round on the frozen outline; P9 and T7 were the
 last on the trial outline.
 The SLVT share of P9 is 31.1% of cells. The top's slack rests on the

@@ -33,16 +33,16 @@ ulc_pair_rev_c,wire_length_um,220661
 ulc_top,bench_cycles,5207
 ulc_top,bench_layer_samples_per_cycle,1
 ulc_top,bench_loop_latency_cycles,20
-ulc_top,cell_area_um2,2871.08
+ulc_top,cell_area_um2,2870.98
 ulc_top,core_area_um2,100162
 ulc_top,die_area_um2,100850
 ulc_top,excepted_endpoints,8
 ulc_top,exceptions,4
-ulc_top,hold_slack_ns,0.002797
+ulc_top,hold_slack_ns,0.006407
 ulc_top,max_delays_ns,0.889
 ulc_top,period_ns,0.889
-ulc_top,power_mw,223.915
-ulc_top,setup_slack_ns,-0.021435
+ulc_top,power_mw,223.931
+ulc_top,setup_slack_ns,0.006285
 ulc_top,synth_cells,14034
 ulc_top,timed_endpoints,11508
-ulc_top,wire_length_um,189354
+ulc_top,wire_length_um,189414

@@ -110,16 +110,23 @@ dict for {name net} $rerouted {
 global_route -end_incremental
 
 # ROUTING
-# As in the patch step, every wire goes and the route starts from the
-# guides, since the router's first pass reroutes every net anyway and
-# stalled around the kept wires (T9). With threshold swaps alone the wires
-# stay as they are.
+# The nets of new, resized and rewired cells lose their wires and are routed
+# again; the rest keep theirs. The clock trunks' double-spacing rule is taken
+# off first, as in the base's ECO stage: reloaded, the trunks read as
+# spacing violations against the rails, legal at the default spacing, and
+# the router ripped up around them. On revision B's top the route that kept
+# the rule and cleared every wire started from 6,472 violations after the
+# patch step had routed clean. With threshold swaps alone the wires stay as
+# they are.
 if {[dict size $rerouted]} {
+  set trunk_nets 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr trunk_nets
     }
   }
+  puts "FIGURE eco_repair_rule_cleared_nets $trunk_nets"
   detailed_route -output_drc $build/repair_drc.rpt -droute_end_iter 30 -verbose 1
   set report [open $build/repair_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $report]]

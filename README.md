@@ -14,27 +14,26 @@ SRAMs.
 The routed partition, run P13: stream pins at the bottom, delay-line SRAMs in
 the south corners, weight SRAMs at mid-height on the sides.
 
-**Status: the partition is signed off, the top is not.** Both levels are
+**Status: both levels of the base are signed off, each in its own recorded
+run; the base is not yet one commit rebuilt from clean.** Both levels are
 built on the outline frozen at RTL freeze, on 7 pinned threads, through
-every stage to GDS, and each has had a full `signoff run --record`. The
-partition (run P13, commit a21be97) ends **SIGNOFF PASS**: 28 checks pass,
-setup +11.1 ps at SS, hold +5.5 ps, after the ECO stage's route on the
-routed database was mended (`runs/closure-base.rst`). The top (run T10, on
-P13's views, commit 7ea099a) ends FAIL. Its
-setup misses by 21.4 ps at SS, because the ECO stage's clock-leaf moves were
-judged without their new wires. Its port skew passes at SS (24.2 ps in the
-own report, against 43.5 in T9) but fails at FF (54.4 ps against 44.45),
-since the moves were judged at SS alone. A `scan_out` gate that the flow
-added behind each port buffer left every `scan_out` with two drivers, which
-fails structure, electrical and both equivalence checks, and two M3 spacing
-violations of its detailed route went through to the routing check. The
-gate has since been moved ahead of the port buffer and the ECO stage again
-refuses any router violation; neither change has run through a layout yet. Every miss stands in
-`signoff/pending` with its figure and cause.
+every stage to GDS. The partition (run P13, commit a21be97) ends **SIGNOFF
+PASS**: 28 checks, setup +11.1 ps at SS, hold +5.5 ps. The top (run T11,
+on P13's views, commit 119a8eb) ends **SIGNOFF PASS**: 29 checks, setup
++6.3 ps at SS, hold +6.4 ps at FF, port skew 35.5 ps at FF against 44.45.
+Revision C's partition (run RC-P1, on P13) ends SIGNOFF PASS too; revision B
+and revision C's top are not signed off yet (see Revisions). Still open:
+flat timing of P13 in T11 misses func setup at SS by 19.2 ps on the
+configuration broadcast to the east partition, which both sign-off runs
+pass through the partition's timing view, and the netlist four-state run
+fails on unknown layer data; both stand in `signoff/pending` with their
+figures. Each level's figures come from an incremental `make` build of the
+named commit; a clean `make signoff` of one commit has not been run, and
+P13's ECO stage would run again under the current `flow/scripts/eco.tcl`.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
-The routed top, run T10: the four partitions in a row, the configuration
+The routed top, run T11: the four partitions in a row, the configuration
 decoder and pilot SRAMs in the west column, the adder tree, loop filter and
 output FIFOs in the north strip.
 
@@ -54,30 +53,34 @@ frozen outline; P11 routes at 47.06%.
 
 ## Targets
 
-Figures are from the runs named in `runs/runs.rst`: the partition P13
-(commit a21be97) and the top T10 (commit 7ea099a), on the frozen outline.
-Slack is the command's, on its own extraction, with 5% derates; SRAM timing
-rests on typical-only views, so it is an estimate. Revisions B and C are
-not built on this base, so the table has no column for them.
+Figures are from the runs named in `runs/runs.rst` and `runs/revisions.rst`,
+on the frozen outline: the base partition P13 (commit a21be97) and top T11
+(commit 119a8eb); revision B's top RB-T1 on T11 (the base partition);
+revision C's partition RC-P1 on P13 (built at e79b9ec, recorded at 0054060)
+and its top RC-T1 on RB-T1. Slack is the command's, on its own extraction,
+with 5% derates; SRAM timing rests on typical-only views, so it is an
+estimate.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps (passes); top -21.4 ps (open) | P13, T10, `signoff run` |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps (passes); top +2.8 ps (passes) | P13, T10, `signoff run` |
-| scan shift mode | 10 ns | setup met at both levels | P13, T10, `signoff run` |
-| port-register spread | 30 ps about the mean | pair: own report ±23.7 ps SS, ±17.2 TT, ±13.3 FF (pass); top: port skew 54.4 ps at FF (fails, limit 44.45), own report ±24.2 SS (pass), ±37.8 TT and ±45.2 FF (fail) | P13, T10, `signoff run`, `scripts/clock_report.tcl` |
-| clock slew | 320 ps any pin SS | met at both levels | P13, T10 |
-| data slew | 320 ps | met in the partition; the top's electrical check fails on the scan_out port buffers | P13, T10 |
-| partition utilisation | 48% | 47.29% (P12; P13 adds 8 cells) | P12, `scripts/check_targets.tcl` |
-| channels between partitions | at most 8 um | 5.976 to 6.024 um | T10, `scripts/check_targets.tcl` |
-| SLVT share of cells | at most 35% | top 17.6%, whole design 32.5% | P13, T10, `scripts/check_targets.tcl` |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.45% (pass) | P13, T10, `signoff run` |
-| DRC | no class beyond a stock block's | passes in the partition; the top's routing check fails on 2 M3 spacing violations | P13, T10 |
-| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | P13, T10 |
-| routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | CI |
-| loop latency | at most 24 cycles | 20 (21 in revisions B and C, RTL bench) | bench `workload`, `windup` |
-| throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | bench `workload` |
-| coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | CI |
+| target | limit | base (P13, T11) | revision B (top RB-T1) | revision C (RC-P1, RC-T1) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | pair PASS, top PASS | not built | pair PASS; top not built |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +6.3 ps | not built | pair +12.3 ps; top not built |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +6.4 ps | not built | pair +6.1 ps; top not built |
+| scan shift mode | 10 ns | setup met at both levels | not built | not built |
+| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±17.1 / 19.0 / 28.0 ps at SS / TT / FF (own report, pass); sign-off port skew at the top 19.2 / 19.3 / 35.5 ps (limit 44.45) | not built | pair ±22.5 / 16.2 / 14.8 ps; top not built |
+| clock slew | 320 ps any pin SS | met at both levels (the command's 60 ps at TT too: top 53.1 ps) | not built | not built |
+| data slew | 320 ps | met at both levels | not built | not built |
+| partition utilisation | 48% | 47.29% | base partition | not built |
+| channels between partitions | at most 8 um | 5.976 to 6.024 um | unchanged outline | unchanged outline |
+| SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | not built | not built |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.09% VDD and 1.45% VSS; sum 1.46% and 1.84% | not built | not built |
+| DRC | no class beyond a stock block's | passes at both levels | not built | not built |
+| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | not built | not built |
+| routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | held | held |
+| loop latency | at most 24 cycles | 20 (sign-off bench) | not built | pair 21 (sign-off bench); top not built |
+| ECO cells added or moved | at most 250 a level | - | not built | pair 38; top not built |
+| throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | 1 (sign-off bench) | 1 (sign-off bench) |
+| coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | not built | not built |
 
 ## Verification
 
@@ -93,53 +96,61 @@ left change no output under any input that the specification allows, by
 reasoning and by probes in all eleven runs, and each is listed with its
 reason in `signoff/pending`.
 
-Revisions B and C exist as patches, with each revision's bench passing on
+Revisions B and C are patches (`eco/`), each revision's bench passing on
 its RTL (`make rev-b-src rev-c-src`; the eleven base runs and one revision
-run, `revision_b` or `revision_c`). The ECO scripts that apply them to a
-routed database (`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_revision.tcl`,
-`scripts/eco_cells.tcl`, the Makefile's ECO section), their sign-off
-configurations (`signoff/*_rev_*.toml`) and the hand-off rules (`make
-handoff`) are in development: they have run on copies of the earlier base
-(P12, T9) only, and no revision is built or signed off on P13 and T10.
+run, `revision_b` or `revision_c`), and ECOs on the routed base database
+(`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_revision.tcl`,
+`flow/scripts/eco_repair.tcl`, `scripts/eco_cells.tcl`, the Makefile's ECO
+section), each with its sign-off configuration (`signoff/*_rev_*.toml`,
+with a `[frozen]` table against the base) and hand-off rules (`make
+handoff`). Revision C's partition is built on P13 and signed off (RC-P1,
+`runs/revisions.rst`); the state of revision B's top and revision C's top
+is in the targets table above.
 
 The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
 |---|---|---|
-| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P13 and T10 |
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P13 and T11, and on RC-P1 |
 | `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
-| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start, reset of the specified 8 cycles | fails: Icarus cannot build T10's netlist (two drivers on `scan_out`); failed on T9 and P12 (see below) |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P13 (±23.7 ps SS, ±17.2 TT, ±13.3 FF); on T10 passes at SS (±24.2) and fails at TT (±37.8) and FF (±45.2) |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | fails on T10 before timing (the double-driven `scan_out` nets have no parasitics); on P12 in T9 hold passes in both modes (func +5.1 ps SS, +1.0 FF) and func setup fails only on each level's own miss |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P12 and T9; on P13 and T10 its IR sum was not read (it ran before the top's report was written) |
+| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start, reset of the specified 8 cycles | fails on T11 and P13: layer1 data unknown with `layer1_valid` high in cycle 323 (see below) |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P13 (±23.7 ps SS, ±17.2 TT, ±13.3 FF), on T11 (±17.1, ±19.0, ±28.0) and on RC-P1 (±22.5, ±16.2, ±14.8) |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | fails on P13 in T11: func setup at SS -19.2 ps on the configuration broadcast to `u_pair3`; func hold passes (+2.3 ps SS, +2.0 FF), shift passes |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P13 and T11 (IR sum 1.46% VDD, 1.84% VSS) |
+| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes on RC-P1 (38 of 250) |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
-sim-bad-inputs`, and the floorplan check in CI).
+sim-bad-inputs eco-cells-bad-inputs eco-timing-bad-input`, and the
+floorplan check in CI).
 
 Known weaknesses and misses:
 
 - The four-state run of the RTL is X-optimistic (a clock gate left without
   its reset made SRAM addresses unknown without any output turning X), and
   it passes with a reset of 5 cycles against the specified 8.
-- The netlist four-state run fails at 8 cycles: each chain's last flop drives
-  `scan_out` in func mode and has no reset, so `scan_out` stays unknown for
-  up to 290 cycles, and layer data are unknown through the first traffic,
-  from the correlator sums, which have no reset and whose first-chip clear
-  the gate-level simulation does not resolve through the sum adder. A reset
-  of 4 cycles fails differently (a layer valid unknown on release), but 5 to
-  7 cycles cannot be told from 8 by unknown values alone.
+- The netlist four-state run fails at 8 cycles. On T9 and P12 `scan_out`
+  stayed unknown (the chain ends have no reset), which the `scan_out` gate
+  now closes; layer data are unknown through the first traffic, traced on
+  T9 and P12 to the correlator sums, which have no reset and whose
+  first-chip clear the gate-level simulation does not resolve through the
+  sum adder. On T11 the run fails on layer1 data in cycle 323, which was not
+  traced further. A reset of 4 cycles fails differently (a layer valid
+  unknown on release), but 5 to 7 cycles cannot be told from 8 by unknown
+  values alone.
+- Flat timing reads the configuration broadcast to the east partition
+  25 ps worse than the top's sign-off does through the partition's timing
+  view (-19.2 ps against +6.3 ps on the same path); the cause is not found.
+  Both sign-off runs pass; the flat figure is the one listed as a miss.
 - The scan shift's bad inputs are derived from the real chain list at run
   time (one flop moved from chain 1 to chain 0, one parity flipped), so they
   fail whatever the chain lengths.
-- On T10 the netlist four-state run's bad input (a 4-cycle reset) no longer
-  fails for its stated reason, because Icarus cannot build the netlist at
-  all; `make sim-bad-inputs` therefore fails until the top is rebuilt with
-  the corrected `scan_out` gate.
-- The ECO stage judges its clock-leaf moves and useful-skew buffers without
-  their new wires and at SS alone. On T10 that left setup 21 ps short and the
-  FF port skew over its limit. A second ECO round on the top stopped on an
-  error in its leaf-move step and is not in the flow.
+- The ECO stage's leaf moves use whole delay buffers. Leaves whose wires
+  make them early at SS and late at FF (the stream input registers along the
+  south strip) cannot be brought nearer by a whole buffer and stay as they
+  are; the port registers still lie within 28 ps of their mean at FF.
+- The top's detailed route ran out of memory once (21 GB in its stubborn-tile
+  passes) while other runs shared the machine; it runs alone now.
 
 ## Test command
 
@@ -178,14 +189,19 @@ and detailed placement, clock tree, global route (with repair and useful
 skew), detailed route, the ECO stage (`10_eco`) and the final reports and
 hand-off files. The ECO stage extracts the routed database and, in the main
 sign-off mode, moves the top's clock leaves that lie more than 20 ps from
-the register mean by measured delay buffers, meets setup misses by useful
+the register mean at SS or at FF by measured delay buffers (the number that
+brings the worse corner nearest the mean), meets setup misses by useful
 skew on the capturing leaf and by sizing and threshold swaps, and adds hold
 buffers, with every other cell locked. It then routes the changed nets
-again, with the clock trunks' double-spacing rule taken off. A pin that
-loses its access point, or a violation that the router leaves, gets the
-nets around it rerouted, at most three times; a route that still leaves a
-violation keeps the routed input. The partition runs the stage twice, the
-second time on the first one's routed result.
+again, with the clock trunks' double-spacing rule taken off. Each detailed
+route runs in an OpenROAD session of its own, at most three: a route that
+leaves a violation is retried after the nets around it are cleared and,
+where the violation lies against a supply via stack, after the cells whose
+pin lies under the stack are moved out from under it; a pin that loses its
+access point gets the same clearing. When no route ends clean, the routed
+input goes on. Both levels run the stage twice, the second time on the
+first one's routed result, so that leaf moves and useful skew are judged
+again on their wires.
 
 ## Tools
 
