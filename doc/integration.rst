@@ -9,8 +9,8 @@ specification.
 
 The block is 465.156 by 216.81 um, and each partition 106.272 by 188.73 um.
 The figures below come from the current base layouts, run P13 for the
-partition and run T10 for the top. The partition is signed off; the top is
-not, and the README lists what is still open there.
+partition and run T11 for the top, each signed off in its own recorded run
+of the sign-off command. The README lists what is still open.
 
 Clock, reset and test
 ---------------------
@@ -35,7 +35,7 @@ The chip's tree ends at the ``clk`` pin, and the block's own tree is built
 and frozen. The arrivals from that pin are measured with
 ``scripts/clock_report.tcl`` on the sign-off extraction of each run:
 
-.. list-table:: Clock arrival from the block's ``clk`` pin (run T10), ps
+.. list-table:: Clock arrival from the block's ``clk`` pin (run T11), ps
    :header-rows: 1
 
    * - corner
@@ -44,20 +44,20 @@ and frozen. The arrivals from that pin are measured with
      - port registers, furthest from the mean
      - partition ``clk`` pins
    * - SS
-     - 478.4 / 499.5 / 522.4
-     - 498.2
-     - 24.2
-     - 178.9 to 205.5
+     - 477.2 / 501.0 / 521.4
+     - 498.9
+     - 17.1
+     - 187.4 to 200.7
    * - TT
-     - 355.4 / 378.1 / 421.4
-     - 383.6
-     - 37.8
-     - 139.9 to 168.2
+     - 364.0 / 379.3 / 398.6
+     - 384.3
+     - 19.0
+     - 147.6 to 162.5
    * - FF
-     - 281.9 / 307.5 / 361.9
-     - 316.7
-     - 45.2
-     - 119.0 to 148.4
+     - 288.9 / 308.6 / 344.1
+     - 317.3
+     - 28.0
+     - 126.1 to 142.3
 
 .. list-table:: Clock arrival from the partition's ``clk`` pin (run P13), ps
    :header-rows: 1
@@ -79,10 +79,11 @@ and frozen. The arrivals from that pin are measured with
      - 169.8
      - 13.3
 
-The top's leaves were balanced at SS only, so its port registers spread
-by 24.2 ps at SS but by 37.8 ps at TT and 45.2 ps at FF, against the 30 ps
-that the clock report allows. These figures will change with the next top
-run.
+The top's leaves are balanced at SS and FF together. Leaves with long wires
+(the stream input registers along the south strip) lie early at SS and late
+at FF, so the port registers spread more at FF (28.0 ps) than at SS
+(17.1 ps); all three corners are within the 30 ps that the clock report
+allows.
 
 Port timing
 -----------
@@ -91,7 +92,7 @@ Every functional input but the layer ready inputs is registered next to its
 pin, and every output leaves a register. The budgets count from the mean clock
 arrival at the port registers: 356 ps of input delay on ``sa_*``, 445 ps on
 ``cfg_*``, 400 ps on the ready inputs and on the layer outputs. Minimum delays
-are 0. At SS that mean arrival is 498.2 ps after the edge at ``clk`` (run T10), and
+are 0. At SS that mean arrival is 498.9 ps after the edge at ``clk`` (run T11), and
 the chip's registers at the interface must be balanced against it rather than
 against the edge at the pin.
 
@@ -170,8 +171,9 @@ rows of eleven. The feed points are those in ``signoff/ulc_top_bumps.toml``, whi
 ``make bumps`` writes from the top's grid. A sparser feed raises the drop.
 
 The specification's 3% per rail is shared between the levels: 2.5% for the
-top's grid and 0.5% for a partition's. Run T10 reads 1.45% at the top and
-run P13 0.385% in the partition, with 3 mW counted for each SRAM.
+top's grid and 0.5% for a partition's. Run T11 reads 1.09% on VDD and
+1.45% on VSS at the top and run P13 0.385% in the partition, with 3 mW
+counted for each SRAM.
 
 SRAM views
 ----------

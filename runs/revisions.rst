@@ -43,3 +43,35 @@ run)::
     SS hold    +9.5 ps  g_stream[1].u_weights/u_rotator/product_i_re[13] -> g_stream[1].u_weights/raw_bank0[27]
     FF setup +344.9 ps  g_stream[1].u_front.layer_y_q[1] -> g_stream[1].u_layer0/product_q_q[22]
     FF hold    +6.1 ps  chips_pipe[43] -> chips_pipe[33]
+
+RB-T1: revision B at the top, on T11
+------------------------------------
+
+A first build at commit 4f58498 (``make eco-top-b`` from T11's final
+database) routed clean and passed the flow's own timing check (setup
++0.8 ps at SS, hold +5.6 ps at FF), with 125 cells added or moved. Its
+sign-off run, stopped once these were read, failed on four counts:
+
+- netlist, frozen, gatesim: the patch step named each tie net after its
+  tie cell (``rev_b_tie_0``), and the sign-off's Yosys refuses a wire and a
+  cell of one name; the eight tie nets also read as unannotated in
+  parasitics;
+- electrical: three new flops' SE pins at 332 ps against 320, at the far
+  end of a long scan-enable net behind a BUFx16f;
+- slack: hold at FF -3.4 ps on ``scan_in[0]`` to
+  ``u_pilot_store/chip_word[7]`` (SI), which the flow's extraction read
+  at +5.6 ps or more;
+- clocks: port skew 47.1 ps at TT and 60.9 ps at FF against 44.45
+  (``sa_i_reg[25]``), since the patch step had cleared and rerouted every
+  wire, the clock tree's too (T11: 35.5 ps at FF).
+
+The revision scripts were mended at their causes before the rebuild: the
+patch step keeps the clock tree's wires (only the leaf nets that new flops
+join are routed again) and takes the trunks' double-spacing rule off, as
+the base's ECO stage does; the repair step renames any net that shares a
+cell's name, gives the pins over the slew limit a buffer of their own, and
+repairs hold to 10 ps. The repair step's route now reroutes only the
+changed nets (the route that cleared every wire again had started from
+6,472 violations). A trial of the repair on the first build's patch
+renamed 9 nets, buffered the three SE pins (``eco_slew_0``) and added 75
+hold buffers before it was stopped for the rebuild.

@@ -27,9 +27,57 @@ set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "FIGURE eco_repair_start_setup_ps [format %.1f $worst_setup]"
 puts "FIGURE eco_repair_start_hold_ps [format %.1f $worst_hold]"
-if {$worst_setup >= 0 && $worst_hold >= 0} {
+
+# NAMES
+# The patch step names each tie net after its tie cell, and the netlist
+# that the final stage writes then declares a wire and a cell of one name,
+# which the sign-off's Yosys refuses (revision B's top, run RB-T1). Such
+# nets take the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "FIGURE eco_repair_nets_renamed $renamed"
+
+# SLEW
+# New flops on an existing scan-enable net can take its far end over the
+# slew limit: on revision B's top three new flops' SE pins read 332 ps
+# against 320, behind a BUFx16f whose net is long. The pins over the limit
+# get a buffer of their own at their centre.
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::redirectStringEnd]
+set slew_loads [dict create]
+foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "slew violator $name is not one pin"
+  }
+  if {[get_property $pin direction] ne "input"} {
+    error "slew violator $name is a driver, which this step does not mend"
+  }
+  dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+puts "FIGURE eco_repair_slew_pins [llength [dict values $slew_loads]]"
+
+# HOLD MARGIN
+# On revision B's top the sign-off read hold at FF 9 ps below the flow's
+# extraction on a scan input path (scan_in[0] to u_pilot_store/chip_word[7],
+# -3.4 ps), so hold is repaired to 10 ps.
+set hold_margin 10
+if {$worst_setup >= 0 && $worst_hold >= $hold_margin && ![dict size $slew_loads]} {
   puts "FIGURE eco_repair_cells 0"
-  file copy -force $input $build/repair.odb
+  if {$renamed} {
+    write_db $build/repair.odb
+  } else {
+    file copy -force $input $build/repair.odb
+  }
   exit
 }
 
@@ -53,10 +101,27 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set slew_buffers 0
+dict for {net pins} $slew_loads {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net
+  puts "eco_slew_$slew_buffers drives [llength $pins] pins of $net"
+  incr slew_buffers
+}
+puts "FIGURE eco_repair_slew_buffers $slew_buffers"
 if {$worst_setup < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 }
-repair_timing -hold -hold_margin 5 -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
 # A threshold swap keeps the cell's footprint and pins, so its wires stay.
 # Every other change reroutes the nets of the cell.

@@ -1143,18 +1143,31 @@ foreach net $empty_nets {
 # With the other wires kept, the router's first pass still rips up and
 # reroutes every net, with pin access found around the old wires. On the
 # top (run T9) it then stalled at 426 spacing violations and shorts all
-# over the die, most against supply rails and clock nets. Every wire
+# over the die, most against supply rails and clock nets. Every signal wire
 # therefore goes once the guides are updated, and the route starts afresh
-# from them, as the flow's own route did (T9: clean after 18 passes, with
-# the trunks' double spacing rule in place). Nets keep their wiring rules.
+# from them, as the flow's own route did (T9: clean after 18 passes).
+# The clock tree keeps its wires, all but the leaf nets that new flops
+# joined: with every clock wire routed again, revision B's top (the first
+# RB-T1 build) had its port registers 61 ps from their mean at FF, against
+# 35.5 ps in T11. The trunks' double-spacing rule is taken off, as in the
+# base's ECO stage, since kept trunks read as spacing violations against
+# the rails under it.
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
 puts "FIGURE eco_nets_cleared $cleared"
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr trunk_nets
+  }
+}
+puts "FIGURE eco_rule_cleared_nets $trunk_nets"
 
 # The router can stop on a pin that lost its access point (DRT-1231), also
 # on a net that the edit did not touch. That net loses its wires too and the
