@@ -64,7 +64,7 @@ foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[
   }
   dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
 }
-puts "FIGURE eco_repair_slew_pins [llength [dict values $slew_loads]]"
+puts "FIGURE eco_repair_slew_pins [llength [concat {*}[dict values $slew_loads]]]"
 
 # HOLD MARGIN
 # On revision B's top the sign-off read hold at FF 9 ps below the flow's
