@@ -242,6 +242,13 @@ revision's sign-off configuration holds them to that.
 The interface notes, sections Stream input and Partition ports, give the
 cycle-level behaviour. Revision C changes the partition's netlist and views,
 so its top reads the revision C partition. The clock and power figures above
-are those of the base. The revisions add flops to existing clock leaves
-(about 0.9 ps each on the leaf) and have not been measured, because their
-ECO databases are not built yet.
+are those of the base.
+
+State of the revision databases (``runs/revisions.rst``): revision C's
+partition (run RC-P1) is signed off, with its port registers within 22.5,
+16.2 and 14.8 ps of their mean at SS, TT and FF. Revision B's top (run
+RB-T1) is built but not signed off: its netlist differs from the revision's
+RTL in the integral-hold register of five subarrays, so it must not be
+integrated, and its port registers lie up to 45.9 ps from their mean at FF.
+Revision C's top is built on RB-T1 and carries the same fault. The base is
+the release to integrate until the README says otherwise.

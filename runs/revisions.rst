@@ -75,3 +75,63 @@ changed nets (the route that cleared every wire again had started from
 6,472 violations). A trial of the repair on the first build's patch
 renamed 9 nets, buffered the three SE pins (``eco_slew_0``) and added 75
 hold buffers before it was stopped for the rebuild.
+
+The rebuild at commit 823e9ab (``make eco-top-b gds-rev-b-top`` from T11's
+final database) is RB-T1:
+
+- Patch: 81 cells (14 new registers, 67 gates), 19 registers renamed
+  (``stage2_delay`` to ``stage3_delay``, keeping their cells and leaves),
+  307 base pins moved, 24 base cells removed, 10 of 34 spares reused, 9 tie
+  cells; the new flops joined 4 existing clock leaves. Every signal wire was
+  cleared and routed again from the updated guides, the clock tree's wires
+  kept: 0 violations after 27 passes.
+- Repair: setup -12.0 ps and hold -4.6 ps at the start; 9 tie nets renamed,
+  the three SE pins over the slew limit buffered (``eco_slew_0``), 3
+  threshold swaps, 85 hold buffers, 302 nets routed again, no violation.
+  The flow's timing check then reads setup +4.5 ps at SS and hold +9.8 ps
+  at FF.
+- Cell count against T11: 189 added, 24 removed, 19 renamed, 3 resized,
+  1 moved, 190 added or moved against the budget of 250; no clock-tree
+  change, no sink moved to another leaf.
+
+Sign-off of RB-T1 (``signoff run signoff/ulc_top_rev_b.toml --record``):
+**SIGNOFF FAIL**, 24 checks pass; gatesim, equiv, rtl, power, ir and
+clocks fail (all in ``signoff/pending``). The netlist now reads, and the
+frozen check (clock tree, pins, pin order, outline against T11), slack,
+electrical, routing, DRC, LVS, bench, coverage, mutants and the goals
+(loop latency 21, 190 ECO cells) pass.
+
+- equiv and rtl: 120 of 2,498 registers' next states differ from the
+  revision's synthesised netlist and from its RTL, all of them
+  ``u_loop.u_filter.g_state[s].integral_held`` for s = 1, 3, 4, 6 and 7
+  (24 bits each), the register that holds the integral while an update is
+  clamped. gatesim fails every bench run on the final netlist (layer
+  outputs differ from the model from about cycle 1,060 of ``workload``),
+  and power and ir cannot run, since their activity run is that bench.
+  Whether the patch netlist or its application to the database is at
+  fault is not traced.
+- clocks: port skew 45.9 ps at FF against 44.45 (``sa_i_reg[16]``), T11
+  35.5 ps; the own clock report reads ±32.2 / 32.7 / 38.0 ps at SS / TT /
+  FF against T11's ±17.1 / 19.0 / 28.0.
+
+Worst paths, func mode::
+
+    SS setup  +6.6 ps  u_loop/u_filter/stage3_step[0] -> u_loop/u_filter/emit_delay[10]
+    SS hold  +11.0 ps  u_pair2 -> u_adder_tree/pair_high[3][1]
+    FF hold   +6.5 ps  scan_in[7] -> u_timebase/period_last[1]
+
+Own scripts on RB-T1 (``make scripts-rev-b``): scan shift passes through
+every chain; the netlist four-state run fails as on T11 (cycle 324); flat
+timing fails func setup at SS at -15.8 ps on the configuration broadcast
+to ``u_pair3``; the clock report fails at the top; the target check fails,
+since the sign-off run has no IR figure (SLVT 18.3% at the top, 32.5% in
+the design).
+
+RC-T1: revision C at the top, on RB-T1
+--------------------------------------
+
+Built at commit 823e9ab (``make eco-top-c gds-rev-c-top``) from RB-T1's
+final database with RC-P1's views. The top's patch is empty (its RTL is
+revision B's); the repair step read setup +4.5 ps and hold +9.8 ps and
+added 2 hold buffers to reach its 10 ps margin, routed clean. Cell count
+against RB-T1: 2 added.

@@ -298,6 +298,28 @@ core.
      - 38 added or moved
      - 7,588
      - as P13
+   * - RB-T1
+     - revision B at the top, ECO on T11 (``runs/revisions.rst``)
+     - GDS, full sign-off run (FAIL: equivalence of integral_held in five subarrays, FF port skew 45.9 ps)
+     - +6.6 (SS, sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 190 added or moved
+     - 2,890
+     - as T11
+   * - RC-T1
+     - revision C at the top, on RB-T1 with RC-P1's views
+     - GDS, full sign-off run (RC_VERDICT)
+     - RC_SETUP
+     - 0
+     - RC_HOLD
+     - 0
+     - 0
+     - 2 added against RB-T1
+     - RC_AREA
+     - as T11
 
 P13 and T11 are the current partition and top, T10 the top before it, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst``;
 P11 and T8 closed the first round on the frozen outline; P9 and T7 were the

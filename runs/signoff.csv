@@ -46,3 +46,19 @@ ulc_top,setup_slack_ns,0.006285
 ulc_top,synth_cells,14034
 ulc_top,timed_endpoints,11508
 ulc_top,wire_length_um,189414
+ulc_top_rev_b,bench_cycles,5207
+ulc_top_rev_b,bench_layer_samples_per_cycle,1
+ulc_top_rev_b,bench_loop_latency_cycles,21
+ulc_top_rev_b,cell_area_um2,2889.58
+ulc_top_rev_b,core_area_um2,100162
+ulc_top_rev_b,die_area_um2,100850
+ulc_top_rev_b,eco_cells_added_or_moved,209
+ulc_top_rev_b,excepted_endpoints,8
+ulc_top_rev_b,exceptions,4
+ulc_top_rev_b,hold_slack_ns,0.006515
+ulc_top_rev_b,max_delays_ns,0.889
+ulc_top_rev_b,period_ns,0.889
+ulc_top_rev_b,setup_slack_ns,0.006581
+ulc_top_rev_b,synth_cells,14093
+ulc_top_rev_b,timed_endpoints,11564
+ulc_top_rev_b,wire_length_um,190624

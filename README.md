@@ -21,8 +21,11 @@ every stage to GDS. The partition (run P13, commit a21be97) ends **SIGNOFF
 PASS**: 28 checks, setup +11.1 ps at SS, hold +5.5 ps. The top (run T11,
 on P13's views, commit 119a8eb) ends **SIGNOFF PASS**: 29 checks, setup
 +6.3 ps at SS, hold +6.4 ps at FF, port skew 35.5 ps at FF against 44.45.
-Revision C's partition (run RC-P1, on P13) ends SIGNOFF PASS too; revision B
-and revision C's top are not signed off yet (see Revisions). Still open:
+Revision C's partition (run RC-P1, on P13) ends SIGNOFF PASS too. Revision
+B's top (RB-T1) and revision C's top (RC-T1, built on it) are built and
+fail sign-off: their netlist differs from the revision RTL in the
+integral-hold register of five of the eight subarrays, and their port
+registers spread to 45.9 ps at FF (see the targets table). Still open:
 flat timing of P13 in T11 misses func setup at SS by 19.2 ps on the
 configuration broadcast to the east partition, which both sign-off runs
 pass through the partition's timing view, and the netlist four-state run
@@ -55,32 +58,32 @@ frozen outline; P11 routes at 47.06%.
 
 Figures are from the runs named in `runs/runs.rst` and `runs/revisions.rst`,
 on the frozen outline: the base partition P13 (commit a21be97) and top T11
-(commit 119a8eb); revision B's top RB-T1 on T11 (the base partition);
+(commit 119a8eb); revision B's top RB-T1 (commit 823e9ab) on T11 (the base partition);
 revision C's partition RC-P1 on P13 (built at e79b9ec, recorded at 0054060)
-and its top RC-T1 on RB-T1. Slack is the command's, on its own extraction,
+and its top RC-T1 (commit 823e9ab) on RB-T1. Slack is the command's, on its own extraction,
 with 5% derates; SRAM timing rests on typical-only views, so it is an
 estimate.
 
 | target | limit | base (P13, T11) | revision B (top RB-T1) | revision C (RC-P1, RC-T1) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pair PASS, top PASS | not built | pair PASS; top not built |
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +6.3 ps | not built | pair +12.3 ps; top not built |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +6.4 ps | not built | pair +6.1 ps; top not built |
-| scan shift mode | 10 ns | setup met at both levels | not built | not built |
-| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±17.1 / 19.0 / 28.0 ps at SS / TT / FF (own report, pass); sign-off port skew at the top 19.2 / 19.3 / 35.5 ps (limit 44.45) | not built | pair ±22.5 / 16.2 / 14.8 ps; top not built |
-| clock slew | 320 ps any pin SS | met at both levels (the command's 60 ps at TT too: top 53.1 ps) | not built | not built |
-| data slew | 320 ps | met at both levels | not built | not built |
-| partition utilisation | 48% | 47.29% | base partition | not built |
+| sign-off | SIGNOFF PASS | pair PASS, top PASS | FAIL: equivalence, RTL comparison and gate-level bench (integral-hold register of five subarrays), power and IR (their bench run fails), FF port skew 45.9 ps | pair PASS; top FAIL, as revision B (it starts from RB-T1) |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +6.3 ps | +6.6 ps | pair +12.3 ps; top +6.6 ps |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +6.4 ps | +6.5 ps | pair +6.1 ps; top +5.6 ps |
+| scan shift mode | 10 ns | setup met at both levels | met | met |
+| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±17.1 / 19.0 / 28.0 ps at SS / TT / FF (own report, pass); sign-off port skew at the top 19.2 / 19.3 / 35.5 ps (limit 44.45) | own report ±32.2 / 32.7 / 38.0 ps (fails); sign-off port skew 45.9 ps at FF (fails, limit 44.45) | pair ±22.5 / 16.2 / 14.8 ps; top 45.9 ps at FF (fails) |
+| clock slew | 320 ps any pin SS | met at both levels (the command's 60 ps at TT too: top 53.1 ps) | met | met |
+| data slew | 320 ps | met at both levels | met (three SE pins buffered by the ECO) | met |
+| partition utilisation | 48% | 47.29% | base partition | RC-P1 adds 38 cells to P13 (not measured by the target check) |
 | channels between partitions | at most 8 um | 5.976 to 6.024 um | unchanged outline | unchanged outline |
-| SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | not built | not built |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.09% VDD and 1.45% VSS; sum 1.46% and 1.84% | not built | not built |
-| DRC | no class beyond a stock block's | passes at both levels | not built | not built |
-| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | not built | not built |
+| SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | top 18.3%, design 32.5% | not measured |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.09% VDD and 1.45% VSS; sum 1.46% and 1.84% | not read (the activity run fails) | pair passes; top not read |
+| DRC | no class beyond a stock block's | passes at both levels | passes | pair passes; top DRC_DRC |
+| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | passes | pair passes; top LVS_C |
 | routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | held | held |
-| loop latency | at most 24 cycles | 20 (sign-off bench) | not built | pair 21 (sign-off bench); top not built |
-| ECO cells added or moved | at most 250 a level | - | not built | pair 38; top not built |
+| loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench on RTL; the gate-level bench fails) | pair 21 (sign-off bench); top 21 (RTL bench) |
+| ECO cells added or moved | at most 250 a level | - | 190 (pass) | pair 38, top 2 against RB-T1 (pass) |
 | throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | 1 (sign-off bench) | 1 (sign-off bench) |
-| coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | not built | not built |
+| coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | passes (sign-off, RTL) | passes (sign-off, RTL) |
 
 ## Verification
 
@@ -111,13 +114,13 @@ The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
 |---|---|---|
-| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P13 and T11, and on RC-P1 |
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P13 and T11, on RC-P1 and on RB-T1 |
 | `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
-| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start, reset of the specified 8 cycles | fails on T11 and P13: layer1 data unknown with `layer1_valid` high in cycle 323 (see below) |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P13 (±23.7 ps SS, ±17.2 TT, ±13.3 FF), on T11 (±17.1, ±19.0, ±28.0) and on RC-P1 (±22.5, ±16.2, ±14.8) |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | fails on P13 in T11: func setup at SS -19.2 ps on the configuration broadcast to `u_pair3`; func hold passes (+2.3 ps SS, +2.0 FF), shift passes |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P13 and T11 (IR sum 1.46% VDD, 1.84% VSS) |
-| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes on RC-P1 (38 of 250) |
+| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start, reset of the specified 8 cycles | fails on T11 and P13: layer1 data unknown with `layer1_valid` high in cycle 323 (see below); RB-T1 likewise (cycle 324) |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P13 (±23.7 ps SS, ±17.2 TT, ±13.3 FF), on T11 (±17.1, ±19.0, ±28.0) and on RC-P1 (±22.5, ±16.2, ±14.8); fails on RB-T1 (±32.2, ±32.7, ±38.0) |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | fails on P13 in T11: func setup at SS -19.2 ps on the configuration broadcast to `u_pair3`; func hold passes (+2.3 ps SS, +2.0 FF), shift passes; RB-T1 with P13: func setup at SS -15.8 ps on the same broadcast |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P13 and T11 (IR sum 1.46% VDD, 1.84% VSS); fails on RB-T1, whose sign-off run has no IR figure |
+| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes on RC-P1 (38 of 250), RB-T1 (190) and RC-T1 (2 against RB-T1) |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
@@ -151,6 +154,22 @@ Known weaknesses and misses:
   are; the port registers still lie within 28 ps of their mean at FF.
 - The top's detailed route ran out of memory once (21 GB in its stubborn-tile
   passes) while other runs shared the machine; it runs alone now.
+- Revision B's ECO netlist differs from its RTL in `integral_held` of
+  subarrays 1, 3, 4, 6 and 7 (120 registers), found by the command's
+  equivalence and RTL checks and by every gate-level bench run; whether the
+  patch netlist or its application to the database is at fault is not
+  traced. Revision C's top inherits it. The first build of revision B
+  could not show it, because its netlist could not be read (tie nets named
+  like their cells).
+- Revision B's ECO moved the top's port-register latencies (own report
+  ±32.2 ps at SS against T11's ±17.1) although the clock tree's cells are
+  unchanged; the patch step reroutes the leaf nets that new flops join, and
+  the router may rip up kept clock wires around the signal nets that it
+  routes again. Not traced.
+- The revision ECO scripts changed after revision C's partition was built
+  (clock wires kept, trunk rule off, repair step's names, slew and hold
+  margin), so make would rebuild RC-P1 from its patch step; its figures are
+  those of the build at commit e79b9ec.
 
 ## Test command
 
@@ -162,16 +181,17 @@ partition's flow through global placement with the floorplan check (and that
 check failing on two bad settings files), `signoff run --early` on the placed
 partition and on the synthesised top. The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
-clean worktree of commit 2109f1d it passed 6 of 6 steps in 9 minutes on
-the 15 cores, 4 of which were busy with another job (aff4c93: 7.5 minutes
-on an idle machine). The partition's synthesis and global placement set the
-length.
+clean worktree of commit 4f58498 it passed 6 of 6 steps in about 8 minutes
+on the 15 cores, 7 of which were busy with another job; the partition's
+flow through global placement (455 s) sets the length.
 
 ## Building
 
 | command | builds |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own scripts |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the project's own scripts, then both revisions (their ECOs, `signoff run` on each revision's configuration, the cell count, the own scripts on each revision) and the hand-off |
+| `make eco-top-b`, `eco-pair-c`, `eco-top-c` | a revision's ECO database and its timing check |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, for the base and each revision, under `build/handoff/RELEASE/LEVEL` |
 | `make gds-pair views-pair` | the partition to GDS, and its LEF and Liberty for the top (one corner a session) |
 | `make gds-top` | the top to GDS (needs the partition's views) |
 | `make place-pair`, `cts-pair`, `global-route-pair`, `route-pair` | the partition up to a stage; `-top` likewise |
