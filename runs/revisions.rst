@@ -135,3 +135,16 @@ final database with RC-P1's views. The top's patch is empty (its RTL is
 revision B's); the repair step read setup +4.5 ps and hold +9.8 ps and
 added 2 hold buffers to reach its 10 ps margin, routed clean. Cell count
 against RB-T1: 2 added.
+
+Sign-off of RC-T1 (``signoff run signoff/ulc_top_rev_c.toml --record``):
+**SIGNOFF FAIL**, 24 checks pass; gatesim, equiv, rtl, power, ir and
+clocks fail for the same reasons as RB-T1 (the same 120 ``integral_held``
+registers; port skew 45.9 ps at FF). Setup +6.6 ps at SS, hold +5.6 ps at
+FF; frozen (against RB-T1), DRC, LVS, routing, mutants and the goals pass.
+The own scripts were not run on RC-T1: its top differs from RB-T1 by two
+hold buffers and the partition's views, and it carries RB-T1's fault.
+
+Both revision tops' misses point one way, not yet checked: revision B
+changes the enable of each subarray's integral clock gate
+(``integral_load``), and every register that differs sits behind one of
+those gates.

@@ -311,14 +311,14 @@ core.
      - as T11
    * - RC-T1
      - revision C at the top, on RB-T1 with RC-P1's views
-     - GDS, full sign-off run (RC_VERDICT)
-     - RC_SETUP
+     - GDS, full sign-off run (FAIL, as RB-T1)
+     - +6.6 (SS, sign-off)
      - 0
-     - RC_HOLD
+     - +5.6 (sign-off)
      - 0
      - 0
      - 2 added against RB-T1
-     - RC_AREA
+     - 2,890
      - as T11
 
 P13 and T11 are the current partition and top, T10 the top before it, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst``;

@@ -62,3 +62,19 @@ ulc_top_rev_b,setup_slack_ns,0.006581
 ulc_top_rev_b,synth_cells,14093
 ulc_top_rev_b,timed_endpoints,11564
 ulc_top_rev_b,wire_length_um,190624
+ulc_top_rev_c,bench_cycles,5207
+ulc_top_rev_c,bench_layer_samples_per_cycle,1
+ulc_top_rev_c,bench_loop_latency_cycles,21
+ulc_top_rev_c,cell_area_um2,2889.73
+ulc_top_rev_c,core_area_um2,100162
+ulc_top_rev_c,die_area_um2,100850
+ulc_top_rev_c,eco_cells_added_or_moved,2
+ulc_top_rev_c,excepted_endpoints,8
+ulc_top_rev_c,exceptions,4
+ulc_top_rev_c,hold_slack_ns,0.005624
+ulc_top_rev_c,max_delays_ns,0.889
+ulc_top_rev_c,period_ns,0.889
+ulc_top_rev_c,setup_slack_ns,0.006581
+ulc_top_rev_c,synth_cells,14093
+ulc_top_rev_c,timed_endpoints,11564
+ulc_top_rev_c,wire_length_um,190624
