@@ -185,9 +185,9 @@ partition's flow through global placement with the floorplan check (and that
 check failing on two bad settings files), `signoff run --early` on the placed
 partition and on the synthesised top. The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
-clean worktree of commit 4f58498 it passed 6 of 6 steps in about 8 minutes
-on the 15 cores, 7 of which were busy with another job; the partition's
-flow through global placement (455 s) sets the length.
+clean worktree of commit dd10c0a it passed 6 of 6 steps in about 8 minutes
+on the 15 cores with nothing else running; the partition's flow through
+global placement (420 s) sets the length.
 
 ## Building
 
