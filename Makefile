@@ -554,11 +554,24 @@ $(2)/$(1)/patch.v: $(2)/$(1)/patch.inputs
 	test -f $$@
 
 $(eval $(call inputs_rule,$(2)/$(1)/eco.inputs,$(4) $(5) $(2)/$(1)/base.flat $(2)/$(1)/patch.v flow/scripts/eco_revision.tcl \
-  flow/scripts/setup.tcl flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8) $(9)))
+  flow/scripts/eco.tcl flow/scripts/setup.tcl flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8) $(9)))
 $(2)/$(1)/eco.odb: $(2)/$(1)/eco.inputs
-	rm -f $$@
+	rm -f $$@ $(2)/$(1)/eco_edit.odb $(2)/$(1)/10_eco.odb $(2)/$(1)/10_eco_retry.odb $(2)/$(1)/10_eco_route_state.txt
 	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(4) SETTINGS=$(6) CHAINS=$(5) PATCH=$(2)/$(1)/patch.v BASE_FLAT=$(2)/$(1)/base.flat \
 	  ECO_TAG=$(7) HINTS=$(9) $(OPENROAD) flow/scripts/eco_revision.tcl 2>&1 | tee $(2)/$(1)/eco.log
+	if test ! -f $$@; then \
+	  test -f $(2)/$(1)/eco_edit.odb || exit 1; \
+	  LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/eco_edit.odb SETTINGS=$(6) ECO_STEP=route \
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/$(1)/eco_route_1.log; \
+	  for retry in 2 3; do \
+	    if test ! -f $(2)/$(1)/10_eco.odb && test -f $(2)/$(1)/10_eco_retry.odb; then \
+	      LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/10_eco_retry.odb SETTINGS=$(6) ECO_STEP=retry \
+	        $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/$(1)/eco_route_$$$$retry.log; \
+	    fi; \
+	  done; \
+	  test -f $(2)/$(1)/10_eco.odb || { echo "the revision's route did not end clean in three routes"; exit 1; }; \
+	  mv $(2)/$(1)/10_eco.odb $$@; \
+	fi
 	test -f $$@
 $(2)/$(1)/scan_chains.txt: $(2)/$(1)/eco.odb ;
 

@@ -254,6 +254,14 @@ proc prepare_retry {kind pins} {
   return $cleared
 }
 
+# A revision's edited database (flow/scripts/eco_revision.tcl), whose
+# touched nets have no wires, takes its first route here.
+if {$::env(ECO_STEP) eq "route"} {
+  file delete -force $build/10_eco.odb
+  route_and_judge 1
+  exit
+}
+
 if {$::env(ECO_STEP) eq "retry"} {
   set state_file $build/10_eco_route_state.txt
   if {[file exists $build/10_eco.odb] || ![file exists $state_file]} {

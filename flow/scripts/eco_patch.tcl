@@ -937,19 +937,293 @@ foreach key [array names driver rev,*] {
   set net [canonical rev [string range $key 4 end]]
   if {$name eq ""} {
     set match($net) $base_port_net_in($pin_name)
+    set exact_match($net) 1
   } elseif {$kind(rev,$name) ne "cell" && [info exists kind(base,$name)]} {
     set match($net) [canonical base [pin_net base $name $pin_name]]
+    set exact_match($net) 1
   }
 }
+set exact_match(<0>) 1
+set exact_match(<1>) 1
 puts "FIGURE eco_revision_nets [array size value_rev]"
 puts "FIGURE eco_revision_nets_matched [array size match]"
+
+# SUPPORT
+# Random words rarely reach a term that needs many inputs at once (the
+# clamp of revision B needs ten delta bits equal while an update is valid,
+# unskipped, unheld and of one subarray), so equal words alone can pair a
+# revision net with a base net that lacks the term. A kept sink and a
+# matched net must also read every register, block and port that the
+# revision's cone reads. The base cone may read more: the revision netlist
+# is freshly optimised, while the base's hinted cones keep structure that
+# a tied hint has made dead (the read multiplexer's send branch). A base
+# net that the patch drives, or a stand-in for a revision net, reads what
+# that revision net reads.
+proc full_support {side net} {
+  global support_cache driver kind pins cut_source
+  if {[info exists support_cache($side,$net)]} {
+    return $support_cache($side,$net)
+  }
+  set found [dict create]
+  set seen [dict create]
+  set stack [list $net]
+  while {[llength $stack]} {
+    set net_now [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen $net_now]} {
+      continue
+    }
+    dict set seen $net_now 1
+    if {$side eq "base" && [info exists cut_source($net_now)]} {
+      foreach item [full_support rev $cut_source($net_now)] {
+        dict set found $item 1
+      }
+      continue
+    }
+    if {![info exists driver($side,$net_now)]} {
+      continue
+    }
+    lassign $driver($side,$net_now) name pin_name
+    if {$name eq "" && [string index $pin_name 0] eq "="} {
+      foreach item [full_support rev [string range $pin_name 1 end]] {
+        dict set found $item 1
+      }
+      continue
+    }
+    if {$name eq "" || $kind($side,$name) ne "cell"} {
+      dict set found "$name/$pin_name" 1
+      continue
+    }
+    foreach pin $pins($side,$name) {
+      if {[lindex $pin 1] eq "INPUT"} {
+        lappend stack [canonical $side [lindex $pin 2]]
+      }
+    }
+  }
+  set support_cache($side,$net) [lsort [dict keys $found]]
+  return $support_cache($side,$net)
+}
+
+# Registers, blocks and ports that a revision net reads and a base net
+# does not
+proc revision_only {rev_net base_net} {
+  set base_items [dict create]
+  foreach item [full_support base $base_net] {
+    dict set base_items $item 1
+  }
+  set missing {}
+  foreach item [full_support rev $rev_net] {
+    if {![dict exists $base_items $item]} {
+      lappend missing $item
+    }
+  }
+  return $missing
+}
+
+# PROOF
+# A pair that simulation takes as equal while the revision's cone reads a
+# register that the base's does not is put to Yosys's SAT solver: both
+# cones as one module, registers, blocks and ports as its shared inputs,
+# and the difference, where the sink's care term (its clock gate's enable
+# or scan enable) is 1, proved to be 0. Revision C's correlator sums read
+# the accumulator's top bit in the revision's adder and not in the base's:
+# the solver proves those cones equal, while revision B's integral gates
+# differ (the clamp). An undecided proof counts as a difference.
+proc proof_id {side net} {
+  global proof_ids
+  if {$net eq "<0>"} {
+    return "1'b0"
+  }
+  if {$net eq "<1>"} {
+    return "1'b1"
+  }
+  if {![info exists proof_ids($side,$net)]} {
+    set proof_ids($side,$net) "${side}_[array size proof_ids]"
+  }
+  return $proof_ids($side,$net)
+}
+
+proc proof_module {module roots care_roots} {
+  global proof_ids driver kind pins master output_function cut_source
+  array unset proof_ids
+  set inputs [dict create]
+  set lines {}
+  set seen [dict create]
+  set stack [concat $roots $care_roots]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] side net
+    set stack [lrange $stack 0 end-1]
+    if {$net in {<0> <1>} || [dict exists $seen $side,$net]} {
+      continue
+    }
+    dict set seen $side,$net 1
+    set id [proof_id $side $net]
+    if {$side eq "base" && [info exists cut_source($net)]} {
+      lappend lines "  assign $id = [proof_id rev $cut_source($net)];"
+      lappend stack [list rev $cut_source($net)]
+      continue
+    }
+    if {![info exists driver($side,$net)]} {
+      return ""
+    }
+    lassign $driver($side,$net) name pin_name
+    if {$name eq "" && [string index $pin_name 0] eq "="} {
+      set rev_net [string range $pin_name 1 end]
+      lappend lines "  assign $id = [proof_id rev $rev_net];"
+      lappend stack [list rev $rev_net]
+      continue
+    }
+    if {$name eq "" || $kind($side,$name) ne "cell"} {
+      set identity "$name/$pin_name"
+      if {![dict exists $inputs $identity]} {
+        dict set inputs $identity "in_[dict size $inputs]"
+      }
+      lappend lines "  assign $id = [dict get $inputs $identity];"
+      continue
+    }
+    set key "[function $master($side,$name)],$pin_name"
+    if {![info exists output_function($key)]} {
+      return ""
+    }
+    set map {}
+    foreach pin [lsort -index 0 -decreasing -command {apply {{a b} {expr {[string length $a] - [string length $b]}}}} \
+        [lsearch -all -inline -index 1 $pins($side,$name) INPUT]] {
+      set input [canonical $side [lindex $pin 2]]
+      lappend map [lindex $pin 0] [proof_id $side $input]
+      lappend stack [list $side $input]
+    }
+    set expression [string map $map $output_function($key)]
+    set expression [string map {! ~ * & + |} $expression]
+    lappend lines "  assign $id = $expression;"
+  }
+  set text "module $module ("
+  foreach port [dict values $inputs] {
+    append text "input $port, "
+  }
+  append text "output diff);\n"
+  foreach key [array names proof_ids] {
+    append text "  wire $proof_ids($key);\n"
+  }
+  append text [join $lines \n] \n
+  lassign $roots rev_root base_root
+  set care 1'b1
+  if {[llength $care_roots]} {
+    set care "([join [lmap root $care_roots {proof_id {*}$root}] " | "])"
+  }
+  append text "  assign diff = ([proof_id {*}$rev_root] ^ [proof_id {*}$base_root]) & $care;\nendmodule\n"
+  return $text
+}
+
+# Each item is {revision-net base-net care-nets}. Returns one result an
+# item: 1 where the solver proved the pair equal, else 0.
+set proof_count 0
+proc prove_pairs {items} {
+  global proof_count
+  if {![llength $items]} {
+    return {}
+  }
+  set base_name $::env(OUTPUT).proof[incr proof_count]
+  set verilog [open $base_name.v w]
+  set script [open $base_name.ys w]
+  puts $script "read_verilog $base_name.v"
+  set index 0
+  set modules {}
+  foreach item $items {
+    lassign $item rev_net base_net care_nets
+    set module "pair_$index"
+    set text [proof_module $module [list [list rev $rev_net] [list base $base_net]] [lmap net $care_nets {list rev $net}]]
+    incr index
+    if {$text eq ""} {
+      lappend modules ""
+      continue
+    }
+    puts $verilog $text
+    puts $script "log PROOF $module"
+    puts $script "sat -prove diff 0 -timeout 60 $module"
+    lappend modules $module
+  }
+  close $verilog
+  close $script
+  if {[catch {exec yosys -q -l $base_name.log -s $base_name.ys} message]} {
+    error "the solver stopped: $message"
+  }
+  set channel [open $base_name.log]
+  set log [read $channel]
+  close $channel
+  set results {}
+  foreach module $modules {
+    if {$module eq ""} {
+      lappend results 0
+      continue
+    }
+    set start [string first "PROOF $module\n" $log]
+    if {$start < 0} {
+      error "the solver's log has no proof of $module"
+    }
+    set end [string first "PROOF pair_" $log [expr {$start + 1}]]
+    set section [string range $log $start [expr {$end < 0 ? "end" : $end - 1}]]
+    if {[string first "SAT proof finished - no model found: SUCCESS!" $section] >= 0} {
+      lappend results 1
+    } elseif {[string first "SAT proof finished - model found: FAIL!" $section] >= 0
+        || [string first "timed out" $section] >= 0 || [string first "Interrupted" $section] >= 0} {
+      lappend results 0
+    } else {
+      error "the solver's log gives no result for $module"
+    }
+  }
+  return $results
+}
+
+# The care nets of a sink, as its care word is computed
+proc care_nets_of {name pin_name} {
+  global driver master
+  if {$name eq "" || $pin_name ne "D"} {
+    return {}
+  }
+  set clock [canonical rev [pin_net rev $name CLK]]
+  if {![info exists driver(rev,$clock)]} {
+    return {}
+  }
+  set gate [lindex $driver(rev,$clock) 0]
+  if {$gate eq "" || ![string match ICG* $master(rev,$gate)]} {
+    return {}
+  }
+  return [lmap pin_name {ENA SE} {canonical rev [pin_net rev $gate $pin_name]}]
+}
 
 # CHANGED SINKS
 set changed_sinks {}
 set kept_nets {}
+set support_changed 0
+set support_proved 0
+set suspects {}
+set suspect_items {}
 foreach sink $sinks {
   lassign $sink name pin_name net base_net
-  if {[sink_agrees $sink]} {
+  if {[sink_agrees $sink] && [llength [revision_only $net $base_net]]} {
+    lappend suspects [lrange $sink 0 1]
+    lappend suspect_items [list $net $base_net [care_nets_of $name $pin_name]]
+  }
+}
+foreach suspect $suspects result [prove_pairs $suspect_items] item $suspect_items {
+  set proved_sink([join $suspect /]) $result
+  lassign $suspect name pin_name
+  set missing [revision_only [lindex $item 0] [lindex $item 1]]
+  if {$result} {
+    incr support_proved
+    puts "proved equal: [string map {\\ {}} $name]/$pin_name, whose revision cone alone reads [lrange $missing 0 3]"
+  } else {
+    incr support_changed
+    puts "changed: [string map {\\ {}} $name]/$pin_name, the base cone lacks [lrange $missing 0 3] and the solver found a difference"
+  }
+}
+foreach sink $sinks {
+  lassign $sink name pin_name net base_net
+  set agrees [sink_agrees $sink]
+  if {$agrees && [info exists proved_sink($name/$pin_name)]} {
+    set agrees $proved_sink($name/$pin_name)
+  }
+  if {$agrees} {
     lappend kept_nets $base_net
   } elseif {$name ne "" && $pin_name eq "CLK" && $base_net ne ""} {
     error "the clock of $name changes"
@@ -958,6 +1232,8 @@ foreach sink $sinks {
   }
 }
 puts "FIGURE eco_sinks_changed [llength $changed_sinks]"
+puts "FIGURE eco_sinks_changed_by_proof $support_changed"
+puts "FIGURE eco_sinks_proved_equal $support_proved"
 
 # NEW LOGIC
 # Back from each changed sink, cut, new register and hinted pin through the
@@ -969,7 +1245,15 @@ proc need {net} {
   while {[llength $stack]} {
     set net [lindex $stack end]
     set stack [lrange $stack 0 end-1]
-    if {[info exists match($net)]} {
+    if {[info exists match($net)] && ![info exists ::exact_match($net)] && [llength [revision_only $net $match($net)]]} {
+      if {![info exists ::match_proof($net)]} {
+        dict set ::to_prove $net $match($net)
+      } elseif {!$::match_proof($net)} {
+        unset match($net)
+      }
+    }
+    if {[info exists match($net)] && (![info exists ::match_proof($net)] || $::match_proof($net))
+        && ![dict exists $::to_prove $net]} {
       lappend matched_inputs $match($net)
       continue
     }
@@ -988,21 +1272,45 @@ proc need {net} {
     }
   }
 }
-foreach sink $changed_sinks {
-  need [lindex $sink 2]
-}
-foreach net $cut_nets {
-  need $cut_source($net)
-}
-foreach name $new_registers {
-  foreach pin $pins(rev,$name) {
-    if {[lindex $pin 1] eq "INPUT" && [lindex $pin 0] ne "CLK"} {
-      need [canonical rev [lindex $pin 2]]
+# A match met on the way whose revision cone alone reads a register is
+# taken only once the solver has proved it, and the walk then runs again.
+set refused_matches 0
+set proved_matches 0
+while {1} {
+  array unset needed
+  set matched_inputs {}
+  set to_prove [dict create]
+  foreach sink $changed_sinks {
+    need [lindex $sink 2]
+  }
+  foreach net $cut_nets {
+    need $cut_source($net)
+  }
+  foreach name $new_registers {
+    foreach pin $pins(rev,$name) {
+      if {[lindex $pin 1] eq "INPUT" && [lindex $pin 0] ne "CLK"} {
+        need [canonical rev [lindex $pin 2]]
+      }
     }
   }
-}
-foreach rewire $hint_rewires {
-  need [lindex $rewire 2]
+  foreach rewire $hint_rewires {
+    need [lindex $rewire 2]
+  }
+  if {![dict size $to_prove]} {
+    break
+  }
+  set nets [dict keys $to_prove]
+  foreach net $nets result [prove_pairs [lmap net $nets {list $net [dict get $to_prove $net] {}}]] {
+    set match_proof($net) $result
+    set missing [revision_only $net [dict get $to_prove $net]]
+    if {$result} {
+      incr proved_matches
+      puts "match proved: $net for [dict get $to_prove $net], whose revision cone alone reads [lrange $missing 0 3]"
+    } else {
+      incr refused_matches
+      puts "match refused: $net for [dict get $to_prove $net], which lacks [lrange $missing 0 3], and the solver found a difference"
+    }
+  }
 }
 
 # LIVE BASE LOGIC
@@ -1099,6 +1407,8 @@ set new_gates [expr {[array size needed] - [array size reuse_of]}]
 puts "FIGURE eco_new_registers [llength $new_registers]"
 puts "FIGURE eco_removed_registers [llength $removed_registers]"
 puts "FIGURE eco_new_gates $new_gates"
+puts "FIGURE eco_matches_refused_by_proof $refused_matches"
+puts "FIGURE eco_matches_proved $proved_matches"
 puts "FIGURE eco_reused_gates [array size reuse_of]"
 
 # PATCH NETLIST

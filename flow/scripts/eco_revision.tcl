@@ -1140,26 +1140,23 @@ foreach net $empty_nets {
   }
 }
 
-# With the other wires kept, the router's first pass still rips up and
-# reroutes every net, with pin access found around the old wires. On the
-# top (run T9) it then stalled at 426 spacing violations and shorts all
-# over the die, most against supply rails and clock nets. Every signal wire
-# therefore goes once the guides are updated, and the route starts afresh
-# from them, as the flow's own route did (T9: clean after 18 passes).
-# The clock tree keeps its wires, all but the leaf nets that new flops
-# joined: with every clock wire routed again, revision B's top (the first
-# RB-T1 build) had its port registers 61 ps from their mean at FF, against
-# 35.5 ps in T11. The trunks' double-spacing rule is taken off, as in the
-# base's ECO stage, since kept trunks read as spacing violations against
-# the rails under it.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "FIGURE eco_nets_cleared $cleared"
+# Only the nets that the edit touched are routed again, by the route step of
+# the base's ECO stage (flow/scripts/eco.tcl, ECO_STEP=route), each detailed
+# route in a session of its own, at most three, which also fills. Every
+# other wire stays, the clock tree's included.
+#
+# The first two revision B top builds cleared every signal wire here and
+# routed the whole die again (on T9 a route beside the kept wires had
+# stalled at 426 violations, before that stage learnt to route in sessions
+# of their own and to move cells from under supply via stacks). The clock
+# wires were kept, but the signal wires, all new, ran beside trunks whose
+# spacing rule was off: in RB-T1 sign-off's FF extraction the clock nets
+# carried 1.228 pF against T11's 1.162, up to 35% more on a trunk
+# (clknet_3_0_1_clk 28.3 to 38.1 fF), every register's clock came 12 ps
+# later on the mean, and the port registers spread to 45.9 ps at FF against
+# 35.5. The trunks' double-spacing rule is still taken off, as in the base's
+# ECO stage, since kept trunks read as spacing violations against the rails
+# under them.
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -1168,58 +1165,13 @@ foreach net [$block getNets] {
   }
 }
 puts "FIGURE eco_rule_cleared_nets $trunk_nets"
-
-# The router can stop on a pin that lost its access point (DRT-1231), also
-# on a net that the edit did not touch. That net loses its wires too and the
-# route runs again, at most three times. A violation left at the end stops
-# the ECO, since a revision has no routed input to fall back on.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || ![llength $pins]} {
-    error "detailed route failed: $message"
-  }
-  foreach {match pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "no instance for the pin $pin that lost its access point"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "route attempt $attempt: [$net getName] rerouted for $pin"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
   }
 }
-puts "FIGURE eco_route_attempts $attempt"
-set report [open $build/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-puts "FIGURE eco_drc_violations $violations"
-if {$violations} {
-  error "the route leaves $violations violations"
-}
-
-# FILL
-set fillers {}
-foreach master $filler_masters {
-  foreach flavour {L R SL} {
-    set name [regsub {_R$} $master _$flavour]
-    if {[$db findMaster $name] ne "NULL"} {
-      lappend fillers $name
-    }
-  }
-}
-filler_placement [lsort -unique $fillers]
-global_connect
-check_placement -verbose
-
+puts "FIGURE eco_nets_to_route $unrouted"
 puts "FIGURE eco_run_time_s [expr {[clock seconds] - $started}]"
-write_db $build/eco.odb
+write_db $build/eco_edit.odb
