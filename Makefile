@@ -397,8 +397,13 @@ scan-shift:
 four-state:
 	WORK=$(SIM_LOGS)/four_state scripts/four_state.sh
 
+# The netlist run seeds the registers of tests/cases/four_state_unreset.txt
+# with random values after reset, from two seeds.
 four-state-netlist:
-	WORK=$(SIM_LOGS)/four_state_netlist scripts/four_state.sh --netlist $(NETLIST_TOP) $(NETLIST_PAIR)
+	for seed in 1 2; do \
+	  WORK=$(SIM_LOGS)/four_state_netlist_$$seed scripts/four_state.sh --netlist $(NETLIST_TOP) $(NETLIST_PAIR) +seed=$$seed \
+	    || exit 1; \
+	done
 
 sim-bad-inputs:
 	mkdir -p $(SIM_LOGS)
@@ -419,6 +424,11 @@ sim-bad-inputs:
 	  echo "FAIL: the netlist four-state run passed a reset of 4 cycles"; exit 1; \
 	fi
 	grep '^FOUR STATE FAIL: layer[01]_valid is x in cycle [0-9]*, 0 cycles after' $(SIM_LOGS)/four_state_netlist_bad.log
+	if UNRESET=tests/cases/four_state_unreset_unknown.txt WORK=$(SIM_LOGS)/four_state_unreset_bad \
+	  scripts/four_state.sh --netlist $(NETLIST_TOP) $(NETLIST_PAIR) > $(SIM_LOGS)/four_state_unreset_bad.log 2>&1; then \
+	  echo "FAIL: the netlist four-state run seeded a register that the netlist lacks"; exit 1; \
+	fi
+	grep '^FAIL: no register of .* matches' $(SIM_LOGS)/four_state_unreset_bad.log
 
 # CONTINUOUS INTEGRATION
 # The steps run side by side, each with its own threads, log and result, and
@@ -575,14 +585,28 @@ $(2)/$(1)/eco.odb: $(2)/$(1)/eco.inputs
 	test -f $$@
 $(2)/$(1)/scan_chains.txt: $(2)/$(1)/eco.odb ;
 
-$(eval $(call inputs_rule,$(2)/$(1)/repair.inputs,$(2)/$(1)/eco.odb flow/scripts/eco_repair.tcl flow/scripts/setup.tcl \
+$(eval $(call inputs_rule,$(2)/$(1)/repair.inputs,$(2)/$(1)/eco.odb flow/scripts/eco_repair.tcl flow/scripts/eco.tcl flow/scripts/setup.tcl \
   flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8)))
 $(2)/$(1)/repair.odb: $(2)/$(1)/repair.inputs
 	rm -f $$@
 	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/eco.odb SETTINGS=$(6) ECO_STEP=extract \
 	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/$(1)/repair_extract.log
+	rm -f $(2)/$(1)/repair_edit.odb $(2)/$(1)/10_eco.odb $(2)/$(1)/10_eco_retry.odb $(2)/$(1)/10_eco_route_state.txt
 	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/eco.odb SETTINGS=$(6) ECO_STEP=repair \
 	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/$(1)/repair.log
+	if test ! -f $$@; then \
+	  test -f $(2)/$(1)/repair_edit.odb || exit 1; \
+	  LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/repair_edit.odb SETTINGS=$(6) ECO_STEP=route \
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/$(1)/repair_route_1.log; \
+	  for retry in 2 3; do \
+	    if test ! -f $(2)/$(1)/10_eco.odb && test -f $(2)/$(1)/10_eco_retry.odb; then \
+	      LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/10_eco_retry.odb SETTINGS=$(6) ECO_STEP=retry \
+	        $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/$(1)/repair_route_$$$$retry.log; \
+	    fi; \
+	  done; \
+	  test -f $(2)/$(1)/10_eco.odb || { echo "the repair's route did not end clean in three routes"; exit 1; }; \
+	  mv $(2)/$(1)/10_eco.odb $$@; \
+	fi
 	test -f $$@
 	touch $$@
 

@@ -219,6 +219,18 @@ without a driving cell, since several corners in one session give the fast
 view the slow clock-to-output. The top's views are new and are written the
 same way as the partition's.
 
+The timing views carry no on-chip-variation derate. OpenSTA's
+``write_timing_model`` ignores ``set_timing_derate`` by design, so every arc
+holds the block's internal paths at their nominal delays, while the
+constraints derate cells and wires by 5% late and early. A path that
+crosses the block's edge is therefore read lighter through the view than
+through the flat netlists, by about 5% of the internal data path and the
+internal clock insertion together: on the base, the configuration broadcast
+to the east partition (``u_pair3``) reads +6.3 ps through the view and
+-19.2 ps in flat timing at SS (``scripts/flat_timing.tcl``), 21.8 ps of the
+25.4 ps between them from the derates. Time paths across a block's edge
+flat, or add that allowance to its arcs.
+
 The SPEF comes from the level's sign-off run when that run holds the same
 netlist, and from the flow's final stage otherwise. ASAP7 has one set of
 extraction rules, so the three corners carry the same extraction.

@@ -181,8 +181,13 @@ global_route -end_incremental
 # spacing violations against the rails, legal at the default spacing, and
 # the router ripped up around them. On revision B's top the route that kept
 # the rule and cleared every wire started from 6,472 violations after the
-# patch step had routed clean. With threshold swaps alone the wires stay as
-# they are.
+# patch step had routed clean. The route itself is the ECO stage's route
+# step (flow/scripts/eco.tcl, ECO_STEP=route), each detailed route in a
+# session of its own, at most three, which also fills: in the second build
+# of revision B's top (RB-T2), a route here in the repair's own session
+# stopped on a scan enable pin left without an access point (DRT-1231,
+# u_timebase/g_copy[2].u_copy/tb_pilot_window), which that step clears and
+# routes again. With threshold swaps alone the wires stay as they are.
 if {[dict size $rerouted]} {
   set trunk_nets 0
   foreach net [$block getNets] {
@@ -192,14 +197,8 @@ if {[dict size $rerouted]} {
     }
   }
   puts "FIGURE eco_repair_rule_cleared_nets $trunk_nets"
-  detailed_route -output_drc $build/repair_drc.rpt -droute_end_iter 30 -verbose 1
-  set report [open $build/repair_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-  puts "FIGURE eco_repair_drc_violations $violations"
-  if {$violations} {
-    error "the route leaves $violations violations"
-  }
+  write_db $build/repair_edit.odb
+  exit
 }
 
 # FILL

@@ -143,8 +143,18 @@ Known weaknesses and misses:
   values alone.
 - Flat timing reads the configuration broadcast to the east partition
   25 ps worse than the top's sign-off does through the partition's timing
-  view (-19.2 ps against +6.3 ps on the same path); the cause is not found.
-  Both sign-off runs pass; the flat figure is the one listed as a miss.
+  view (-19.2 ps against +6.3 ps on the same path). Read path by path
+  (T11 at SS), the view's setup arc on `pcfg_entry[7]` is 25.4 ps lighter
+  than the flat path inside `u_pair3` (data 212.7 ps through six hold
+  buffers, clock insertion 223.1 ps): 21.8 ps are the 5% derates on those
+  internal paths, which OpenSTA's `write_timing_model` leaves out of every
+  arc by design, and 3.6 ps slews and loads. The launch clock passes the
+  configuration decoder's clock gate and three delay buffers and splits
+  from the capture clock at the `clk` port, so no pessimism is removed.
+  Both sign-off runs pass; the flat figure is the one listed as a miss. The
+  remedy, not built: give the views an allowance for the internal derates
+  (per pin, from the derated and nominal slacks of the view's session) so
+  that the top's repair sees these paths as flat timing does.
 - The scan shift's bad inputs are derived from the real chain list at run
   time (one flop moved from chain 1 to chain 0, one parity flipped), so they
   fail whatever the chain lengths.
