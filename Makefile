@@ -492,6 +492,10 @@ REV_C ?= build/rev_c
 REV_SOURCES := $(sort $(shell find rtl tb tests -type f))
 REV_B_PATCHES := $(sort $(wildcard eco/rev_b/*.patch))
 REV_C_PATCHES := $(sort $(wildcard eco/rev_c/*.patch))
+# Synthesis reads only the RTL, so a new test case leaves it alone.
+REV_RTL := $(sort $(shell find rtl -type f))
+REV_B_RTL_INPUTS := $(REV_RTL) $(REV_B_PATCHES)
+REV_C_RTL_INPUTS := $(REV_RTL) $(REV_B_PATCHES) $(REV_C_PATCHES)
 APPLY_PATCH := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
 $(eval $(call inputs_rule,$(REV_B)/src.inputs,$(REV_SOURCES) $(REV_B_PATCHES)))
@@ -530,9 +534,10 @@ ECO_TIMING := $(OPENROAD) scripts/eco_timing.tcl
 ECO_TRIAL ?= build/eco_trial
 REV_C_PAIR_VIEWS := $(foreach view,ulc_pair.lef ulc_pair_slow.lib ulc_pair_typical.lib ulc_pair_fast.lib,$(REV_C)/ulc_pair/$(view))
 
-# $(1) level, $(2) revision folder, $(3) its source folder
+# $(1) level, $(2) revision folder, $(3) its source folder, $(4) the RTL and
+# patches that make its RTL
 define eco_synth_rule
-$(eval $(call inputs_rule,$(2)/$(1)/1_synth.inputs,$(3)/src.inputs flow/$(1)/config.mk constraints/$(1).sdc))
+$(eval $(call inputs_rule,$(2)/$(1)/1_synth.inputs,$(4) flow/$(1)/config.mk constraints/$(1).sdc))
 $(2)/$(1)/1_synth.v: $(2)/$(1)/1_synth.inputs $(3)/src/patches.txt
 	rm -rf $(2)/$(1)/synth
 	mkdir -p $(2)/$(1)/synth
@@ -625,11 +630,11 @@ eco_timing = LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/final.odb SPEF=$(2)/$(1)
   $(ECO_TIMING) 2>&1 | tee $(2)/$(1)/timing.log | sed -n '/^FIGURE\|^FAIL\|^PASS/p'
 
 # Revision B at the top, on the base partition
-$(eval $(call eco_synth_rule,ulc_top,$(REV_B),$(REV_B)))
+$(eval $(call eco_synth_rule,ulc_top,$(REV_B),$(REV_B),$(REV_B_RTL_INPUTS)))
 $(eval $(call eco_revision_rule,ulc_top,$(REV_B),$(TOP)/1_synth.v,$(TOP)/final.odb,$(TOP)/scan_chains.txt,flow/ulc_top/settings.tcl,rev_b,$(PAIR_VIEWS),flow/ulc_top/eco_rev_b.tcl))
 
 # Revision C in the partition, its views, then the top
-$(eval $(call eco_synth_rule,ulc_pair,$(REV_C),$(REV_C)))
+$(eval $(call eco_synth_rule,ulc_pair,$(REV_C),$(REV_C),$(REV_C_RTL_INPUTS)))
 $(eval $(call eco_revision_rule,ulc_pair,$(REV_C),$(PAIR)/1_synth.v,$(PAIR)/final.odb,$(PAIR)/scan_chains.txt,flow/ulc_pair/settings.tcl,rev_c))
 $(eval $(call inputs_rule,$(REV_C)/ulc_pair/views.inputs,$(REV_C)/ulc_pair/final.odb $(REV_C)/ulc_pair/final.spef \
   flow/scripts/views.tcl flow/scripts/setup.tcl constraints/ulc_pair.sdc))
@@ -646,7 +651,7 @@ $(REV_C)/ulc_top/settings.tcl: flow/ulc_top/settings.tcl Makefile
 	  'set block_lefs [list $$partition_build/ulc_pair.lef]' \
 	  'set block_libs [dict create SS $$partition_build/ulc_pair_slow.lib TT $$partition_build/ulc_pair_typical.lib FF $$partition_build/ulc_pair_fast.lib]' > $@
 
-$(eval $(call eco_synth_rule,ulc_top,$(REV_C),$(REV_C)))
+$(eval $(call eco_synth_rule,ulc_top,$(REV_C),$(REV_C),$(REV_C_RTL_INPUTS)))
 $(eval $(call eco_revision_rule,ulc_top,$(REV_C),$(REV_B)/ulc_top/1_synth.v,$(REV_B)/ulc_top/final.odb,$(REV_B)/ulc_top/scan_chains.txt,$(REV_C)/ulc_top/settings.tcl,rev_c,$(REV_C_PAIR_VIEWS)))
 
 .PHONY: eco-top-b eco-pair-c eco-top-c eco-trial eco-cells eco-cells-bad-inputs eco-timing-bad-input

@@ -71,7 +71,14 @@ puts "FIGURE eco_repair_slew_pins [llength [concat {*}[dict values $slew_loads]]
 # extraction on a scan input path (scan_in[0] to u_pilot_store/chip_word[7],
 # -3.4 ps), so hold is repaired to 10 ps.
 set hold_margin 10
-if {$worst_setup >= 0 && $worst_hold >= $hold_margin && ![dict size $slew_loads]} {
+
+# SETUP MARGIN
+# On RB-T2 this step repaired setup to +1.2 ps on its own extraction, and
+# the sign-off then read -0.6 ps on the same path (stage3_step[8] to
+# emit_delay[15], the clamp's new stage), after the changed nets had been
+# routed again. Setup is repaired to 5 ps.
+set setup_margin 5
+if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && ![dict size $slew_loads]} {
   puts "FIGURE eco_repair_cells 0"
   if {$renamed} {
     write_db $build/repair.odb
@@ -118,8 +125,8 @@ dict for {net pins} $slew_loads {
   incr slew_buffers
 }
 puts "FIGURE eco_repair_slew_buffers $slew_buffers"
-if {$worst_setup < 0} {
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+if {$worst_setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
