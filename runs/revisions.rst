@@ -148,3 +148,108 @@ Both revision tops' misses point one way, not yet checked: revision B
 changes the enable of each subarray's integral clock gate
 (``integral_load``), and every register that differs sits behind one of
 those gates.
+
+RB-T2: revision B at the top, on T11, after the patch and route mends
+---------------------------------------------------------------------
+
+The causes of RB-T1's two misses, found before this build:
+
+- The patch step matches a revision net to a base net by equal values
+  over 1,024 random simulation words. Revision B's integral-gate enable
+  needs the clamp to be off, that is, ten bits of ``stage2_delta`` equal
+  while an update is valid, unskipped, unheld and of one subarray, which
+  random words never reach. The revision's ``integral_load`` of subarrays
+  1, 3, 4 and 6 therefore matched base nets that lack the clamp (the base
+  enable), and subarray 7's gate enable was kept as it was: exactly the
+  five subarrays that failed. Now a match, or a kept sink, whose revision
+  cone reads a register that the base cone does not, is put to Yosys's SAT
+  solver (both cones as one module, registers as free inputs, the sink's
+  clock-gate enable as its care term) and taken only if proved. On
+  revision B the solver refused the six matches and changed the gate
+  enable of subarray 7: 87 patch cells (81 in RB-T1). On revision C's
+  partition it proved the twelve accumulator bits that read the sum's top
+  bit only in the revision's adder equal, and that patch is unchanged.
+- Clearing every signal wire and routing the die again put new signal
+  wires beside the clock trunks, whose spacing rule the step takes off: in
+  RB-T1's sign-off extraction at FF the clock nets carried 1.228 pF
+  against T11's 1.162 pF (``clknet_3_0_1_clk`` 28.3 to 38.1 fF), every
+  register's clock came 12.4 ps later on the mean and 23 ps later at the
+  worst, and the port registers spread to 45.9 ps. The patch step now
+  routes only the nets that it touched, through the base ECO stage's route
+  step (each detailed route in a session of its own, at most three).
+
+Built at commit f83c961 (``make gds-rev-b-top`` from T11's final
+database; the repair step as at f9fa7d2):
+
+- Patch: 87 cells (14 new registers, 73 gates), 19 registers renamed, 309
+  base pins moved, 25 base cells removed, 10 of 35 spares reused, 9 tie
+  cells; the new flops joined 4 clock leaves. 596 nets routed again, clean
+  in the first route (about 10 minutes, against 25 for the whole die).
+- Repair: setup -25.2 ps and hold +1.2 ps at the start, on the clamp's new
+  stage; 7 cells resized (5 by threshold voltage), 25 hold buffers, 107
+  nets routed again. The repair's first route stopped on a scan enable pin
+  without an access point (DRT-1231,
+  ``u_timebase/g_copy[2].u_copy/tb_pilot_window``); the route step's retry
+  cleared 242 nets around it and routed clean. The repair's own route now
+  always goes through that step.
+
+Sign-off of RB-T2 (``signoff run signoff/ulc_top_rev_b.toml --record``,
+stopped after 22 checks, so nothing was recorded): equiv, rtl, clocks,
+frozen, LVS, routing, electrical, bench, coverage and design pass; slack
+fails by 0.6 ps at SS, ``u_loop/u_filter/stage3_step[8]`` to
+``emit_delay[15]``, which the repair had read at +1.2 ps on its own
+extraction. gatesim, power, ir, DRC, mutants and goals had not ended when
+the run was stopped. The repair now repairs setup to 5 ps (RB-T3).
+
+RC-P2: revision C in the partition, on P13, under the mended scripts
+--------------------------------------------------------------------
+
+Built at commit f83c961 (``make gds-rev-c-pair`` and the views) from P13's
+final database, with the repair step as at f9fa7d2 and dd7ec11 (the
+repair's database was built again under each and came out byte for byte
+the same, so the final stage and the views stand). The patch is RC-P1's,
+unchanged under the solver (twelve sums proved equal). The patch step
+routed the 105 nets that it touched, clean in the first route. The repair
+step read setup +11.1 ps and hold +5.8 ps, and brought hold to its 10 ps
+margin with hold buffers (124 cells changed, 273 nets routed again, clean
+in the first route); RC-P1's repair, with no hold margin yet, had changed
+nothing.
+
+Sign-off (``signoff run signoff/ulc_pair_rev_c.toml --record``):
+**SIGNOFF PASS**, 29 checks. Setup +11.0 ps at SS, hold +9.8 ps at FF,
+loop latency 21 cycles, 100 cells added or moved against the budget of
+250, port skew 26.9 ps, IR drop 0.38%.
+
+Worst paths, func mode::
+
+    SS setup  +11.0 ps  g_stream[1].u_front.layer_y_q[9] -> g_stream[1].u_layer1/product_q_i[22]
+    SS hold   +18.1 ps  g_stream[1].u_front.u_farrow.u_path_i/y[6] -> g_stream[1].u_weights/raw_bank1[44]
+    FF setup +346.3 ps  g_stream[1].u_front.layer_y_q[1] -> g_stream[1].u_layer0/product_q_q[22]
+    FF hold    +9.8 ps  u_weight_table.hold0[26] -> u_weight_table.u_low/u_ram
+
+RB-T3: revision B at the top, on T11, repair to 5 ps of setup
+-------------------------------------------------------------
+
+RB-T2's database up to the patch step (commit f83c961), with the repair
+step and the final stage run again at commit dd7ec11 (``make
+gds-rev-b-top``). The repair read setup -25.2 ps and hold +1.2 ps on its
+own extraction, as in RB-T2, and now repaired setup to its 5 ps margin
+(+5.2 ps on that extraction): 9 cells resized (7 by threshold voltage), 25
+hold buffers, 107 nets routed again; the first route stopped on the same
+scan enable pin as in RB-T2 (DRT-1231) and the retry, with 242 nets
+around it cleared, routed clean.
+
+Sign-off (``signoff run signoff/ulc_top_rev_b.toml --record``, commit
+dd7ec11): **SIGNOFF PASS**, 30 checks. Equivalence with the revision's
+synthesised netlist and with its RTL, the gate-level bench (24 runs),
+power (224 mW) and IR (1.45%), clocks (port skew 38.1 ps against 44.45;
+T11 35.5, RB-T1 45.9), frozen (clock tree, pins, pin order and outline
+against T11), DRC, LVS and the goals (loop latency 21 cycles, 155 cells
+added or moved against 250) pass. Setup +4.9 ps at SS, hold +3.1 ps at SS
+and +6.7 ps at FF.
+
+Worst paths, func mode (``timing/func/*/setup.rpt`` and ``hold.rpt``)::
+
+    SS setup  +4.9 ps  u_loop/u_filter/stage3_step[0] -> u_loop/u_filter/g_state[7].delay_held[9]
+    SS hold   +3.1 ps  u_pair2 -> u_adder_tree/pair_high[2][15]
+    FF hold   +6.7 ps  u_pair2 -> err[62]
