@@ -256,11 +256,15 @@ cycle-level behaviour. Revision C changes the partition's netlist and views,
 so its top reads the revision C partition. The clock and power figures above
 are those of the base.
 
-State of the revision databases (``runs/revisions.rst``): revision C's
-partition (run RC-P1) is signed off, with its port registers within 22.5,
-16.2 and 14.8 ps of their mean at SS, TT and FF. Revision B's top (run
-RB-T1) is built but not signed off: its netlist differs from the revision's
-RTL in the integral-hold register of five subarrays, so it must not be
-integrated, and its port registers lie up to 45.9 ps from their mean at FF.
-Revision C's top is built on RB-T1 and carries the same fault. The base is
-the release to integrate until the README says otherwise.
+State of the revision databases (``runs/revisions.rst``): revision B's top
+(run RB-T3, on T11) and revision C's partition and top (runs RC-P2 and
+RC-T2) are signed off, each in its own recorded run, and ``make
+handoff-rev-b handoff-rev-c`` builds their files. Revision B's top port
+registers lie within 17.8, 21.0 and 30.0 ps of their mean at SS, TT and FF
+(T11: 28.0 at FF), since its new flops load existing clock leaves; the
+command's port skew reads 38.1 ps at FF. Revision C's partition's port
+registers lie within 23.7, 17.1 and 13.3 ps of their mean. Flat timing of
+revision B's top with the base partition misses hold at SS by 2.9 ps on
+``u_pair2``'s sum outputs into the adder tree (the views carry no derate,
+see above); revision C's passes. No release is made yet, and the README
+says which figures each file comes from.

@@ -253,3 +253,24 @@ Worst paths, func mode (``timing/func/*/setup.rpt`` and ``hold.rpt``)::
     SS setup  +4.9 ps  u_loop/u_filter/stage3_step[0] -> u_loop/u_filter/g_state[7].delay_held[9]
     SS hold   +3.1 ps  u_pair2 -> u_adder_tree/pair_high[2][15]
     FF hold   +6.7 ps  u_pair2 -> err[62]
+
+RC-T2: revision C at the top, on RB-T3 with RC-P2's views
+---------------------------------------------------------
+
+Built at commit dd7ec11 (``make gds-rev-c-top``) from RB-T3's final
+database. The top's patch is empty (its RTL is revision B's); the repair
+step read setup +4.9 ps and hold +3.5 ps with RC-P2's views, and brought
+both to its margins with 1 threshold swap and hold buffers (35 cells
+changed, 70 nets routed again, clean in the first route).
+
+Sign-off (``signoff run signoff/ulc_top_rev_c.toml --record``):
+**SIGNOFF PASS**, 30 checks. Setup +5.8 ps at SS, hold +10.2 ps at SS and
++8.8 ps at FF, port skew 38.1 ps, IR 1.45%, loop latency 21 cycles, 17
+cells added against RB-T3 (frozen against RB-T3: clock tree, pins, pin
+order, outline).
+
+Worst paths, func mode::
+
+    SS setup  +5.8 ps  u_loop/u_filter/stage3_step[8] -> u_loop/u_filter/emit_delay[15]
+    SS hold  +10.2 ps  u_pair2 -> u_adder_tree/pair_high[2][16]
+    FF hold   +8.8 ps  u_pair2 -> u_adder_tree/pair_high[3][2]

@@ -320,8 +320,52 @@ core.
      - 2 added against RB-T1
      - 2,890
      - as T11
+   * - RB-T2
+     - revision B at the top, ECO on T11, patch by proof, touched nets routed (``runs/revisions.rst``)
+     - GDS, sign-off run stopped after 22 checks (slack -0.6 ps at SS; equivalence, RTL, clocks pass)
+     - -0.6 (SS, sign-off)
+     - -0.6
+     - not read
+     - 0
+     - 0
+     - patch 87 cells, repair 52
+     - as T11
+     - as T11
+   * - RC-P2
+     - revision C in the partition, ECO on P13, mended scripts
+     - GDS, full sign-off run (PASS)
+     - +11.0 (SS, sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 100 added or moved
+     - as P13
+     - 47.34%
+   * - RB-T3
+     - revision B at the top, RB-T2 with the repair to 5 ps of setup
+     - GDS, full sign-off run (PASS)
+     - +4.9 (SS, sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 155 added or moved
+     - as T11
+     - as T11
+   * - RC-T2
+     - revision C at the top, on RB-T3 with RC-P2's views
+     - GDS, full sign-off run (PASS)
+     - +5.8 (SS, sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 17 added against RB-T3
+     - as T11
+     - as T11
 
-P13 and T11 are the current partition and top, T10 the top before it, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst``;
+P13 and T11 are the current partition and top, T10 the top before it, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst`` (RB-T3, RC-P2 and RC-T2 are the current revisions);
 P11 and T8 closed the first round on the frozen outline; P9 and T7 were the
 last on the trial outline.
 The SLVT share of P9 is 31.1% of cells. The top's slack rests on the

@@ -14,25 +14,33 @@ SRAMs.
 The routed partition, run P13: stream pins at the bottom, delay-line SRAMs in
 the south corners, weight SRAMs at mid-height on the sides.
 
-**Status: both levels of the base are signed off, each in its own recorded
-run; the base is not yet one commit rebuilt from clean.** Both levels are
-built on the outline frozen at RTL freeze, on 7 pinned threads, through
-every stage to GDS. The partition (run P13, commit a21be97) ends **SIGNOFF
-PASS**: 28 checks, setup +11.1 ps at SS, hold +5.5 ps. The top (run T11,
-on P13's views, commit 119a8eb) ends **SIGNOFF PASS**: 29 checks, setup
-+6.3 ps at SS, hold +6.4 ps at FF, port skew 35.5 ps at FF against 44.45.
-Revision C's partition (run RC-P1, on P13) ends SIGNOFF PASS too. Revision
-B's top (RB-T1) and revision C's top (RC-T1, built on it) are built and
-fail sign-off: their netlist differs from the revision RTL in the
-integral-hold register of five of the eight subarrays, and their port
-registers spread to 45.9 ps at FF (see the targets table). Still open:
-flat timing of P13 in T11 misses func setup at SS by 19.2 ps on the
-configuration broadcast to the east partition, which both sign-off runs
-pass through the partition's timing view, and the netlist four-state run
-fails on unknown layer data; both stand in `signoff/pending` with their
-figures. Each level's figures come from an incremental `make` build of the
-named commit; a clean `make signoff` of one commit has not been run, and
-P13's ECO stage would run again under the current `flow/scripts/eco.tcl`.
+**Status: the base and both revisions are signed off at every level, each
+level in its own recorded run; no single commit has been rebuilt from
+clean, so release 1.0 is not made.** Every level is built on the outline
+frozen at RTL freeze, on 7 pinned threads, through every stage to GDS.
+
+- Base: the partition (run P13, commit a21be97) ends **SIGNOFF PASS**, 28
+  checks, setup +11.1 ps at SS, hold +5.5 ps; the top (run T11, on P13's
+  views, commit 119a8eb) ends **SIGNOFF PASS**, 29 checks, setup +6.3 ps
+  at SS, hold +6.4 ps at FF, port skew 35.5 ps at FF against 44.45.
+- Revision B (top on T11, run RB-T3, commit dd7ec11): **SIGNOFF PASS**, 30
+  checks, setup +4.9 ps, hold +3.1 ps, 155 ECO cells against 250, loop
+  latency 21 cycles.
+- Revision C: the partition (run RC-P2 on P13, built at f83c961, signed off
+  at f9fa7d2) ends **SIGNOFF PASS**, 29 checks, setup +11.0 ps, hold
+  +9.8 ps, 100 ECO cells; the top (run RC-T2 on RB-T3 with RC-P2's views,
+  commit dd7ec11) ends **SIGNOFF PASS**, 30 checks, setup +5.8 ps, hold
+  +8.8 ps.
+
+Still open, each in `signoff/pending` with its figure and cause: flat
+timing of the two levels together misses func setup at SS by 19.2 ps on the
+base (the configuration broadcast to the east partition) and hold at SS by
+2.9 ps on revision B (a partition's sum output into the adder tree), which
+the sign-off runs pass through the partition's timing view, since that
+view carries no derate on the partition's own paths; the own clock report
+reads revision B's top port registers 30.0 ps from their mean at FF
+against 30. Each level's figures come from an incremental `make` build of
+the named commit; a clean `make signoff` of one commit has not been run.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
@@ -58,30 +66,30 @@ frozen outline; P11 routes at 47.06%.
 
 Figures are from the runs named in `runs/runs.rst` and `runs/revisions.rst`,
 on the frozen outline: the base partition P13 (commit a21be97) and top T11
-(commit 119a8eb); revision B's top RB-T1 (commit 823e9ab) on T11 (the base partition);
-revision C's partition RC-P1 on P13 (built at e79b9ec, recorded at 0054060)
-and its top RC-T1 (commit 823e9ab) on RB-T1. Slack is the command's, on its own extraction,
-with 5% derates; SRAM timing rests on typical-only views, so it is an
-estimate.
+(commit 119a8eb); revision B's top RB-T3 (commit dd7ec11) on T11 (the base
+partition); revision C's partition RC-P2 on P13 (signed off at f9fa7d2) and
+its top RC-T2 (commit dd7ec11) on RB-T3. Slack is the command's, on its own
+extraction, with 5% derates; SRAM timing rests on typical-only views, so it
+is an estimate.
 
-| target | limit | base (P13, T11) | revision B (top RB-T1) | revision C (RC-P1, RC-T1) |
+| target | limit | base (P13, T11) | revision B (top RB-T3) | revision C (RC-P2, RC-T2) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pair PASS, top PASS | FAIL: equivalence, RTL comparison and gate-level bench (integral-hold register of five subarrays), power and IR (their bench run fails), FF port skew 45.9 ps | pair PASS; top FAIL, as revision B (it starts from RB-T1) |
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +6.3 ps | +6.6 ps | pair +12.3 ps; top +6.6 ps |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +6.4 ps | +6.5 ps | pair +6.1 ps; top +5.6 ps |
+| sign-off | SIGNOFF PASS | pair PASS, top PASS | PASS | pair PASS, top PASS |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +6.3 ps (flat timing -19.2 ps, a miss) | +4.9 ps (flat timing +1.5 ps) | pair +11.0 ps; top +5.8 ps |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +6.4 ps | +3.1 ps (flat timing -2.9 ps at SS, a miss) | pair +9.8 ps; top +8.8 ps |
 | scan shift mode | 10 ns | setup met at both levels | met | met |
-| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±17.1 / 19.0 / 28.0 ps at SS / TT / FF (own report, pass); sign-off port skew at the top 19.2 / 19.3 / 35.5 ps (limit 44.45) | own report ±32.2 / 32.7 / 38.0 ps (fails); sign-off port skew 45.9 ps at FF (fails, limit 44.45) | pair ±22.5 / 16.2 / 14.8 ps; top 45.9 ps at FF (fails) |
+| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±17.1 / 19.0 / 28.0 ps at SS / TT / FF (own report, pass); sign-off port skew at the top 19.2 / 19.3 / 35.5 ps (limit 44.45) | own report ±17.8 / 21.0 / 30.0 ps (fails at FF by under 0.1 ps); sign-off port skew 38.1 ps at FF (passes) | see the own scripts' table; sign-off port skew pair 26.9 ps, top 38.1 ps |
 | clock slew | 320 ps any pin SS | met at both levels (the command's 60 ps at TT too: top 53.1 ps) | met | met |
-| data slew | 320 ps | met at both levels | met (three SE pins buffered by the ECO) | met |
-| partition utilisation | 48% | 47.29% | base partition | RC-P1 adds 38 cells to P13 (not measured by the target check) |
+| data slew | 320 ps | met at both levels | met | met |
+| partition utilisation | 48% | 47.29% | base partition | 47.34% |
 | channels between partitions | at most 8 um | 5.976 to 6.024 um | unchanged outline | unchanged outline |
-| SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | top 18.3%, design 32.5% | not measured |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.09% VDD and 1.45% VSS; sum 1.46% and 1.84% | not read (the activity run fails) | pair passes; top not read |
-| DRC | no class beyond a stock block's | passes at both levels | passes | pair passes; top passes |
-| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | passes | pair passes; top passes |
+| SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | top 18.3%, design 32.5% | see the own scripts' table |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.09% VDD and 1.45% VSS; sum 1.46% and 1.84% | top 1.45%; sum 1.47% VDD and 1.84% VSS | pair 0.38%, top 1.45% |
+| DRC | no class beyond a stock block's | passes at both levels | passes | passes at both levels |
+| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | passes | passes at both levels |
 | routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | held | held |
-| loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench on RTL; the gate-level bench fails) | pair 21 (sign-off bench); top 21 (RTL bench) |
-| ECO cells added or moved | at most 250 a level | - | 190 (pass) | pair 38, top 2 against RB-T1 (pass) |
+| loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench, RTL and final netlist) | 21 at both levels |
+| ECO cells added or moved | at most 250 a level | - | 155 (pass) | pair 100, top 17 against RB-T3 (pass) |
 | throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | 1 (sign-off bench) | 1 (sign-off bench) |
 | coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | passes (sign-off, RTL) | passes (sign-off, RTL) |
 
@@ -106,21 +114,20 @@ run, `revision_b` or `revision_c`), and ECOs on the routed base database
 `flow/scripts/eco_repair.tcl`, `scripts/eco_cells.tcl`, the Makefile's ECO
 section), each with its sign-off configuration (`signoff/*_rev_*.toml`,
 with a `[frozen]` table against the base) and hand-off rules (`make
-handoff`). Revision C's partition is built on P13 and signed off (RC-P1,
-`runs/revisions.rst`); the state of revision B's top and revision C's top
-is in the targets table above.
+handoff`). Revision B's top (RB-T3), revision C's partition (RC-P2) and
+revision C's top (RC-T2) are built and signed off (`runs/revisions.rst`).
 
 The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
 |---|---|---|
-| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P13 and T11, on RC-P1 and on RB-T1 |
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P13 and T11, on RB-T3, and on RC-P2 and RC-T2 |
 | `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
-| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start, reset of the specified 8 cycles | fails on T11 and P13: layer1 data unknown with `layer1_valid` high in cycle 323 (see below); RB-T1 likewise (cycle 324) |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P13 (±23.7 ps SS, ±17.2 TT, ±13.3 FF), on T11 (±17.1, ±19.0, ±28.0) and on RC-P1 (±22.5, ±16.2, ±14.8); fails on RB-T1 (±32.2, ±32.7, ±38.0) |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | fails on P13 in T11: func setup at SS -19.2 ps on the configuration broadcast to `u_pair3`; func hold passes (+2.3 ps SS, +2.0 FF), shift passes; RB-T1 with P13: func setup at SS -15.8 ps on the same broadcast |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P13 and T11 (IR sum 1.46% VDD, 1.84% VSS); fails on RB-T1, whose sign-off run has no IR figure |
-| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes on RC-P1 (38 of 250), RB-T1 (190) and RC-T1 (2 against RB-T1) |
+| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds, see below), reset of the specified 8 cycles | passes on T11 and P13, on RB-T3 and on RC-T2 with RC-P2 (both seeds, layer data known in 612 valid cycles a layer); fails on a reset of 4 cycles |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P13 (±23.7 ps SS, ±17.2 TT, ±13.3 FF), on T11 (±17.1, ±19.0, ±28.0) and on RC-P2 (±23.7, ±17.1, ±13.3); fails at the top of RB-T3 and RC-T2 (±17.8, ±21.0, ±30.0: over 30 at FF by under 0.05 ps) |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | fails on P13 in T11: func setup at SS -19.2 ps on the configuration broadcast to `u_pair3` (hold +2.3 ps SS, +2.0 FF); fails on RB-T3 with P13: hold at SS -2.9 ps in func and shift on `u_pair2`'s sums into the adder tree (setup +1.5 ps, FF hold +1.9 ps); passes on RC-T2 with RC-P2 (setup +2.1 ps, hold +1.4 ps SS, +1.9 ps FF) |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P13 and T11 (IR sum 1.46% VDD, 1.84% VSS), on RB-T3 with P13 (1.47%, 1.84%) and on RC-P2 with RC-T2 (utilisation 47.34%; 1.47%, 1.84%) |
+| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes on RB-T3 (136 of 250; the command counts 155, the 19 renamed flops as added), RC-P2 (100) and RC-T2 (17 against RB-T3); no clock-tree change |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
@@ -132,29 +139,34 @@ Known weaknesses and misses:
 - The four-state run of the RTL is X-optimistic (a clock gate left without
   its reset made SRAM addresses unknown without any output turning X), and
   it passes with a reset of 5 cycles against the specified 8.
-- The netlist four-state run fails at 8 cycles. On T9 and P12 `scan_out`
-  stayed unknown (the chain ends have no reset), which the `scan_out` gate
-  now closes; layer data are unknown through the first traffic, traced on
-  T9 and P12 to the correlator sums, which have no reset and whose
-  first-chip clear the gate-level simulation does not resolve through the
-  sum adder. On T11 the run fails on layer1 data in cycle 323, which was not
-  traced further. A reset of 4 cycles fails differently (a layer valid
-  unknown on release), but 5 to 7 cycles cannot be told from 8 by unknown
-  values alone.
-- Flat timing reads the configuration broadcast to the east partition
-  25 ps worse than the top's sign-off does through the partition's timing
-  view (-19.2 ps against +6.3 ps on the same path). Read path by path
-  (T11 at SS), the view's setup arc on `pcfg_entry[7]` is 25.4 ps lighter
-  than the flat path inside `u_pair3` (data 212.7 ps through six hold
-  buffers, clock insertion 223.1 ps): 21.8 ps are the 5% derates on those
-  internal paths, which OpenSTA's `write_timing_model` leaves out of every
-  arc by design, and 3.6 ps slews and loads. The launch clock passes the
-  configuration decoder's clock gate and three delay buffers and splits
-  from the capture clock at the `clk` port, so no pessimism is removed.
-  Both sign-off runs pass; the flat figure is the one listed as a miss. The
-  remedy, not built: give the views an allowance for the internal derates
-  (per pin, from the derated and nominal slacks of the view's session) so
-  that the top's repair sees these paths as flat timing does.
+- The netlist four-state run gives the correlators' sums random 0 and 1
+  after reset (`tests/cases/four_state_unreset.txt`, two seeds), and keeps
+  every other flop and memory unknown. The sums have no reset by design and
+  are cleared on the first chip of each pilot window; the netlist's clear
+  passes an AO21 of one sum bit's Q and QN, which is 0 for either value but
+  unknown for an unknown bit, and that pessimism alone made layer1 data
+  unknown in cycle 323 on T11 (traced gate by gate; the whole clear cone
+  evaluated to a known value for every value of its unknown inputs). With
+  the seeding the run passes on T11 and P13, on RB-T3 and on RC-T2 with
+  RC-P2; a reset of 4 cycles still fails (a layer valid unknown on
+  release), but 5 to 7 cycles cannot be told from 8 by unknown values
+  alone, and an unknown that starts in a seeded sum is not seen.
+- Flat timing reads paths that cross a partition's edge worse than the
+  top's sign-off does through the partition's timing view. Read path by
+  path on T11 at SS, the view's setup arc on `pcfg_entry[7]` is 25.4 ps
+  lighter than the flat path inside `u_pair3` (data 212.7 ps through six
+  hold buffers, clock insertion 223.1 ps): 21.8 ps are the 5% derates on
+  those internal paths, which OpenSTA's `write_timing_model` leaves out of
+  every arc by design, and 3.6 ps slews and loads. So the base misses func
+  setup at SS by 19.2 ps on the configuration broadcast (sign-off +6.3 ps),
+  and revision B misses hold at SS by 2.9 ps from `u_pair2`'s sum outputs
+  into the adder tree (sign-off +3.1 ps). Both sign-off runs pass; the flat
+  figures are the ones listed as misses. The remedy, not built: give the
+  views an allowance for the internal derates, per pin, from the derated
+  and nominal slacks of the view's own session (16 to 22 ps a pin on P13
+  at SS, measured), so that the top's repair sees these paths as flat
+  timing does. It changes the views, so every top stage after synthesis
+  runs again.
 - The scan shift's bad inputs are derived from the real chain list at run
   time (one flop moved from chain 1 to chain 0, one parity flipped), so they
   fail whatever the chain lengths.
@@ -164,26 +176,23 @@ Known weaknesses and misses:
   are; the port registers still lie within 28 ps of their mean at FF.
 - The top's detailed route ran out of memory once (21 GB in its stubborn-tile
   passes) while other runs shared the machine; it runs alone now.
-- Revision B's ECO netlist differs from its RTL in `integral_held` of
-  subarrays 1, 3, 4, 6 and 7 (120 registers), found by the command's
-  equivalence and RTL checks and by every gate-level bench run; whether the
-  patch netlist or its application to the database is at fault is not
-  traced. Revision C's top inherits it. The first build of revision B
-  could not show it, because its netlist could not be read (tie nets named
-  like their cells).
-- Revision B's ECO moved the top's port-register latencies (own report
-  ±32.2 ps at SS against T11's ±17.1) although the clock tree's cells are
-  unchanged; the patch step reroutes the leaf nets that new flops join, and
-  the router may rip up kept clock wires around the signal nets that it
-  routes again. Not traced.
-- The own scripts were run on RB-T1 but not on RC-T1, which differs from
-  it by two hold buffers and the partition's views and carries its fault.
-  The hand-off files were built for the base (`make handoff-base`, both
-  levels) and not for the revisions.
-- The revision ECO scripts changed after revision C's partition was built
-  (clock wires kept, trunk rule off, repair step's names, slew and hold
-  margin), so make would rebuild RC-P1 from its patch step; its figures are
-  those of the build at commit e79b9ec.
+- The revision ECO's patch step pairs nets by random simulation. A term
+  that random words never reach was missed once (revision B's clamp in the
+  integral gates' enables, RB-T1, found by the command's equivalence); a
+  pair whose revision cone reads a register that the base cone does not is
+  now proved by Yosys's SAT solver before it is taken. A rare difference
+  between cones that read the same registers would still pass the patch
+  step; the command's equivalence check is what proves each revision.
+- A revision may not touch the clock tree, yet its new flops load existing
+  leaves and its rerouted nets lie beside clock wires: revision B's top
+  port registers moved by up to 5.6 ps at FF against T11, and the own
+  clock report reads them 30.0 ps from their mean at FF against 30
+  (sign-off's port skew, 38.1 ps against 44.45, passes). Clearing and
+  routing every signal wire again (RB-T1) had moved them 23 ps; only the
+  touched nets are routed now.
+- Revision B's first repair route in each build stopped on one scan
+  enable pin without an access point (DRT-1231) and passed on the retry,
+  which clears 242 nets around the pin.
 
 ## Test command
 
