@@ -38,9 +38,11 @@ base (the configuration broadcast to the east partition) and hold at SS by
 2.9 ps on revision B (a partition's sum output into the adder tree), which
 the sign-off runs pass through the partition's timing view, since that
 view carries no derate on the partition's own paths; the own clock report
-reads revision B's top port registers 30.0 ps from their mean at FF
+reads the revision tops' port registers 30.0 ps from their mean at FF
 against 30. Each level's figures come from an incremental `make` build of
-the named commit; a clean `make signoff` of one commit has not been run.
+the named commit; a clean `make signoff` of one commit has not been run,
+and under the current `flow/scripts/eco.tcl` (its route step now serves
+the revisions too) make would run P13's and T11's ECO stages again.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
@@ -204,7 +206,7 @@ partition's flow through global placement with the floorplan check (and that
 check failing on two bad settings files), `signoff run --early` on the placed
 partition and on the synthesised top. The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
-clean worktree of commit dd10c0a it passed 6 of 6 steps in about 8 minutes
+clean worktree of commit 80eab52 it passed 6 of 6 steps in about 8.5 minutes
 on the 15 cores with nothing else running; the partition's flow through
 global placement (420 s) sets the length.
 
