@@ -562,6 +562,60 @@ timing passes hold in both modes and shift setup, and fails func setup at
 SS at -19.2 ps on ``u_cfg_decoder/pcfg_entry[7]`` to
 ``u_pair3/pcfg_entry_reg[7]`` (and -1.7 ps on ``pcfg_data[8]``), the path
 that the top's sign-off reads at +6.3 ps through the partition's timing
-view; the 25 ps between the two is not explained. The netlist four-state
-run no longer stops on ``scan_out``; it fails on layer1 data unknown with
-``layer1_valid`` high in cycle 323.
+view; the 25 ps between the two is read below. The netlist four-state
+run no longer stops on ``scan_out``; it failed on layer1 data unknown with
+``layer1_valid`` high in cycle 323, the correlator sums' clear resolved
+only pessimistically by the gate-level simulation, and passes since the
+run seeds those sums (``tests/cases/four_state_unreset.txt``).
+
+The 25 ps, read path by path (after T11)
+----------------------------------------
+
+On T11 at SS, the top's timing with P13's slow view and the flat timing of
+both netlists agree up to the pin ``u_pair3/pcfg_entry[7]`` (arrival
+1,050.3 ps) and at ``u_pair3/clk`` (1,063.9 ps). Inside the partition the
+flat path takes 212.7 ps of data (six hold buffers and the input buffer)
+and 223.1 ps of clock insertion, which with the flop's 16.1 ps setup make
+an equivalent setup arc of +5.7 ps; the view's arc is -19.7 ps (falling
+data), 25.4 ps lighter. With every derate taken off, the flat path gives
+-16.1 ps against the same -19.7 ps: 21.8 ps of the difference are the 5%
+late and early derates on the partition's internal data and clock paths,
+which OpenSTA's ``write_timing_model`` leaves out of every arc by design
+(it ignores ``set_timing_derate``, as it ignores port delays and loads),
+and 3.6 ps are slews and loads. The launch clock passes the configuration
+decoder's clock gate and three delay buffers (540.7 ps at the flop) and
+splits from the capture clock at the ``clk`` port, so no common path
+pessimism comes back.
+
+A measured remedy, not built: per pin, the derated and the nominal slack
+of the view's own session with zero port delays differ by 16.0 to 21.7 ps
+for setup and 16.0 to 21.1 ps for hold on P13 at SS (``pcfg_entry[7]``
++20.6 and +19.9 ps). Added to the slow view's arcs, the top's timing of
+T11 reads -14.3 ps on that path (flat timing -19.2 ps). A Liberty arc has
+one table for both checks, so an output's clock-to-output can carry the
+late allowance or the early one, not both; the choice, and a top built on
+such views, are left for the next closure run.
+
+C1: the partition rebuilt from an empty build folder
+----------------------------------------------------
+
+At commit 2c81650, in a clean worktree whose ``build`` is an empty folder,
+``make gds-pair views-pair`` ran in 76 minutes on 7 threads, and
+``signoff run signoff/ulc_pair.toml`` (not recorded) then ended **SIGNOFF
+PASS**, 29 checks, its record check passing too: all 17 main figures lie
+within 2% of P13's in ``runs/signoff.csv``. Setup +11.8 ps at SS (P13
++11.1), hold +5.8 ps (P13 +5.5); 142,474 cells with fill against 142,476.
+
+Stage by stage against P13's own build, synthesis, floorplan, scan, power
+grid, global placement and placement gave byte-identical files. The clock
+tree stage differed: its closing detailed placement mirrored 14,609
+instances against 14,610 (HPWL 190,385.8 um against 190,386.1), with the
+same inputs by content and the same thread count, and every later stage
+differs a little from there (the first ECO round started from -8.3 ps of
+setup against -6.2). So a rebuild repeats the figures, not the bits. The
+top was not rebuilt, since it needs about four hours more.
+
+Worst paths of C1, func mode::
+
+    SS setup  +11.8 ps  g_stream[1].u_layer0/product_i_i[1] -> g_stream[1].u_layer0/product_re[22]
+    FF hold    +5.8 ps  g_stream[1].u_weights/weight1[18] -> g_stream[1].u_weights/g_effective[6].value[14]

@@ -364,6 +364,17 @@ core.
      - 17 added against RB-T3
      - as T11
      - as T11
+   * - C1
+     - pair, 2; P13's flow rebuilt from an empty build folder at 2c81650 (``runs/closure-base.rst``)
+     - GDS, full sign-off run (PASS, not recorded; record check within 2% of P13)
+     - +11.8 (SS, sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 142,474 with fill
+     - 7,581.5
+     - as P13
 
 P13 and T11 are the current partition and top, T10 the top before it, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst`` (RB-T3, RC-P2 and RC-T2 are the current revisions);
 P11 and T8 closed the first round on the frozen outline; P9 and T7 were the

@@ -42,7 +42,12 @@ reads the revision tops' port registers 30.0 ps from their mean at FF
 against 30. Each level's figures come from an incremental `make` build of
 the named commit; a clean `make signoff` of one commit has not been run,
 and under the current `flow/scripts/eco.tcl` (its route step now serves
-the revisions too) make would run P13's and T11's ECO stages again.
+the revisions too) make would run P13's and T11's ECO stages again. The
+partition alone was rebuilt from an empty build folder at commit 2c81650
+(run C1, 76 minutes to its views): SIGNOFF PASS, setup +11.8 ps, hold
++5.8 ps, every main figure within 2% of P13's; its files match P13's byte
+for byte up to placement and differ a little from the clock tree stage on
+(one instance mirrored otherwise in that stage's detailed placement).
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
