@@ -122,7 +122,10 @@ run, `revision_b` or `revision_c`), and ECOs on the routed base database
 section), each with its sign-off configuration (`signoff/*_rev_*.toml`,
 with a `[frozen]` table against the base) and hand-off rules (`make
 handoff`). Revision B's top (RB-T3), revision C's partition (RC-P2) and
-revision C's top (RC-T2) are built and signed off (`runs/revisions.rst`).
+revision C's top (RC-T2) are built and signed off (`runs/revisions.rst`),
+and `make handoff-base handoff-rev-b handoff-rev-c` built the twelve
+hand-off files of each level of each release from those runs and T11 and
+P13 (nothing built is committed).
 
 The project's own scripts cover what the command does not measure:
 
