@@ -55,19 +55,29 @@ $(2)/$(3).odb: $(2)/$(3).inputs
 	  $(OPENROAD) $(4) 2>&1 | tee $(2)/$(3).log
 endef
 
+# Closure views of the partition for a top's repair: slacks at each partition
+# pin through the timing view and flat, at SS and FF, in four sessions side by
+# side on two threads each, then the views with each pin's gap.
+CLOSURE_SCRIPTS := flow/scripts/closure_views.tcl flow/scripts/closure_views.sh flow/scripts/boundary_slacks.tcl \
+  flow/scripts/gap_views.py
+closure_inputs = $(if $(1),$(1)/final.v $(1)/final.spef $(1)/ulc_pair_slow.lib $(1)/ulc_pair_fast.lib)
+
 # The ECO on the routed database extracts in a session of its own, since
-# extraction drops the router's patches, and repairs in a second one.
-# $(1) level, $(2) build folder, $(3) input, $(4) more inputs
+# extraction drops the router's patches, and repairs in a second one. A top's
+# repair reads the partition's closure views.
+# $(1) level, $(2) build folder, $(3) input, $(4) more inputs, $(5) partition
+# build folder at a top
 define eco_rule
 $(eval $(call inputs_rule,$(2)/10_eco.inputs,$(3) flow/scripts/eco.tcl flow/scripts/setup.tcl \
-  flow/scripts/query.tcl flow/$(1)/settings.tcl constraints/$(1).sdc $(4)))
+  flow/scripts/query.tcl flow/$(1)/settings.tcl constraints/$(1).sdc $(4) $(CLOSURE_SCRIPTS) $(call closure_inputs,$(5))))
 # Each detailed route of the stage runs in a session of its own, at most
 # three; when none ends clean, the routed input goes on and the misses stand.
 $(2)/10_eco.odb: $(2)/10_eco.inputs
 	rm -f $$@ $(2)/10_eco_retry.odb $(2)/10_eco_route_state.txt $(2)/10_eco_retry_*.log
 	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=flow/$(1)/settings.tcl ECO_STEP=extract \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/10_eco_extract.log
-	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=flow/$(1)/settings.tcl ECO_STEP=repair \
+	$(if $(5),flow/scripts/closure_views.sh $(2)/closure $(2)/10_eco_start.v $(2)/10_eco_start.spef $(5))
+	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=flow/$(1)/settings.tcl ECO_STEP=repair $(if $(5),CLOSURE_VIEWS=$(2)/closure) \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/10_eco.log
 	for retry in 2 3; do \
 	  if test ! -f $$@ && test -f $(2)/10_eco_retry.odb; then \
@@ -142,7 +152,7 @@ $(eval $(call eco_rule,ulc_pair,$(PAIR),$(PAIR)/9_names.odb))
 $(eval $(call eco_rule,ulc_pair,$(PAIR)/eco_round2,$(PAIR)/10_eco.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),final,flow/scripts/final.tcl,$(PAIR)/eco_round2/10_eco.odb))
 $(eval $(call gds_rule,ulc_pair,$(PAIR),$(SRAM_LEFS),))
-$(PAIR)/final.spef: $(PAIR)/final.odb ;
+$(PAIR)/final.spef $(PAIR)/final.v: $(PAIR)/final.odb ;
 
 # Views of the routed partition for the top, one corner a session
 PAIR_VIEWS := $(PAIR)/ulc_pair.lef $(PAIR)/ulc_pair_slow.lib $(PAIR)/ulc_pair_typical.lib $(PAIR)/ulc_pair_fast.lib
@@ -164,11 +174,11 @@ $(eval $(call stage_rule,ulc_top,$(TOP),7_cts,flow/scripts/clock_tree_top.tcl,$(
 $(eval $(call stage_rule,ulc_top,$(TOP),8_global_route,flow/scripts/global_route.tcl,$(TOP)/7_cts.odb,$(PAIR_VIEWS) flow/scripts/useful_skew.tcl))
 $(eval $(call stage_rule,ulc_top,$(TOP),9_route,flow/scripts/detail_route.tcl,$(TOP)/8_global_route.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),9_names,flow/scripts/names.tcl,$(TOP)/9_route.odb,$(PAIR_VIEWS)))
-$(eval $(call eco_rule,ulc_top,$(TOP),$(TOP)/9_names.odb,$(PAIR_VIEWS)))
+$(eval $(call eco_rule,ulc_top,$(TOP),$(TOP)/9_names.odb,$(PAIR_VIEWS),$(PAIR)))
 # A second round judges the first round's leaf moves and useful skew on
 # their routed wires: T10's moves, judged on pin loads alone, left setup
 # 21.4 ps short once routed.
-$(eval $(call eco_rule,ulc_top,$(TOP)/eco_round2,$(TOP)/10_eco.odb,$(PAIR_VIEWS)))
+$(eval $(call eco_rule,ulc_top,$(TOP)/eco_round2,$(TOP)/10_eco.odb,$(PAIR_VIEWS),$(PAIR)))
 $(eval $(call stage_rule,ulc_top,$(TOP),final,flow/scripts/final.tcl,$(TOP)/eco_round2/10_eco.odb,$(PAIR_VIEWS)))
 $(eval $(call gds_rule,ulc_top,$(TOP),$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PAIR)/ulc_pair.lef,$(PAIR)/final.gds))
 
@@ -550,7 +560,8 @@ endef
 
 # $(1) level, $(2) revision folder, $(3) base netlist, $(4) start database,
 # $(5) its chain list, $(6) settings, $(7) revision tag, $(8) more inputs,
-# $(9) the revision plan's renames and rewired cones, if any
+# $(9) the revision plan's renames and rewired cones, if any, $(10) the
+# partition's build folder at a top
 define eco_revision_rule
 $(eval $(call inputs_rule,$(2)/$(1)/base.inputs,$(3) flow/scripts/eco_patch.tcl flow/scripts/setup.tcl $(6) $(8)))
 $(2)/$(1)/base.flat: $(2)/$(1)/base.inputs
@@ -591,13 +602,14 @@ $(2)/$(1)/eco.odb: $(2)/$(1)/eco.inputs
 $(2)/$(1)/scan_chains.txt: $(2)/$(1)/eco.odb ;
 
 $(eval $(call inputs_rule,$(2)/$(1)/repair.inputs,$(2)/$(1)/eco.odb flow/scripts/eco_repair.tcl flow/scripts/eco.tcl flow/scripts/setup.tcl \
-  flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8)))
+  flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8) $(CLOSURE_SCRIPTS) $(call closure_inputs,$(10))))
 $(2)/$(1)/repair.odb: $(2)/$(1)/repair.inputs
 	rm -f $$@
 	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/eco.odb SETTINGS=$(6) ECO_STEP=extract \
 	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/$(1)/repair_extract.log
 	rm -f $(2)/$(1)/repair_edit.odb $(2)/$(1)/10_eco.odb $(2)/$(1)/10_eco_retry.odb $(2)/$(1)/10_eco_route_state.txt
-	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/eco.odb SETTINGS=$(6) ECO_STEP=repair \
+	$(if $(10),flow/scripts/closure_views.sh $(2)/$(1)/closure $(2)/$(1)/repair_start.v $(2)/$(1)/repair_start.spef $(10))
+	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/eco.odb SETTINGS=$(6) ECO_STEP=repair $(if $(10),CLOSURE_VIEWS=$(2)/$(1)/closure) \
 	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/$(1)/repair.log
 	if test ! -f $$@; then \
 	  test -f $(2)/$(1)/repair_edit.odb || exit 1; \
@@ -631,7 +643,7 @@ eco_timing = LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/final.odb SPEF=$(2)/$(1)
 
 # Revision B at the top, on the base partition
 $(eval $(call eco_synth_rule,ulc_top,$(REV_B),$(REV_B),$(REV_B_RTL_INPUTS)))
-$(eval $(call eco_revision_rule,ulc_top,$(REV_B),$(TOP)/1_synth.v,$(TOP)/final.odb,$(TOP)/scan_chains.txt,flow/ulc_top/settings.tcl,rev_b,$(PAIR_VIEWS),flow/ulc_top/eco_rev_b.tcl))
+$(eval $(call eco_revision_rule,ulc_top,$(REV_B),$(TOP)/1_synth.v,$(TOP)/final.odb,$(TOP)/scan_chains.txt,flow/ulc_top/settings.tcl,rev_b,$(PAIR_VIEWS),flow/ulc_top/eco_rev_b.tcl,$(PAIR)))
 
 # Revision C in the partition, its views, then the top
 $(eval $(call eco_synth_rule,ulc_pair,$(REV_C),$(REV_C),$(REV_C_RTL_INPUTS)))
@@ -652,7 +664,7 @@ $(REV_C)/ulc_top/settings.tcl: flow/ulc_top/settings.tcl Makefile
 	  'set block_libs [dict create SS $$partition_build/ulc_pair_slow.lib TT $$partition_build/ulc_pair_typical.lib FF $$partition_build/ulc_pair_fast.lib]' > $@
 
 $(eval $(call eco_synth_rule,ulc_top,$(REV_C),$(REV_C),$(REV_C_RTL_INPUTS)))
-$(eval $(call eco_revision_rule,ulc_top,$(REV_C),$(REV_B)/ulc_top/1_synth.v,$(REV_B)/ulc_top/final.odb,$(REV_B)/ulc_top/scan_chains.txt,$(REV_C)/ulc_top/settings.tcl,rev_c,$(REV_C_PAIR_VIEWS)))
+$(eval $(call eco_revision_rule,ulc_top,$(REV_C),$(REV_B)/ulc_top/1_synth.v,$(REV_B)/ulc_top/final.odb,$(REV_B)/ulc_top/scan_chains.txt,$(REV_C)/ulc_top/settings.tcl,rev_c,$(REV_C_PAIR_VIEWS),,$(REV_C)/ulc_pair))
 
 .PHONY: eco-top-b eco-pair-c eco-top-c eco-trial eco-cells eco-cells-bad-inputs eco-timing-bad-input
 eco-top-b: $(REV_B)/ulc_top/final.odb

@@ -1,6 +1,7 @@
 set ::env(CORNERS) "SS FF"
 source flow/scripts/setup.tcl
 source flow/scripts/query.tcl
+source flow/scripts/closure_views.tcl
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
@@ -18,6 +19,7 @@ if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/10_eco_start.spef
+  write_logic_netlist $build/10_eco_start.v
   exit
 }
 
@@ -233,8 +235,9 @@ proc prepare_retry {kind pins} {
       incr cleared
     }
   }
+  # Clock wires near the pin stay, since a revision may not touch the tree.
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
       continue
     }
     set box [pin_box $net]
@@ -276,6 +279,7 @@ if {$::env(ECO_STEP) eq "retry"} {
   route_and_judge [expr {$attempt + 1}]
   exit
 }
+read_closure_views
 foreach report_corner $corners {
   read_spef -corner $report_corner $build/10_eco_start.spef
 }
@@ -534,7 +538,10 @@ puts "FIGURE eco_balance_buffers_removed $removed_buffers"
 source flow/scripts/useful_skew.tcl
 set skew_buffers [delay_capture_leaves $block 25 10 [fresh_prefix $block ecoskew]]
 puts "FIGURE eco_skew_buffers $skew_buffers"
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+
+# Setup is repaired to 3 ps, since rerouted nets lost 1.8 ps between the
+# repair and the sign-off on RB-T2.
+repair_timing -setup -setup_margin 3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 
 # A threshold swap keeps the cell's footprint and pin shapes (the kit's

@@ -1,6 +1,7 @@
 set ::env(CORNERS) "SS FF"
 source flow/scripts/setup.tcl
 source flow/scripts/query.tcl
+source flow/scripts/closure_views.tcl
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
@@ -16,8 +17,10 @@ if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/repair_start.spef
+  write_logic_netlist $build/repair_start.v
   exit
 }
+read_closure_views
 foreach report_corner $corners {
   read_spef -corner $report_corner $build/repair_start.spef
 }

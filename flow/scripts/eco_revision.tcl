@@ -962,7 +962,10 @@ puts "FIGURE eco_clock_leaves_joined [dict size $leaf_count]"
 
 # SCAN INSERTION
 # Each new register goes between the two neighbouring flops of a chain that
-# it lengthens least, and takes the scan enable of the flop after it.
+# it lengthens least, and takes the scan enable of the nearest scan flop.
+# The flop after it can stand across the die at a long hop of the chain. On
+# RB-T3 that flop's enable net, routed again to the new registers, ran beside
+# a clock trunk and delayed 81 port registers by 5.6 ps at FF.
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains [lindex [trace_chain $chain] 0]
@@ -993,13 +996,26 @@ foreach inst $new_registers {
   set scan_in [$after findITerm SI]
   set scan_net [$scan_in getNet]
   [$inst findITerm SI] connect $scan_net
-  [$inst findITerm SE] connect [[$after findITerm SE] getNet]
+  set nearest ""
+  foreach flop [concat {*}$chains] {
+    set enable [$flop findITerm SE]
+    if {$flop eq $inst || $enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+    set gap [distance $flop $inst]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+      set nearest [list $gap [$enable getNet]]
+    }
+  }
+  if {$nearest eq ""} {
+    error "no scan flop with an enable near [$inst getName]"
+  }
+  set enable_net [lindex $nearest 1]
+  [$inst findITerm SE] connect $enable_net
   $scan_in disconnect
   set output [driven_net $block [$inst findITerm QN] "${tag}_[incr net_count]"]
   $scan_in connect $output
   touch $scan_net
   touch $output
-  touch [[$after findITerm SE] getNet]
+  touch $enable_net
   lset chains $chain [linsert [lindex $chains $chain] $position $inst]
   puts [format "scan: %s into chain %d before %s, %.1f um longer" [$inst getName] $chain [$after getName] [ord::dbu_to_microns $cost]]
 }
