@@ -228,8 +228,14 @@ through the flat netlists, by about 5% of the internal data path and the
 internal clock insertion together: on the base, the configuration broadcast
 to the east partition (``u_pair3``) reads +6.3 ps through the view and
 -19.2 ps in flat timing at SS (``scripts/flat_timing.tcl``), 21.8 ps of the
-25.4 ps between them from the derates. Time paths across a block's edge
-flat, or add that allowance to its arcs.
+25.4 ps between them from the derates (run T11). Measured pin by pin on the
+routed top of run T12, the flat slack lies below the view's by up to
+54.6 ps for setup (``tb_symbol_start``) and 36.6 ps for hold
+(``str_valid[0]``) at SS, the worst of the four copies. Time paths across a
+block's edge flat, or add that gap to its arcs. The top's own repairs do
+the latter: they read a late and an early copy of each view with the gap
+measured on the routed top (``flow/scripts/gap_views.py``), and flat
+timing of the base passes since run T12.
 
 The SPEF comes from the level's sign-off run when that run holds the same
 netlist, and from the flow's final stage otherwise. ASAP7 has one set of

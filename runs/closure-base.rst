@@ -619,3 +619,68 @@ Worst paths of C1, func mode::
 
     SS setup  +11.8 ps  g_stream[1].u_layer0/product_i_i[1] -> g_stream[1].u_layer0/product_re[22]
     FF hold    +5.8 ps  g_stream[1].u_weights/weight1[18] -> g_stream[1].u_weights/g_effective[6].value[14]
+
+T12: the top repaired against closure views
+-------------------------------------------
+
+T12 is T11 with its two ECO rounds run again (commit 1fd8979), on the same
+routed database and P13's views; every stage before them is T11's. Each
+round now measures, on its own extraction, the worst late and early slack
+at every partition pin twice, once through the partition's timing view and
+once flat through the partition's netlist and extraction
+(``flow/scripts/boundary_slacks.tcl``), at SS and FF. The gap of each pin,
+the largest over the four copies and never below zero, goes into a late
+and an early copy of the view (``flow/scripts/gap_views.py``): the setup
+and hold checks take the late and the early gap, a clock-to-output arc the
+late gap in the late copy and minus the early gap in the early copy,
+divided by the top's 5% derate, which the top applies to the view's arcs
+too. The repair reads the late copy for max and the early one for min
+paths (``read_liberty -max`` and ``-min``), so that an output's single
+table no longer has to serve both. The hand-off views stay as written.
+
+On T11's own extraction the flat slacks equal flat timing's
+(``u_pair3/pcfg_entry[7]`` -19.22 ps, ``pcfg_data[8]`` -1.72 ps at SS), and
+the closure views read no pin side more optimistic than flat (1,978 pin
+sides at SS; ``pcfg_entry[7]`` reads -26.3 ps, since ``u_pair2``'s copy
+has the larger gap). The largest gaps at SS are 54.6 ps late
+(``tb_symbol_start``) and 36.6 ps early (``str_valid[0]``).
+
+The first round started from -10.1 ps of setup and -4.2 ps of hold on the
+closure views and changed 775 cells (183 threshold swaps, 29 hold buffers,
+15 leaf moves, 4 useful-skew buffers); its route left one violation, which
+the retry cleared. The second started from +8.5 ps and -4.2 ps and changed
+99 cells. Setup is now repaired to 3 ps in the ECO stage.
+
+``signoff run signoff/ulc_top.toml --record`` on T12: **SIGNOFF PASS**, 29
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T11
+     - T12
+   * - setup at SS (sign-off)
+     - +6.3 ps
+     - +11.0 ps
+   * - hold (sign-off, FF)
+     - +6.4 ps
+     - +5.4 ps
+   * - port skew at FF (sign-off)
+     - 35.5 ps
+     - 34.6 ps
+   * - flat timing, func setup at SS
+     - -19.2 ps
+     - +8.3 ps
+   * - flat timing, func hold at SS / FF
+     - +2.3 / +2.0 ps
+     - +5.8 / +2.0 ps
+   * - IR drop, top
+     - 1.45%
+     - 1.45%
+
+Worst paths of T12 in flat timing, func mode::
+
+    SS setup  +8.3 ps  u_cfg_decoder/pcfg_entry[3] -> u_pair3/pcfg_entry_reg[3]
+    SS hold   +5.8 ps  u_pair2/u_sum1.sum_q[8] -> u_adder_tree/pair_high[3][8]
+    FF hold   +2.0 ps  u_pair1/g_stream[1].u_weights/u_rotator/product_i_re[13] -> raw_bank0[27] (inside the partition)

@@ -274,3 +274,69 @@ Worst paths, func mode::
     SS setup  +5.8 ps  u_loop/u_filter/stage3_step[8] -> u_loop/u_filter/emit_delay[15]
     SS hold  +10.2 ps  u_pair2 -> u_adder_tree/pair_high[2][16]
     FF hold   +8.8 ps  u_pair2 -> u_adder_tree/pair_high[3][2]
+
+RC-P3: revision C in the partition, on P13, scan enables from the nearest flop
+-------------------------------------------------------------------------------
+
+Built at commit 1fd8979 (``make gds-rev-c-pair`` and the views) from P13's
+final database. Each new flop now takes the scan enable of the nearest
+scan flop rather than that of the flop after it in its chain (see RB-T4),
+and a route retry no longer clears clock wires; the patch is RC-P2's. The
+patch step added 32 cells and routed 105 nets, clean in the first route;
+the repair read setup +11.1 ps and hold +5.8 ps and brought hold to its
+10 ps margin (124 cells changed, 273 nets routed again, clean in the first
+route), as in RC-P2.
+
+Sign-off (``signoff run signoff/ulc_pair_rev_c.toml --record``):
+**SIGNOFF PASS**, 29 checks. Setup +11.0 ps at SS, hold +9.6 ps at FF,
+loop latency 21 cycles, 100 cells added or moved against 250, port skew
+27.0 ps, IR drop 0.38%, utilisation 47.34%.
+
+Worst paths, func mode::
+
+    SS setup  +11.0 ps  g_stream[1].u_front.layer_y_q[9] -> g_stream[1].u_layer1/product_q_i[22]
+    SS hold   +18.1 ps  g_stream[1].u_weights/u_rotator/operand_weight_i[4] -> g_stream[1].u_weights/raw_bank1[23]
+    FF hold    +9.6 ps  u_weight_table.hold0[26] -> u_weight_table.u_low/u_ram
+
+RB-T4: revision B at the top, on T12, repaired against closure views
+--------------------------------------------------------------------
+
+Built at commit 1fd8979 (``make gds-rev-b-top``) from T12's final
+database. Two changes against RB-T3. Each new flop takes the scan enable
+of the nearest scan flop: in RB-T3 the filter's new flops took the enable
+net of ``u_pilot_store/chips[5]``, the next flop of their chain, in the
+west column; that net, routed again to them, ran along the trunk ``net4269``
+(3.4 fF of new coupling) and made the 81 port registers below it 5.6 ps
+later at FF, which alone took the own clock report from 28.0 to 30.0 ps
+(an edited copy of RB-T3's SPEF without that coupling read 27.8 ps). And
+the repair reads the base partition's closure views, measured on the
+patched top (largest gaps 54.6 ps late and 36.6 ps early at SS).
+
+The patch step added 86 cells and routed 596 nets, clean in the first
+route. The repair read -26.3 ps of setup and +2.5 ps of hold on the
+closure views, resized 13 cells (11 by threshold) and added 52 hold
+buffers (105 cells, 198 nets routed again). Its first route stopped on the
+scan enable of ``u_timebase/g_copy[2].u_copy/tb_pilot_window`` (DRT-1231)
+as in every build of revision B, and the retry cleared 235 nets whose pins
+span a micron around that flop, then routed clean.
+
+Sign-off (``signoff run signoff/ulc_top_rev_b.toml --record``):
+**SIGNOFF PASS**, 30 checks. Setup +4.1 ps at SS, hold +13.9 ps at SS and
++9.9 ps at FF, port skew 34.1 ps at FF (RB-T3 38.1), IR 1.45%, power
+224 mW, loop latency 21 cycles, 182 cells added or moved against 250.
+
+The own scripts: scan shift, both four-state seeds, the clock report
+(±18.9, 17.0 and 28.0 ps at SS, TT and FF) and the target check pass. Flat
+timing passes hold (+7.7 ps at SS, +2.0 ps at FF; RB-T3 -2.9 ps) and
+fails func setup at SS by 1.6 ps on ``u_cfg_decoder/pcfg_data[10]`` to
+``u_pair3``, a path that the repair had left at +5.2 ps on the closure
+views. The retry had cleared that broadcast net too, since its pins span
+the die, and its new wires were slower. The retry now clears only nets
+with a pin within the micron in its first round, and hold buffers keep
+the setup margin (RB-T5).
+
+Worst paths, func mode::
+
+    SS setup  +4.1 ps  u_loop/u_filter/stage3_step[8] -> u_loop/u_filter/emit_delay[15]
+    SS hold  +13.9 ps  u_pair1 -> err_valid
+    FF hold   +9.9 ps  u_layer0/entry[0][29] -> u_layer0/out_i[13]

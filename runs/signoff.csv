@@ -23,60 +23,60 @@ ulc_pair_rev_c,die_area_um2,20056.7
 ulc_pair_rev_c,eco_cells_added_or_moved,100
 ulc_pair_rev_c,excepted_endpoints,0
 ulc_pair_rev_c,exceptions,2
-ulc_pair_rev_c,hold_slack_ns,0.009769
+ulc_pair_rev_c,hold_slack_ns,0.00964
 ulc_pair_rev_c,period_ns,0.889
-ulc_pair_rev_c,power_mw,50.6225
-ulc_pair_rev_c,setup_slack_ns,0.011037
+ulc_pair_rev_c,power_mw,50.6223
+ulc_pair_rev_c,setup_slack_ns,0.011038
 ulc_pair_rev_c,synth_cells,52895
 ulc_pair_rev_c,timed_endpoints,17138
-ulc_pair_rev_c,wire_length_um,220753
+ulc_pair_rev_c,wire_length_um,220749
 ulc_top,bench_cycles,5207
 ulc_top,bench_layer_samples_per_cycle,1
 ulc_top,bench_loop_latency_cycles,20
-ulc_top,cell_area_um2,2870.98
+ulc_top,cell_area_um2,2873.34
 ulc_top,core_area_um2,100162
 ulc_top,die_area_um2,100850
 ulc_top,excepted_endpoints,8
 ulc_top,exceptions,4
-ulc_top,hold_slack_ns,0.006407
+ulc_top,hold_slack_ns,0.005424
 ulc_top,max_delays_ns,0.889
 ulc_top,period_ns,0.889
-ulc_top,power_mw,223.931
-ulc_top,setup_slack_ns,0.006285
+ulc_top,power_mw,223.939
+ulc_top,setup_slack_ns,0.010975
 ulc_top,synth_cells,14034
 ulc_top,timed_endpoints,11508
-ulc_top,wire_length_um,189414
+ulc_top,wire_length_um,189546
 ulc_top_rev_b,bench_cycles,5207
 ulc_top_rev_b,bench_layer_samples_per_cycle,1
 ulc_top_rev_b,bench_loop_latency_cycles,21
-ulc_top_rev_b,cell_area_um2,2885.88
+ulc_top_rev_b,cell_area_um2,2890.21
 ulc_top_rev_b,core_area_um2,100162
 ulc_top_rev_b,die_area_um2,100850
-ulc_top_rev_b,eco_cells_added_or_moved,155
+ulc_top_rev_b,eco_cells_added_or_moved,182
 ulc_top_rev_b,excepted_endpoints,8
 ulc_top_rev_b,exceptions,4
-ulc_top_rev_b,hold_slack_ns,0.003093
+ulc_top_rev_b,hold_slack_ns,0.009896
 ulc_top_rev_b,max_delays_ns,0.889
 ulc_top_rev_b,period_ns,0.889
-ulc_top_rev_b,power_mw,223.96
-ulc_top_rev_b,setup_slack_ns,0.004902
+ulc_top_rev_b,power_mw,223.966
+ulc_top_rev_b,setup_slack_ns,0.004076
 ulc_top_rev_b,synth_cells,14093
 ulc_top_rev_b,timed_endpoints,11564
-ulc_top_rev_b,wire_length_um,191008
+ulc_top_rev_b,wire_length_um,191041
 ulc_top_rev_c,bench_cycles,5207
 ulc_top_rev_c,bench_layer_samples_per_cycle,1
 ulc_top_rev_c,bench_loop_latency_cycles,21
-ulc_top_rev_c,cell_area_um2,2887.12
+ulc_top_rev_c,cell_area_um2,2890.37
 ulc_top_rev_c,core_area_um2,100162
 ulc_top_rev_c,die_area_um2,100850
-ulc_top_rev_c,eco_cells_added_or_moved,17
+ulc_top_rev_c,eco_cells_added_or_moved,3
 ulc_top_rev_c,excepted_endpoints,8
 ulc_top_rev_c,exceptions,4
-ulc_top_rev_c,hold_slack_ns,0.008837
+ulc_top_rev_c,hold_slack_ns,0.010252
 ulc_top_rev_c,max_delays_ns,0.889
 ulc_top_rev_c,period_ns,0.889
-ulc_top_rev_c,power_mw,223.765
-ulc_top_rev_c,setup_slack_ns,0.005805
+ulc_top_rev_c,power_mw,223.766
+ulc_top_rev_c,setup_slack_ns,0.008161
 ulc_top_rev_c,synth_cells,14093
 ulc_top_rev_c,timed_endpoints,11564
-ulc_top_rev_c,wire_length_um,191060
+ulc_top_rev_c,wire_length_um,191044

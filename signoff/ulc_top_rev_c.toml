@@ -17,14 +17,16 @@ report = "build/signoff/ulc_pair_rev_c/report.json"
 
 # FROZEN
 # Revision C changes no RTL at the top, so its patch there is empty and the
-# database starts as revision B's. Logic and placement are kept as well:
-# only the partition's views change under the top.
-# The start is revision B's DEF, since the final stage then writes the same
-# database byte for byte and the command refuses the layout itself as start.
+# database starts as revision B's. The repair on the revision C partition's
+# views adds hold buffers and swaps thresholds in place, and the one cell
+# that it upsized moved by a site in legalisation (RC-T3).
+# The start is revision B's DEF, since the command refuses the layout itself
+# as start.
 [frozen]
 start = "build/rev_b/ulc_top/final.def"
 keep = ["clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-reason = "the top of revision C is revision B's top with the revision C partition"
+except = ["place2397"]
+reason = "the top of revision C is revision B's top with the revision C partition; its repair upsized the repeater place2397, which legalisation moved by one site (0.054 um)"
 
 # GOALS
 # The loop latency bound of 24 cycles comes with the limits file.

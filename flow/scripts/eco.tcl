@@ -121,7 +121,7 @@ proc route_and_judge {attempt} {
 
 # Clears the wires around what the last route left, and moves cells out
 # from under supply via stacks. Returns the number of nets cleared.
-proc prepare_retry {kind pins} {
+proc prepare_retry {kind pins wide} {
   global build
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 1.0]
@@ -236,22 +236,42 @@ proc prepare_retry {kind pins} {
     }
   }
   # Clock wires near the pin stay, since a revision may not touch the tree.
+  # The second route clears only the nets with a pin in a window. On RB-T4
+  # the box of all pins took 235 nets, the configuration broadcast among
+  # them, whose new wires cost a path into u_pair3 6.8 ps after the repair
+  # had read it. The third route clears every net whose pins span a window.
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
       continue
     }
-    set box [pin_box $net]
-    if {![llength $box]} {
-      continue
+    if {$wide} {
+      set boxes [list [pin_box $net]]
+    } else {
+      set boxes [lmap iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]
+      }]
     }
-    lassign $box x0 y0 x1 y1
-    foreach window $windows {
-      lassign $window wx0 wy0 wx1 wy1
-      if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    set hit 0
+    foreach box $boxes {
+      if {![llength $box]} {
+        continue
+      }
+      lassign $box x0 y0 x1 y1
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
         break
       }
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
   return $cleared
@@ -274,7 +294,7 @@ if {$::env(ECO_STEP) eq "retry"} {
   set state [open $state_file]
   lassign [read $state] kind attempt pins
   close $state
-  set cleared [prepare_retry $kind $pins]
+  set cleared [prepare_retry $kind $pins [expr {$attempt >= 2}]]
   puts "route attempt $attempt: [expr {$kind eq "failed" ? "pins without an access point" : "violations"}], $cleared nets around them cleared"
   route_and_judge [expr {$attempt + 1}]
   exit

@@ -131,7 +131,11 @@ puts "FIGURE eco_repair_slew_buffers $slew_buffers"
 if {$worst_setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+# Hold buffers keep the setup margin too. On RB-T4 they took a
+# configuration input path into u_pair3 from +5.2 ps of setup to the edge,
+# and its rerouted wires then left flat timing at -1.6 ps.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # A threshold swap keeps the cell's footprint and pins, so its wires stay.
 # Every other change reroutes the nets of the cell.
