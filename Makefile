@@ -320,38 +320,13 @@ scripts-bad-inputs:
 	fi
 	grep '^ir_drop_pct VDD .* fail$$' $(SCRIPT_LOGS)/check_targets_bad.log
 
-# SIGN-OFF
-# Every level from a clean checkout to GDS, the command's full run of each,
-# then the project's own scripts. Each step runs even when an earlier one
-# failed, and the last line counts them. The bump file is generated from the
-# top's grid and must match the committed one.
-.PHONY: bumps-check signoff
+# BUMPS
+# The bump file is generated from the top's grid and must match the
+# committed one.
+.PHONY: bumps-check
 bumps-check: $(TOP)/4_power.odb
 	DATABASE=$< OUTPUT=$(TOP)/bumps.toml $(OPENROAD) scripts/gen_bump_sources.tcl
 	cmp $(TOP)/bumps.toml signoff/ulc_top_bumps.toml
-
-SIGNOFF_STEPS := \
-  "$(MAKE) --no-print-directory gds-pair views-pair" \
-  "signoff run signoff/ulc_pair.toml -j $(NUM_CORES)" \
-  "$(MAKE) --no-print-directory gds-top bumps-check" \
-  "signoff run signoff/ulc_top.toml -j $(NUM_CORES)" \
-  "$(MAKE) --no-print-directory scan-shift" \
-  "$(MAKE) --no-print-directory four-state" \
-  "$(MAKE) --no-print-directory four-state-netlist" \
-  "$(MAKE) --no-print-directory flat-timing" \
-  "$(MAKE) --no-print-directory clock-report" \
-  "$(MAKE) --no-print-directory check-targets" \
-  "$(MAKE) --no-print-directory scripts-bad-inputs sim-bad-inputs" \
-  "$(MAKE) --no-print-directory gds-rev-b-top" \
-  "signoff run signoff/ulc_top_rev_b.toml -j $(NUM_CORES)" \
-  "$(MAKE) --no-print-directory gds-rev-c-pair eco-pair-c" \
-  "signoff run signoff/ulc_pair_rev_c.toml -j $(NUM_CORES)" \
-  "$(MAKE) --no-print-directory gds-rev-c-top" \
-  "signoff run signoff/ulc_top_rev_c.toml -j $(NUM_CORES)" \
-  "$(MAKE) --no-print-directory eco-cells eco-cells-bad-inputs" \
-  "$(MAKE) --no-print-directory scripts-rev-b" \
-  "$(MAKE) --no-print-directory scripts-rev-c" \
-  "$(MAKE) --no-print-directory handoff"
 
 # The own scripts on each revision: revision B's top on the base partition,
 # and revision C's partition and top. Each step runs even when an earlier one
@@ -377,15 +352,6 @@ scripts-rev-b:
 	$(call revision_scripts,rev_b,$(REV_B_VARS))
 scripts-rev-c:
 	$(call revision_scripts,rev_c,$(REV_C_VARS))
-
-signoff:
-	passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
 
 # OWN SIMULATIONS
 # A scan shift through every chain of each level's final netlist, and a short
@@ -830,3 +796,64 @@ handoff-base: $(call handoff_files,base,ulc_pair) $(call handoff_files,base,ulc_
 handoff-rev-b: $(call handoff_files,rev_b,ulc_pair) $(call handoff_files,rev_b,ulc_top)
 handoff-rev-c: $(call handoff_files,rev_c,ulc_pair) $(call handoff_files,rev_c,ulc_top)
 handoff: handoff-base handoff-rev-b handoff-rev-c
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the command's full run of each,
+# the project's own scripts, both revisions and the hand-off. Steps run side
+# by side, SIGNOFF_JOBS at a time, as soon as what they read is built; each
+# writes its log and status to SIGNOFF_LOGS. A step runs even when another
+# failed, a step whose inputs could not be built counts as failed, and the
+# last line counts them.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_THREADS ?= 3
+SIGNOFF_LOGS ?= build/signoff_steps
+SIGNOFF_RUN = signoff run signoff/$(1).toml --record -j $(SIGNOFF_THREADS)
+step = $(foreach name,$(1),$(SIGNOFF_LOGS)/$(name).status)
+
+# $(1) step, $(2) what it reads, $(3) command
+define signoff_step
+SIGNOFF_STEP_NAMES += $(1)
+$(SIGNOFF_LOGS)/$(1).status: $(2) FORCE
+	@mkdir -p $$(@D)
+	@echo "=== $(1) started $$$$(date +%H:%M:%S)"
+	@if $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo pass > $$@; else echo fail > $$@; fi
+	@echo "=== $(1) $$$$(cat $$@) $$$$(date +%H:%M:%S)"
+endef
+
+SUB_MAKE = $(MAKE) --no-print-directory
+$(eval $(call signoff_step,build-pair,$(PAIR)/final.gds $(PAIR_VIEWS) $(PAIR)/final.v $(PAIR)/scan_chains.txt,true))
+$(eval $(call signoff_step,signoff-pair,$(call step,build-pair),$(call SIGNOFF_RUN,ulc_pair)))
+$(eval $(call signoff_step,build-top,$(TOP)/final.gds $(TOP)/final.v $(TOP)/scan_chains.txt,true))
+$(eval $(call signoff_step,bumps-check,$(TOP)/4_power.odb,$(SUB_MAKE) bumps-check))
+$(eval $(call signoff_step,signoff-top,$(call step,build-top signoff-pair),$(call SIGNOFF_RUN,ulc_top)))
+$(eval $(call signoff_step,scan-shift,$(call step,build-pair build-top),$(SUB_MAKE) scan-shift))
+$(eval $(call signoff_step,four-state,,$(SUB_MAKE) four-state))
+$(eval $(call signoff_step,four-state-netlist,$(call step,build-pair build-top),$(SUB_MAKE) four-state-netlist))
+$(eval $(call signoff_step,flat-timing,$(call step,signoff-pair signoff-top),$(SUB_MAKE) flat-timing))
+$(eval $(call signoff_step,clock-report,$(call step,signoff-pair signoff-top),$(SUB_MAKE) clock-report))
+$(eval $(call signoff_step,check-targets,$(call step,signoff-pair signoff-top),$(SUB_MAKE) check-targets))
+$(eval $(call signoff_step,bad-inputs,$(call step,signoff-pair signoff-top),$(SUB_MAKE) scripts-bad-inputs sim-bad-inputs))
+$(eval $(call signoff_step,build-rev-b,$(REV_B)/ulc_top/final.gds,true))
+$(eval $(call signoff_step,signoff-rev-b,$(call step,build-rev-b signoff-pair),$(call SIGNOFF_RUN,ulc_top_rev_b)))
+$(eval $(call signoff_step,build-rev-c-pair,$(REV_C)/ulc_pair/final.gds $(REV_C_PAIR_VIEWS),$(SUB_MAKE) eco-pair-c))
+$(eval $(call signoff_step,signoff-rev-c-pair,$(call step,build-rev-c-pair),$(call SIGNOFF_RUN,ulc_pair_rev_c)))
+$(eval $(call signoff_step,build-rev-c-top,$(REV_C)/ulc_top/final.gds,true))
+$(eval $(call signoff_step,signoff-rev-c-top,$(call step,build-rev-c-top signoff-rev-c-pair),$(call SIGNOFF_RUN,ulc_top_rev_c)))
+$(eval $(call signoff_step,eco-cells,$(call step,build-rev-b build-rev-c-pair build-rev-c-top),$(SUB_MAKE) eco-cells eco-cells-bad-inputs))
+$(eval $(call signoff_step,scripts-rev-b,$(call step,signoff-pair signoff-rev-b),$(SUB_MAKE) scripts-rev-b))
+$(eval $(call signoff_step,scripts-rev-c,$(call step,signoff-rev-c-pair signoff-rev-c-top),$(SUB_MAKE) scripts-rev-c))
+$(eval $(call signoff_step,handoff,$(call step,signoff-pair signoff-top signoff-rev-b signoff-rev-c-pair signoff-rev-c-top),$(SUB_MAKE) handoff))
+
+.PHONY: signoff signoff-steps
+signoff-steps: $(call step,$(SIGNOFF_STEP_NAMES))
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	-$(SUB_MAKE) -k -j $(SIGNOFF_JOBS) signoff-steps
+	@passed=0; failed=0; \
+	for name in $(SIGNOFF_STEP_NAMES); do \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo "not run"); \
+	  echo "$$name: $$status"; \
+	  if test "$$status" = pass; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -375,6 +375,50 @@ core.
      - 142,474 with fill
      - 7,581.5
      - as P13
+   * - T12
+     - top on P13's views: T11's routed database, both ECO rounds again against closure views (``runs/closure-base.rst``)
+     - GDS, full sign-off run (PASS)
+     - +11.0 (SS, sign-off; flat timing +8.3)
+     - 0
+     - +5.4 (sign-off; flat timing +2.0)
+     - 0
+     - 1 after the first ECO route, 0 after its retry
+     - 874 changed by the two ECO rounds
+     - as T11
+     - as T11
+   * - RC-P3
+     - revision C in the partition, on P13, scan enables from the nearest flop
+     - GDS, full sign-off run (PASS)
+     - +11.0 (SS, sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 100 added or moved
+     - as RC-P2
+     - 47.34%
+   * - RB-T4
+     - revision B at the top, on T12, repair against closure views
+     - GDS, full sign-off run (PASS; flat setup -1.6, a miss)
+     - +4.1 (SS, sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 after the retry (DRT-1231 on the first route)
+     - 182 added or moved
+     - as T12
+     - as T12
+   * - RC-T3
+     - revision C at the top, on RB-T4 with RC-P3's views (superseded before its own scripts ran)
+     - GDS, full sign-off run (PASS)
+     - +8.2 (SS, sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 3 added or moved against RB-T4
+     - as T12
+     - as T12
 
 P13 and T11 are the current partition and top, T10 the top before it, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst`` (RB-T3, RC-P2 and RC-T2 are the current revisions);
 P11 and T8 closed the first round on the frozen outline; P9 and T7 were the

@@ -222,7 +222,7 @@ global placement (420 s) sets the length.
 
 | command | builds |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the project's own scripts, then both revisions (their ECOs, `signoff run` on each revision's configuration, the cell count, the own scripts on each revision) and the hand-off |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on each, the project's own scripts, both revisions (their ECOs, `signoff run --record` on each revision's configuration, the cell count, the own scripts on each revision) and the hand-off; the steps run three at a time as soon as what they read is built, each with its log and status in `build/signoff_steps` |
 | `make eco-top-b`, `eco-pair-c`, `eco-top-c` | a revision's ECO database and its timing check |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, for the base and each revision, under `build/handoff/RELEASE/LEVEL` |
 | `make gds-pair views-pair` | the partition to GDS, and its LEF and Liberty for the top (one corner a session) |
@@ -244,14 +244,21 @@ hand-off files. The ECO stage extracts the routed database and, in the main
 sign-off mode, moves the top's clock leaves that lie more than 20 ps from
 the register mean at SS or at FF by measured delay buffers (the number that
 brings the worse corner nearest the mean), meets setup misses by useful
-skew on the capturing leaf and by sizing and threshold swaps, and adds hold
-buffers, with every other cell locked. It then routes the changed nets
+skew on the capturing leaf and by sizing and threshold swaps (to 3 ps),
+and adds hold buffers, with every other cell locked. At the top it times
+the partitions through closure views: a late and an early copy of each
+timing view whose arcs carry, pin by pin, the gap between flat timing and
+the view measured on the routed top (`flow/scripts/boundary_slacks.tcl`,
+`flow/scripts/gap_views.py`), since the views carry no derate of the
+partition's own paths. A revision's repair reads them too. It then routes the changed nets
 again, with the clock trunks' double-spacing rule taken off. Each detailed
 route runs in an OpenROAD session of its own, at most three: a route that
 leaves a violation is retried after the nets around it are cleared and,
 where the violation lies against a supply via stack, after the cells whose
 pin lies under the stack are moved out from under it; a pin that loses its
-access point gets the same clearing. When no route ends clean, the routed
+access point gets the same clearing. The second route clears only signal
+nets with a pin within a micron, the third every signal net whose pins
+span that window; clock wires are never cleared. When no route ends clean, the routed
 input goes on. Both levels run the stage twice, the second time on the
 first one's routed result, so that leaf moves and useful skew are judged
 again on their wires.
