@@ -263,14 +263,11 @@ so its top reads the revision C partition. The clock and power figures above
 are those of the base.
 
 State of the revision databases (``runs/revisions.rst``): revision B's top
-(run RB-T3, on T11) and revision C's partition and top (runs RC-P2 and
-RC-T2) are signed off, each in its own recorded run, and ``make
-handoff-rev-b handoff-rev-c`` builds their files. Revision B's top port
-registers lie within 17.8, 21.0 and 30.0 ps of their mean at SS, TT and FF
-(T11: 28.0 at FF), since its new flops load existing clock leaves; the
-command's port skew reads 38.1 ps at FF. Revision C's partition's port
-registers lie within 23.7, 17.1 and 13.3 ps of their mean. Flat timing of
-revision B's top with the base partition misses hold at SS by 2.9 ps on
-``u_pair2``'s sum outputs into the adder tree (the views carry no derate,
-see above); revision C's passes. No release is made yet, and the README
-says which figures each file comes from.
+(run RB-T5, on T12) and revision C's partition and top (runs RC-P3 and
+RC-T4) are signed off, each in its own recorded run, and ``make
+handoff-rev-b handoff-rev-c`` builds their files. The top's port registers
+lie within 19.5, 17.1 and 28.6 ps of their mean at SS, TT and FF on
+revision B (T12: 27.9 at FF), and the command's port skew reads 34.5 ps at
+FF. Revision C's partition's port registers lie within 23.7, 17.1 and
+13.3 ps of their mean. Flat timing passes on both revisions. No release is
+made yet, and the README says which figures each file comes from.

@@ -340,3 +340,52 @@ Worst paths, func mode::
     SS setup  +4.1 ps  u_loop/u_filter/stage3_step[8] -> u_loop/u_filter/emit_delay[15]
     SS hold  +13.9 ps  u_pair1 -> err_valid
     FF hold   +9.9 ps  u_layer0/entry[0][29] -> u_layer0/out_i[13]
+
+RB-T5: revision B at the top, on T12, with the narrower route retry
+-------------------------------------------------------------------
+
+RB-T4's patched database, with the repair and the final stage run again at
+commit d0f2c3a (``make gds-rev-b-top``). Against RB-T4, hold buffers keep
+the setup margin, which changed nothing here (the same 13 resized cells and
+52 hold buffers), and a route retry first clears only the signal nets with
+a pin within a micron of the flop whose pin lost its access point. The
+first route stopped on the same scan enable pin (DRT-1231); the retry
+cleared 68 nets against RB-T4's 235 and routed clean.
+
+Sign-off (``signoff run signoff/ulc_top_rev_b.toml --record``):
+**SIGNOFF PASS**, 30 checks. Setup +3.5 ps at SS, hold +13.8 ps at SS and
++9.9 ps at FF, port skew 34.5 ps at FF, IR 1.45%, power 224 mW, loop
+latency 21 cycles, 182 cells added or moved against 250.
+
+Worst paths, func mode::
+
+    SS setup  +3.5 ps  u_loop/u_filter/stage3_step[8] -> u_loop/u_filter/emit_delay[15]
+    SS hold  +13.8 ps  u_pair1 -> err_valid
+    FF hold   +9.9 ps  u_layer0/entry[0][29] -> u_layer0/out_i[13]
+
+RC-T4: revision C at the top, on RB-T5 with RC-P3's views
+---------------------------------------------------------
+
+Built at commit d0f2c3a (``make gds-rev-c-top``) from RB-T5's final
+database. The top's patch is empty; the repair read setup +3.5 ps and hold
++9.9 ps on the closure views of RC-P3, upsized the repeater ``place2397``
+(legalisation moved it by one site), swapped one threshold and added one
+hold buffer, all routed clean in the first route. RC-T3, the same step on
+RB-T4, had moved the same cell; the configuration's ``[frozen]`` table now
+lists it, since it keeps the placement of every other cell of revision B.
+
+Sign-off (``signoff run signoff/ulc_top_rev_c.toml --record``):
+**SIGNOFF PASS**, 30 checks. Setup +7.6 ps at SS, hold +11.6 ps at SS and
++10.1 ps at FF, port skew 34.6 ps, IR 1.45%, power 224 mW, loop latency 21
+cycles, 2 cells added or moved against RB-T5.
+
+Worst paths, func mode::
+
+    SS setup  +7.6 ps  u_loop/u_filter/stage3_step[8] -> u_loop/u_filter/emit_delay[10]
+    SS hold  +11.6 ps  layer1_ready -> u_layer1/out_i[0]
+    FF hold  +10.1 ps  u_layer1/entry[1][2] -> u_adder_tree/pair_low[3][11]
+
+The own cell count (``make eco-cells``) reads 163 cells added or moved on
+RB-T5 against T12 (the command counts 182, the 19 renamed flops as
+added), 100 on RC-P3 against P13 and 2 on RC-T4 against RB-T5, with no
+clock-tree change at any level.

@@ -419,8 +419,30 @@ core.
      - 3 added or moved against RB-T4
      - as T12
      - as T12
+   * - RB-T5
+     - revision B at the top, RB-T4 with the narrower route retry
+     - GDS, full sign-off run (PASS)
+     - +3.5 (SS, sign-off; flat timing +3.5)
+     - 0
+     - +9.9 (sign-off; flat timing +2.0)
+     - 0
+     - 0 after the retry (DRT-1231 on the first route)
+     - 182 added or moved (own count 163)
+     - as T12
+     - as T12
+   * - RC-T4
+     - revision C at the top, on RB-T5 with RC-P3's views
+     - GDS, full sign-off run (PASS)
+     - +7.6 (SS, sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 2 added or moved against RB-T5
+     - as T12
+     - as T12
 
-P13 and T11 are the current partition and top, T10 the top before it, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst`` (RB-T3, RC-P2 and RC-T2 are the current revisions);
+P13 and T12 are the current partition and top, T11 the top before it (same database up to the ECO stage), T10 before that, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst`` (RB-T5, RC-P3 and RC-T4 are the current revisions);
 P11 and T8 closed the first round on the frozen outline; P9 and T7 were the
 last on the trial outline.
 The SLVT share of P9 is 31.1% of cells. The top's slack rests on the

@@ -55,28 +55,28 @@ ulc_top_rev_b,die_area_um2,100850
 ulc_top_rev_b,eco_cells_added_or_moved,182
 ulc_top_rev_b,excepted_endpoints,8
 ulc_top_rev_b,exceptions,4
-ulc_top_rev_b,hold_slack_ns,0.009896
+ulc_top_rev_b,hold_slack_ns,0.009908
 ulc_top_rev_b,max_delays_ns,0.889
 ulc_top_rev_b,period_ns,0.889
-ulc_top_rev_b,power_mw,223.966
-ulc_top_rev_b,setup_slack_ns,0.004076
+ulc_top_rev_b,power_mw,223.962
+ulc_top_rev_b,setup_slack_ns,0.003516
 ulc_top_rev_b,synth_cells,14093
 ulc_top_rev_b,timed_endpoints,11564
-ulc_top_rev_b,wire_length_um,191041
+ulc_top_rev_b,wire_length_um,191049
 ulc_top_rev_c,bench_cycles,5207
 ulc_top_rev_c,bench_layer_samples_per_cycle,1
 ulc_top_rev_c,bench_loop_latency_cycles,21
-ulc_top_rev_c,cell_area_um2,2890.37
+ulc_top_rev_c,cell_area_um2,2890.3
 ulc_top_rev_c,core_area_um2,100162
 ulc_top_rev_c,die_area_um2,100850
-ulc_top_rev_c,eco_cells_added_or_moved,3
+ulc_top_rev_c,eco_cells_added_or_moved,2
 ulc_top_rev_c,excepted_endpoints,8
 ulc_top_rev_c,exceptions,4
-ulc_top_rev_c,hold_slack_ns,0.010252
+ulc_top_rev_c,hold_slack_ns,0.010099
 ulc_top_rev_c,max_delays_ns,0.889
 ulc_top_rev_c,period_ns,0.889
-ulc_top_rev_c,power_mw,223.766
-ulc_top_rev_c,setup_slack_ns,0.008161
+ulc_top_rev_c,power_mw,223.762
+ulc_top_rev_c,setup_slack_ns,0.007603
 ulc_top_rev_c,synth_cells,14093
 ulc_top_rev_c,timed_endpoints,11564
-ulc_top_rev_c,wire_length_um,191044
+ulc_top_rev_c,wire_length_um,191049

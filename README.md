@@ -15,43 +15,42 @@ The routed partition, run P13: stream pins at the bottom, delay-line SRAMs in
 the south corners, weight SRAMs at mid-height on the sides.
 
 **Status: the base and both revisions are signed off at every level, each
-level in its own recorded run; no single commit has been rebuilt from
-clean, so release 1.0 is not made.** Every level is built on the outline
-frozen at RTL freeze, on 7 pinned threads, through every stage to GDS.
+level in its own recorded run, and the project's own scripts pass on each;
+no single commit has been rebuilt from clean, so release 1.0 is not made.**
+Every level is built on the outline frozen at RTL freeze, on 7 pinned
+threads, through every stage to GDS.
 
 - Base: the partition (run P13, commit a21be97) ends **SIGNOFF PASS**, 28
-  checks, setup +11.1 ps at SS, hold +5.5 ps; the top (run T11, on P13's
-  views, commit 119a8eb) ends **SIGNOFF PASS**, 29 checks, setup +6.3 ps
-  at SS, hold +6.4 ps at FF, port skew 35.5 ps at FF against 44.45.
-- Revision B (top on T11, run RB-T3, commit dd7ec11): **SIGNOFF PASS**, 30
-  checks, setup +4.9 ps, hold +3.1 ps, 155 ECO cells against 250, loop
+  checks, setup +11.1 ps at SS, hold +5.5 ps; the top (run T12, T11's
+  routed database with its ECO rounds run again against the partition's
+  closure views, commit 1fd8979) ends **SIGNOFF PASS**, 29 checks, setup
+  +11.0 ps at SS, hold +5.4 ps at FF, port skew 34.6 ps at FF against
+  44.45. Flat timing of both levels together passes (func setup +8.3 ps at
+  SS; T11 missed it by 19.2 ps).
+- Revision B (top on T12, run RB-T5, commit d0f2c3a): **SIGNOFF PASS**, 30
+  checks, setup +3.5 ps, hold +9.9 ps, 182 ECO cells against 250, loop
   latency 21 cycles.
-- Revision C: the partition (run RC-P2 on P13, built at f83c961, signed off
-  at f9fa7d2) ends **SIGNOFF PASS**, 29 checks, setup +11.0 ps, hold
-  +9.8 ps, 100 ECO cells; the top (run RC-T2 on RB-T3 with RC-P2's views,
-  commit dd7ec11) ends **SIGNOFF PASS**, 30 checks, setup +5.8 ps, hold
-  +8.8 ps.
+- Revision C: the partition (run RC-P3 on P13, commit 1fd8979) ends
+  **SIGNOFF PASS**, 29 checks, setup +11.0 ps, hold +9.6 ps, 100 ECO
+  cells; the top (run RC-T4 on RB-T5 with RC-P3's views, commit d0f2c3a)
+  ends **SIGNOFF PASS**, 30 checks, setup +7.6 ps, hold +10.1 ps, 2 cells
+  added or moved against RB-T5.
 
-Still open, each in `signoff/pending` with its figure and cause: flat
-timing of the two levels together misses func setup at SS by 19.2 ps on the
-base (the configuration broadcast to the east partition) and hold at SS by
-2.9 ps on revision B (a partition's sum output into the adder tree), which
-the sign-off runs pass through the partition's timing view, since that
-view carries no derate on the partition's own paths; the own clock report
-reads the revision tops' port registers 30.0 ps from their mean at FF
-against 30. Each level's figures come from an incremental `make` build of
-the named commit; a clean `make signoff` of one commit has not been run,
-and under the current `flow/scripts/eco.tcl` (its route step now serves
-the revisions too) make would run P13's and T11's ECO stages again. The
+Still open: a clean `make signoff` of one commit has not been run, so the
+figures come from incremental builds of the named commits. Under the
+current flow scripts make would run P13's ECO stages again (the ECO
+scripts' route retry changed after P13 and T12), and T12's too. The
 partition alone was rebuilt from an empty build folder at commit 2c81650
 (run C1, 76 minutes to its views): SIGNOFF PASS, setup +11.8 ps, hold
 +5.8 ps, every main figure within 2% of P13's; its files match P13's byte
 for byte up to placement and differ a little from the clock tree stage on
 (one instance mirrored otherwise in that stage's detailed placement).
+`signoff/pending` holds only the six mutant survivors, each with its
+reason.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
-The routed top, run T11: the four partitions in a row, the configuration
+The routed top, run T12: the four partitions in a row, the configuration
 decoder and pilot SRAMs in the west column, the adder tree, loop filter and
 output FIFOs in the north strip.
 
@@ -72,31 +71,32 @@ frozen outline; P11 routes at 47.06%.
 ## Targets
 
 Figures are from the runs named in `runs/runs.rst` and `runs/revisions.rst`,
-on the frozen outline: the base partition P13 (commit a21be97) and top T11
-(commit 119a8eb); revision B's top RB-T3 (commit dd7ec11) on T11 (the base
-partition); revision C's partition RC-P2 on P13 (signed off at f9fa7d2) and
-its top RC-T2 (commit dd7ec11) on RB-T3. Slack is the command's, on its own
-extraction, with 5% derates; SRAM timing rests on typical-only views, so it
-is an estimate.
+on the frozen outline: the base partition P13 (commit a21be97) and top T12
+(commit 1fd8979); revision B's top RB-T5 (commit d0f2c3a) on T12 and the
+base partition; revision C's partition RC-P3 (commit 1fd8979) on P13 and
+its top RC-T4 (commit d0f2c3a) on RB-T5. Slack is the command's, on its own
+extraction, with 5% derates; flat timing is the own script's, on the same
+extractions. SRAM timing rests on typical-only views, so it is an
+estimate.
 
-| target | limit | base (P13, T11) | revision B (top RB-T3) | revision C (RC-P2, RC-T2) |
+| target | limit | base (P13, T12) | revision B (top RB-T5) | revision C (RC-P3, RC-T4) |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | pair PASS, top PASS | PASS | pair PASS, top PASS |
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +6.3 ps (flat timing -19.2 ps, a miss) | +4.9 ps (flat timing +1.5 ps) | pair +11.0 ps; top +5.8 ps |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +6.4 ps | +3.1 ps (flat timing -2.9 ps at SS, a miss) | pair +9.8 ps; top +8.8 ps |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +11.0 ps (flat timing +8.3 ps) | +3.5 ps (flat timing +3.5 ps) | pair +11.0 ps; top +7.6 ps (flat timing below) |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +5.4 ps (flat timing +2.0 ps at FF) | +9.9 ps (flat timing +2.0 ps at FF) | pair +9.6 ps; top +10.1 ps |
 | scan shift mode | 10 ns | setup met at both levels | met | met |
-| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±17.1 / 19.0 / 28.0 ps at SS / TT / FF (own report, pass); sign-off port skew at the top 19.2 / 19.3 / 35.5 ps (limit 44.45) | own report ±17.8 / 21.0 / 30.0 ps (fails at FF by under 0.1 ps); sign-off port skew 38.1 ps at FF (passes) | see the own scripts' table; sign-off port skew pair 26.9 ps, top 38.1 ps |
-| clock slew | 320 ps any pin SS | met at both levels (the command's 60 ps at TT too: top 53.1 ps) | met | met |
+| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±15.6 / 16.8 / 27.9 ps at SS / TT / FF (own report); sign-off port skew at the top 34.6 ps at FF (limit 44.45) | own report ±19.5 / 17.1 / 28.6 ps; sign-off port skew 34.5 ps at FF | see the own scripts' table; sign-off port skew pair 27.0 ps, top 34.6 ps |
+| clock slew | 320 ps any pin SS | met at both levels | met | met |
 | data slew | 320 ps | met at both levels | met | met |
 | partition utilisation | 48% | 47.29% | base partition | 47.34% |
 | channels between partitions | at most 8 um | 5.976 to 6.024 um | unchanged outline | unchanged outline |
-| SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | top 18.3%, design 32.5% | see the own scripts' table |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.09% VDD and 1.45% VSS; sum 1.46% and 1.84% | top 1.45%; sum 1.47% VDD and 1.84% VSS | pair 0.38%, top 1.45% |
+| SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | top 18.4%, design 32.5% | see the own scripts' table |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.45%; sum 1.46% VDD and 1.84% VSS | top 1.45%; sum 1.46% VDD and 1.84% VSS | pair 0.38%, top 1.45% |
 | DRC | no class beyond a stock block's | passes at both levels | passes | passes at both levels |
 | LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | passes | passes at both levels |
 | routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | held | held |
 | loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench, RTL and final netlist) | 21 at both levels |
-| ECO cells added or moved | at most 250 a level | - | 155 (pass) | pair 100, top 17 against RB-T3 (pass) |
+| ECO cells added or moved | at most 250 a level | - | 182 (own count 163) | pair 100, top 2 against RB-T5 |
 | throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | 1 (sign-off bench) | 1 (sign-off bench) |
 | coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | passes (sign-off, RTL) | passes (sign-off, RTL) |
 
@@ -121,23 +121,23 @@ run, `revision_b` or `revision_c`), and ECOs on the routed base database
 `flow/scripts/eco_repair.tcl`, `scripts/eco_cells.tcl`, the Makefile's ECO
 section), each with its sign-off configuration (`signoff/*_rev_*.toml`,
 with a `[frozen]` table against the base) and hand-off rules (`make
-handoff`). Revision B's top (RB-T3), revision C's partition (RC-P2) and
-revision C's top (RC-T2) are built and signed off (`runs/revisions.rst`),
+handoff`). Revision B's top (RB-T5), revision C's partition (RC-P3) and
+revision C's top (RC-T4) are built and signed off (`runs/revisions.rst`),
 and `make handoff-base handoff-rev-b handoff-rev-c` built the twelve
-hand-off files of each level of each release from those runs and T11 and
+hand-off files of each level of each release from those runs and T12 and
 P13 (nothing built is committed).
 
 The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
 |---|---|---|
-| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P13 and T11, on RB-T3, and on RC-P2 and RC-T2 |
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P13 and T12, on RB-T5, and on RC-P3 and RC-T4 |
 | `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
-| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds, see below), reset of the specified 8 cycles | passes on T11 and P13, on RB-T3 and on RC-T2 with RC-P2 (both seeds, layer data known in 612 valid cycles a layer); fails on a reset of 4 cycles |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P13 (±23.7 ps SS, ±17.2 TT, ±13.3 FF), on T11 (±17.1, ±19.0, ±28.0) and on RC-P2 (±23.7, ±17.1, ±13.3); fails at the top of RB-T3 and RC-T2 (±17.8, ±21.0, ±30.0: over 30 at FF by under 0.05 ps) |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | fails on P13 in T11: func setup at SS -19.2 ps on the configuration broadcast to `u_pair3` (hold +2.3 ps SS, +2.0 FF); fails on RB-T3 with P13: hold at SS -2.9 ps in func and shift on `u_pair2`'s sums into the adder tree (setup +1.5 ps, FF hold +1.9 ps); passes on RC-T2 with RC-P2 (setup +2.1 ps, hold +1.4 ps SS, +1.9 ps FF) |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P13 and T11 (IR sum 1.46% VDD, 1.84% VSS), on RB-T3 with P13 (1.47%, 1.84%) and on RC-P2 with RC-T2 (utilisation 47.34%; 1.47%, 1.84%) |
-| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes on RB-T3 (136 of 250; the command counts 155, the 19 renamed flops as added), RC-P2 (100) and RC-T2 (17 against RB-T3); no clock-tree change |
+| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds, see below), reset of the specified 8 cycles | passes on T12 and P13, on RB-T5 and on RC-T4 with RC-P3 (both seeds, layer data known in 612 valid cycles a layer); fails on a reset of 4 cycles |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P13 (±23.7 ps SS, ±17.2 TT, ±13.3 FF), on T12 (±15.6, ±16.8, ±27.9), on RB-T5 (±19.5, ±17.1, ±28.6), on RC-P3 (±23.7, ±17.1, ±13.3) and RC-T4 (±19.5, ±17.1, ±28.7) |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | passes on P13 in T12 (func setup +8.3 ps and hold +5.8 ps at SS, hold +2.0 ps at FF; shift hold +5.8 and +3.3 ps), on RB-T5 with P13 (+3.5, +7.7, +2.0; shift +10.3, +6.3) and on RC-T4 with RC-P3 (+5.7, +10.7, +1.8; shift +10.7, +9.6); T11 had missed func setup at SS by 19.2 ps and RB-T3 hold at SS by 2.9 ps |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P13 and T12 (IR sum 1.46% VDD, 1.84% VSS), on RB-T5 with P13 (1.46%, 1.84%) and on RC-P3 with RC-T4 (utilisation 47.34%; 1.46%, 1.84%) |
+| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes on RB-T5 (163 of 250; the command counts 182, the 19 renamed flops as added), RC-P3 (100) and RC-T4 (2 against RB-T5); no clock-tree change |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
@@ -157,26 +157,29 @@ Known weaknesses and misses:
   unknown for an unknown bit, and that pessimism alone made layer1 data
   unknown in cycle 323 on T11 (traced gate by gate; the whole clear cone
   evaluated to a known value for every value of its unknown inputs). With
-  the seeding the run passes on T11 and P13, on RB-T3 and on RC-T2 with
-  RC-P2; a reset of 4 cycles still fails (a layer valid unknown on
+  the seeding the run passes on T12 and P13, on RB-T5 and on RC-T4 with
+  RC-P3; a reset of 4 cycles still fails (a layer valid unknown on
   release), but 5 to 7 cycles cannot be told from 8 by unknown values
   alone, and an unknown that starts in a seeded sum is not seen.
-- Flat timing reads paths that cross a partition's edge worse than the
-  top's sign-off does through the partition's timing view. Read path by
-  path on T11 at SS, the view's setup arc on `pcfg_entry[7]` is 25.4 ps
-  lighter than the flat path inside `u_pair3` (data 212.7 ps through six
-  hold buffers, clock insertion 223.1 ps): 21.8 ps are the 5% derates on
-  those internal paths, which OpenSTA's `write_timing_model` leaves out of
-  every arc by design, and 3.6 ps slews and loads. So the base misses func
-  setup at SS by 19.2 ps on the configuration broadcast (sign-off +6.3 ps),
-  and revision B misses hold at SS by 2.9 ps from `u_pair2`'s sum outputs
-  into the adder tree (sign-off +3.1 ps). Both sign-off runs pass; the flat
-  figures are the ones listed as misses. The remedy, not built: give the
-  views an allowance for the internal derates, per pin, from the derated
-  and nominal slacks of the view's own session (16 to 22 ps a pin on P13
-  at SS, measured), so that the top's repair sees these paths as flat
-  timing does. It changes the views, so every top stage after synthesis
-  runs again.
+- The partitions' timing views carry no derate of the partition's own
+  paths (OpenSTA's `write_timing_model` ignores `set_timing_derate` by
+  design), and their setup and hold checks are scalars, blind to the slew
+  at the pin. Read path by path on T11 at SS, the view's setup arc on
+  `pcfg_entry[7]` was 25.4 ps lighter than the flat path inside `u_pair3`,
+  21.8 ps of it the 5% derates, and flat timing missed func setup there by
+  19.2 ps while the sign-off read +6.3 ps. The top's ECO rounds and the
+  revisions' repairs now read closure views, which carry each pin's gap
+  between flat timing and the view, measured on the routed top (up to
+  54.6 ps late and 36.6 ps early at SS), and flat timing passes on T12,
+  RB-T5 and RC-T4. A pin takes the largest gap of its four copies, so the
+  repair does more than flat timing needs at the others (`u_pair3`'s
+  `pcfg_entry[7]` read -26.3 ps on the closure views against -19.2 ps
+  flat, before T12's repair). The hand-off views are unchanged and carry
+  the same blind spot (`doc/integration.rst`).
+- Flat timing reads the partition's own hold at FF below the partition's
+  sign-off: +2.0 ps on `u_pair1`'s weight registers in T12 against +5.5 ps
+  for P13 alone, since each copy's clock comes through the top's tree. It
+  passes, with little to spare.
 - The scan shift's bad inputs are derived from the real chain list at run
   time (one flop moved from chain 1 to chain 0, one parity flipped), so they
   fail whatever the chain lengths.
@@ -194,15 +197,20 @@ Known weaknesses and misses:
   between cones that read the same registers would still pass the patch
   step; the command's equivalence check is what proves each revision.
 - A revision may not touch the clock tree, yet its new flops load existing
-  leaves and its rerouted nets lie beside clock wires: revision B's top
-  port registers moved by up to 5.6 ps at FF against T11, and the own
-  clock report reads them 30.0 ps from their mean at FF against 30
-  (sign-off's port skew, 38.1 ps against 44.45, passes). Clearing and
-  routing every signal wire again (RB-T1) had moved them 23 ps; only the
-  touched nets are routed now.
-- Revision B's first repair route in each build stopped on one scan
-  enable pin without an access point (DRT-1231) and passed on the retry,
-  which clears 242 nets around the pin.
+  leaves and its rerouted nets lie beside clock wires. In RB-T3 the new
+  filter flops took the scan enable of the next flop of their chain, in
+  the west column; that net, routed again, ran along a clock trunk and
+  made 81 port registers 5.6 ps later at FF, and the own clock report read
+  30.0 ps against 30. A new flop now takes the nearest scan flop's enable,
+  and RB-T5 reads 28.6 ps at FF (T12 27.9 ps).
+- Revision B's first repair route in each build stops on one scan enable
+  pin without an access point (DRT-1231, at
+  `u_timebase/g_copy[2].u_copy/tb_pilot_window`) and passes on the retry.
+  The retry cleared 235 nets in RB-T4, every net whose pins' box spans the
+  flop, the configuration broadcast among them, and flat setup on that
+  broadcast then missed by 1.6 ps; it now first clears only the nets with
+  a pin near the flop (68 in RB-T5). Why the pin loses its access point
+  is not known.
 
 ## Test command
 
