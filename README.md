@@ -38,8 +38,10 @@ threads, through every stage to GDS.
 
 Still open: a clean `make signoff` of one commit has not been run, so the
 figures come from incremental builds of the named commits. Under the
-current flow scripts make would run P13's ECO stages again (the ECO
-scripts' route retry changed after P13 and T12), and T12's too. The
+current flow scripts make would run the ECO stages of P13, T12 and RC-P3
+again, since the ECO scripts changed after them (the route retry, and the
+setup margin that hold repair keeps). `make signoff` now runs its steps
+three at a time; a whole run has not been timed. The
 partition alone was rebuilt from an empty build folder at commit 2c81650
 (run C1, 76 minutes to its views): SIGNOFF PASS, setup +11.8 ps, hold
 +5.8 ps, every main figure within 2% of P13's; its files match P13's byte
@@ -222,7 +224,7 @@ partition's flow through global placement with the floorplan check (and that
 check failing on two bad settings files), `signoff run --early` on the placed
 partition and on the synthesised top. The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
-clean worktree of commit 80eab52 it passed 6 of 6 steps in about 8.5 minutes
+clean worktree of commit 7dc6869 it passed 6 of 6 steps in about 7.5 minutes
 on the 15 cores with nothing else running; the partition's flow through
 global placement (420 s) sets the length.
 
