@@ -803,9 +803,11 @@ handoff: handoff-base handoff-rev-b handoff-rev-c
 # by side, SIGNOFF_JOBS at a time, as soon as what they read is built; each
 # writes its log and status to SIGNOFF_LOGS. A step runs even when another
 # failed, a step whose inputs could not be built counts as failed, and the
-# last line counts them.
+# last line counts them. Three steps of 7, 7 and 4 threads can overlap
+# while the flow's stages run, most of which use one thread for most of
+# their time.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_THREADS ?= 3
+SIGNOFF_THREADS ?= 4
 SIGNOFF_LOGS ?= build/signoff_steps
 SIGNOFF_RUN = signoff run signoff/$(1).toml --record -j $(SIGNOFF_THREADS)
 step = $(foreach name,$(1),$(SIGNOFF_LOGS)/$(name).status)
