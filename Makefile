@@ -801,11 +801,17 @@ handoff: handoff-base handoff-rev-b handoff-rev-c
 # Every level from a clean checkout to GDS, the command's full run of each,
 # the project's own scripts, both revisions and the hand-off. Steps run side
 # by side, SIGNOFF_JOBS at a time, as soon as what they read is built; each
-# writes its log and status to SIGNOFF_LOGS. A step runs even when another
-# failed, a step whose inputs could not be built counts as failed, and the
-# last line counts them. Three steps of 7, 7 and 4 threads can overlap
-# while the flow's stages run, most of which use one thread for most of
-# their time.
+# writes its log to SIGNOFF_LOGS, and NAME.status when it passed or
+# NAME.failed when it did not. A step runs even when another failed, a step
+# whose inputs could not be built counts as failed, and the last line counts
+# them. Three steps of 7, 7 and 4 threads can overlap while the flow's
+# stages run, most of which use one thread for most of their time.
+#
+# The longest chain (partition, top, top ECO, revision B, revision C's top,
+# its sign-off run, its scripts) is longer than a working session, so a
+# stopped run can go on: make signoff again keeps every stage database and
+# every passed step whose inputs have not changed since, and runs the rest.
+# make signoff-clean forgets the steps, not the builds.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_THREADS ?= 4
 SIGNOFF_LOGS ?= build/signoff_steps
@@ -815,19 +821,22 @@ step = $(foreach name,$(1),$(SIGNOFF_LOGS)/$(name).status)
 # $(1) step, $(2) what it reads, $(3) command
 define signoff_step
 SIGNOFF_STEP_NAMES += $(1)
-$(SIGNOFF_LOGS)/$(1).status: $(2) FORCE
+$(SIGNOFF_LOGS)/$(1).status: $(2) Makefile
 	@mkdir -p $$(@D)
+	@rm -f $$@ $(SIGNOFF_LOGS)/$(1).failed
 	@echo "=== $(1) started $$$$(date +%H:%M:%S)"
-	@if $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo pass > $$@; else echo fail > $$@; fi
-	@echo "=== $(1) $$$$(cat $$@) $$$$(date +%H:%M:%S)"
+	@if $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo pass > $$@; else echo fail > $(SIGNOFF_LOGS)/$(1).failed; fi
+	@echo "=== $(1) $$$$(cat $$@ $(SIGNOFF_LOGS)/$(1).failed 2>/dev/null) $$$$(date +%H:%M:%S)"
 endef
 
 SUB_MAKE = $(MAKE) --no-print-directory
+PAIR_SIGNOFF_INPUTS = signoff/ulc_pair.toml signoff/ulc_pair.limits.toml
+TOP_SIGNOFF_INPUTS = signoff/ulc_top.toml signoff/ulc_top.limits.toml signoff/ulc_top_bumps.toml signoff/ulc_top_settings.toml
 $(eval $(call signoff_step,build-pair,$(PAIR)/final.gds $(PAIR_VIEWS) $(PAIR)/final.v $(PAIR)/scan_chains.txt,true))
-$(eval $(call signoff_step,signoff-pair,$(call step,build-pair),$(call SIGNOFF_RUN,ulc_pair)))
+$(eval $(call signoff_step,signoff-pair,$(call step,build-pair) $(PAIR_SIGNOFF_INPUTS),$(call SIGNOFF_RUN,ulc_pair)))
 $(eval $(call signoff_step,build-top,$(TOP)/final.gds $(TOP)/final.v $(TOP)/scan_chains.txt,true))
 $(eval $(call signoff_step,bumps-check,$(TOP)/4_power.odb,$(SUB_MAKE) bumps-check))
-$(eval $(call signoff_step,signoff-top,$(call step,build-top signoff-pair),$(call SIGNOFF_RUN,ulc_top)))
+$(eval $(call signoff_step,signoff-top,$(call step,build-top signoff-pair) $(TOP_SIGNOFF_INPUTS),$(call SIGNOFF_RUN,ulc_top)))
 $(eval $(call signoff_step,scan-shift,$(call step,build-pair build-top),$(SUB_MAKE) scan-shift))
 $(eval $(call signoff_step,four-state,,$(SUB_MAKE) four-state))
 $(eval $(call signoff_step,four-state-netlist,$(call step,build-pair build-top),$(SUB_MAKE) four-state-netlist))
@@ -836,24 +845,29 @@ $(eval $(call signoff_step,clock-report,$(call step,signoff-pair signoff-top),$(
 $(eval $(call signoff_step,check-targets,$(call step,signoff-pair signoff-top),$(SUB_MAKE) check-targets))
 $(eval $(call signoff_step,bad-inputs,$(call step,signoff-pair signoff-top),$(SUB_MAKE) scripts-bad-inputs sim-bad-inputs))
 $(eval $(call signoff_step,build-rev-b,$(REV_B)/ulc_top/final.gds,true))
-$(eval $(call signoff_step,signoff-rev-b,$(call step,build-rev-b signoff-pair),$(call SIGNOFF_RUN,ulc_top_rev_b)))
+$(eval $(call signoff_step,signoff-rev-b,$(call step,build-rev-b signoff-pair) signoff/ulc_top_rev_b.toml $(TOP_SIGNOFF_INPUTS),$(call SIGNOFF_RUN,ulc_top_rev_b)))
 $(eval $(call signoff_step,build-rev-c-pair,$(REV_C)/ulc_pair/final.gds $(REV_C_PAIR_VIEWS),$(SUB_MAKE) eco-pair-c))
-$(eval $(call signoff_step,signoff-rev-c-pair,$(call step,build-rev-c-pair),$(call SIGNOFF_RUN,ulc_pair_rev_c)))
+$(eval $(call signoff_step,signoff-rev-c-pair,$(call step,build-rev-c-pair) signoff/ulc_pair_rev_c.toml $(PAIR_SIGNOFF_INPUTS),$(call SIGNOFF_RUN,ulc_pair_rev_c)))
 $(eval $(call signoff_step,build-rev-c-top,$(REV_C)/ulc_top/final.gds,true))
-$(eval $(call signoff_step,signoff-rev-c-top,$(call step,build-rev-c-top signoff-rev-c-pair),$(call SIGNOFF_RUN,ulc_top_rev_c)))
+$(eval $(call signoff_step,signoff-rev-c-top,$(call step,build-rev-c-top signoff-rev-c-pair) signoff/ulc_top_rev_c.toml $(TOP_SIGNOFF_INPUTS),$(call SIGNOFF_RUN,ulc_top_rev_c)))
 $(eval $(call signoff_step,eco-cells,$(call step,build-rev-b build-rev-c-pair build-rev-c-top),$(SUB_MAKE) eco-cells eco-cells-bad-inputs))
 $(eval $(call signoff_step,scripts-rev-b,$(call step,signoff-pair signoff-rev-b),$(SUB_MAKE) scripts-rev-b))
 $(eval $(call signoff_step,scripts-rev-c,$(call step,signoff-rev-c-pair signoff-rev-c-top),$(SUB_MAKE) scripts-rev-c))
-$(eval $(call signoff_step,handoff,$(call step,signoff-pair signoff-top signoff-rev-b signoff-rev-c-pair signoff-rev-c-top),$(SUB_MAKE) handoff))
+$(eval $(call signoff_step,handoff-base,$(call step,signoff-pair signoff-top),$(SUB_MAKE) handoff-base))
+$(eval $(call signoff_step,handoff-rev-b,$(call step,signoff-pair signoff-rev-b),$(SUB_MAKE) handoff-rev-b))
+$(eval $(call signoff_step,handoff-rev-c,$(call step,signoff-rev-c-pair signoff-rev-c-top),$(SUB_MAKE) handoff-rev-c))
 
-.PHONY: signoff signoff-steps
+.PHONY: signoff signoff-steps signoff-clean
 signoff-steps: $(call step,$(SIGNOFF_STEP_NAMES))
-signoff:
+signoff-clean:
 	rm -rf $(SIGNOFF_LOGS)
+signoff:
 	-$(SUB_MAKE) -k -j $(SIGNOFF_JOBS) signoff-steps
 	@passed=0; failed=0; \
 	for name in $(SIGNOFF_STEP_NAMES); do \
-	  status=$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo "not run"); \
+	  if test -f $(SIGNOFF_LOGS)/$$name.status; then status=pass; \
+	  elif test -f $(SIGNOFF_LOGS)/$$name.failed; then status=fail; \
+	  else status="not run"; fi; \
 	  echo "$$name: $$status"; \
 	  if test "$$status" = pass; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
