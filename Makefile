@@ -153,6 +153,8 @@ $(eval $(call eco_rule,ulc_pair,$(PAIR)/eco_round2,$(PAIR)/10_eco.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),final,flow/scripts/final.tcl,$(PAIR)/eco_round2/10_eco.odb))
 $(eval $(call gds_rule,ulc_pair,$(PAIR),$(SRAM_LEFS),))
 $(PAIR)/final.spef $(PAIR)/final.v: $(PAIR)/final.odb ;
+# Global placement stitches the chains and writes their list.
+$(PAIR)/scan_chains.txt: $(PAIR)/5_global_place.odb ;
 
 # Views of the routed partition for the top, one corner a session
 PAIR_VIEWS := $(PAIR)/ulc_pair.lef $(PAIR)/ulc_pair_slow.lib $(PAIR)/ulc_pair_typical.lib $(PAIR)/ulc_pair_fast.lib
@@ -180,6 +182,8 @@ $(eval $(call eco_rule,ulc_top,$(TOP),$(TOP)/9_names.odb,$(PAIR_VIEWS),$(PAIR)))
 # 21.4 ps short once routed.
 $(eval $(call eco_rule,ulc_top,$(TOP)/eco_round2,$(TOP)/10_eco.odb,$(PAIR_VIEWS),$(PAIR)))
 $(eval $(call stage_rule,ulc_top,$(TOP),final,flow/scripts/final.tcl,$(TOP)/eco_round2/10_eco.odb,$(PAIR_VIEWS)))
+$(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.odb ;
+$(TOP)/scan_chains.txt: $(TOP)/5_global_place.odb ;
 $(eval $(call gds_rule,ulc_top,$(TOP),$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PAIR)/ulc_pair.lef,$(PAIR)/final.gds))
 
 # TARGETS
