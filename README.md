@@ -212,7 +212,14 @@ Known weaknesses and misses:
   flop, the configuration broadcast among them, and flat setup on that
   broadcast then missed by 1.6 ps; it now first clears only the nets with
   a pin near the flop (68 in RB-T5). Why the pin loses its access point
-  is not known.
+  is not known. In RB-T5 the cells within 2 um of the flop are the same
+  before and after the edit (but for the fillers, which the route goes
+  without and which come back after it), its scan enable (net531) keeps
+  its loads and its wiring, and the error comes in a routing pass (at 60%
+  of the first), not at pin access. OpenROAD's router has a reported
+  fault of the same kind (the issue "DRT: [ERROR DRT-1231] Pin _22197_/B does not have
+  access point", where pin access had found a point that detailed
+  routing then did not see); that it is the same fault is not shown.
 
 ## Test command
 
@@ -232,7 +239,7 @@ global placement (420 s) sets the length.
 
 | command | builds |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on each, the project's own scripts, both revisions (their ECOs, `signoff run --record` on each revision's configuration, the cell count, the own scripts on each revision) and the hand-off; the steps run three at a time as soon as what they read is built, each with its log and status in `build/signoff_steps` |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on each, the project's own scripts, both revisions (their ECOs, `signoff run --record` on each revision's configuration, the cell count, the own scripts on each revision) and the hand-off; the steps run three at a time as soon as what they read is built, each with its log in `build/signoff_steps` and `NAME.status` when it passed or `NAME.failed` when it did not; its longest chain takes hours, so a stopped run goes on with `make signoff` again, which keeps every stage database and every passed step whose inputs have not changed (`make signoff-clean` forgets the steps, not the builds) |
 | `make eco-top-b`, `eco-pair-c`, `eco-top-c` | a revision's ECO database and its timing check |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, for the base and each revision, under `build/handoff/RELEASE/LEVEL` |
 | `make gds-pair views-pair` | the partition to GDS, and its LEF and Liberty for the top (one corner a session) |
