@@ -8,9 +8,14 @@ registers are in the interface notes, formats and timing in the
 specification.
 
 The block is 465.156 by 216.81 um, and each partition 106.272 by 188.73 um.
-The figures below come from the current base layouts, run P13 for the
-partition and run T11 for the top, each signed off in its own recorded run
-of the sign-off command. The README lists what is still open.
+The figures below come from run P13 for the partition, which the release
+build R1 rebuilt byte for byte, and from run T11 for the top, each signed
+off in its own recorded run of the sign-off command. The release build's
+top (R1, release 1.0) has another clock tree from the same inputs: its
+port registers lie within 22.2, 17.0 and 26.2 ps of their mean at SS, TT
+and FF and the command's port skew reads 34.9 ps at FF, so clock figures
+of the top below may differ from release 1.0's by a few picoseconds. The
+README lists what is still open.
 
 Clock, reset and test
 ---------------------
@@ -262,12 +267,14 @@ cycle-level behaviour. Revision C changes the partition's netlist and views,
 so its top reads the revision C partition. The clock and power figures above
 are those of the base.
 
-State of the revision databases (``runs/revisions.rst``): revision B's top
-(run RB-T5, on T12) and revision C's partition and top (runs RC-P3 and
-RC-T4) are signed off, each in its own recorded run, and ``make
-handoff-rev-b handoff-rev-c`` builds their files. The top's port registers
-lie within 19.5, 17.1 and 28.6 ps of their mean at SS, TT and FF on
-revision B (T12: 27.9 at FF), and the command's port skew reads 34.5 ps at
-FF. Revision C's partition's port registers lie within 23.7, 17.1 and
-13.3 ps of their mean. Flat timing passes on both revisions. No release is
-made yet, and the README says which figures each file comes from.
+State of the revision databases in release 1.0 (build R1,
+``runs/release-1.0.rst``): revision B's top and revision C's partition and
+top end SIGNOFF PASS, each in its own recorded run, and ``make signoff``
+builds their hand-off files. The top's port registers lie within 21.0,
+17.4 and 26.9 ps of their mean at SS, TT and FF on revision B, and the
+command's port skew reads 34.4 ps at FF on both revisions. Revision C's
+partition's port registers lie within 23.7, 17.1 and 13.3 ps of their
+mean. Flat timing passes on revision C; on revision B it misses func
+setup at SS by 2.3 ps on the configuration broadcast into ``u_pair3``
+(``pcfg_data[27]``), which the view reads at +9.0 ps: time that path flat
+when integrating revision B, and see the README for what stays open.

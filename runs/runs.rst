@@ -441,8 +441,63 @@ core.
      - 2 added or moved against RB-T5
      - as T12
      - as T12
+   * - R1 pair
+     - partition, release build (commit 079bc29)
+     - GDS, full sign-off run (PASS)
+     - +11.1 (SS, sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 59,462
+     - 7,581
+     - 47.29%
+   * - R1 top
+     - top, release build
+     - GDS, full sign-off run (PASS)
+     - +15.9 (SS, sign-off; flat timing +3.9)
+     - 0
+     - +5.6 (sign-off; flat timing +2.1)
+     - 0
+     - 0
+     - 22,452
+     - 2,873
+     - 83.76%
+   * - R1 rev B
+     - revision B at the top, on R1 top
+     - GDS, full sign-off run (PASS); flat timing fails
+     - +9.0 (SS, sign-off; flat timing -2.3)
+     - 0
+     - +9.9 (sign-off; flat timing +2.1)
+     - 0
+     - 0
+     - 22,582; 177 added or moved (own count 158)
+     - 2,890
+     - 83.77%
+   * - R1 rev C pair
+     - revision C in the partition, on R1 pair
+     - GDS, full sign-off run (PASS)
+     - +11.0 (SS, sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 59,559; 100 added or moved
+     - 7,592
+     - 47.34%
+   * - R1 rev C top
+     - revision C at the top, on R1 rev B (commit d6fd817 for its sign-off)
+     - GDS, full sign-off run (PASS)
+     - +9.3 (SS, sign-off; flat timing +3.9)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 22,584; 3 added or moved
+     - 2,890
+     - 83.77%
 
-P13 and T12 are the current partition and top, T11 the top before it (same database up to the ECO stage), T10 before that, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst`` (RB-T5, RC-P3 and RC-T4 are the current revisions);
+R1 is the release build of all five configurations (``runs/release-1.0.rst``); its partition and revision C partition equal P13 and RC-P3 byte for byte. P13 and T12 were the partition and top before it, T11 the top before it (same database up to the ECO stage), T10 before that, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst`` (RB-T5, RC-P3 and RC-T4 were the revisions before R1);
 P11 and T8 closed the first round on the frozen outline; P9 and T7 were the
 last on the trial outline.
 The SLVT share of P9 is 31.1% of cells. The top's slack rests on the

@@ -33,50 +33,50 @@ ulc_pair_rev_c,wire_length_um,220749
 ulc_top,bench_cycles,5207
 ulc_top,bench_layer_samples_per_cycle,1
 ulc_top,bench_loop_latency_cycles,20
-ulc_top,cell_area_um2,2873.34
+ulc_top,cell_area_um2,2873.25
 ulc_top,core_area_um2,100162
 ulc_top,die_area_um2,100850
 ulc_top,excepted_endpoints,8
 ulc_top,exceptions,4
-ulc_top,hold_slack_ns,0.005424
+ulc_top,hold_slack_ns,0.005554
 ulc_top,max_delays_ns,0.889
 ulc_top,period_ns,0.889
-ulc_top,power_mw,223.939
-ulc_top,setup_slack_ns,0.010975
+ulc_top,power_mw,223.935
+ulc_top,setup_slack_ns,0.01594
 ulc_top,synth_cells,14034
 ulc_top,timed_endpoints,11508
-ulc_top,wire_length_um,189546
+ulc_top,wire_length_um,189523
 ulc_top_rev_b,bench_cycles,5207
 ulc_top_rev_b,bench_layer_samples_per_cycle,1
 ulc_top_rev_b,bench_loop_latency_cycles,21
-ulc_top_rev_b,cell_area_um2,2890.21
+ulc_top_rev_b,cell_area_um2,2889.79
 ulc_top_rev_b,core_area_um2,100162
 ulc_top_rev_b,die_area_um2,100850
-ulc_top_rev_b,eco_cells_added_or_moved,182
+ulc_top_rev_b,eco_cells_added_or_moved,177
 ulc_top_rev_b,excepted_endpoints,8
 ulc_top_rev_b,exceptions,4
-ulc_top_rev_b,hold_slack_ns,0.009908
+ulc_top_rev_b,hold_slack_ns,0.009853
 ulc_top_rev_b,max_delays_ns,0.889
 ulc_top_rev_b,period_ns,0.889
-ulc_top_rev_b,power_mw,223.962
-ulc_top_rev_b,setup_slack_ns,0.003516
+ulc_top_rev_b,power_mw,223.959
+ulc_top_rev_b,setup_slack_ns,0.008981
 ulc_top_rev_b,synth_cells,14093
 ulc_top_rev_b,timed_endpoints,11564
-ulc_top_rev_b,wire_length_um,191049
+ulc_top_rev_b,wire_length_um,190978
 ulc_top_rev_c,bench_cycles,5207
 ulc_top_rev_c,bench_layer_samples_per_cycle,1
 ulc_top_rev_c,bench_loop_latency_cycles,21
-ulc_top_rev_c,cell_area_um2,2890.3
+ulc_top_rev_c,cell_area_um2,2890.05
 ulc_top_rev_c,core_area_um2,100162
 ulc_top_rev_c,die_area_um2,100850
-ulc_top_rev_c,eco_cells_added_or_moved,2
+ulc_top_rev_c,eco_cells_added_or_moved,3
 ulc_top_rev_c,excepted_endpoints,8
 ulc_top_rev_c,exceptions,4
-ulc_top_rev_c,hold_slack_ns,0.010099
+ulc_top_rev_c,hold_slack_ns,0.010125
 ulc_top_rev_c,max_delays_ns,0.889
 ulc_top_rev_c,period_ns,0.889
-ulc_top_rev_c,power_mw,223.762
-ulc_top_rev_c,setup_slack_ns,0.007603
+ulc_top_rev_c,power_mw,223.759
+ulc_top_rev_c,setup_slack_ns,0.009332
 ulc_top_rev_c,synth_cells,14093
 ulc_top_rev_c,timed_endpoints,11564
-ulc_top_rev_c,wire_length_um,191049
+ulc_top_rev_c,wire_length_um,190974

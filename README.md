@@ -11,48 +11,56 @@ SRAMs.
 
 ![routed partition ulc_pair](doc/images/ulc_pair_routed.png)
 
-The routed partition, run P13: stream pins at the bottom, delay-line SRAMs in
-the south corners, weight SRAMs at mid-height on the sides.
+The routed partition, run P13 (the release build R1 rebuilt it byte for
+byte): stream pins at the bottom, delay-line SRAMs in the south corners,
+weight SRAMs at mid-height on the sides.
 
-**Status: the base and both revisions are signed off at every level, each
-level in its own recorded run, and the project's own scripts pass on each;
-no single commit has been rebuilt from clean, so release 1.0 is not made.**
-Every level is built on the outline frozen at RTL freeze, on 7 pinned
-threads, through every stage to GDS.
+**Status: this commit is release 1.0. Built by `make signoff` from a clean checkout with
+an empty build folder (run R1, `runs/release-1.0.rst`), the base and both
+revisions end SIGNOFF PASS at every level, each in its own recorded run,
+and every own script passes on each but one: flat timing of revision B's
+top misses func setup at SS by 2.3 ps, so revision B is not signed off by
+the project's own bar.** Every level is built on the
+outline frozen at RTL freeze, each stage on 7 pinned threads, each
+sign-off run on 4.
 
-- Base: the partition (run P13, commit a21be97) ends **SIGNOFF PASS**, 28
-  checks, setup +11.1 ps at SS, hold +5.5 ps; the top (run T12, T11's
-  routed database with its ECO rounds run again against the partition's
-  closure views, commit 1fd8979) ends **SIGNOFF PASS**, 29 checks, setup
-  +11.0 ps at SS, hold +5.4 ps at FF, port skew 34.6 ps at FF against
-  44.45. Flat timing of both levels together passes (func setup +8.3 ps at
-  SS; T11 missed it by 19.2 ps).
-- Revision B (top on T12, run RB-T5, commit d0f2c3a): **SIGNOFF PASS**, 30
-  checks, setup +3.5 ps, hold +9.9 ps, 182 ECO cells against 250, loop
-  latency 21 cycles.
-- Revision C: the partition (run RC-P3 on P13, commit 1fd8979) ends
-  **SIGNOFF PASS**, 29 checks, setup +11.0 ps, hold +9.6 ps, 100 ECO
-  cells; the top (run RC-T4 on RB-T5 with RC-P3's views, commit d0f2c3a)
-  ends **SIGNOFF PASS**, 30 checks, setup +7.6 ps, hold +10.1 ps, 2 cells
-  added or moved against RB-T5.
+- Base: the partition (R1, identical to P13) ends **SIGNOFF PASS**, 28
+  checks, setup +11.1 ps at SS, hold +5.5 ps; the top ends **SIGNOFF
+  PASS**, 29 checks, setup +15.9 ps at SS, hold +5.6 ps at FF, port skew
+  34.9 ps at FF against 44.45. Flat timing of both levels passes (func
+  setup +3.9 ps at SS, hold +2.1 ps at FF).
+- Revision B (top): **SIGNOFF PASS**, 30 checks, setup +9.0 ps, hold
+  +9.9 ps, 177 ECO cells against 250 (own count 158), loop latency 21
+  cycles. Flat timing misses func setup at SS by 2.3 ps on the
+  configuration broadcast into `u_pair3` (`pcfg_data[27]`), which the
+  command reads through the partition's view at +9.0 ps; it is listed in
+  `signoff/pending` with its cause.
+- Revision C: the partition (identical to RC-P3) ends **SIGNOFF PASS**,
+  29 checks, setup +11.0 ps, hold +9.6 ps, 100 ECO cells; the top ends
+  **SIGNOFF PASS**, 30 checks, setup +9.3 ps, hold +10.1 ps, 3 cells
+  added or moved against revision B's top.
 
-Still open: a clean `make signoff` of one commit has not been run, so the
-figures come from incremental builds of the named commits. Under the
-current flow scripts make would run the ECO stages of P13, T12 and RC-P3
-again, since the ECO scripts changed after them (the route retry, and the
-setup margin that hold repair keeps). `make signoff` now runs its steps
-three at a time; a whole run has not been timed. The
-partition alone was rebuilt from an empty build folder at commit 2c81650
-(run C1, 76 minutes to its views): SIGNOFF PASS, setup +11.8 ps, hold
-+5.8 ps, every main figure within 2% of P13's; its files match P13's byte
-for byte up to placement and differ a little from the clock tree stage on
-(one instance mirrored otherwise in that stage's detailed placement).
+How R1 ran, plainly: it started at commit 9278796, whose step graph had
+no rule for three files that only a stage's script writes (the two scan
+chain lists and the top's final netlist). make built the partition and
+the top to GDS and could start no step that reads them. Commit 079bc29
+adds the three rules and nothing else, and the same build folder went on
+under it; no stage's inputs differ between the two, so no stage ran
+twice. Revision C's top `[frozen]` exception list named RC-T4's moved
+repeater (`place2397`), while the own cell count of this build showed that
+its repair had moved another (`wire3639`). Its sign-off run, six minutes
+in, was stopped before it judged the layout; commit d6fd817 names the new
+cell with its reason, and the sign-off run, the scripts and the hand-off
+of revision C's top ran under it. The list depends on which cell a
+repair happens to upsize, so a rebuild can need it changed again (see
+the known weaknesses).
+
 `signoff/pending` holds only the six mutant survivors, each with its
 reason.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
-The routed top, run T12: the four partitions in a row, the configuration
+The routed top, run R1: the four partitions in a row, the configuration
 decoder and pilot SRAMs in the west column, the adder tree, loop filter and
 output FIFOs in the north strip.
 
@@ -72,35 +80,34 @@ frozen outline; P11 routes at 47.06%.
 
 ## Targets
 
-Figures are from the runs named in `runs/runs.rst` and `runs/revisions.rst`,
-on the frozen outline: the base partition P13 (commit a21be97) and top T12
-(commit 1fd8979); revision B's top RB-T5 (commit d0f2c3a) on T12 and the
-base partition; revision C's partition RC-P3 (commit 1fd8979) on P13 and
-its top RC-T4 (commit d0f2c3a) on RB-T5. Slack is the command's, on its own
-extraction, with 5% derates; flat timing is the own script's, on the same
-extractions. SRAM timing rests on typical-only views, so it is an
-estimate.
+Figures are from the release build R1 (`runs/release-1.0.rst`), on the
+frozen outline, built at commit 079bc29 (revision C's top signed off at
+d6fd817, whose only change is its `[frozen]` exception list). Slack is the
+command's, on its own extraction, with 5% derates; flat timing is the own
+script's, on the same extractions. SRAM timing rests on typical-only
+views, so it is an estimate. Earlier runs (P13, T12, RB-T5, RC-P3, RC-T4)
+are in `runs/`.
 
-| target | limit | base (P13, T12) | revision B (top RB-T5) | revision C (RC-P3, RC-T4) |
+| target | limit | base (R1) | revision B (R1, top) | revision C (R1) |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | pair PASS, top PASS | PASS | pair PASS, top PASS |
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +11.0 ps (flat timing +8.3 ps) | +3.5 ps (flat timing +3.5 ps) | pair +11.0 ps; top +7.6 ps (flat timing below) |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +5.4 ps (flat timing +2.0 ps at FF) | +9.9 ps (flat timing +2.0 ps at FF) | pair +9.6 ps; top +10.1 ps |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +15.9 ps (flat timing +3.9 ps) | +9.0 ps (flat timing -2.3 ps, a miss: see below) | pair +11.0 ps; top +9.3 ps (flat timing +3.9 ps) |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +5.6 ps (flat timing +2.1 ps at FF) | +9.9 ps (flat timing +2.1 ps at FF) | pair +9.6 ps; top +10.1 ps (flat timing +1.8 ps at FF) |
 | scan shift mode | 10 ns | setup met at both levels | met | met |
-| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±15.6 / 16.8 / 27.9 ps at SS / TT / FF (own report); sign-off port skew at the top 34.6 ps at FF (limit 44.45) | own report ±19.5 / 17.1 / 28.6 ps; sign-off port skew 34.5 ps at FF | see the own scripts' table; sign-off port skew pair 27.0 ps, top 34.6 ps |
-| clock slew | 320 ps any pin SS | met at both levels | met | met |
+| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±22.2 / 17.0 / 26.2 ps at SS / TT / FF (own report); sign-off port skew at the top 34.9 ps at FF (limit 44.45) | own report ±21.0 / 17.4 / 26.9 ps; sign-off port skew 34.4 ps at FF | own report top ±20.8 / 17.6 / 26.9 ps; sign-off port skew pair 27.0 ps, top 34.4 ps |
+| clock slew | 320 ps any pin SS | met at both levels (pair 49.9 ps, top 52.6 ps) | met | met |
 | data slew | 320 ps | met at both levels | met | met |
 | partition utilisation | 48% | 47.29% | base partition | 47.34% |
 | channels between partitions | at most 8 um | 5.976 to 6.024 um | unchanged outline | unchanged outline |
-| SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | top 18.4%, design 32.5% | see the own scripts' table |
+| SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | top 18.4%, design 32.5% | pair 33.8%, top 18.4%, design 32.5% |
 | static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.45%; sum 1.46% VDD and 1.84% VSS | top 1.45%; sum 1.46% VDD and 1.84% VSS | pair 0.38%, top 1.45% |
 | DRC | no class beyond a stock block's | passes at both levels | passes | passes at both levels |
 | LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | passes | passes at both levels |
 | routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | held | held |
 | loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench, RTL and final netlist) | 21 at both levels |
-| ECO cells added or moved | at most 250 a level | - | 182 (own count 163) | pair 100, top 2 against RB-T5 |
+| ECO cells added or moved | at most 250 a level | - | 177 (own count 158) | pair 100, top 3 against revision B's top (own count) |
 | throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | 1 (sign-off bench) | 1 (sign-off bench) |
-| coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | passes (sign-off, RTL) | passes (sign-off, RTL) |
+| coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | 99.6% and 98.8% | pair 99.7% and 99.2%; top 99.9% and 99.5% |
 
 ## Verification
 
@@ -123,23 +130,23 @@ run, `revision_b` or `revision_c`), and ECOs on the routed base database
 `flow/scripts/eco_repair.tcl`, `scripts/eco_cells.tcl`, the Makefile's ECO
 section), each with its sign-off configuration (`signoff/*_rev_*.toml`,
 with a `[frozen]` table against the base) and hand-off rules (`make
-handoff`). Revision B's top (RB-T5), revision C's partition (RC-P3) and
-revision C's top (RC-T4) are built and signed off (`runs/revisions.rst`),
-and `make handoff-base handoff-rev-b handoff-rev-c` built the twelve
-hand-off files of each level of each release from those runs and T12 and
-P13 (nothing built is committed).
+handoff`). In the release build R1 every level of both revisions is built
+and signed off (`runs/release-1.0.rst`; the earlier runs RB-T5, RC-P3 and
+RC-T4 are in `runs/revisions.rst`), and `make signoff` built the twelve
+hand-off files of each level of each release (nothing built is
+committed).
 
 The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
 |---|---|---|
-| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on P13 and T12, on RB-T5, and on RC-P3 and RC-T4 |
-| `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
-| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds, see below), reset of the specified 8 cycles | passes on T12 and P13, on RB-T5 and on RC-T4 with RC-P3 (both seeds, layer data known in 612 valid cycles a layer); fails on a reset of 4 cycles |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on P13 (±23.7 ps SS, ±17.2 TT, ±13.3 FF), on T12 (±15.6, ±16.8, ±27.9), on RB-T5 (±19.5, ±17.1, ±28.6), on RC-P3 (±23.7, ±17.1, ±13.3) and RC-T4 (±19.5, ±17.1, ±28.7) |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | passes on P13 in T12 (func setup +8.3 ps and hold +5.8 ps at SS, hold +2.0 ps at FF; shift hold +5.8 and +3.3 ps), on RB-T5 with P13 (+3.5, +7.7, +2.0; shift +10.3, +6.3) and on RC-T4 with RC-P3 (+5.7, +10.7, +1.8; shift +10.7, +9.6); T11 had missed func setup at SS by 19.2 ps and RB-T3 hold at SS by 2.9 ps |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on P13 and T12 (IR sum 1.46% VDD, 1.84% VSS), on RB-T5 with P13 (1.46%, 1.84%) and on RC-P3 with RC-T4 (utilisation 47.34%; 1.46%, 1.84%) |
-| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes on RB-T5 (163 of 250; the command counts 182, the 19 renamed flops as added), RC-P3 (100) and RC-T4 (2 against RB-T5); no clock-tree change |
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes in R1 on the base, revision B and revision C (every chain of both levels) |
+| `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes in R1, 12 control bits known in each of 1,030 cycles |
+| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds, see below), reset of the specified 8 cycles | passes in R1 on the base, revision B and revision C (both seeds, layer data known in 612 valid cycles a layer); fails on a reset of 4 cycles |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes in R1: partition ±23.7 / 17.2 / 13.3 ps at SS / TT / FF (revision C's ±23.7 / 17.1 / 13.3), base top ±22.2 / 17.0 / 26.2, revision B ±21.0 / 17.4 / 26.9, revision C ±20.8 / 17.6 / 26.9 ps |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | R1: passes on the base (func setup +3.9 ps at SS, hold +6.1 ps at SS and +2.1 ps at FF; shift hold +6.1 and +2.4 ps) and on revision C func setup +3.9 ps at SS, hold +11.3 ps at SS and +1.8 ps at FF; shift hold +11.3 and +9.9 ps; **fails on revision B**: func setup -2.3 ps at SS on `pcfg_data[27]` into `u_pair3` (hold +7.7 and +2.1 ps, shift passes) |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes in R1 on the base (IR sum 1.46% VDD, 1.84% VSS), revision B (1.46%, 1.84%) and revision C (utilisation 47.34%; 1.46%, 1.84%) |
+| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes in R1: revision B 158 of 250 (the command counts 177, renamed flops as added), revision C partition 100, revision C top 3 against revision B's top; no clock-tree change |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
@@ -173,14 +180,15 @@ Known weaknesses and misses:
   revisions' repairs now read closure views, which carry each pin's gap
   between flat timing and the view, measured on the routed top (up to
   54.6 ps late and 36.6 ps early at SS), and flat timing passes on T12,
-  RB-T5 and RC-T4. A pin takes the largest gap of its four copies, so the
+  RB-T5 and RC-T4, and in R1 on the base and revision C, but not on
+  revision B (see below). A pin takes the largest gap of its four copies, so the
   repair does more than flat timing needs at the others (`u_pair3`'s
   `pcfg_entry[7]` read -26.3 ps on the closure views against -19.2 ps
   flat, before T12's repair). The hand-off views are unchanged and carry
   the same blind spot (`doc/integration.rst`).
 - Flat timing reads the partition's own hold at FF below the partition's
-  sign-off: +2.0 ps on `u_pair1`'s weight registers in T12 against +5.5 ps
-  for P13 alone, since each copy's clock comes through the top's tree. It
+  sign-off: +2.1 ps on `u_pair1`'s weight registers in R1 (T12 +2.0) against
+  +5.5 ps for the partition alone, since each copy's clock comes through the top's tree. It
   passes, with little to spare.
 - The scan shift's bad inputs are derived from the real chain list at run
   time (one flop moved from chain 1 to chain 0, one parity flipped), so they
@@ -205,6 +213,24 @@ Known weaknesses and misses:
   made 81 port registers 5.6 ps later at FF, and the own clock report read
   30.0 ps against 30. A new flop now takes the nearest scan flop's enable,
   and RB-T5 reads 28.6 ps at FF (T12 27.9 ps).
+- Flat timing of revision B's top misses in R1 (-2.3 ps, func setup at
+  SS, `pcfg_data[27]` into `u_pair3`). The revision repair reads closure
+  views once, on the extraction before it, and keeps 3 ps of setup
+  margin; this pin read +4.2 ps flat there, so the repair left it, and the
+  path lost 6.5 ps by the final extraction. RB-T5, built from T12, passed
+  (+3.5 ps). Measuring again after the repair's route, as the base top's
+  second ECO round does, is the likely fix; it has not been built.
+- The `[frozen]` exception list of revision C's top names the cell that
+  the release build's repair upsized and legalisation moved (`wire3639`).
+  The top's clock tree stage does not repeat bit for bit from the same
+  inputs (R1's top matches T11 up to placement and differs from there),
+  so a rebuild can upsize another cell and fail `[frozen]` until the list
+  names it. A repair that keeps base cells in place at a revision would
+  remove the dependence; it has not been built.
+- A revision ECO stage whose patch is empty copies its start database, and
+  the copy keeps the start's file time, so make judges that stage out of
+  date on every call and runs it again (30 s; the result is the same to
+  the byte, so nothing after it reruns).
 - Revision B's first repair route in each build stops on one scan enable
   pin without an access point (DRT-1231, at
   `u_timebase/g_copy[2].u_copy/tb_pilot_window`) and passes on the retry.
