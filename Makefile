@@ -425,13 +425,14 @@ CI_TOP_THREADS ?= 8
 CI_PAIR_THREADS ?= 2
 CI_EARLY_TOP_THREADS ?= 2
 
-CI_STEPS := top pair flow early-pair synth-top early-top
+CI_STEPS := top pair flow early-pair synth-top early-top graph
 CI_STEP_top = signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_THREADS) --out $(CI_RUNS)/ci_top
 CI_STEP_pair = signoff run signoff/ulc_pair.toml --only lock,design,bench,coverage -j $(CI_PAIR_THREADS) --out $(CI_RUNS)/ci_pair
 CI_STEP_flow = $(MAKE) --no-print-directory ci-flow
 CI_STEP_early-pair = signoff run signoff/ulc_pair.toml --early $(PAIR)/5_global_place.odb -j $(NUM_CORES) --out $(CI_RUNS)/ci_early_pair
 CI_STEP_synth-top = $(MAKE) --no-print-directory synth-top
 CI_STEP_early-top = signoff run signoff/ulc_top.toml --early $(TOP)/1_synth.v -j $(CI_EARLY_TOP_THREADS) --out $(CI_RUNS)/ci_early_top
+CI_STEP_graph = $(MAKE) --no-print-directory signoff-graph signoff-graph-bad-input
 
 CI_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
 ci-step-early-pair: ci-step-flow
@@ -569,6 +570,7 @@ $(2)/$(1)/eco.odb: $(2)/$(1)/eco.inputs
 	  mv $(2)/$(1)/10_eco.odb $$@; \
 	fi
 	test -f $$@
+	touch $$@
 $(2)/$(1)/scan_chains.txt: $(2)/$(1)/eco.odb ;
 
 $(eval $(call inputs_rule,$(2)/$(1)/repair.inputs,$(2)/$(1)/eco.odb flow/scripts/eco_repair.tcl flow/scripts/eco.tcl flow/scripts/setup.tcl \
@@ -860,6 +862,33 @@ $(eval $(call signoff_step,scripts-rev-c,$(call step,signoff-rev-c-pair signoff-
 $(eval $(call signoff_step,handoff-base,$(call step,signoff-pair signoff-top),$(SUB_MAKE) handoff-base))
 $(eval $(call signoff_step,handoff-rev-b,$(call step,signoff-pair signoff-rev-b),$(SUB_MAKE) handoff-rev-b))
 $(eval $(call signoff_step,handoff-rev-c,$(call step,signoff-rev-c-pair signoff-rev-c-top),$(SUB_MAKE) handoff-rev-c))
+
+# The step graph of make signoff read by make -n on an empty folder: every
+# file that a step reads has a rule. A file that only a stage's script
+# writes, with no rule, stops every step after it in a clean run, while an
+# incremental build that already holds the file hides it. The bad input
+# makes the partition's views name a file that nothing builds.
+GRAPH_DIR = build/signoff_graph
+graph_make = rm -rf $(GRAPH_DIR)/empty && mkdir -p $(GRAPH_DIR)/empty && \
+  $(MAKE) --no-print-directory -n -k signoff-steps PAIR=$(GRAPH_DIR)/empty/ulc_pair TOP=$(GRAPH_DIR)/empty/ulc_top \
+    REV_B=$(GRAPH_DIR)/empty/rev_b REV_C=$(GRAPH_DIR)/empty/rev_c SIGNOFF_RUNS=$(GRAPH_DIR)/empty/signoff \
+    SCRIPT_LOGS=$(GRAPH_DIR)/empty/scripts SIM_LOGS=$(GRAPH_DIR)/empty/sim HANDOFF=$(GRAPH_DIR)/empty/handoff \
+    SIGNOFF_LOGS=$(GRAPH_DIR)/empty/signoff_steps $(1) > $(GRAPH_DIR)/$(2).log 2>&1
+.PHONY: signoff-graph signoff-graph-bad-input
+signoff-graph:
+	@mkdir -p $(GRAPH_DIR)
+	@status=0; $(call graph_make,,graph) || status=$$?; \
+	if grep -E 'No rule to make target|\*\*\*' $(GRAPH_DIR)/graph.log; then echo "FAIL: make signoff's steps miss a rule"; exit 1; fi; \
+	if test $$status -ne 0; then tail -5 $(GRAPH_DIR)/graph.log; echo "FAIL: make -n stopped ($$status)"; exit 1; fi
+	@steps=$$(grep -c '^echo "=== .* started' $(GRAPH_DIR)/graph.log); echo "signoff graph: $$steps of $(words $(SIGNOFF_STEP_NAMES)) steps reachable on an empty build folder"; \
+	test $$steps -eq $(words $(SIGNOFF_STEP_NAMES))
+signoff-graph-bad-input:
+	@mkdir -p $(GRAPH_DIR)
+	@if $(call graph_make,PAIR_VIEWS=$(GRAPH_DIR)/empty/ulc_pair/no_rule.lib,graph_bad) && \
+	  ! grep -q 'No rule to make target' $(GRAPH_DIR)/graph_bad.log; then \
+	  echo "FAIL: the graph check passed a view that nothing builds"; exit 1; fi
+	@grep -m1 'No rule to make target' $(GRAPH_DIR)/graph_bad.log
+	@echo "signoff graph bad input: fails as it should"
 
 .PHONY: signoff signoff-steps signoff-clean
 signoff-steps: $(call step,$(SIGNOFF_STEP_NAMES))

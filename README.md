@@ -15,7 +15,9 @@ The routed partition, run P13 (the release build R1 rebuilt it byte for
 byte): stream pins at the bottom, delay-line SRAMs in the south corners,
 weight SRAMs at mid-height on the sides.
 
-**Status: this commit is release 1.0. Built by `make signoff` from a clean checkout with
+**Status: release 1.0 is commit 7efb57b; the commit after it adds CI's
+check of make signoff's step graph and a `touch` in the revision ECO
+stage, and no build has run since. Release 1.0 was built by `make signoff` from a clean checkout with
 an empty build folder (run R1, `runs/release-1.0.rst`), the base and both
 revisions end SIGNOFF PASS at every level, each in its own recorded run,
 and every own script passes on each but one: flat timing of revision B's
@@ -227,10 +229,11 @@ Known weaknesses and misses:
   so a rebuild can upsize another cell and fail `[frozen]` until the list
   names it. A repair that keeps base cells in place at a revision would
   remove the dependence; it has not been built.
-- A revision ECO stage whose patch is empty copies its start database, and
-  the copy keeps the start's file time, so make judges that stage out of
-  date on every call and runs it again (30 s; the result is the same to
-  the byte, so nothing after it reruns).
+- A revision ECO stage whose patch is empty copied its start database with
+  the start's file time, so make judged that stage out of date on every
+  call and ran it again (30 s in R1; the result was the same to the byte,
+  so nothing after it reran). The stage now touches its database after
+  release 1.0; that has not been through a build yet.
 - Revision B's first repair route in each build stops on one scan enable
   pin without an access point (DRT-1231, at
   `u_timebase/g_copy[2].u_copy/tb_pilot_window`) and passes on the retry.
@@ -255,11 +258,17 @@ Known weaknesses and misses:
 on the top and `--only lock,design,bench,coverage` on the partition, the
 partition's flow through global placement with the floorplan check (and that
 check failing on two bad settings files), `signoff run --early` on the placed
-partition and on the synthesised top. The steps run side by side, each on its
+partition and on the synthesised top, and `make signoff-graph`: `make -n -k
+signoff-steps` on an empty folder, which fails when a step reads a file
+that no rule makes (R1 met three such files; its bad input names a view
+that nothing builds). The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
 clean worktree of commit 7dc6869 it passed 6 of 6 steps in about 7.5 minutes
 on the 15 cores with nothing else running; the partition's flow through
-global placement (420 s) sets the length.
+global placement (420 s) sets the length. A tree equal to this one but for the revision ECO
+stage's `touch` and the documents passed 7 of 7 steps, the graph check
+among them, in about 12 minutes at low priority beside the release build
+(CI run from a clean worktree, `.ci/run` with an empty HOME).
 
 ## Building
 
