@@ -234,8 +234,8 @@ Known weaknesses and misses:
   call and ran it again (30 s in R1; the result was the same to the byte,
   so nothing after it reran). The stage now touches its database after
   release 1.0; that has not been through a build yet.
-- Revision B's first repair route in each build stops on one scan enable
-  pin without an access point (DRT-1231, at
+- Revision B's first repair route stopped in RB-T3 to RB-T5 (not in R1)
+  on one scan enable pin without an access point (DRT-1231, at
   `u_timebase/g_copy[2].u_copy/tb_pilot_window`) and passes on the retry.
   The retry cleared 235 nets in RB-T4, every net whose pins' box spans the
   flop, the configuration broadcast among them, and flat setup on that
