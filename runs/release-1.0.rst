@@ -202,3 +202,6 @@ scan shift, four-state run, clock report and target check passed. The
 hand-off holds the twelve files of each level of each release
 (``build/handoff``); the SPEF of every level is the sign-off run's
 extraction.
+The tally is each step's own result. A last ``make signoff`` in the same
+folder, for its summary line, was stopped while it ran ``scripts-rev-b``
+again, so no summary line of one make call covers all 24 steps.
