@@ -814,7 +814,7 @@ handoff: handoff-base handoff-rev-b handoff-rev-c
 # stages run, most of which use one thread for most of their time.
 #
 # The longest chain (partition, top, top ECO, revision B, revision C's top,
-# its sign-off run, its scripts) is longer than a working session, so a
+# its sign-off run, its scripts) takes several hours, so a
 # stopped run can go on: make signoff again keeps every stage database and
 # every passed step whose inputs have not changed since, and runs the rest.
 # make signoff-clean forgets the steps, not the builds.
