@@ -529,6 +529,37 @@ $(2)/$(1)/1_synth.v: $(2)/$(1)/1_synth.inputs $(3)/src/patches.txt
 	  $(2)/$(1)/synth/orfs/results/asap7/$(1)/base/1_2_yosys.v > $$@
 endef
 
+# Timing repair on a revision's routed database, with its route
+# $(1) level, $(2) the round's folder, $(3) start database, $(4) result,
+# $(5) settings, $(6) more inputs, $(7) the partition's build folder at a top
+define repair_rule
+$(eval $(call inputs_rule,$(2)/repair.inputs,$(3) flow/scripts/eco_repair.tcl flow/scripts/eco.tcl flow/scripts/setup.tcl \
+  flow/scripts/query.tcl $(5) $(6) $(CLOSURE_SCRIPTS) $(call closure_inputs,$(7))))
+$(4): $(2)/repair.inputs
+	rm -f $$@
+	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=$(5) ECO_STEP=extract \
+	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/repair_extract.log
+	rm -f $(2)/repair_edit.odb $(2)/10_eco.odb $(2)/10_eco_retry.odb $(2)/10_eco_route_state.txt
+	$(if $(7),flow/scripts/closure_views.sh $(2)/closure $(2)/repair_start.v $(2)/repair_start.spef $(7))
+	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=$(5) ECO_STEP=repair $(if $(7),CLOSURE_VIEWS=$(2)/closure) \
+	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/repair.log
+	if test ! -f $$@; then \
+	  test -f $(2)/repair_edit.odb || exit 1; \
+	  LEVEL=$(1) BUILD=$(2) INPUT=$(2)/repair_edit.odb SETTINGS=$(5) ECO_STEP=route \
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/repair_route_1.log; \
+	  for retry in 2 3; do \
+	    if test ! -f $(2)/10_eco.odb && test -f $(2)/10_eco_retry.odb; then \
+	      LEVEL=$(1) BUILD=$(2) INPUT=$(2)/10_eco_retry.odb SETTINGS=$(5) ECO_STEP=retry \
+	        $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/repair_route_$$$$retry.log; \
+	    fi; \
+	  done; \
+	  test -f $(2)/10_eco.odb || { echo "the repair's route did not end clean in three routes"; exit 1; }; \
+	  mv $(2)/10_eco.odb $$@; \
+	fi
+	test -f $$@
+	touch $$@
+endef
+
 # $(1) level, $(2) revision folder, $(3) base netlist, $(4) start database,
 # $(5) its chain list, $(6) settings, $(7) revision tag, $(8) more inputs,
 # $(9) the revision plan's renames and rewired cones, if any, $(10) the
@@ -573,36 +604,19 @@ $(2)/$(1)/eco.odb: $(2)/$(1)/eco.inputs
 	touch $$@
 $(2)/$(1)/scan_chains.txt: $(2)/$(1)/eco.odb ;
 
-$(eval $(call inputs_rule,$(2)/$(1)/repair.inputs,$(2)/$(1)/eco.odb flow/scripts/eco_repair.tcl flow/scripts/eco.tcl flow/scripts/setup.tcl \
-  flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8) $(CLOSURE_SCRIPTS) $(call closure_inputs,$(10))))
-$(2)/$(1)/repair.odb: $(2)/$(1)/repair.inputs
-	rm -f $$@
-	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/eco.odb SETTINGS=$(6) ECO_STEP=extract \
-	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/$(1)/repair_extract.log
-	rm -f $(2)/$(1)/repair_edit.odb $(2)/$(1)/10_eco.odb $(2)/$(1)/10_eco_retry.odb $(2)/$(1)/10_eco_route_state.txt
-	$(if $(10),flow/scripts/closure_views.sh $(2)/$(1)/closure $(2)/$(1)/repair_start.v $(2)/$(1)/repair_start.spef $(10))
-	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/eco.odb SETTINGS=$(6) ECO_STEP=repair $(if $(10),CLOSURE_VIEWS=$(2)/$(1)/closure) \
-	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/$(1)/repair.log
-	if test ! -f $$@; then \
-	  test -f $(2)/$(1)/repair_edit.odb || exit 1; \
-	  LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/repair_edit.odb SETTINGS=$(6) ECO_STEP=route \
-	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/$(1)/repair_route_1.log; \
-	  for retry in 2 3; do \
-	    if test ! -f $(2)/$(1)/10_eco.odb && test -f $(2)/$(1)/10_eco_retry.odb; then \
-	      LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/10_eco_retry.odb SETTINGS=$(6) ECO_STEP=retry \
-	        $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/$(1)/repair_route_$$$$retry.log; \
-	    fi; \
-	  done; \
-	  test -f $(2)/$(1)/10_eco.odb || { echo "the repair's route did not end clean in three routes"; exit 1; }; \
-	  mv $(2)/$(1)/10_eco.odb $$@; \
-	fi
-	test -f $$@
-	touch $$@
+$(eval $(call repair_rule,$(1),$(2)/$(1),$(2)/$(1)/eco.odb,$(2)/$(1)/repair.odb,$(6),constraints/$(1).sdc $(8),$(10)))
+# A second round reads the first one's routed result: in the release build
+# R1 the first round upsized a repeater of revision B's configuration
+# broadcast into u_pair3 (wire3844, BUFx10 to BUFx12f) on the wires it had,
+# the route gave the repeater's output net 3.3 fF and 13 ps more, and the
+# project's flat timing then read -2.3 ps on a path that the round had read
+# at +4.2 ps before its change.
+$(eval $(call repair_rule,$(1),$(2)/$(1)/repair_round2,$(2)/$(1)/repair.odb,$(2)/$(1)/repair_round2/repair.odb,$(6),constraints/$(1).sdc $(8),$(10)))
 
-$(eval $(call inputs_rule,$(2)/$(1)/final.inputs,$(2)/$(1)/repair.odb flow/scripts/final.tcl flow/scripts/setup.tcl \
+$(eval $(call inputs_rule,$(2)/$(1)/final.inputs,$(2)/$(1)/repair_round2/repair.odb flow/scripts/final.tcl flow/scripts/setup.tcl \
   flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8)))
 $(2)/$(1)/final.odb: $(2)/$(1)/final.inputs
-	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/repair.odb SETTINGS=$(6) \
+	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/repair_round2/repair.odb SETTINGS=$(6) \
 	  $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(2)/$(1)/final.log
 $(2)/$(1)/final.spef $(2)/$(1)/final.v: $(2)/$(1)/final.odb ;
 endef
