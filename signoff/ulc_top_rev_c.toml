@@ -18,18 +18,19 @@ report = "build/signoff/ulc_pair_rev_c/report.json"
 # FROZEN
 # Revision C changes no RTL at the top, so its patch there is empty and the
 # database starts as revision B's. The repair on the revision C partition's
-# views adds hold buffers and swaps thresholds in place, and a cell that it
+# views swaps thresholds in place, adds hold buffers, and a cell that it
 # upsizes can move in legalisation: one repeater in RC-T3 and RC-T4
-# (place2397, by a site), another in the release build R1 (wire3639). The
-# list names the cell of the release build; a rebuild whose repair moves
-# another cell fails this check until the list names that one.
+# (place2397, by a site), another in the release build R1 (wire3639). In
+# build R2, on revision B's two-round repair, it swapped one repeater's
+# threshold (wire3654) and added and moved nothing, so the list is empty; a
+# rebuild whose repair moves a cell fails this check until the list names it.
 # The start is revision B's DEF, since the command refuses the layout itself
 # as start.
 [frozen]
 start = "build/rev_b/ulc_top/final.def"
 keep = ["clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["wire3639"]
-reason = "the top of revision C is revision B's top with the revision C partition; in the release build its repair upsized the repeater wire3639 (BUFx6f to BUFx12f), which legalisation moved 2.16 um, eight rows"
+except = []
+reason = "the top of revision C is revision B's top with the revision C partition; in build R2 its repair moved no cell (one threshold swap in place, wire3654), so nothing is excepted"
 
 # GOALS
 # The loop latency bound of 24 cycles comes with the limits file.
