@@ -137,8 +137,13 @@ if {$worst_setup < $setup_margin} {
 # and its rerouted wires then left flat timing at -1.6 ps.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-# A threshold swap keeps the cell's footprint and pins, so its wires stay.
-# Every other change reroutes the nets of the cell.
+# A threshold swap keeps the cell's footprint and pins, so the cell stays
+# where it is, but the incremental global route's end takes the wires of its
+# nets all the same: in build R2 a repair of revision C's top that only
+# swapped one repeater (wire3654) and so routed nothing left both of its
+# nets open, which the command's routing, LVS and parasitics checks failed.
+# The nets of a swapped cell are routed again like those of any changed
+# cell.
 proc footprint {master_name} {
   return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
 }
@@ -150,6 +155,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   set moved 0
+  set swap 0
   if {![dict exists $before $name]} {
     set moved 1
   } else {
@@ -158,6 +164,15 @@ foreach inst [$block getInsts] {
       set moved 1
     } elseif {$old_master ne $master} {
       incr swapped
+      set swap 1
+    }
+  }
+  if {$swap} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set rerouted [$net getName] $net
+      }
     }
   }
   if {$moved || ([dict exists $before $name] && [lindex [dict get $before $name] 1] ne [pin_nets $inst])} {
@@ -201,7 +216,7 @@ global_route -end_incremental
 # of revision B's top (RB-T2), a route here in the repair's own session
 # stopped on a scan enable pin left without an access point (DRT-1231,
 # u_timebase/g_copy[2].u_copy/tb_pilot_window), which that step clears and
-# routes again. With threshold swaps alone the wires stay as they are.
+# routes again.
 if {[dict size $rerouted]} {
   set trunk_nets 0
   foreach net [$block getNets] {
