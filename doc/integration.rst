@@ -267,14 +267,14 @@ cycle-level behaviour. Revision C changes the partition's netlist and views,
 so its top reads the revision C partition. The clock and power figures above
 are those of the base.
 
-State of the revision databases in release 1.0 (build R1,
-``runs/release-1.0.rst``): revision B's top and revision C's partition and
-top end SIGNOFF PASS, each in its own recorded run, and ``make signoff``
-builds their hand-off files. The top's port registers lie within 21.0,
-17.4 and 26.9 ps of their mean at SS, TT and FF on revision B, and the
-command's port skew reads 34.4 ps at FF on both revisions. Revision C's
-partition's port registers lie within 23.7, 17.1 and 13.3 ps of their
-mean. Flat timing passes on revision C; on revision B it misses func
-setup at SS by 2.3 ps on the configuration broadcast into ``u_pair3``
-(``pcfg_data[27]``), which the view reads at +9.0 ps: time that path flat
-when integrating revision B, and see the README for what stays open.
+State of the revision databases (run R2, ``runs/release-1.0-r2.rst``,
+which rebuilt the revisions after release 1.0 with a second repair round):
+revision B's top and revision C's partition and top end SIGNOFF PASS, each
+in its own recorded run, and ``make signoff`` builds their hand-off files.
+The top's port registers lie within 20.8, 17.6 and 26.9 ps of their mean at
+SS, TT and FF on revision B, and the command's port skew reads 34.4 ps at
+FF there. Revision C's partition's port registers lie within 23.7, 17.2 and 13.3 ps of their mean, its top's as revision B's. Flat timing passes on both revisions (func
+setup at SS: revision B +3.5 ps, revision C +5.1 ps). In release 1.0
+(build R1) revision B's flat timing missed by 2.3 ps on the configuration
+broadcast into ``u_pair3``; a hand-off taken from that release should time
+that path flat.

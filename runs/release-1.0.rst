@@ -165,6 +165,12 @@ The revision B miss stays in ``signoff/pending`` with its cause: the
 repair read the pin at +4.2 ps flat before it, above the 3 ps margin it
 keeps, and the path lost 6.5 ps by the final extraction.
 
+Correction, from run R2 (``runs/release-1.0-r2.rst``): the repair keeps
+5 ps of setup margin, not 3, and it did change this path: it upsized the
+repeater ``wire3844``, whose rerouted net then cost more than the larger
+cell saved. The miss was mended by a second repair round, and its pending
+row was taken out after R2.
+
 Worst paths
 -----------
 

@@ -496,8 +496,41 @@ core.
      - 22,584; 3 added or moved
      - 2,890
      - 83.77%
+   * - R2 rev B
+     - revision B at the top, R1 rev B with the second repair round (commit 7ff675d)
+     - GDS, full sign-off run (PASS)
+     - +9.3 (SS, sign-off; flat timing +3.5)
+     - 0
+     - +10.1 (sign-off; flat timing +2.1)
+     - 0
+     - 0
+     - 22,584; 180 added or moved (own count 161)
+     - 2,890
+     - 83.77%
+   * - R2 rev C pair
+     - revision C in the partition, R1 rev C pair with the second repair round
+     - GDS, full sign-off run (PASS)
+     - +11.0 (SS, sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 59,561; 102 added or moved
+     - 7,593
+     - 47.34%
+   * - R2 rev C top
+     - revision C at the top, on R2 rev B with R2 rev C pair's views
+     - GDS, full sign-off run (PASS)
+     - +9.3 (SS, sign-off; flat timing +5.1 ps)
+     - 0
+     - +10.1 (sign-off; flat timing +4.3 ps at FF)
+     - 0
+     - 0
+     - 22,584; 0 added or moved (one threshold swap in place)
+     - 2,890
+     - 83.77%
 
-R1 is the release build of all five configurations (``runs/release-1.0.rst``); its partition and revision C partition equal P13 and RC-P3 byte for byte. P13 and T12 were the partition and top before it, T11 the top before it (same database up to the ECO stage), T10 before that, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst`` (RB-T5, RC-P3 and RC-T4 were the revisions before R1);
+R2 (``runs/release-1.0-r2.rst``) rebuilt the revisions with a second repair round in a copy of R1's build folder; its base partition and top are R1's databases, signed off again with the same figures. R1 is the release build of all five configurations (``runs/release-1.0.rst``); its partition and revision C partition equal P13 and RC-P3 byte for byte. P13 and T12 were the partition and top before it, T11 the top before it (same database up to the ECO stage), T10 before that, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst`` (RB-T5, RC-P3 and RC-T4 were the revisions before R1);
 P11 and T8 closed the first round on the frozen outline; P9 and T7 were the
 last on the trial outline.
 The SLVT share of P9 is 31.1% of cells. The top's slack rests on the

@@ -15,32 +15,37 @@ The routed partition, run P13 (the release build R1 rebuilt it byte for
 byte): stream pins at the bottom, delay-line SRAMs in the south corners,
 weight SRAMs at mid-height on the sides.
 
-**Status: release 1.0 is commit 7efb57b; the commit after it adds CI's
-check of make signoff's step graph and a `touch` in the revision ECO
-stage, and no build has run since. Release 1.0 was built by `make signoff` from a clean checkout with
-an empty build folder (run R1, `runs/release-1.0.rst`), the base and both
-revisions end SIGNOFF PASS at every level, each in its own recorded run,
-and every own script passes on each but one: flat timing of revision B's
-top misses func setup at SS by 2.3 ps, so revision B is not signed off by
-the project's own bar.** Every level is built on the
+**Status: release 1.0 is commit 7efb57b, built by `make signoff` from a
+clean checkout with an empty build folder (run R1, `runs/release-1.0.rst`);
+there every configuration ended SIGNOFF PASS and every own script passed
+but flat timing of revision B's top (-2.3 ps, func setup at SS). After the
+release, each revision's timing repair runs a second round on its first
+round's routed result and routes the nets of the cells whose threshold it
+swaps. Run R2 (`runs/release-1.0-r2.rst`) rebuilt what that changes, in a
+copy of R1's build folder (make redoes a stage only where its inputs'
+content differs, so the base databases are R1's), and ran every step of
+`make signoff` again, at commit 7ff675d: all 24 steps passed, every
+configuration ends SIGNOFF PASS, each in its own recorded run, and every
+own script passes on the base and both revisions. R2 is not a clean build,
+so this state is not called a release; a release after 1.0 needs `make
+signoff` from a clean checkout again.** Every level is built on the
 outline frozen at RTL freeze, each stage on 7 pinned threads, each
 sign-off run on 4.
 
-- Base: the partition (R1, identical to P13) ends **SIGNOFF PASS**, 28
-  checks, setup +11.1 ps at SS, hold +5.5 ps; the top ends **SIGNOFF
-  PASS**, 29 checks, setup +15.9 ps at SS, hold +5.6 ps at FF, port skew
-  34.9 ps at FF against 44.45. Flat timing of both levels passes (func
-  setup +3.9 ps at SS, hold +2.1 ps at FF).
-- Revision B (top): **SIGNOFF PASS**, 30 checks, setup +9.0 ps, hold
-  +9.9 ps, 177 ECO cells against 250 (own count 158), loop latency 21
-  cycles. Flat timing misses func setup at SS by 2.3 ps on the
-  configuration broadcast into `u_pair3` (`pcfg_data[27]`), which the
-  command reads through the partition's view at +9.0 ps; it is listed in
-  `signoff/pending` with its cause.
-- Revision C: the partition (identical to RC-P3) ends **SIGNOFF PASS**,
-  29 checks, setup +11.0 ps, hold +9.6 ps, 100 ECO cells; the top ends
-  **SIGNOFF PASS**, 30 checks, setup +9.3 ps, hold +10.1 ps, 3 cells
-  added or moved against revision B's top.
+- Base: the partition (R1 and R2, identical to P13) ends **SIGNOFF
+  PASS**, 28 checks, setup +11.1 ps at SS, hold +5.5 ps; the top ends
+  **SIGNOFF PASS**, 29 checks, setup +15.9 ps at SS, hold +5.6 ps at FF,
+  port skew 34.9 ps at FF against 44.45. Flat timing of both levels passes
+  (func setup +3.9 ps at SS, hold +2.1 ps at FF).
+- Revision B (top): **SIGNOFF PASS**, 30 checks, setup +9.3 ps, hold
+  +10.1 ps, 180 ECO cells against 250 (own count 161), loop latency 21
+  cycles. Flat timing passes (func setup +3.5 ps at SS, hold +2.1 ps at
+  FF); in R1 it missed by 2.3 ps (see the known weaknesses).
+- Revision C: the partition ends **SIGNOFF PASS**, 29 checks, setup
+  +11.0 ps, hold +10.1 ps, 102 ECO cells; the top ends
+  **SIGNOFF PASS**, 30 checks, setup +9.3 ps, hold +10.1 ps, no cell added
+  or moved against revision B's top (one threshold swap in place). Flat
+  timing passes (func setup +5.1 ps at SS, hold +4.3 ps at FF).
 
 How R1 ran, plainly: it started at commit 9278796, whose step graph had
 no rule for three files that only a stage's script writes (the two scan
@@ -50,15 +55,25 @@ adds the three rules and nothing else, and the same build folder went on
 under it; no stage's inputs differ between the two, so no stage ran
 twice. Revision C's top `[frozen]` exception list named RC-T4's moved
 repeater (`place2397`), while the own cell count of this build showed that
-its repair had moved another (`wire3639`). Its sign-off run, six minutes
-in, was stopped before it judged the layout; commit d6fd817 names the new
-cell with its reason, and the sign-off run, the scripts and the hand-off
-of revision C's top ran under it. The list depends on which cell a
-repair happens to upsize, so a rebuild can need it changed again (see
+its repair had moved another (`wire3639`); its sign-off run was stopped
+six minutes in, and commit d6fd817 named the new cell.
+
+How R2 ran, plainly: its first revision C top, under commit 6caab3a, came
+from a repair that only swapped one repeater's threshold and so routed
+nothing, and the command failed its routing, LVS and parasitics checks on
+that repeater's two nets, which had no wires (the incremental global
+route's end takes them). Commit 7ff675d routes a swapped cell's nets;
+revision B's and revision C's partition's repairs, run again under it,
+gave the same databases byte for byte, and revision C's top was rebuilt.
+Revision C's top's `[frozen]` exception list is empty (commit 95c0ce5)
+since no repair of R2 moved a cell there. The list depends on which cell
+a repair happens to upsize, so a rebuild can need it changed again (see
 the known weaknesses).
 
-`signoff/pending` holds only the six mutant survivors, each with its
-reason.
+`signoff/pending` holds the six survivors of the partition's and the
+top's mutants that the earlier runs found, and a survivor of revision C's top's mutants
+(`mutant_top_rev_c_refill`) that R1 also had and its documents did not
+list; no test has been written for it yet. Each row gives its reason.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
@@ -82,32 +97,34 @@ frozen outline; P11 routes at 47.06%.
 
 ## Targets
 
-Figures are from the release build R1 (`runs/release-1.0.rst`), on the
-frozen outline, built at commit 079bc29 (revision C's top signed off at
-d6fd817, whose only change is its `[frozen]` exception list). Slack is the
+Figures are from run R2 (`runs/release-1.0-r2.rst`), on the frozen
+outline, at commit 7ff675d; the base's databases are R1's (built at
+commit 079bc29, `runs/release-1.0.rst`) and its sign-off runs and scripts
+ran again in R2 with the same figures. Release 1.0's own figures (R1) are
+in its record; they differ from R2's only on the revisions. Slack is the
 command's, on its own extraction, with 5% derates; flat timing is the own
 script's, on the same extractions. SRAM timing rests on typical-only
 views, so it is an estimate. Earlier runs (P13, T12, RB-T5, RC-P3, RC-T4)
 are in `runs/`.
 
-| target | limit | base (R1) | revision B (R1, top) | revision C (R1) |
+| target | limit | base (R1 databases, R2 runs) | revision B (R2, top) | revision C (R2) |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | pair PASS, top PASS | PASS | pair PASS, top PASS |
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +15.9 ps (flat timing +3.9 ps) | +9.0 ps (flat timing -2.3 ps, a miss: see below) | pair +11.0 ps; top +9.3 ps (flat timing +3.9 ps) |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +5.6 ps (flat timing +2.1 ps at FF) | +9.9 ps (flat timing +2.1 ps at FF) | pair +9.6 ps; top +10.1 ps (flat timing +1.8 ps at FF) |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +15.9 ps (flat timing +3.9 ps) | +9.3 ps (flat timing +3.5 ps) | pair +11.0 ps; top +9.3 ps (flat timing +5.1 ps) |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +5.6 ps (flat timing +2.1 ps at FF) | +10.1 ps (flat timing +2.1 ps at FF) | pair +10.1 ps; top +10.1 ps (flat timing +4.3 ps at FF) |
 | scan shift mode | 10 ns | setup met at both levels | met | met |
-| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±22.2 / 17.0 / 26.2 ps at SS / TT / FF (own report); sign-off port skew at the top 34.9 ps at FF (limit 44.45) | own report ±21.0 / 17.4 / 26.9 ps; sign-off port skew 34.4 ps at FF | own report top ±20.8 / 17.6 / 26.9 ps; sign-off port skew pair 27.0 ps, top 34.4 ps |
+| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±22.2 / 17.0 / 26.2 ps at SS / TT / FF (own report); sign-off port skew at the top 34.9 ps at FF (limit 44.45) | own report ±20.8 / 17.6 / 26.9 ps; sign-off port skew 34.4 ps at FF | own report ±20.8 / 17.6 / 26.9; sign-off port skew pair 27.0 ps, top 34.4 ps |
 | clock slew | 320 ps any pin SS | met at both levels (pair 49.9 ps, top 52.6 ps) | met | met |
 | data slew | 320 ps | met at both levels | met | met |
 | partition utilisation | 48% | 47.29% | base partition | 47.34% |
 | channels between partitions | at most 8 um | 5.976 to 6.024 um | unchanged outline | unchanged outline |
 | SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | top 18.4%, design 32.5% | pair 33.8%, top 18.4%, design 32.5% |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.45%; sum 1.46% VDD and 1.84% VSS | top 1.45%; sum 1.46% VDD and 1.84% VSS | pair 0.38%, top 1.45% |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.45%; sum 1.46% VDD and 1.84% VSS | top 1.45%; sum 1.46% VDD and 1.84% VSS | pair 0.38%, top 1.45%; sum 1.46% VDD and 1.84% VSS |
 | DRC | no class beyond a stock block's | passes at both levels | passes | passes at both levels |
 | LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | passes | passes at both levels |
 | routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | held | held |
 | loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench, RTL and final netlist) | 21 at both levels |
-| ECO cells added or moved | at most 250 a level | - | 177 (own count 158) | pair 100, top 3 against revision B's top (own count) |
+| ECO cells added or moved | at most 250 a level | - | 180 (own count 161) | pair 102, top 0 against revision B's top (one threshold swap in place) |
 | throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | 1 (sign-off bench) | 1 (sign-off bench) |
 | coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | 99.6% and 98.8% | pair 99.7% and 99.2%; top 99.9% and 99.5% |
 
@@ -132,23 +149,23 @@ run, `revision_b` or `revision_c`), and ECOs on the routed base database
 `flow/scripts/eco_repair.tcl`, `scripts/eco_cells.tcl`, the Makefile's ECO
 section), each with its sign-off configuration (`signoff/*_rev_*.toml`,
 with a `[frozen]` table against the base) and hand-off rules (`make
-handoff`). In the release build R1 every level of both revisions is built
-and signed off (`runs/release-1.0.rst`; the earlier runs RB-T5, RC-P3 and
-RC-T4 are in `runs/revisions.rst`), and `make signoff` built the twelve
-hand-off files of each level of each release (nothing built is
-committed).
+handoff`). In the release build R1 and again in R2 every level of both
+revisions is built and signed off (`runs/release-1.0.rst`,
+`runs/release-1.0-r2.rst`; the earlier runs RB-T5, RC-P3 and RC-T4 are in
+`runs/revisions.rst`), and `make signoff` built the twelve hand-off files
+of each level of each release (nothing built is committed).
 
 The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
 |---|---|---|
-| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes in R1 on the base, revision B and revision C (every chain of both levels) |
-| `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes in R1, 12 control bits known in each of 1,030 cycles |
-| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds, see below), reset of the specified 8 cycles | passes in R1 on the base, revision B and revision C (both seeds, layer data known in 612 valid cycles a layer); fails on a reset of 4 cycles |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes in R1: partition ±23.7 / 17.2 / 13.3 ps at SS / TT / FF (revision C's ±23.7 / 17.1 / 13.3), base top ±22.2 / 17.0 / 26.2, revision B ±21.0 / 17.4 / 26.9, revision C ±20.8 / 17.6 / 26.9 ps |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | R1: passes on the base (func setup +3.9 ps at SS, hold +6.1 ps at SS and +2.1 ps at FF; shift hold +6.1 and +2.4 ps) and on revision C func setup +3.9 ps at SS, hold +11.3 ps at SS and +1.8 ps at FF; shift hold +11.3 and +9.9 ps; **fails on revision B**: func setup -2.3 ps at SS on `pcfg_data[27]` into `u_pair3` (hold +7.7 and +2.1 ps, shift passes) |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes in R1 on the base (IR sum 1.46% VDD, 1.84% VSS), revision B (1.46%, 1.84%) and revision C (utilisation 47.34%; 1.46%, 1.84%) |
-| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes in R1: revision B 158 of 250 (the command counts 177, renamed flops as added), revision C partition 100, revision C top 3 against revision B's top; no clock-tree change |
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes in R2 on the base, revision B and revision C (every chain of both levels) |
+| `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes in R2, 12 control bits known in each of 1,030 cycles |
+| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds, see below), reset of the specified 8 cycles | passes in R2 on the base, revision B and revision C (both seeds, layer data known in 612 valid cycles a layer); fails on a reset of 4 cycles |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes in R2: partition ±23.7 / 17.2 / 13.3 ps at SS / TT / FF (revision C's ±23.7 / 17.2 / 13.3), base top ±22.2 / 17.0 / 26.2, revision B ±20.8 / 17.6 / 26.9, revision C ±20.8 / 17.6 / 26.9 ps |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | passes in R2 on the base (func setup +3.9 ps at SS, hold +6.1 ps at SS and +2.1 ps at FF; shift hold +6.1 and +2.4 ps), on revision B (func setup +3.5 ps at SS, hold +7.7 and +2.1 ps; shift hold +10.9 and +6.3 ps) and on revision C (func setup +5.1 ps at SS, hold +11.3 ps at SS and +4.3 ps at FF; shift hold +11.3 and +9.9 ps); in R1 it failed on revision B (func setup -2.3 ps at SS, see the known weaknesses) |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes in R2 on the base (IR sum 1.46% VDD, 1.84% VSS), revision B (1.46%, 1.84%) and revision C (utilisation 47.34%; 1.46%, 1.84%) |
+| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes in R2: revision B 161 of 250 (the command counts 180, renamed flops as added), revision C partition 102, revision C top 0 against revision B's top (one resized in place); no clock-tree change |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
@@ -182,8 +199,8 @@ Known weaknesses and misses:
   revisions' repairs now read closure views, which carry each pin's gap
   between flat timing and the view, measured on the routed top (up to
   54.6 ps late and 36.6 ps early at SS), and flat timing passes on T12,
-  RB-T5 and RC-T4, and in R1 on the base and revision C, but not on
-  revision B (see below). A pin takes the largest gap of its four copies, so the
+  RB-T5 and RC-T4, in R1 on the base and revision C but not on revision B
+  (see below), and in R2 on the base and both revisions. A pin takes the largest gap of its four copies, so the
   repair does more than flat timing needs at the others (`u_pair3`'s
   `pcfg_entry[7]` read -26.3 ps on the closure views against -19.2 ps
   flat, before T12's repair). The hand-off views are unchanged and carry
@@ -215,25 +232,33 @@ Known weaknesses and misses:
   made 81 port registers 5.6 ps later at FF, and the own clock report read
   30.0 ps against 30. A new flop now takes the nearest scan flop's enable,
   and RB-T5 reads 28.6 ps at FF (T12 27.9 ps).
-- Flat timing of revision B's top misses in R1 (-2.3 ps, func setup at
-  SS, `pcfg_data[27]` into `u_pair3`). The revision repair reads closure
-  views once, on the extraction before it, and keeps 3 ps of setup
-  margin; this pin read +4.2 ps flat there, so the repair left it, and the
-  path lost 6.5 ps by the final extraction. RB-T5, built from T12, passed
-  (+3.5 ps). Measuring again after the repair's route, as the base top's
-  second ECO round does, is the likely fix; it has not been built.
-- The `[frozen]` exception list of revision C's top names the cell that
-  the release build's repair upsized and legalisation moved (`wire3639`).
-  The top's clock tree stage does not repeat bit for bit from the same
-  inputs (R1's top matches T11 up to placement and differs from there),
-  so a rebuild can upsize another cell and fail `[frozen]` until the list
-  names it. A repair that keeps base cells in place at a revision would
-  remove the dependence; it has not been built.
+- Flat timing of revision B's top missed in R1 (-2.3 ps, func setup at
+  SS, `pcfg_data[27]` into `u_pair3`). The revision repair read the pin
+  at +4.2 ps flat, below its 5 ps margin, and upsized a repeater of that
+  bit (`wire3844`) on the wire that it had; the route then gave the
+  repeater's net 12.9 ps more wire delay, more than the 10.2 ps that the
+  larger cell saved. Each revision's repair now runs a second round that
+  reads the first round's routed result; in R2 it read that pin at
+  -2.26 ps, as flat timing had, and mended it. The second round's own
+  route is not read again by a third, so a net that it reroutes can still
+  lose what the round read; the own flat timing is what shows it.
+- The `[frozen]` exception list of revision C's top names the cells that
+  its repair moves. R1's repair moved `wire3639`, R2's moved none (the
+  list is empty). The top's clock tree stage does not repeat bit for bit
+  from the same inputs (R1's top matches T11 up to placement and differs
+  from there), so a rebuild of the base can upsize another cell and fail
+  `[frozen]` until the list names it. A repair that keeps base cells in
+  place at a revision would remove the dependence; it has not been built.
+- A repair that only swapped thresholds routed nothing and left the
+  swapped cell's nets without wires (R2's first revision C top, `wire3654`;
+  the incremental global route's end takes them). The repair now routes
+  those nets; the fault was found by the command's routing, LVS and
+  parasitics checks, not by an own check.
 - A revision ECO stage whose patch is empty copied its start database with
   the start's file time, so make judged that stage out of date on every
   call and ran it again (30 s in R1; the result was the same to the byte,
-  so nothing after it reran). The stage now touches its database after
-  release 1.0; that has not been through a build yet.
+  so nothing after it reran). The stage now touches its database; in R2
+  revision C's top's ECO stage ran once and later make calls left it.
 - Revision B's first repair route stopped in RB-T3 to RB-T5 (not in R1)
   on one scan enable pin without an access point (DRT-1231, at
   `u_timebase/g_copy[2].u_copy/tb_pilot_window`) and passes on the retry.
@@ -263,12 +288,10 @@ signoff-steps` on an empty folder, which fails when a step reads a file
 that no rule makes (R1 met three such files; its bad input names a view
 that nothing builds). The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
-clean worktree of commit 7dc6869 it passed 6 of 6 steps in about 7.5 minutes
-on the 15 cores with nothing else running; the partition's flow through
-global placement (420 s) sets the length. A tree equal to this one but for the revision ECO
-stage's `touch` and the documents passed 7 of 7 steps, the graph check
-among them, in about 12 minutes at low priority beside the release build
-(CI run from a clean worktree, `.ci/run` with an empty HOME).
+clean worktree of commit 7ff675d it passed 7 of 7 steps in about 11
+minutes at low priority beside a sign-off run of revision C's top (`.ci/run`
+with an empty HOME); the partition's flow through global placement (623 s
+there, 420 s on an idle machine) sets the length.
 
 ## Building
 
@@ -313,7 +336,8 @@ nets with a pin within a micron, the third every signal net whose pins
 span that window; clock wires are never cleared. When no route ends clean, the routed
 input goes on. Both levels run the stage twice, the second time on the
 first one's routed result, so that leaf moves and useful skew are judged
-again on their wires.
+again on their wires. A revision's repair (sizing, threshold swaps and
+hold buffers, `flow/scripts/eco_repair.tcl`) runs twice in the same way.
 
 ## Tools
 
