@@ -254,6 +254,10 @@ Known weaknesses and misses:
   the incremental global route's end takes them). The repair now routes
   those nets; the fault was found by the command's routing, LVS and
   parasitics checks, not by an own check.
+- The Makefile takes no lock on the build folder: two make calls on one
+  folder at once can run the same stage in the same folder. R2 met this
+  once, a second make stopped after a few seconds, which overwrote one
+  extraction log (`runs/release-1.0-r2.rst`).
 - A revision ECO stage whose patch is empty copied its start database with
   the start's file time, so make judged that stage out of date on every
   call and ran it again (30 s in R1; the result was the same to the byte,
