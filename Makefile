@@ -852,27 +852,35 @@ endef
 SUB_MAKE = $(MAKE) --no-print-directory
 PAIR_SIGNOFF_INPUTS = signoff/ulc_pair.toml signoff/ulc_pair.limits.toml
 TOP_SIGNOFF_INPUTS = signoff/ulc_top.toml signoff/ulc_top.limits.toml signoff/ulc_top_bumps.toml signoff/ulc_top_settings.toml
+# Besides the builds, a step reads sources: the command's bench, gate-level
+# and mutant runs read the RTL, the bench and its data (a revision's from
+# its patched copy), and the own steps read their scripts and test cases. A
+# change to one of them reruns the steps that read it.
+BASE_BENCH_SOURCES = $(REV_SOURCES)
+REV_B_BENCH_SOURCES = $(REV_B)/src/patches.txt
+REV_C_BENCH_SOURCES = $(REV_C)/src/patches.txt
+OWN_SOURCES := $(sort $(wildcard scripts/*.tcl scripts/*.py scripts/*.sh)) $(sort $(shell find tests -type f))
 $(eval $(call signoff_step,build-pair,$(PAIR)/final.gds $(PAIR_VIEWS) $(PAIR)/final.v $(PAIR)/scan_chains.txt,true))
-$(eval $(call signoff_step,signoff-pair,$(call step,build-pair) $(PAIR_SIGNOFF_INPUTS),$(call SIGNOFF_RUN,ulc_pair)))
+$(eval $(call signoff_step,signoff-pair,$(call step,build-pair) $(PAIR_SIGNOFF_INPUTS) designs/ulc_pair.json $(BASE_BENCH_SOURCES),$(call SIGNOFF_RUN,ulc_pair)))
 $(eval $(call signoff_step,build-top,$(TOP)/final.gds $(TOP)/final.v $(TOP)/scan_chains.txt,true))
-$(eval $(call signoff_step,bumps-check,$(TOP)/4_power.odb,$(SUB_MAKE) bumps-check))
-$(eval $(call signoff_step,signoff-top,$(call step,build-top signoff-pair) $(TOP_SIGNOFF_INPUTS),$(call SIGNOFF_RUN,ulc_top)))
-$(eval $(call signoff_step,scan-shift,$(call step,build-pair build-top),$(SUB_MAKE) scan-shift))
-$(eval $(call signoff_step,four-state,,$(SUB_MAKE) four-state))
-$(eval $(call signoff_step,four-state-netlist,$(call step,build-pair build-top),$(SUB_MAKE) four-state-netlist))
-$(eval $(call signoff_step,flat-timing,$(call step,signoff-pair signoff-top),$(SUB_MAKE) flat-timing))
-$(eval $(call signoff_step,clock-report,$(call step,signoff-pair signoff-top),$(SUB_MAKE) clock-report))
-$(eval $(call signoff_step,check-targets,$(call step,signoff-pair signoff-top),$(SUB_MAKE) check-targets))
-$(eval $(call signoff_step,bad-inputs,$(call step,signoff-pair signoff-top),$(SUB_MAKE) scripts-bad-inputs sim-bad-inputs))
+$(eval $(call signoff_step,bumps-check,$(TOP)/4_power.odb scripts/gen_bump_sources.tcl,$(SUB_MAKE) bumps-check))
+$(eval $(call signoff_step,signoff-top,$(call step,build-top signoff-pair) $(TOP_SIGNOFF_INPUTS) designs/ulc_top.json $(BASE_BENCH_SOURCES),$(call SIGNOFF_RUN,ulc_top)))
+$(eval $(call signoff_step,scan-shift,$(call step,build-pair build-top) $(OWN_SOURCES),$(SUB_MAKE) scan-shift))
+$(eval $(call signoff_step,four-state,$(OWN_SOURCES) $(REV_RTL),$(SUB_MAKE) four-state))
+$(eval $(call signoff_step,four-state-netlist,$(call step,build-pair build-top) $(OWN_SOURCES),$(SUB_MAKE) four-state-netlist))
+$(eval $(call signoff_step,flat-timing,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) flat-timing))
+$(eval $(call signoff_step,clock-report,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) clock-report))
+$(eval $(call signoff_step,check-targets,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) check-targets))
+$(eval $(call signoff_step,bad-inputs,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) scripts-bad-inputs sim-bad-inputs))
 $(eval $(call signoff_step,build-rev-b,$(REV_B)/ulc_top/final.gds,true))
-$(eval $(call signoff_step,signoff-rev-b,$(call step,build-rev-b signoff-pair) signoff/ulc_top_rev_b.toml $(TOP_SIGNOFF_INPUTS),$(call SIGNOFF_RUN,ulc_top_rev_b)))
+$(eval $(call signoff_step,signoff-rev-b,$(call step,build-rev-b signoff-pair) signoff/ulc_top_rev_b.toml $(TOP_SIGNOFF_INPUTS) designs/ulc_top_rev_b.json $(REV_B_BENCH_SOURCES),$(call SIGNOFF_RUN,ulc_top_rev_b)))
 $(eval $(call signoff_step,build-rev-c-pair,$(REV_C)/ulc_pair/final.gds $(REV_C_PAIR_VIEWS),$(SUB_MAKE) eco-pair-c))
-$(eval $(call signoff_step,signoff-rev-c-pair,$(call step,build-rev-c-pair) signoff/ulc_pair_rev_c.toml $(PAIR_SIGNOFF_INPUTS),$(call SIGNOFF_RUN,ulc_pair_rev_c)))
+$(eval $(call signoff_step,signoff-rev-c-pair,$(call step,build-rev-c-pair) signoff/ulc_pair_rev_c.toml $(PAIR_SIGNOFF_INPUTS) designs/ulc_pair_rev_c.json $(REV_C_BENCH_SOURCES),$(call SIGNOFF_RUN,ulc_pair_rev_c)))
 $(eval $(call signoff_step,build-rev-c-top,$(REV_C)/ulc_top/final.gds,true))
-$(eval $(call signoff_step,signoff-rev-c-top,$(call step,build-rev-c-top signoff-rev-c-pair) signoff/ulc_top_rev_c.toml $(TOP_SIGNOFF_INPUTS),$(call SIGNOFF_RUN,ulc_top_rev_c)))
-$(eval $(call signoff_step,eco-cells,$(call step,build-rev-b build-rev-c-pair build-rev-c-top),$(SUB_MAKE) eco-cells eco-cells-bad-inputs))
-$(eval $(call signoff_step,scripts-rev-b,$(call step,signoff-pair signoff-rev-b),$(SUB_MAKE) scripts-rev-b))
-$(eval $(call signoff_step,scripts-rev-c,$(call step,signoff-rev-c-pair signoff-rev-c-top),$(SUB_MAKE) scripts-rev-c))
+$(eval $(call signoff_step,signoff-rev-c-top,$(call step,build-rev-c-top signoff-rev-c-pair) signoff/ulc_top_rev_c.toml $(TOP_SIGNOFF_INPUTS) designs/ulc_top_rev_c.json $(REV_C_BENCH_SOURCES),$(call SIGNOFF_RUN,ulc_top_rev_c)))
+$(eval $(call signoff_step,eco-cells,$(call step,build-rev-b build-rev-c-pair build-rev-c-top) $(OWN_SOURCES),$(SUB_MAKE) eco-cells eco-cells-bad-inputs))
+$(eval $(call signoff_step,scripts-rev-b,$(call step,signoff-pair signoff-rev-b) $(OWN_SOURCES),$(SUB_MAKE) scripts-rev-b))
+$(eval $(call signoff_step,scripts-rev-c,$(call step,signoff-rev-c-pair signoff-rev-c-top) $(OWN_SOURCES),$(SUB_MAKE) scripts-rev-c))
 $(eval $(call signoff_step,handoff-base,$(call step,signoff-pair signoff-top),$(SUB_MAKE) handoff-base))
 $(eval $(call signoff_step,handoff-rev-b,$(call step,signoff-pair signoff-rev-b),$(SUB_MAKE) handoff-rev-b))
 $(eval $(call signoff_step,handoff-rev-c,$(call step,signoff-rev-c-pair signoff-rev-c-top),$(SUB_MAKE) handoff-rev-c))
