@@ -565,10 +565,24 @@ Verification
 Each revision's bench patch changes ``tb/ulc_tb.sv`` and ``tb/ulc_model.sv``
 in its own tree. The model takes the clamp, the extra filter stage and the
 loop latency of 21, and in revision C the overrange skip. The 11 base runs
-keep their names and seeds. Of their stimulus only ``integral`` changes,
+keep their names and seeds. Of their stimulus ``integral`` changes,
 because the clamp now holds the integral long before it can saturate, so the
-run checks that hold at both signs instead. Each revision adds one run,
-which brings its design file to 12 runs, the most that a bench holds:
+run checks that hold at both signs instead. In both revisions, ``window``
+also ends with nine large delay steps on each subarray (10 or 11 samples
+each, presets 70 cycles apart, integer delays of 200 + 5s + 10k + k/3 and a
+drawn fraction), which meet each pair of the lane being written and the new
+delay's lag lane (the integer delay modulo 3) once per subarray: the delay
+line's refill after a step of two samples or more depends on that pair.
+Probed by a display in a scratch copy of the delay line (not part of any
+bench), the 11 base runs meet all nine pairs on every stream of the base
+RTL, much of it through the loop's own large steps in ``integral``, which
+the clamp removes; before the added steps, revision B's 12 runs met 4 to 7
+pairs a stream, and revision C's met neither (write lane 0, lag lane 1) nor
+(1, 2) on ``u_pair0``'s stream 0. A mutant of the refill lane in its borrow
+branch, which shows only at those two pairs, survived revision C's top's
+draw there until the steps were added; with them, every stream of both
+revisions meets all nine pairs. Each revision adds one
+run, which brings its design file to 12 runs, the most that a bench holds:
 
 .. list-table::
    :header-rows: 1

@@ -208,32 +208,7 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
      end
    endtask
  
-@@ -1735,6 +1743,24 @@
-       forced_invalid[cycle + 10 + 37 * k] = 1 << s;
-     end
-     run(300);
-+
-+    // Large steps at every lane of the write word and every lag lane. The
-+    // delay line packs three samples to a memory word, so the refill after a
-+    // step of two samples or more depends on the lane that is being written
-+    // when the step acts and on the new integer delay modulo 3. Presets 70
-+    // cycles apart (1 modulo 3) step the first by one lane each time, and
-+    // integer delays of base + 10k + k/3 give the second the residues
-+    // k + k/3, so that the nine steps of each subarray meet the nine pairs
-+    // once each. Every step is 10 or 11 samples, and the fraction is drawn.
-+    for (int s = 0; s < SUBARRAYS; s++) begin
-+      for (int k = 0; k < 9; k++) begin
-+        int value;
-+        value = ((200 + 5 * s + 10 * k + k / 3) << 10) + draw(0, 1023);
-+        last_cycle = send(packet_preset(s, value));
-+        run(70);
-+      end
-+    end
-+    run(100);
-   endtask
- 
-   // One input sample of every subarray is marked not valid so that its three interpolated
-@@ -2557,6 +2583,313 @@
+@@ -2575,6 +2583,313 @@
      check_latency_figure();
    endtask
  
@@ -547,7 +522,7 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
    // MAIN
  
    task automatic power_on();
-@@ -2593,6 +2926,7 @@
+@@ -2611,6 +2926,7 @@
        "tables": test_tables();
        "integral": test_integral();
        "revision_b": test_revision_b();
