@@ -104,8 +104,9 @@ Bench runs are named by their ``+test`` argument.
      - The window holds three words for every order; the delay limits follow
        from the number of taps.
      - ``window`` (every lane alignment, steps of one sample both ways, large
-       steps with exactly three samples not valid); the trial synthesis at
-       each order
+       steps with exactly three samples not valid; in the revisions' bench
+       also large steps at each pair of write lane and lag lane on every
+       subarray); the trial synthesis at each order
    * - R11
      - The plan gave the partition 1.0% and the top 2.0% of IR drop; at about
        2.4 W/mm2 the top grid alone drops 2 to 4% with bumps 50 um apart.

@@ -26,13 +26,18 @@ copy of R1's build folder (make redoes a stage only where its inputs'
 content differs, so the base databases are R1's), and ran every step of
 `make signoff` again, at commit 7ff675d: all 24 steps passed, every
 configuration ends SIGNOFF PASS, each in its own recorded run, and every
-own script passes on the base and both revisions. R2 is not a clean build,
-so this state is not called a release; a release after 1.0 needs `make
-signoff` from a clean checkout again.** Every level is built on the
-outline frozen at RTL freeze, each stage on 7 pinned threads, each
-sign-off run on 4.
+own script passes on the base and both revisions. Both revisions' benches
+then gained nine large delay steps a subarray in their `window` run, which
+catch a mutant that had survived revision C's top's draw, and `make
+signoff`'s steps now depend on the sources that they read. Run R4
+(`runs/release-1.0-r4.rst`) went on in R2's folder at commit 516c319 and
+ran every one of the 24 steps again: all passed, with R2's figures and one
+survivor fewer. R2 and R4 are not clean builds, so this state is not called
+a release; a release after 1.0 needs `make signoff` from a clean checkout
+again.** Every level is built on the outline frozen at RTL freeze, each
+stage on 7 pinned threads, each sign-off run on 4 (5 in R4).
 
-- Base: the partition (R1 and R2, identical to P13) ends **SIGNOFF
+- Base: the partition (R1's database, identical to P13) ends **SIGNOFF
   PASS**, 28 checks, setup +11.1 ps at SS, hold +5.5 ps; the top ends
   **SIGNOFF PASS**, 29 checks, setup +15.9 ps at SS, hold +5.6 ps at FF,
   port skew 34.9 ps at FF against 44.45. Flat timing of both levels passes
@@ -70,10 +75,20 @@ since no repair of R2 moved a cell there. The list depends on which cell
 a repair happens to upsize, so a rebuild can need it changed again (see
 the known weaknesses).
 
+How R3 and R4 ran, plainly: R3, at commit df0db81 in R2's folder, signed
+off revision C's two configurations again after revision C's bench gained
+the steps. That commit's step graph did not see the bench, so the two
+steps' status files were removed by hand; R3 was stopped during revision
+C's scripts once revision B's bench was to get the steps too. R4, at
+commit 516c319 after the graph learned the sources, ran all 24 steps. In
+both, the revisions' synthesis ran again (its inputs hold the bench
+patches) and gave the same netlists, so no stage after it ran.
+
 `signoff/pending` holds the six survivors of the partition's and the
-top's mutants that the earlier runs found, and a survivor of revision C's top's mutants
-(`mutant_top_rev_c_refill`) that R1 also had and its documents did not
-list; no test has been written for it yet. Each row gives its reason.
+top's mutants that the earlier runs found, which the revisions' draws
+meet too; each row gives its reason. Revision C's top had a seventh in R1
+and R2, a refill-lane mutant of the delay line that its bench never
+reached (listed from R2 on); the added steps catch it in R3 and R4.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
@@ -97,17 +112,20 @@ frozen outline; P11 routes at 47.06%.
 
 ## Targets
 
-Figures are from run R2 (`runs/release-1.0-r2.rst`), on the frozen
-outline, at commit 7ff675d; the base's databases are R1's (built at
-commit 079bc29, `runs/release-1.0.rst`) and its sign-off runs and scripts
-ran again in R2 with the same figures. Release 1.0's own figures (R1) are
-in its record; they differ from R2's only on the revisions. Slack is the
+Figures are from run R4 (`runs/release-1.0-r4.rst`), on the frozen
+outline, at commit 516c319, in R2's build folder: the revisions'
+databases are R2's (`runs/release-1.0-r2.rst`, commit 7ff675d) and the
+base's are R1's (built at commit 079bc29, `runs/release-1.0.rst`); every
+sign-off run and script ran again in R4 and gave R2's figures, but for
+the revisions' mutants and revision B's coverage, which the benches'
+added steps change. Release 1.0's own figures (R1) are in its record;
+they differ from R2's only on the revisions. Slack is the
 command's, on its own extraction, with 5% derates; flat timing is the own
 script's, on the same extractions. SRAM timing rests on typical-only
 views, so it is an estimate. Earlier runs (P13, T12, RB-T5, RC-P3, RC-T4)
 are in `runs/`.
 
-| target | limit | base (R1 databases, R2 runs) | revision B (R2, top) | revision C (R2) |
+| target | limit | base (R1 databases, R4 runs) | revision B (R2 database, R4 runs; top) | revision C (R2 databases, R4 runs) |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | pair PASS, top PASS | PASS | pair PASS, top PASS |
 | setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +15.9 ps (flat timing +3.9 ps) | +9.3 ps (flat timing +3.5 ps) | pair +11.0 ps; top +9.3 ps (flat timing +5.1 ps) |
@@ -126,7 +144,7 @@ are in `runs/`.
 | loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench, RTL and final netlist) | 21 at both levels |
 | ECO cells added or moved | at most 250 a level | - | 180 (own count 161) | pair 102, top 0 against revision B's top (one threshold swap in place) |
 | throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | 1 (sign-off bench) | 1 (sign-off bench) |
-| coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | 99.6% and 98.8% | pair 99.7% and 99.2%; top 99.9% and 99.5% |
+| coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | 99.6% and 99.0% (98.8% branches in R2) | pair 99.7% and 99.2%; top 99.9% and 99.5% |
 
 ## Verification
 
@@ -144,28 +162,35 @@ reason in `signoff/pending`.
 
 Revisions B and C are patches (`eco/`), each revision's bench passing on
 its RTL (`make rev-b-src rev-c-src`; the eleven base runs and one revision
-run, `revision_b` or `revision_c`), and ECOs on the routed base database
+run, `revision_b` or `revision_c`; their `window` run ends with nine large
+delay steps on each subarray, one at each pair of the lane being written
+and the new delay's lag lane, which the revisions' clamp otherwise leaves
+unmet on some streams), and ECOs on the routed base database
 (`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_revision.tcl`,
 `flow/scripts/eco_repair.tcl`, `scripts/eco_cells.tcl`, the Makefile's ECO
 section), each with its sign-off configuration (`signoff/*_rev_*.toml`,
 with a `[frozen]` table against the base) and hand-off rules (`make
 handoff`). In the release build R1 and again in R2 every level of both
-revisions is built and signed off (`runs/release-1.0.rst`,
-`runs/release-1.0-r2.rst`; the earlier runs RB-T5, RC-P3 and RC-T4 are in
+revisions is built and signed off, and R4 signed them off again with the
+added steps (`runs/release-1.0.rst`, `runs/release-1.0-r2.rst`,
+`runs/release-1.0-r4.rst`; the earlier runs RB-T5, RC-P3 and RC-T4 are in
 `runs/revisions.rst`), and `make signoff` built the twelve hand-off files
-of each level of each release (nothing built is committed).
+of each level of each release (nothing built is committed). The
+revisions' mutants catch 29 of 30 at each top (the survivor is the pair
+sum's, as at the base) and 27 of 30 in revision C's partition (the base
+partition's five survivors).
 
 The project's own scripts cover what the command does not measure:
 
 | script | what it does | state |
 |---|---|---|
-| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes in R2 on the base, revision B and revision C (every chain of both levels) |
-| `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes in R2, 12 control bits known in each of 1,030 cycles |
-| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds, see below), reset of the specified 8 cycles | passes in R2 on the base, revision B and revision C (both seeds, layer data known in 612 valid cycles a layer); fails on a reset of 4 cycles |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes in R2: partition ±23.7 / 17.2 / 13.3 ps at SS / TT / FF (revision C's ±23.7 / 17.2 / 13.3), base top ±22.2 / 17.0 / 26.2, revision B ±20.8 / 17.6 / 26.9, revision C ±20.8 / 17.6 / 26.9 ps |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | passes in R2 on the base (func setup +3.9 ps at SS, hold +6.1 ps at SS and +2.1 ps at FF; shift hold +6.1 and +2.4 ps), on revision B (func setup +3.5 ps at SS, hold +7.7 and +2.1 ps; shift hold +10.9 and +6.3 ps) and on revision C (func setup +5.1 ps at SS, hold +11.3 ps at SS and +4.3 ps at FF; shift hold +11.3 and +9.9 ps); in R1 it failed on revision B (func setup -2.3 ps at SS, see the known weaknesses) |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes in R2 on the base (IR sum 1.46% VDD, 1.84% VSS), revision B (1.46%, 1.84%) and revision C (utilisation 47.34%; 1.46%, 1.84%) |
-| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes in R2: revision B 161 of 250 (the command counts 180, renamed flops as added), revision C partition 102, revision C top 0 against revision B's top (one resized in place); no clock-tree change |
+| `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes in R4 as in R2 on the base, revision B and revision C (every chain of both levels) |
+| `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes in R4 as in R2, 12 control bits known in each of 1,030 cycles |
+| `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds, see below), reset of the specified 8 cycles | passes in R4 as in R2 on the base, revision B and revision C (both seeds, layer data known in 612 valid cycles a layer); fails on a reset of 4 cycles |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes in R4 as in R2: partition ±23.7 / 17.2 / 13.3 ps at SS / TT / FF (revision C's ±23.7 / 17.2 / 13.3), base top ±22.2 / 17.0 / 26.2, revision B ±20.8 / 17.6 / 26.9, revision C ±20.8 / 17.6 / 26.9 ps |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | passes in R4 as in R2 on the base (func setup +3.9 ps at SS, hold +6.1 ps at SS and +2.1 ps at FF; shift hold +6.1 and +2.4 ps), on revision B (func setup +3.5 ps at SS, hold +7.7 and +2.1 ps; shift hold +10.9 and +6.3 ps) and on revision C (func setup +5.1 ps at SS, hold +11.3 ps at SS and +4.3 ps at FF; shift hold +11.3 and +9.9 ps); in R1 it failed on revision B (func setup -2.3 ps at SS, see the known weaknesses) |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes in R4 as in R2 on the base (IR sum 1.46% VDD, 1.84% VSS), revision B (1.46%, 1.84%) and revision C (utilisation 47.34%; 1.46%, 1.84%) |
+| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, and any clock-tree change | passes in R4 as in R2: revision B 161 of 250 (the command counts 180, renamed flops as added), revision C partition 102, revision C top 0 against revision B's top (one resized in place); no clock-tree change |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
@@ -258,6 +283,24 @@ Known weaknesses and misses:
   folder at once can run the same stage in the same folder. R2 met this
   once, a second make stopped after a few seconds, which overwrote one
   extraction log (`runs/release-1.0-r2.rst`).
+- Revision C's top signed off in R1 and R2 with a mutant surviving that
+  no document listed until R2: the delay line's refill lane in its borrow
+  branch, which shows only after a large delay step at two of the nine
+  pairs of write lane and lag lane. The revisions' clamp removed the
+  loop's large steps through which the base bench meets every pair, and
+  revision C's runs never met those two on `u_pair0`'s stream 0. Both
+  revisions' `window` runs now step through all nine pairs on every
+  subarray, and R3 and R4 catch the mutant. The pairs were counted by a
+  display in a scratch copy of the delay line, once; no bench check
+  asserts that every pair is met, so a later change of the run's timing
+  could lose a pair without a failure. The base bench, frozen, has no
+  aimed steps and meets all nine pairs through its loop.
+- Until commit e290fb0 a step of `make signoff` depended on its builds,
+  its configuration and the Makefile only, so a change to the bench alone
+  left every sign-off run standing as passed; R3 removed two steps'
+  status files by hand. Each step now also depends on the sources that it
+  reads. Every step still depends on the whole Makefile, so any change to
+  it reruns every step (R4).
 - A revision ECO stage whose patch is empty copied its start database with
   the start's file time, so make judged that stage out of date on every
   call and ran it again (30 s in R1; the result was the same to the byte,
@@ -292,16 +335,16 @@ signoff-steps` on an empty folder, which fails when a step reads a file
 that no rule makes (R1 met three such files; its bad input names a view
 that nothing builds). The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
-clean worktree of commit 7ff675d it passed 7 of 7 steps in about 11
-minutes at low priority beside a sign-off run of revision C's top (`.ci/run`
-with an empty HOME); the partition's flow through global placement (623 s
+clean worktree of commit 4c25b52 it passed 7 of 7 steps in about 11
+minutes at low priority beside R4's revision scripts (`.ci/run` with an
+empty HOME); the partition's flow through global placement (623 s
 there, 420 s on an idle machine) sets the length.
 
 ## Building
 
 | command | builds |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on each, the project's own scripts, both revisions (their ECOs, `signoff run --record` on each revision's configuration, the cell count, the own scripts on each revision) and the hand-off; the steps run three at a time as soon as what they read is built, each with its log in `build/signoff_steps` and `NAME.status` when it passed or `NAME.failed` when it did not; its longest chain takes hours, so a stopped run goes on with `make signoff` again, which keeps every stage database and every passed step whose inputs have not changed (`make signoff-clean` forgets the steps, not the builds) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on each, the project's own scripts, both revisions (their ECOs, `signoff run --record` on each revision's configuration, the cell count, the own scripts on each revision) and the hand-off; the steps run three at a time as soon as what they read is built, each with its log in `build/signoff_steps` and `NAME.status` when it passed or `NAME.failed` when it did not; its longest chain takes hours, so a stopped run goes on with `make signoff` again, which keeps every stage database and every passed step whose inputs have not changed: its builds, its configuration, the sources that it reads (RTL, bench, test cases, scripts) and the Makefile (`make signoff-clean` forgets the steps, not the builds) |
 | `make eco-top-b`, `eco-pair-c`, `eco-top-c` | a revision's ECO database and its timing check |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, for the base and each revision, under `build/handoff/RELEASE/LEVEL` |
 | `make gds-pair views-pair` | the partition to GDS, and its LEF and Liberty for the top (one corner a session) |
