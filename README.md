@@ -272,7 +272,14 @@ Known weaknesses and misses:
   list is empty). The top's clock tree stage does not repeat bit for bit
   from the same inputs (R1's top matches T11 up to placement and differs
   from there), so a rebuild of the base can upsize another cell and fail
-  `[frozen]` until the list names it. A repair that keeps base cells in
+  `[frozen]` until the list names it. Two scratch runs of that stage on R2's
+  placed top (commit 516c319's scripts) wrote the same tree database byte
+  for byte and final databases that differ only in the orientation of 10
+  cells (9 against R1's), after the stage's `optimize_mirroring`
+  (DPL-0020: 9,490 against 9,494 cells mirrored); locations and masters
+  are equal. OpenROAD has a change titled "dpl: make optimize_mirroring
+  deterministic"; the installed build still varies here. Leaving the call
+  out of the top's stage would change the base database, and is not done. A repair that keeps base cells in
   place at a revision would remove the dependence; it has not been built.
 - A repair that only swapped thresholds routed nothing and left the
   swapped cell's nets without wires (R2's first revision C top, `wire3654`;
