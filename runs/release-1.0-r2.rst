@@ -216,6 +216,9 @@ sign-off's), after the second round upsized and swapped its repeaters.
 Mutants: revision C's top has a survivor that R1 had too and that no
 document listed until R2 (``mutant_top_rev_c_refill`` in
 ``signoff/pending``, with what is and is not known about it).
+(After R2: the revisions' ``window`` runs gained large steps at every
+lane pair, R3 and R4 catch it, and the row is gone;
+``runs/release-1.0-r4.rst``.)
 
 Worst paths
 -----------
