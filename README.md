@@ -278,8 +278,12 @@ Known weaknesses and misses:
   cells (9 against R1's), after the stage's `optimize_mirroring`
   (DPL-0020: 9,490 against 9,494 cells mirrored); locations and masters
   are equal. OpenROAD has a change titled "dpl: make optimize_mirroring
-  deterministic"; the installed build still varies here. Leaving the call
-  out of the top's stage would change the base database, and is not done. A repair that keeps base cells in
+  deterministic"; the installed build still varies here. The partition's
+  stage varies the same way: a clean build started after R4 (commit
+  03dcfbe) matched R1's partition byte for byte through placement, and its
+  clock-tree stage flipped one cell differently (DPL-0020: 14,609 against
+  14,610 mirrored), so its later stages differ from R1's and P13's.
+  Leaving the call out would change the base databases, and is not done. A repair that keeps base cells in
   place at a revision would remove the dependence; it has not been built.
 - A repair that only swapped thresholds routed nothing and left the
   swapped cell's nets without wires (R2's first revision C top, `wire3654`;
@@ -363,8 +367,11 @@ there, 420 s on an idle machine) sets the length.
 
 A stage is redone only when the content of its inputs changes. `build/` may be
 a link to a cache folder. Every stage runs on 7 threads (`NUM_CORES`, pinned
-in the Makefile), so that two levels fit side by side and a rebuild repeats
-the recorded figures; runs P11 and T8 used 10 to 12, P12, T9, P13 and T10 used 7.
+in the Makefile), so that two levels fit side by side. Rebuilds have
+repeated the stages up to placement byte for byte, and the clock-tree
+stage's `optimize_mirroring` has flipped one to ten cells differently at
+both levels, after which the later stages differ (see the known
+weaknesses); runs P11 and T8 used 10 to 12, P12, T9, P13 and T10 used 7.
 
 The stages of each level are synthesis, floorplan, scan, power grid, global
 and detailed placement, clock tree, global route (with repair and useful
