@@ -282,7 +282,11 @@ Known weaknesses and misses:
   stage varies the same way: a clean build started after R4 (commit
   03dcfbe) matched R1's partition byte for byte through placement, and its
   clock-tree stage flipped one cell differently (DPL-0020: 14,609 against
-  14,610 mirrored), so its later stages differ from R1's and P13's.
+  14,610 mirrored), so its later stages differ from R1's and P13's. That
+  build (R5) signed its partition off all the same (SIGNOFF PASS, setup
+  +11.8 ps, hold +5.8 ps, against R1's +11.1 and +5.5) and was stopped in
+  the top's detailed route; it is no release, and its figures are nowhere
+  else in these documents.
   Leaving the call out would change the base databases, and is not done. A repair that keeps base cells in
   place at a revision would remove the dependence; it has not been built.
 - A repair that only swapped thresholds routed nothing and left the
