@@ -46,14 +46,20 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(1) level, $(2) build folder, $(3) stage, $(4) script, $(5) input, $(6) more inputs
+# $(1) level, $(2) build folder, $(3) stage, $(4) script, $(5) input, $(6) more inputs,
+# $(7) a command after the script
 define stage_rule
 $(eval $(call inputs_rule,$(2)/$(3).inputs,$(5) $(4) flow/scripts/setup.tcl \
   flow/scripts/query.tcl flow/$(1)/settings.tcl constraints/$(1).sdc $(6)))
 $(2)/$(3).odb: $(2)/$(3).inputs
 	LEVEL=$(1) BUILD=$(2) INPUT=$(5) SETTINGS=flow/$(1)/settings.tcl \
 	  $(OPENROAD) $(4) 2>&1 | tee $(2)/$(3).log
+	$(7)
 endef
+
+# The clock tree stage leaves its mirroring to a session of its own.
+# $(1) build folder
+mirror = INPUT=$(1)/7_cts_unmirrored.odb OUTPUT=$(1)/7_cts.odb $(OPENROAD) flow/scripts/mirror.tcl 2>&1 | tee $(1)/7_cts_mirror.log
 
 # Closure views of the partition for a top's repair: slacks at each partition
 # pin through the timing view and flat, at SS and FF, in four sessions side by
@@ -141,7 +147,7 @@ $(eval $(call stage_rule,ulc_pair,$(PAIR),3_scan,flow/scripts/scan.tcl,$(PAIR)/2
 $(eval $(call stage_rule,ulc_pair,$(PAIR),4_power,flow/scripts/power_pair.tcl,$(PAIR)/3_scan.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),5_global_place,flow/scripts/global_place.tcl,$(PAIR)/4_power.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),6_place,flow/scripts/place.tcl,$(PAIR)/5_global_place.odb))
-$(eval $(call stage_rule,ulc_pair,$(PAIR),7_cts,flow/scripts/clock_tree.tcl,$(PAIR)/6_place.odb))
+$(eval $(call stage_rule,ulc_pair,$(PAIR),7_cts,flow/scripts/clock_tree.tcl,$(PAIR)/6_place.odb,flow/scripts/mirror.tcl,$(call mirror,$(PAIR))))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),8_global_route,flow/scripts/global_route.tcl,$(PAIR)/7_cts.odb,flow/scripts/useful_skew.tcl))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),9_route,flow/scripts/detail_route.tcl,$(PAIR)/8_global_route.odb))
 $(eval $(call stage_rule,ulc_pair,$(PAIR),9_names,flow/scripts/names.tcl,$(PAIR)/9_route.odb))
@@ -172,7 +178,7 @@ $(eval $(call stage_rule,ulc_top,$(TOP),3_scan,flow/scripts/scan.tcl,$(TOP)/2_fl
 $(eval $(call stage_rule,ulc_top,$(TOP),4_power,flow/scripts/power_top.tcl,$(TOP)/3_scan.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),5_global_place,flow/scripts/global_place.tcl,$(TOP)/4_power.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),6_place,flow/scripts/place.tcl,$(TOP)/5_global_place.odb,$(PAIR_VIEWS)))
-$(eval $(call stage_rule,ulc_top,$(TOP),7_cts,flow/scripts/clock_tree_top.tcl,$(TOP)/6_place.odb,$(PAIR_VIEWS)))
+$(eval $(call stage_rule,ulc_top,$(TOP),7_cts,flow/scripts/clock_tree_top.tcl,$(TOP)/6_place.odb,$(PAIR_VIEWS) flow/scripts/mirror.tcl,$(call mirror,$(TOP))))
 $(eval $(call stage_rule,ulc_top,$(TOP),8_global_route,flow/scripts/global_route.tcl,$(TOP)/7_cts.odb,$(PAIR_VIEWS) flow/scripts/useful_skew.tcl))
 $(eval $(call stage_rule,ulc_top,$(TOP),9_route,flow/scripts/detail_route.tcl,$(TOP)/8_global_route.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),9_names,flow/scripts/names.tcl,$(TOP)/9_route.odb,$(PAIR_VIEWS)))
@@ -410,6 +416,38 @@ sim-bad-inputs:
 	fi
 	grep '^FAIL: no register of .* matches' $(SIM_LOGS)/four_state_unreset_bad.log
 
+# The window run of revision B's bench must fail once its nine aimed large
+# steps are taken out, since a stream then misses pairs of write lane and lag
+# lane. It runs on Verilator as in sign-off, with the kit's SRAM models
+# written plainly and a latch model of the clock gate, as in the four-state
+# run. Revision B's tree is its prerequisite, given with the revisions.
+WINDOW_PAIRS_WORK = $(SIM_LOGS)/window_pairs_bad
+.PHONY: window-pairs-bad-input
+window-pairs-bad-input:
+	rm -rf $(WINDOW_PAIRS_WORK)
+	mkdir -p $(WINDOW_PAIRS_WORK)/models
+	cp -r $(REV_B)/src $(WINDOW_PAIRS_WORK)/src
+	$(APPLY_PATCH) -d $(WINDOW_PAIRS_WORK)/src < tests/cases/rev_b_window_without_aimed_steps.patch
+	for memory in fakeram_256x64 fakeram7_256x32; do \
+	  sed -e 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' -e '/^ *specify/,/^ *endspecify/d' \
+	    $(PLATFORM_DIR)/verilog/$$memory.v > $(WINDOW_PAIRS_WORK)/models/$$memory.v; \
+	  grep -q '<= wd_in;' $(WINDOW_PAIRS_WORK)/models/$$memory.v; \
+	done
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' '  reg open;' \
+	  '  always @(CLK or ENA or SE)' '    if (!CLK)' '      open = ENA | SE;' '  assign GCLK = CLK & open;' 'endmodule' \
+	  > $(WINDOW_PAIRS_WORK)/models/clock_gate.v
+	cd $(WINDOW_PAIRS_WORK) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module ulc_tb -j 4 --Mdir obj -o bench models/*.v src/rtl/models/fakeregfile_128x64.v \
+	  src/rtl/common/*.sv src/rtl/pair/*.sv src/rtl/top/*.sv src/tb/ulc_model.sv src/tb/ulc_tb.sv > build.log 2>&1 \
+	  || { tail -n 20 build.log; exit 1; }
+	plusargs=$$(grep -o '+test=window +seed=[0-9]*' designs/ulc_top_rev_b.json); \
+	if $(WINDOW_PAIRS_WORK)/obj/bench +verilator+seed+1 $$plusargs > $(WINDOW_PAIRS_WORK)/window.log 2>&1 \
+	  && grep -q '^BENCH PASS' $(WINDOW_PAIRS_WORK)/window.log; then \
+	  echo "FAIL: the window run passed without its aimed large steps"; exit 1; \
+	fi
+	grep '^BENCH FAIL: test=window,.* large steps miss pairs (write lane, lag lane); subarray [0-7] ' \
+	  $(WINDOW_PAIRS_WORK)/window.log
+
 # CONTINUOUS INTEGRATION
 # The steps run side by side, each with its own threads, log and result, and
 # a failed step stops only the step that needs its output. The last line
@@ -501,6 +539,7 @@ $(REV_C)/src/patches.txt: $(REV_C)/src.inputs $(REV_B)/src/patches.txt
 .PHONY: rev-b-src rev-c-src
 rev-b-src: $(REV_B)/src/patches.txt
 rev-c-src: $(REV_C)/src/patches.txt
+window-pairs-bad-input: $(REV_B)/src/patches.txt
 
 # ECO
 # Each revision is an ECO on a routed database. Its RTL is synthesised with
@@ -533,7 +572,7 @@ endef
 # $(1) level, $(2) the round's folder, $(3) start database, $(4) result,
 # $(5) settings, $(6) more inputs, $(7) the partition's build folder at a top
 define repair_rule
-$(eval $(call inputs_rule,$(2)/repair.inputs,$(3) flow/scripts/eco_repair.tcl flow/scripts/eco.tcl flow/scripts/setup.tcl \
+$(eval $(call inputs_rule,$(2)/repair.inputs,$(3) flow/scripts/eco_repair.tcl flow/scripts/eco_place.tcl flow/scripts/eco.tcl flow/scripts/setup.tcl \
   flow/scripts/query.tcl $(5) $(6) $(CLOSURE_SCRIPTS) $(call closure_inputs,$(7))))
 $(4): $(2)/repair.inputs
 	rm -f $$@
@@ -581,7 +620,7 @@ $(2)/$(1)/patch.v: $(2)/$(1)/patch.inputs
 	  HINTS=$(9) OUTPUT=$$@ $(OPENROAD) flow/scripts/eco_patch.tcl 2>&1 | tee $(2)/$(1)/patch.log
 	test -f $$@
 
-$(eval $(call inputs_rule,$(2)/$(1)/eco.inputs,$(4) $(5) $(2)/$(1)/base.flat $(2)/$(1)/patch.v flow/scripts/eco_revision.tcl \
+$(eval $(call inputs_rule,$(2)/$(1)/eco.inputs,$(4) $(5) $(2)/$(1)/base.flat $(2)/$(1)/patch.v flow/scripts/eco_revision.tcl flow/scripts/eco_place.tcl \
   flow/scripts/eco.tcl flow/scripts/setup.tcl flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8) $(9)))
 $(2)/$(1)/eco.odb: $(2)/$(1)/eco.inputs
 	rm -f $$@ $(2)/$(1)/eco_edit.odb $(2)/$(1)/10_eco.odb $(2)/$(1)/10_eco_retry.odb $(2)/$(1)/10_eco_route_state.txt
@@ -872,12 +911,22 @@ $(eval $(call signoff_step,flat-timing,$(call step,signoff-pair signoff-top) $(O
 $(eval $(call signoff_step,clock-report,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) clock-report))
 $(eval $(call signoff_step,check-targets,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) check-targets))
 $(eval $(call signoff_step,bad-inputs,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) scripts-bad-inputs sim-bad-inputs))
+$(eval $(call signoff_step,window-pairs,$(REV_B)/src/patches.txt $(OWN_SOURCES),$(SUB_MAKE) window-pairs-bad-input))
 $(eval $(call signoff_step,build-rev-b,$(REV_B)/ulc_top/final.gds,true))
 $(eval $(call signoff_step,signoff-rev-b,$(call step,build-rev-b signoff-pair) signoff/ulc_top_rev_b.toml $(TOP_SIGNOFF_INPUTS) designs/ulc_top_rev_b.json $(REV_B_BENCH_SOURCES),$(call SIGNOFF_RUN,ulc_top_rev_b)))
 $(eval $(call signoff_step,build-rev-c-pair,$(REV_C)/ulc_pair/final.gds $(REV_C_PAIR_VIEWS),$(SUB_MAKE) eco-pair-c))
 $(eval $(call signoff_step,signoff-rev-c-pair,$(call step,build-rev-c-pair) signoff/ulc_pair_rev_c.toml $(PAIR_SIGNOFF_INPUTS) designs/ulc_pair_rev_c.json $(REV_C_BENCH_SOURCES),$(call SIGNOFF_RUN,ulc_pair_rev_c)))
 $(eval $(call signoff_step,build-rev-c-top,$(REV_C)/ulc_top/final.gds,true))
 $(eval $(call signoff_step,signoff-rev-c-top,$(call step,build-rev-c-top signoff-rev-c-pair) signoff/ulc_top_rev_c.toml $(TOP_SIGNOFF_INPUTS) designs/ulc_top_rev_c.json $(REV_C_BENCH_SOURCES),$(call SIGNOFF_RUN,ulc_top_rev_c)))
+# The command refuses --release with --record ("CI and releases compare
+# figures with the record"), so each configuration runs a second time with
+# the release bars, against the figures that its recorded run wrote.
+SIGNOFF_RELEASE = signoff run signoff/$(1).toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/release/$(1)
+$(eval $(call signoff_step,release-pair,$(call step,signoff-pair),$(call SIGNOFF_RELEASE,ulc_pair)))
+$(eval $(call signoff_step,release-top,$(call step,signoff-top),$(call SIGNOFF_RELEASE,ulc_top)))
+$(eval $(call signoff_step,release-rev-b,$(call step,signoff-rev-b),$(call SIGNOFF_RELEASE,ulc_top_rev_b)))
+$(eval $(call signoff_step,release-rev-c-pair,$(call step,signoff-rev-c-pair),$(call SIGNOFF_RELEASE,ulc_pair_rev_c)))
+$(eval $(call signoff_step,release-rev-c-top,$(call step,signoff-rev-c-top),$(call SIGNOFF_RELEASE,ulc_top_rev_c)))
 $(eval $(call signoff_step,eco-cells,$(call step,build-rev-b build-rev-c-pair build-rev-c-top) $(OWN_SOURCES),$(SUB_MAKE) eco-cells eco-cells-bad-inputs))
 $(eval $(call signoff_step,scripts-rev-b,$(call step,signoff-pair signoff-rev-b) $(OWN_SOURCES),$(SUB_MAKE) scripts-rev-b))
 $(eval $(call signoff_step,scripts-rev-c,$(call step,signoff-rev-c-pair signoff-rev-c-top) $(OWN_SOURCES),$(SUB_MAKE) scripts-rev-c))
@@ -912,11 +961,18 @@ signoff-graph-bad-input:
 	@grep -m1 'No rule to make target' $(GRAPH_DIR)/graph_bad.log
 	@echo "signoff graph bad input: fails as it should"
 
-.PHONY: signoff signoff-steps signoff-clean
+# One make signoff a build folder: a second one would run the same stages
+# in the same folders.
+SIGNOFF_LOCK ?= build/signoff.lock
+.PHONY: signoff signoff-locked signoff-steps signoff-clean
 signoff-steps: $(call step,$(SIGNOFF_STEP_NAMES))
 signoff-clean:
 	rm -rf $(SIGNOFF_LOGS)
 signoff:
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
+	@flock -n -E 75 $(SIGNOFF_LOCK) $(SUB_MAKE) signoff-locked || { status=$$?; \
+	  if test $$status -eq 75; then echo "FAIL: another make signoff holds $(SIGNOFF_LOCK)"; fi; exit $$status; }
+signoff-locked:
 	-$(SUB_MAKE) -k -j $(SIGNOFF_JOBS) signoff-steps
 	@passed=0; failed=0; \
 	for name in $(SIGNOFF_STEP_NAMES); do \

@@ -581,8 +581,23 @@ pairs a stream, and revision C's met neither (write lane 0, lag lane 1) nor
 (1, 2) on ``u_pair0``'s stream 0. A mutant of the refill lane in its borrow
 branch, which shows only at those two pairs, survived revision C's top's
 draw there until the steps were added; with them, every stream of both
-revisions meets all nine pairs. Each revision adds one
-run, which brings its design file to 12 runs, the most that a bench holds:
+revisions meets all nine pairs.
+
+We check those pairs in the bench itself. The model counts each stream's
+large steps by pair, and at its end the ``window`` run fails with a bench
+error that names every stream with a missing pair, or else prints the pairs
+met on each stream (9 of 9 on every stream in both revisions). The write lane
+is the lane that the delay line writes in the refill cycle, the cycle before
+the step's first window, counted from lane 0 in the cycle that takes the
+first input after reset. The lag lane is the new integer delay plus 7 (at
+Farrow order 2), modulo 3. Both come from the model's own windows and delays,
+so the netlist runs check the same pairs. Steps taken before the layer
+outputs start are not counted, because only the outputs place a preset's
+first window. ``make window-pairs-bad-input`` takes the nine aimed steps out
+of a copy of revision B's tree and expects the failure.
+
+Each revision adds one run, which brings its design file to 12 runs, the most
+that a bench holds:
 
 .. list-table::
    :header-rows: 1

@@ -186,12 +186,13 @@ puts "FIGURE eco_cells_added_or_moved $changed"
 puts "FIGURE eco_cell_budget $eco_cell_budget"
 puts "FIGURE eco_clock_tree_changes [llength $clock_changes]"
 puts "FIGURE eco_sinks_reclocked [llength $sinks_reclocked]"
-foreach {label cells} [list added $added removed $removed resized $resized moved $moved] {
-  foreach inst [lrange $cells 0 19] {
+# Every removed and moved cell is listed, since the [frozen] tables name them
+foreach {label cells shown} [list added $added 20 removed $removed 1000 resized $resized 20 moved $moved 1000] {
+  foreach inst [lrange $cells 0 [expr {$shown - 1}]] {
     puts "$label: [describe $inst]"
   }
-  if {[llength $cells] > 20} {
-    puts "$label: [expr {[llength $cells] - 20}] more"
+  if {[llength $cells] > $shown} {
+    puts "$label: [expr {[llength $cells] - $shown}] more"
   }
 }
 

@@ -46,24 +46,24 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # FROZEN
-# Placement and logic are not kept. The ECO removes the gates that the new
-# term leaves dead and legalises the cells that its repair resizes, all under
-# their base names, and it changes the correlators' accumulate enable, which
-# the equivalence with the resynthesised netlist proves instead. Every other
-# cell is locked while the ECO legalises, and the cell budget below bounds
-# what moves.
-# New flops keep the register names of the revision's netlist and are the
-# only new cells that a kept kind sees. The ECO's gates (rev_c_N), tie cells
-# and repair buffers change none of them, and the command fails an except
-# name that matches no change.
+# Logic is not kept: the ECO changes the correlators' accumulate enable,
+# which the equivalence with the resynthesised netlist proves instead.
+# Every base cell keeps its place, and its repair sizes a cell only where
+# the new master fits. The list names what the revision's plan changes. The
+# overrange pipeline's new flops join existing leaves of the tree, and the
+# ECO removes the two gates of the old enable term, whose names come from
+# the base's synthesis. The ECO's own gates (rev_c_N), tie cells and repair
+# buffers are new, which no kept kind counts.
 [frozen]
 start = "build/ulc_pair/final.odb"
-keep = ["clock_tree", "pins", "pin_order", "outline"]
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "g_stream*.u_front.u_farrow.ovr*",
   "g_stream*.u_front.corr_y_ovr*",
+  "_15110_",
+  "_15122_",
 ]
-reason = "the overrange flag pipeline's new flops (ovr[1] to ovr[6] in each Farrow filter and corr_y_ovr beside corr_y_valid) join existing leaves of the tree"
+reason = "the overrange flag pipeline's new flops (ovr[1] to ovr[6] in each Farrow filter and corr_y_ovr beside corr_y_valid) join existing leaves of the tree, and the two gates of the old accumulate enable term (_15110_, _15122_) are removed"
 
 # GOALS
 # The partition's bench is the top's, so the loop latency is measured here too.

@@ -16,19 +16,19 @@ lib = { slow = "build/ulc_pair/ulc_pair_slow.lib", typical = "build/ulc_pair/ulc
 report = "build/signoff/ulc_pair/report.json"
 
 # FROZEN
-# Placement and logic are not kept. The ECO removes the gates that the new
-# logic leaves dead and legalises the cells that its repair resizes, all
-# under their base names, and it changes the loop filter's function, which
-# the equivalence with the resynthesised netlist proves instead. Every other
-# cell is locked while the ECO legalises, and the cell budget below bounds
-# what moves.
-# New flops keep the register names of the revision's netlist and are the
-# only new cells that a kept kind sees. The ECO's gates (rev_b_N), tie cells
-# and repair buffers change none of them, and the command fails an except
-# name that matches no change.
+# Logic is not kept: the ECO changes the loop filter's function, which the
+# equivalence with the resynthesised netlist proves instead. Every base cell
+# keeps its place, and its repair sizes a cell only where the new master
+# fits. The list names what the revision's plan changes. The clamp stage's
+# new flops join existing leaves of the tree, and the delay-read flops keep
+# their cells and leaves under a new name. The ECO removes the gates and
+# repeaters that feed only the old filter stage. Their names come from the
+# base build, which repeats from the same inputs; a rebuild that names them
+# differently fails here until the list follows. The ECO's own gates
+# (rev_b_N), tie cells and repair buffers are new, which no kept kind counts.
 [frozen]
 start = "build/ulc_top/final.odb"
-keep = ["clock_tree", "pins", "pin_order", "outline"]
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "u_loop.u_filter.stage3_step*",
   "u_loop.u_filter.stage3_subarray*",
@@ -36,8 +36,33 @@ except = [
   "u_loop.u_filter.stage3_skip*",
   "u_loop.u_filter.stage2_delay*",
   "u_loop.u_filter.stage3_delay*",
+  "u_loop.u_filter.place3178",
+  "u_loop.u_filter.place3179",
+  "u_loop.u_filter.place3180",
+  "u_loop.u_filter.place3181",
+  "u_loop.u_filter.place3182",
+  "u_loop.u_filter.rebuffer4306",
+  "u_loop.u_filter.rebuffer10059",
+  "u_loop.u_filter.rebuffer10065",
+  "u_loop.u_filter.wire9989",
+  "u_loop.u_filter._5771_",
+  "u_loop.u_filter._8401_",
+  "u_loop.u_filter._8403_",
+  "u_loop.u_filter._8404_",
+  "u_loop.u_filter._8405_",
+  "u_loop.u_filter._8406_",
+  "u_loop.u_filter._8407_",
+  "u_loop.u_filter._8408_",
+  "u_loop.u_filter._8409_",
+  "u_loop.u_filter._8411_",
+  "u_loop.u_filter._8414_",
+  "u_loop.u_filter._8417_",
+  "u_loop.u_filter._8419_",
+  "u_loop.u_filter._8421_",
+  "u_loop.u_filter._8435_",
+  "u_loop.u_filter._8436_",
 ]
-reason = "the clamp stage's new flops (stage3_step, stage3_subarray, stage3_send, stage3_skip) join existing leaves of the tree, and the 19 delay-read flops keep their cells and leaves under the new name stage3_delay"
+reason = "the clamp stage's new flops (stage3_step, stage3_subarray, stage3_send, stage3_skip) join existing leaves of the tree, the 19 delay-read flops keep their cells and leaves under the new name stage3_delay, and the 25 gates and repeaters that fed only the old filter stage are removed"
 
 # GOALS
 # The loop latency bound of 24 cycles comes with the limits file.

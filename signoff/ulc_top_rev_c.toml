@@ -18,19 +18,15 @@ report = "build/signoff/ulc_pair_rev_c/report.json"
 # FROZEN
 # Revision C changes no RTL at the top, so its patch there is empty and the
 # database starts as revision B's. The repair on the revision C partition's
-# views swaps thresholds in place, adds hold buffers, and a cell that it
-# upsizes can move in legalisation: one repeater in RC-T3 and RC-T4
-# (place2397, by a site), another in the release build R1 (wire3639). In
-# build R2, on revision B's two-round repair, it swapped one repeater's
-# threshold (wire3654) and added and moved nothing, so the list is empty; a
-# rebuild whose repair moves a cell fails this check until the list names it.
-# The start is revision B's DEF, since the command refuses the layout itself
-# as start.
+# views swaps thresholds, sizes a cell only where the new master fits where
+# it stands, and adds hold buffers in free sites, so no start cell moves and
+# nothing is excepted. The start is revision B's DEF, since the command
+# refuses the layout itself as start.
 [frozen]
 start = "build/rev_b/ulc_top/final.def"
 keep = ["clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 except = []
-reason = "the top of revision C is revision B's top with the revision C partition; in build R2 its repair moved no cell (one threshold swap in place, wire3654), so nothing is excepted"
+reason = "the top of revision C is revision B's top with the revision C partition, and its repair keeps every start cell in place"
 
 # GOALS
 # The loop latency bound of 24 cycles comes with the limits file.

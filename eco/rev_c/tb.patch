@@ -1,7 +1,7 @@
 diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
 --- a/tb/ulc_model.sv
 +++ b/tb/ulc_model.sv
-@@ -102,6 +102,23 @@
+@@ -103,6 +103,23 @@
                                               step_low: -STEP_LIMIT, hold: 1, limit_hold: 1, hold_inward: 0,
                                               hold_updated: 0, clamp_moved: 0, limit_step: 1};
  
@@ -25,7 +25,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
    typedef struct {
      int window_end;
      int error;
-@@ -947,6 +964,14 @@
+@@ -962,6 +979,14 @@
      preset_t deferred [$];
      clamp_rule_t clamp_rule;
      loop_step_t steps [SUBARRAYS];   // last loop update of each subarray
@@ -40,7 +40,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
      int last_window [SUBARRAYS];     // first window of the last update committed to each stream
      int previous_window [SUBARRAYS]; // and of the one before it
      int preset_mode;                 // reading of the last preset
-@@ -981,6 +1006,7 @@
+@@ -997,6 +1022,7 @@
        shift_subarray = -1;
        shift_offset = 0;
        clamp_rule = CLAMP_SPECIFIED;
@@ -48,7 +48,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
        reset();
      endfunction
  
-@@ -994,6 +1020,12 @@
+@@ -1010,6 +1036,12 @@
                       next: loop[s]};
          last_window[s] = PAST;
          previous_window[s] = PAST;
@@ -61,7 +61,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          discard[s] = 0;
          early[s] = '{re: 0, im: 0};
          prompt[s] = '{re: 0, im: 0};
-@@ -1158,11 +1190,26 @@
+@@ -1181,11 +1213,26 @@
          longint taps_i [0:4];
          longint taps_q [0:4];
          int base;
@@ -88,7 +88,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          for (int j = 0; j <= 4; j++) begin
            taps_i[j] = 0;
            taps_q[j] = 0;
-@@ -1174,6 +1221,8 @@
+@@ -1197,6 +1244,8 @@
            taps_q[j] = x.q;
            valid = valid && x.valid;
            overrange = overrange || x.overrange;
@@ -97,7 +97,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          end
          if (gap[s] > 0)
            gap[s]--;
-@@ -1191,7 +1240,7 @@
+@@ -1214,7 +1263,7 @@
          for (int b = 0; b < 2; b++)
            for (int l = 0; l < LAYERS; l++)
              product[b][l] = layer_product(interpolated[2 * p + b], rotate(tb.weight[2 * p + b][l], phase[2 * p + b]),
@@ -106,7 +106,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          partial0[p] = pair_sum(product[0][0], product[1][0]);
          partial1[p] = pair_sum(product[0][1], product[1][1]);
        end
-@@ -1223,22 +1272,40 @@
+@@ -1246,22 +1295,40 @@
        if (!tb.in_window)
          return 0;
        for (int s = 0; s < SUBARRAYS; s++) begin
@@ -157,7 +157,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          end
        end
        if (tb.last) begin
-@@ -1253,11 +1320,17 @@
+@@ -1276,11 +1343,17 @@
      function void filter(ulc_chip chip, int a);
        window_end = a;
        for (int s = 0; s < SUBARRAYS; s++) begin
@@ -208,7 +208,7 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
      end
    endtask
  
-@@ -2575,6 +2583,313 @@
+@@ -2611,6 +2619,313 @@
      check_latency_figure();
    endtask
  
@@ -522,7 +522,7 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
    // MAIN
  
    task automatic power_on();
-@@ -2611,6 +2926,7 @@
+@@ -2647,6 +2962,7 @@
        "tables": test_tables();
        "integral": test_integral();
        "revision_b": test_revision_b();

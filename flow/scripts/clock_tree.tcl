@@ -160,9 +160,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-write_db $build/7_cts.odb
+write_db $build/7_cts_unmirrored.odb
 
 # REPORTS
 estimate_parasitics -placement

@@ -540,7 +540,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 repair_design -slew_margin 15 -cap_margin 10
 detailed_placement -max_displacement $legal_reach
-optimize_mirroring
 check_placement -verbose
 
 # NAMES
@@ -564,7 +563,7 @@ foreach net [$block getNets] {
   }
 }
 puts "FIGURE clock_names_changed $renamed"
-write_db $build/7_cts.odb
+write_db $build/7_cts_unmirrored.odb
 
 # REPORTS
 estimate_parasitics -placement

@@ -2,6 +2,7 @@ set ::env(CORNERS) "SS FF"
 source flow/scripts/setup.tcl
 source flow/scripts/query.tcl
 source flow/scripts/closure_views.tcl
+source flow/scripts/eco_place.tcl
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
@@ -95,8 +96,11 @@ if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && ![dict size 
 # A revision keeps the base's clock tree, so there are no skew or leaf
 # buffers here, unlike the base's own ECO stage. Setup is repaired by sizing
 # and threshold voltage, since setup buffers fail on routed nets (RSZ-0074),
-# and hold by buffers. Every cell that the repair leaves alone is locked.
+# and hold by buffers. Every base cell keeps its place, so a resize that
+# does not fit where the cell stands is cut back to one that does, and the
+# repair runs again with that cell held.
 remove_fillers
+set snapshot [place_snapshot $block]
 proc pin_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -128,14 +132,30 @@ dict for {net pins} $slew_loads {
   incr slew_buffers
 }
 puts "FIGURE eco_repair_slew_buffers $slew_buffers"
+set held_in_place {}
 if {$worst_setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    set refitted [fit_in_place $block $snapshot $before]
+    if {![llength $refitted]} {
+      break
+    }
+    foreach inst $refitted {
+      $inst setDoNotTouch 1
+      lappend held_in_place $inst
+    }
+  }
 }
 
 # Hold buffers keep the setup margin too. On RB-T4 they took a
 # configuration input path into u_pair3 from +5.2 ps of setup to the edge,
 # and its rerouted wires then left flat timing at -1.6 ps.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+lappend held_in_place {*}[fit_in_place $block $snapshot $before]
+foreach inst [lsort -unique $held_in_place] {
+  $inst setDoNotTouch 0
+}
+puts "FIGURE eco_repair_sizes_cut_back [llength [lsort -unique $held_in_place]]"
 
 # A threshold swap keeps the cell's footprint and pins, so the cell stays
 # where it is, but the incremental global route's end takes the wires of its
@@ -154,14 +174,14 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  set moved 0
+  set new_size 0
   set swap 0
   if {![dict exists $before $name]} {
-    set moved 1
+    set new_size 1
   } else {
     lassign [dict get $before $name] old_master old_nets
     if {$old_master ne $master && [footprint $old_master] ne [footprint $master]} {
-      set moved 1
+      set new_size 1
     } elseif {$old_master ne $master} {
       incr swapped
       set swap 1
@@ -175,7 +195,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$moved || ([dict exists $before $name] && [lindex [dict get $before $name] 1] ne [pin_nets $inst])} {
+  if {$new_size || ([dict exists $before $name] && [lindex [dict get $before $name] 1] ne [pin_nets $inst])} {
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -184,7 +204,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {!$moved && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -193,6 +213,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_in_place $block $snapshot
 puts "FIGURE eco_repair_threshold_swaps $swapped"
 puts "FIGURE eco_repair_cells $changed"
 puts "FIGURE eco_repair_nets_rerouted [dict size $rerouted]"

@@ -1,6 +1,7 @@
 set ::env(CORNERS) "SS FF"
 source flow/scripts/setup.tcl
 source flow/scripts/query.tcl
+source flow/scripts/eco_place.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -1080,10 +1081,29 @@ foreach net [$block getNets] {
 foreach object [concat $held $held_nets] {
   $object setDoNotTouch 1
 }
+
+# Every cell keeps its place, so a resize that does not fit where the cell
+# stands is cut back to one that does, and the repair runs again with that
+# cell held.
+set snapshot [place_snapshot $block]
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+set held_in_place {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+  set refitted [fit_in_place $block $snapshot $before_repair]
+  if {![llength $refitted]} {
+    break
+  }
+  foreach inst $refitted {
+    $inst setDoNotTouch 1
+    lappend held_in_place $inst
+  }
+}
 repair_timing -hold -hold_margin 5 -setup_margin 0
-foreach object [concat $held $held_nets] {
+lappend held_in_place {*}[fit_in_place $block $snapshot $before_repair]
+set held_in_place [lsort -unique $held_in_place]
+puts "FIGURE eco_sizes_cut_back [llength $held_in_place]"
+foreach object [concat $held $held_nets $held_in_place] {
   $object setDoNotTouch 0
 }
 
@@ -1103,20 +1123,19 @@ foreach inst [$block getInsts] {
   }
   if {$resized} {
     lappend repaired $inst
-  } else {
-    if {[lindex [dict get $before_repair $name] 1] ne [pin_nets $inst]} {
-      incr swapped
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  } elseif {[lindex [dict get $before_repair $name] 1] ne [pin_nets $inst]} {
+    incr swapped
+  }
+  if {[dict exists $before_repair $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_in_place $block $snapshot
 puts "FIGURE eco_cells_repaired [llength $repaired]"
 puts "FIGURE eco_cells_rewired_by_repair $swapped"
 report_corner_slacks $corners "after the repair"
