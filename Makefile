@@ -35,6 +35,10 @@ TOP_RTL := $(PAIR_RTL) rtl/common/ulc_reset_sync.sv $(sort $(wildcard rtl/top/*.
 
 FORCE:
 
+# Each stage writes when it started and ended, for the run records.
+STAGE_TIMES ?= build/stage_times.txt
+stamp = date '+%F %T $(2) $(1)' >> $(STAGE_TIMES)
+
 # A stage runs again only when the content of one of its inputs changes. Its
 # list of input hashes is rewritten only then, and make judges by that file.
 # $(1) list file, $(2) inputs
@@ -52,9 +56,11 @@ define stage_rule
 $(eval $(call inputs_rule,$(2)/$(3).inputs,$(5) $(4) flow/scripts/setup.tcl \
   flow/scripts/query.tcl flow/$(1)/settings.tcl constraints/$(1).sdc $(6)))
 $(2)/$(3).odb: $(2)/$(3).inputs
+	$(call stamp,$(2)/$(3).odb,started)
 	LEVEL=$(1) BUILD=$(2) INPUT=$(5) SETTINGS=flow/$(1)/settings.tcl \
 	  $(OPENROAD) $(4) 2>&1 | tee $(2)/$(3).log
 	$(7)
+	$(call stamp,$(2)/$(3).odb,ended)
 endef
 
 # The clock tree stage leaves its mirroring to a session of its own.
@@ -79,6 +85,7 @@ $(eval $(call inputs_rule,$(2)/10_eco.inputs,$(3) flow/scripts/eco.tcl flow/scri
 # Each detailed route of the stage runs in a session of its own, at most
 # three; when none ends clean, the routed input goes on and the misses stand.
 $(2)/10_eco.odb: $(2)/10_eco.inputs
+	$(call stamp,$(2)/10_eco.odb,started)
 	rm -f $$@ $(2)/10_eco_retry.odb $(2)/10_eco_route_state.txt $(2)/10_eco_retry_*.log
 	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=flow/$(1)/settings.tcl ECO_STEP=extract \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/10_eco_extract.log
@@ -97,6 +104,7 @@ $(2)/10_eco.odb: $(2)/10_eco.inputs
 	  cp $(3) $$@; \
 	fi
 	touch $$@
+	$(call stamp,$(2)/10_eco.odb,ended)
 endef
 
 # Only the netlist is taken from the stock flow: its database step would need
@@ -107,11 +115,13 @@ endef
 define synth_rule
 $(eval $(call inputs_rule,$(2)/1_synth.inputs,$(3) flow/$(1)/config.mk constraints/$(1).sdc))
 $(2)/1_synth.v: $(2)/1_synth.inputs
+	$(call stamp,$(2)/1_synth.v,started)
 	rm -rf $(2)/orfs
 	TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2)/orfs \
 	  FARROW_ORDER=$(FARROW_ORDER) $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v 2>&1 | tail -n 20
 	perl -0pe 's/\bulc_pair #\((?:[^()]|\([^()]*\))*\) /ulc_pair /g' \
 	  $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v > $$@
+	$(call stamp,$(2)/1_synth.v,ended)
 endef
 
 # GDS
@@ -129,12 +139,14 @@ SRAM_LEFS := $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_256x32,$
 # $(1) level, $(2) build folder, $(3) macro LEFs, $(4) macro GDS
 define gds_rule
 $(2)/final.gds: $(2)/final.odb $(4)
+	$(call stamp,$(2)/final.gds,started)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(3) --reference-dir $(2)
 	sed -i 's|</lefdef>|<via-cellname-prefix>VIA_$(1)_</via-cellname-prefix></lefdef>|' $(2)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
 	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$$@ -rd tech_file=$(2)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/gds.log
+	$(call stamp,$(2)/final.gds,ended)
 endef
 
 # PARTITION
@@ -166,10 +178,12 @@ $(PAIR)/scan_chains.txt: $(PAIR)/5_global_place.odb ;
 PAIR_VIEWS := $(PAIR)/ulc_pair.lef $(PAIR)/ulc_pair_slow.lib $(PAIR)/ulc_pair_typical.lib $(PAIR)/ulc_pair_fast.lib
 $(eval $(call inputs_rule,$(PAIR)/views.inputs,$(PAIR)/final.odb $(PAIR)/final.spef flow/scripts/views.tcl flow/scripts/setup.tcl constraints/ulc_pair.sdc))
 $(PAIR_VIEWS) &: $(PAIR)/views.inputs
+	$(call stamp,$(PAIR)/views,started)
 	for corner in SS TT FF; do \
 	  LEVEL=ulc_pair BUILD=$(PAIR) INPUT=$(PAIR)/final.odb SETTINGS=flow/ulc_pair/settings.tcl \
 	  CORNER=$$corner TIMING_VIEW=1 $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(PAIR)/views_$$corner.log; \
 	done
+	$(call stamp,$(PAIR)/views,ended)
 
 # TOP
 $(eval $(call synth_rule,ulc_top,$(TOP),$(TOP_RTL)))
@@ -559,6 +573,7 @@ REV_C_PAIR_VIEWS := $(foreach view,ulc_pair.lef ulc_pair_slow.lib ulc_pair_typic
 define eco_synth_rule
 $(eval $(call inputs_rule,$(2)/$(1)/1_synth.inputs,$(4) flow/$(1)/config.mk constraints/$(1).sdc))
 $(2)/$(1)/1_synth.v: $(2)/$(1)/1_synth.inputs $(3)/src/patches.txt
+	$(call stamp,$(2)/$(1)/1_synth.v,started)
 	rm -rf $(2)/$(1)/synth
 	mkdir -p $(2)/$(1)/synth
 	ln -s $(abspath $(3)/src/rtl) $(abspath flow) $(abspath constraints) $(2)/$(1)/synth/
@@ -566,6 +581,7 @@ $(2)/$(1)/1_synth.v: $(2)/$(1)/1_synth.inputs $(3)/src/patches.txt
 	  FARROW_ORDER=$(FARROW_ORDER) orfs/results/asap7/$(1)/base/1_2_yosys.v 2>&1 | tail -n 20
 	perl -0pe 's/\bulc_pair #\((?:[^()]|\([^()]*\))*\) /ulc_pair /g' \
 	  $(2)/$(1)/synth/orfs/results/asap7/$(1)/base/1_2_yosys.v > $$@
+	$(call stamp,$(2)/$(1)/1_synth.v,ended)
 endef
 
 # Timing repair on a revision's routed database, with its route
@@ -575,6 +591,7 @@ define repair_rule
 $(eval $(call inputs_rule,$(2)/repair.inputs,$(3) flow/scripts/eco_repair.tcl flow/scripts/eco_place.tcl flow/scripts/eco.tcl flow/scripts/setup.tcl \
   flow/scripts/query.tcl $(5) $(6) $(CLOSURE_SCRIPTS) $(call closure_inputs,$(7))))
 $(4): $(2)/repair.inputs
+	$(call stamp,$(4),started)
 	rm -f $$@
 	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=$(5) ECO_STEP=extract \
 	  $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(2)/repair_extract.log
@@ -597,6 +614,7 @@ $(4): $(2)/repair.inputs
 	fi
 	test -f $$@
 	touch $$@
+	$(call stamp,$(4),ended)
 endef
 
 # $(1) level, $(2) revision folder, $(3) base netlist, $(4) start database,
@@ -616,13 +634,16 @@ $(2)/$(1)/revision.flat: $(2)/$(1)/revision.inputs
 
 $(eval $(call inputs_rule,$(2)/$(1)/patch.inputs,$(2)/$(1)/base.flat $(2)/$(1)/revision.flat flow/scripts/eco_patch.tcl $(9)))
 $(2)/$(1)/patch.v: $(2)/$(1)/patch.inputs
+	$(call stamp,$(2)/$(1)/patch.v,started)
 	ECO_STEP=patch LEVEL=$(1) ECO_TAG=$(7) BASE_FLAT=$(2)/$(1)/base.flat REVISION_FLAT=$(2)/$(1)/revision.flat \
 	  HINTS=$(9) OUTPUT=$$@ $(OPENROAD) flow/scripts/eco_patch.tcl 2>&1 | tee $(2)/$(1)/patch.log
 	test -f $$@
+	$(call stamp,$(2)/$(1)/patch.v,ended)
 
 $(eval $(call inputs_rule,$(2)/$(1)/eco.inputs,$(4) $(5) $(2)/$(1)/base.flat $(2)/$(1)/patch.v flow/scripts/eco_revision.tcl flow/scripts/eco_place.tcl \
   flow/scripts/eco.tcl flow/scripts/setup.tcl flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8) $(9)))
 $(2)/$(1)/eco.odb: $(2)/$(1)/eco.inputs
+	$(call stamp,$(2)/$(1)/eco.odb,started)
 	rm -f $$@ $(2)/$(1)/eco_edit.odb $(2)/$(1)/10_eco.odb $(2)/$(1)/10_eco_retry.odb $(2)/$(1)/10_eco_route_state.txt
 	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(4) SETTINGS=$(6) CHAINS=$(5) PATCH=$(2)/$(1)/patch.v BASE_FLAT=$(2)/$(1)/base.flat \
 	  ECO_TAG=$(7) HINTS=$(9) $(OPENROAD) flow/scripts/eco_revision.tcl 2>&1 | tee $(2)/$(1)/eco.log
@@ -641,6 +662,7 @@ $(2)/$(1)/eco.odb: $(2)/$(1)/eco.inputs
 	fi
 	test -f $$@
 	touch $$@
+	$(call stamp,$(2)/$(1)/eco.odb,ended)
 $(2)/$(1)/scan_chains.txt: $(2)/$(1)/eco.odb ;
 
 $(eval $(call repair_rule,$(1),$(2)/$(1),$(2)/$(1)/eco.odb,$(2)/$(1)/repair.odb,$(6),constraints/$(1).sdc $(8),$(10)))
@@ -655,8 +677,10 @@ $(eval $(call repair_rule,$(1),$(2)/$(1)/repair_round2,$(2)/$(1)/repair.odb,$(2)
 $(eval $(call inputs_rule,$(2)/$(1)/final.inputs,$(2)/$(1)/repair_round2/repair.odb flow/scripts/final.tcl flow/scripts/setup.tcl \
   flow/scripts/query.tcl $(6) constraints/$(1).sdc $(8)))
 $(2)/$(1)/final.odb: $(2)/$(1)/final.inputs
+	$(call stamp,$(2)/$(1)/final.odb,started)
 	LEVEL=$(1) BUILD=$(2)/$(1) INPUT=$(2)/$(1)/repair_round2/repair.odb SETTINGS=$(6) \
 	  $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(2)/$(1)/final.log
+	$(call stamp,$(2)/$(1)/final.odb,ended)
 $(2)/$(1)/final.spef $(2)/$(1)/final.v: $(2)/$(1)/final.odb ;
 endef
 
@@ -676,10 +700,12 @@ $(eval $(call eco_revision_rule,ulc_pair,$(REV_C),$(PAIR)/1_synth.v,$(PAIR)/fina
 $(eval $(call inputs_rule,$(REV_C)/ulc_pair/views.inputs,$(REV_C)/ulc_pair/final.odb $(REV_C)/ulc_pair/final.spef \
   flow/scripts/views.tcl flow/scripts/setup.tcl constraints/ulc_pair.sdc))
 $(REV_C_PAIR_VIEWS) &: $(REV_C)/ulc_pair/views.inputs
+	$(call stamp,$(REV_C)/ulc_pair/views,started)
 	for corner in SS TT FF; do \
 	  LEVEL=ulc_pair BUILD=$(REV_C)/ulc_pair INPUT=$(REV_C)/ulc_pair/final.odb SETTINGS=flow/ulc_pair/settings.tcl \
 	  CORNER=$$corner TIMING_VIEW=1 $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(REV_C)/ulc_pair/views_$$corner.log; \
 	done
+	$(call stamp,$(REV_C)/ulc_pair/views,ended)
 
 # The top's settings with the revision C partition's views
 $(REV_C)/ulc_top/settings.tcl: flow/ulc_top/settings.tcl Makefile
