@@ -139,6 +139,25 @@ proc fit_in_place {block snapshot before} {
   return $refitted
 }
 
+# Setup repair with the given options, three passes at most: each size that
+# does not fit is cut back and its cell held for the next pass. Returns the
+# held cells, whose hold the caller lifts.
+proc repair_setup_in_place {block snapshot before args} {
+  set held {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -setup {*}$args
+    set refitted [fit_in_place $block $snapshot $before]
+    if {![llength $refitted]} {
+      break
+    }
+    foreach inst $refitted {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
 proc fits_at {rows cells large name x y width row_height} {
   set right [expr {$x + $width}]
   set inside 0

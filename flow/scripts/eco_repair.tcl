@@ -134,17 +134,8 @@ dict for {net pins} $slew_loads {
 puts "FIGURE eco_repair_slew_buffers $slew_buffers"
 set held_in_place {}
 if {$worst_setup < $setup_margin} {
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-    set refitted [fit_in_place $block $snapshot $before]
-    if {![llength $refitted]} {
-      break
-    }
-    foreach inst $refitted {
-      $inst setDoNotTouch 1
-      lappend held_in_place $inst
-    }
-  }
+  set held_in_place [repair_setup_in_place $block $snapshot $before -setup_margin $setup_margin \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap]
 }
 
 # Hold buffers keep the setup margin too. On RB-T4 they took a

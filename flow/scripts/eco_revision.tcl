@@ -1087,18 +1087,8 @@ foreach object [concat $held $held_nets] {
 # cell held.
 set snapshot [place_snapshot $block]
 repair_design -slew_margin 15 -cap_margin 10
-set held_in_place {}
-for {set pass 1} {$pass <= 3} {incr pass} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100
-  set refitted [fit_in_place $block $snapshot $before_repair]
-  if {![llength $refitted]} {
-    break
-  }
-  foreach inst $refitted {
-    $inst setDoNotTouch 1
-    lappend held_in_place $inst
-  }
-}
+set held_in_place [repair_setup_in_place $block $snapshot $before_repair -setup_margin $setup_margin \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100]
 repair_timing -hold -hold_margin 5 -setup_margin 0
 lappend held_in_place {*}[fit_in_place $block $snapshot $before_repair]
 set held_in_place [lsort -unique $held_in_place]
