@@ -27,6 +27,15 @@ leaf is the net on that neighbour's clock pin, read from the routed database
 (``final.odb`` of P11 and T8) rather than from its name. The register counts
 in the tables below are read the same way.
 
+Every base cell keeps its place. New cells are legalised into free sites with
+every base cell locked, and the timing repair gives a base cell a wider
+master only where that master fits the free sites at the cell's own origin;
+otherwise the cell takes the widest master of its kind that fits, at worst
+its old size with the new threshold, and the repair runs again with it held
+(``flow/scripts/eco_place.tcl``). The stage stops if any base cell moved. Each
+revision's ``[frozen]`` table therefore keeps placement, and its exception
+list names only the cells that the plan renames or removes.
+
 Revision B: update clamp
 ------------------------
 
