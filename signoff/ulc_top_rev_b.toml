@@ -36,23 +36,24 @@ except = [
   "u_loop.u_filter.stage3_skip*",
   "u_loop.u_filter.stage2_delay*",
   "u_loop.u_filter.stage3_delay*",
-  "u_loop.u_filter.place3178",
-  "u_loop.u_filter.place3179",
-  "u_loop.u_filter.place3180",
-  "u_loop.u_filter.place3181",
-  "u_loop.u_filter.place3182",
-  "u_loop.u_filter.rebuffer4306",
-  "u_loop.u_filter.rebuffer10059",
-  "u_loop.u_filter.rebuffer10065",
-  "u_loop.u_filter.wire9989",
+  "u_loop.u_filter.place2456",
+  "u_loop.u_filter.place3162",
+  "u_loop.u_filter.place3163",
+  "u_loop.u_filter.place3164",
+  "u_loop.u_filter.place3165",
+  "u_loop.u_filter.place3166",
+  "u_loop.u_filter.rebuffer4263",
+  "u_loop.u_filter.rebuffer4282",
+  "u_loop.u_filter.rebuffer4283",
+  "u_loop.u_filter.rebuffer4285",
   "u_loop.u_filter._5771_",
   "u_loop.u_filter._8401_",
+  "u_loop.u_filter._8402_",
   "u_loop.u_filter._8403_",
   "u_loop.u_filter._8404_",
   "u_loop.u_filter._8405_",
   "u_loop.u_filter._8406_",
   "u_loop.u_filter._8407_",
-  "u_loop.u_filter._8408_",
   "u_loop.u_filter._8409_",
   "u_loop.u_filter._8411_",
   "u_loop.u_filter._8414_",
@@ -62,7 +63,7 @@ except = [
   "u_loop.u_filter._8435_",
   "u_loop.u_filter._8436_",
 ]
-reason = "the clamp stage's new flops (stage3_step, stage3_subarray, stage3_send, stage3_skip) join existing leaves of the tree, the 19 delay-read flops keep their cells and leaves under the new name stage3_delay, and the 25 gates and repeaters that fed only the old filter stage are removed"
+reason = "the clamp stage's new flops (stage3_step, stage3_subarray, stage3_send, stage3_skip) join existing leaves of the tree, the 19 delay-read flops keep their cells and leaves under the new name stage3_delay, and the 26 gates and repeaters that fed only the old filter stage are removed"
 
 # GOALS
 # The loop latency bound of 24 cycles comes with the limits file.

@@ -199,8 +199,8 @@ window-pairs-bad-input`, and the floorplan check in CI).
   a clean build is not yet known.
 - Revision B's `[frozen]` exception list names the repeaters that its
   patch removes with the gates that feed only the old filter stage, and
-  their names come from the base build's repairs (`place3180`,
-  `rebuffer10059`). They repeat only as long as the base build repeats
+  their names come from the base build's repairs (`place3162`,
+  `rebuffer4263`). They repeat only as long as the base build repeats
   from the same inputs; a base that changes fails `[frozen]` until the
   list follows.
 - Revision B's first repair route can stop on one scan enable pin
@@ -224,10 +224,10 @@ signoff-steps` on an empty folder, which fails when a step reads a file
 that no rule makes (R1 met three such files; its bad input names a view
 that nothing builds). The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
-clean worktree of commit 4c25b52 it passed 7 of 7 steps in about 11
-minutes at low priority beside R4's revision scripts (`.ci/run` with an
-empty HOME); the partition's flow through global placement (623 s
-there, 420 s on an idle machine) sets the length.
+clean worktree of commit 9b1708a it passed 7 of 7 steps in about 7
+minutes at low priority beside a build (`.ci/run` with an empty HOME);
+the partition's flow through global placement (370 s there) sets the
+length.
 
 ## Building
 
