@@ -915,8 +915,9 @@ $(SIGNOFF_LOGS)/$(1).status: $(2) Makefile
 endef
 
 SUB_MAKE = $(MAKE) --no-print-directory
-PAIR_SIGNOFF_INPUTS = signoff/ulc_pair.toml signoff/ulc_pair.limits.toml
-TOP_SIGNOFF_INPUTS = signoff/ulc_top.toml signoff/ulc_top.limits.toml signoff/ulc_top_bumps.toml signoff/ulc_top_settings.toml
+PAIR_SIGNOFF_INPUTS = signoff/ulc_pair.toml signoff/ulc_pair.limits.toml signoff/pending
+TOP_SIGNOFF_INPUTS = signoff/ulc_top.toml signoff/ulc_top.limits.toml signoff/ulc_top_bumps.toml signoff/ulc_top_settings.toml \
+  signoff/pending
 # Besides the builds, a step reads sources: the command's bench, gate-level
 # and mutant runs read the RTL, the bench and its data (a revision's from
 # its patched copy), and the own steps read their scripts and test cases. A

@@ -38,9 +38,25 @@ so R4's figures are no longer what main builds:
   own origin, and every revision's `[frozen]` table keeps placement.
 
 Release 1.1 is to be the commit whose clean `make signoff` passes every
-step; no build of main's current scripts has finished yet. Until one has,
-the figures below are R4's, on the older scripts, and nothing in this
-tree is called a release.
+step, and no such build exists yet. The first build of the current scripts
+from an empty folder, the rehearsal R6 (commit 9b1708a,
+`runs/rehearsal-r6.rst`), repeated R5's partition byte for byte and signed
+it off (SIGNOFF PASS with `--record` and with `--release`, setup +11.8 ps
+at SS, hold +5.8 ps), and revision C's partition too (+11.8 ps, +10.0 ps,
+98 ECO cells, `[frozen]` with placement passing). **Its top fails**: hold
+at FF -0.9 ps on one path of the configuration decoder, and port skew at
+FF 44.95 ps against 44.45, on the stream input registers of the south
+strip, whose long leaf wires the ECO stage cannot balance at both corners
+(setup +3.9 ps at SS, 27 checks passed). The own flat timing and clock
+report fail on the same two causes. These misses stand in
+`signoff/pending`; the base top is not signed off on the current scripts.
+The release build R7 (commit c081a21) was stopped in the partition's
+global route once R6's top had failed, since it would repeat it.
+
+Until a build passes, the figures below are R4's, on the older scripts,
+and nothing in this tree is called a release.
+
+The state of R4 on the older scripts:
 
 - Base (R4): the partition ends **SIGNOFF PASS** (setup +11.1 ps at SS,
   hold +5.5 ps) and the top ends **SIGNOFF PASS** (setup +15.9 ps, hold
@@ -52,8 +68,8 @@ tree is called a release.
   (partition setup +11.0 ps, hold +10.1 ps, 102 ECO cells; top setup
   +9.3 ps, hold +10.1 ps, no cell added or moved against revision B).
 
-`signoff/pending` holds the mutant survivors that the recorded runs left,
-each with its reason. Every level is built on the outline frozen at RTL
+`signoff/pending` holds the mutant survivors that the recorded runs left
+and R6's misses at the top, each with its figure and cause. Every level is built on the outline frozen at RTL
 freeze, each stage on 7 pinned threads.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
@@ -178,7 +194,12 @@ window-pairs-bad-input`, and the floorplan check in CI).
   passes, with little to spare.
 - The ECO stage's leaf moves use whole delay buffers, so leaves that are
   early at SS and late at FF (the stream input registers along the south
-  strip) stay as they are.
+  strip) stay as they are. Their long wires keep the same delay at FF while
+  the cells speed up. R1's top passed port skew with them at 34.9 ps; R6's
+  top, whose clock tree stage mirrored other cells, failed at 44.95 ps
+  against 44.45, with two leaves 43 to 46 ps after the register mean at FF.
+  The closure of the top's clock tree has too little margin to survive a
+  small change upstream.
 - The top's detailed route ran out of memory once (21 GB in its
   stubborn-tile passes) while other runs shared the machine.
 - The revision ECO's patch step pairs nets by random simulation, and a
