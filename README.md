@@ -245,10 +245,10 @@ signoff-steps` on an empty folder, which fails when a step reads a file
 that no rule makes (R1 met three such files; its bad input names a view
 that nothing builds). The steps run side by side, each on its
 own threads; only the early runs wait for the database they read. From a
-clean worktree of commit 9b1708a it passed 7 of 7 steps in about 7
-minutes at low priority beside a build (`.ci/run` with an empty HOME);
-the partition's flow through global placement (370 s there) sets the
-length.
+clean worktree of commit d6d9aa4 it passed 7 of 7 steps in about 9
+minutes at low priority beside two flow runs (`.ci/run` with an empty
+HOME); the partition's flow through global placement (490 s there, 370 s
+at 9b1708a beside one) sets the length.
 
 ## Building
 
