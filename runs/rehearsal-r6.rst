@@ -145,3 +145,24 @@ skew 34.9 ps).
      - -21.3 / +35.4
      - -32.2 / +52.4
      - -21.3 / +45.8
+
+What the misses point to
+------------------------
+
+A third ECO round, run by hand with the same script on the second round's
+routed result (a scratch folder beside R6, not part of any make rule),
+read the same -0.9 ps at its start, added 10 hold buffers and moved no
+leaf; its final stage read hold +5.0 ps at FF on the flow's extraction. So
+the second round's own route is what undid its hold repair on that path,
+and a last round that moves no leaf mends it. The third round left the
+clock arrivals as they were, so the port registers stayed late.
+
+The late port registers are of two kinds. At SS and TT the latest are the
+configuration input registers (``cfg_data_reg[31]`` +34.9 ps at SS), which
+hang on the first round's useful-skew buffers (``ecoskew_3_clk``,
+``ecoskew_6_clk``, +29 to +37 ps at SS): the useful-skew move delays a
+capturing leaf without asking whether it holds port registers. At FF the
+latest are the stream input registers on the south edge's long leaves
+(above). Neither the useful-skew move nor the whole delay buffers of the
+leaf balance can bring either group back inside the window.
+

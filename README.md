@@ -47,8 +47,12 @@ at SS, hold +5.8 ps), and revision C's partition too (+11.8 ps, +10.0 ps,
 at FF -0.9 ps on one path of the configuration decoder, and port skew at
 FF 44.95 ps against 44.45, on the stream input registers of the south
 strip, whose long leaf wires the ECO stage cannot balance at both corners
-(setup +3.9 ps at SS, 27 checks passed). The own flat timing and clock
-report fail on the same two causes. These misses stand in
+(setup +3.9 ps at SS, 27 checks passed). The own flat timing fails
+on the same hold path, and the own clock report on port registers late at
+every corner: at SS the configuration input registers behind the first ECO
+round's useful-skew buffers, at FF the stream input registers. A third ECO
+round, run by hand on R6's result, mended the hold path (+5.0 ps on the
+flow's extraction) but no port register. These misses stand in
 `signoff/pending`; the base top is not signed off on the current scripts.
 The release build R7 (commit c081a21) was stopped in the partition's
 global route once R6's top had failed, since it would repeat it.
@@ -200,6 +204,14 @@ window-pairs-bad-input`, and the floorplan check in CI).
   against 44.45, with two leaves 43 to 46 ps after the register mean at FF.
   The closure of the top's clock tree has too little margin to survive a
   small change upstream.
+- The ECO stage's useful-skew move delays a capturing leaf without asking
+  whether the leaf holds port registers. In R6 the first round's skew
+  buffers put configuration input registers (`cfg_data_reg[31]`) 34.9 ps
+  after the port-register mean at SS, against 30.
+- Each ECO round's own route can undo part of its hold repair: R6's second
+  round repaired hold to 5 ps on its extraction, and the routed result read
+  -0.9 ps on one path. The base has two rounds; a third, run by hand on
+  R6's result, mended that path.
 - The top's detailed route ran out of memory once (21 GB in its
   stubborn-tile passes) while other runs shared the machine.
 - The revision ECO's patch step pairs nets by random simulation, and a
