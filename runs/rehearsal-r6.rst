@@ -94,6 +94,16 @@ Results
        SS / TT / FF against 30
    * - scan shift, four-state runs, target check
      - pass
+   * - revision B's top, ``--record`` (at 9b1708a, with R2's list)
+     - SIGNOFF FAIL, 28 checks passed: ``[frozen]`` placement named the
+       ten repeaters and one gate that c081a21's list adds and ten stale
+       names of R2's list (as expected), and port skew at FF read 44.51 ps
+       against 44.45 on the base's late stream input registers; slack,
+       equivalence and the rest passed. The own cell count: 201 added or
+       moved (none moved), 26 removed.
+   * - revision C's top, ``--record``
+     - ``[frozen]`` (placement kept, nothing excepted), slack and clocks
+       passed; no cell added or moved against revision B's top
 
 The top's two misses:
 
