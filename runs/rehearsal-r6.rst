@@ -99,8 +99,9 @@ Results
        ten repeaters and one gate that c081a21's list adds and ten stale
        names of R2's list (as expected), and port skew at FF read 44.51 ps
        against 44.45 on the base's late stream input registers; slack,
-       equivalence and the rest passed. The own cell count: 201 added or
-       moved (none moved), 26 removed.
+       equivalence and the rest passed; setup +0.6 ps at SS, hold
+       +10.0 ps. Its rounds cut back ten sizes that did not fit in place.
+       The own cell count: 201 added or moved (none moved), 26 removed.
    * - revision C's top, ``--record``
      - ``[frozen]`` (placement kept, nothing excepted), slack and clocks
        passed; no cell added or moved against revision B's top

@@ -231,8 +231,11 @@ window-pairs-bad-input`, and the floorplan check in CI).
   does not fit the free sites at the cell's origin is cut back. On R2's
   databases revision B's patch step cut back one (`u_loop/u_filter/_5783_`)
   and its first repair round three (`place2396`, `wire3844`, `wire3639`),
-  and revision C's patch step one (`_09499_`); what that costs in slack on
-  a clean build is not yet known.
+  and revision C's patch step one (`_09499_`). In R6 revision B's rounds
+  cut back ten sizes (`wire3618` and `wire3823` to BUFx8 in place of
+  BUFx12f among them), and its top's setup read +0.6 ps at SS in the
+  sign-off, against +9.3 ps in R2 with cells moved; revision C's partition
+  read +11.8 ps.
 - Revision B's `[frozen]` exception list names the repeaters that its
   patch removes with the gates that feed only the old filter stage, and
   their names come from the base build's repairs (`place3162`,
