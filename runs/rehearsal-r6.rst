@@ -102,9 +102,13 @@ Results
        equivalence and the rest passed; setup +0.6 ps at SS, hold
        +10.0 ps. Its rounds cut back ten sizes that did not fit in place.
        The own cell count: 201 added or moved (none moved), 26 removed.
+   * - revision B's own scripts
+     - scan shift, four-state netlist runs, flat timing and target check
+       pass; the clock report fails on the base's port registers
    * - revision C's top, ``--record``
-     - ``[frozen]`` (placement kept, nothing excepted), slack and clocks
-       passed; no cell added or moved against revision B's top
+     - SIGNOFF PASS, 30 checks: setup +5.6 ps at SS, hold +10.0 ps,
+       ``[frozen]`` with placement kept and nothing excepted; no cell added
+       or moved against revision B's top
 
 The top's two misses:
 
