@@ -181,3 +181,36 @@ latest are the stream input registers on the south edge's long leaves
 (above). Neither the useful-skew move nor the whole delay buffers of the
 leaf balance can bring either group back inside the window.
 
+A second scratch trial (x1) ran the top's ECO stage again from R6's routed
+top (``9_names.odb``) with two changes to scratch copies of the scripts:
+the useful-skew move left alone every leaf that clocks a top-level port
+register, and a third round moved no leaf and added no skew buffer. Its
+figures, on the flow's own extraction, not signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R6
+     - x1
+   * - leaf spread at the second round's start, SS (ps)
+     - -28.0 / +35.9
+     - -31.4 / +18.8
+   * - leaf spread at the second round's start, FF (ps)
+     - -21.3 / +45.8
+     - -20.3 / +39.4
+   * - final stage, setup at SS / hold at FF (ps)
+     - +9.7 / -0.9
+     - +12.6 / +5.3
+   * - own clock report, port registers at SS
+     - +34.9 (fail)
+     - -32.4 (fail, the stream registers early)
+   * - own clock report, port registers at FF
+     - +33.4 (fail)
+     - +25.7 (pass)
+
+R6's clock report read the sign-off run's extraction and x1's the final
+stage's. The changes are not in the flow yet: the trial named port registers
+crudely (top-level registers), and the early stream registers at SS still
+fail the 30 ps window.
+
