@@ -109,6 +109,14 @@ Results
      - SIGNOFF PASS, 30 checks: setup +5.6 ps at SS, hold +10.0 ps,
        ``[frozen]`` with placement kept and nothing excepted; no cell added
        or moved against revision B's top
+   * - revision C's own scripts
+     - scan shift, four-state netlist runs, flat timing and target check
+       pass; the clock report fails on the top's port registers (+35.7 /
+       +31.7 / +33.9 ps at SS / TT / FF)
+   * - revision B's top, ``--release``
+     - fails as its recorded run did (frozen, clocks)
+   * - revision C's top, ``--release``, and the rest
+     - stopped by hand at 23:06, before they ended
 
 The top's two misses:
 

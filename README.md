@@ -55,7 +55,8 @@ round, run by hand on R6's result, mended the hold path (+5.0 ps on the
 flow's extraction) but no port register. Revision B's top,
 which keeps the base's clock tree, fails port skew at FF by 0.06 ps
 (44.51 ps); revision C's top ended SIGNOFF PASS (setup +5.6 ps, hold
-+10.0 ps, `[frozen]` with placement kept and nothing excepted). These misses stand in `signoff/pending`; the base's and revision
++10.0 ps, `[frozen]` with placement kept and nothing excepted), though
+the own clock report fails its port registers as it does the base's. These misses stand in `signoff/pending`; the base's and revision
 B's tops are not signed off on the current scripts.
 The release build R7 (commit c081a21) was stopped in the partition's
 global route once R6's top had failed, since it would repeat it.
