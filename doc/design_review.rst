@@ -202,8 +202,10 @@ Bench runs are named by their ``+test`` argument.
        cycles after the stop.
      - ``tables`` (stop and restart with new timing)
    * - L6
-     - Every Horner step rounds down, so the interpolator is up to 4.5 output
-       LSB (0.57 input LSB) from exact Lagrange.
+     - Every Horner step rounds down, so at order 2 the interpolator lies up
+       to 8 output LSB (one input LSB) below 8 times the exact Lagrange value,
+       with a mean of -3 output LSB (order 3: about 5 below and up to 1 above,
+       mean -1.2).
      - minor
      - None yet: it is within the quadratic interpolator's own error of about
        one input LSB. Keeping fraction bits in h would reduce it.

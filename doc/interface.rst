@@ -207,7 +207,8 @@ Configuration registers
    * - delay of subarray s
      - 8.0
      - delay preset, the loop
-     - in use at every interpolator within 40 cycles
+     - the interpolator of subarray s forms its window with a preset's delay
+       within 40 cycles of the packet's last word
    * - ratio
      - 0
      - ratio
@@ -359,8 +360,9 @@ Partition timing:
   cycles before the ``tb_symbol_start`` that it prepares.
 - An update at the pins in cycle u forms its first window in cycle u + 3, so
   its first interpolated sample is in the output register in cycle u + 3 + F.
-  Updates to one stream come at least 4 cycles apart (F - 3 at order 2),
-  provided that two delay presets of one subarray reach the top at least 20
+  Updates to one stream must come at least F - 3 cycles apart (4 at order 2,
+  8 at order 4). The top, built at order 2, keeps them at least 4 apart,
+  provided that two delay presets of one subarray reach it at least 20
   cycles apart (21 in the base revision). The base revision can send a
   preset of subarray 7 three cycles after that subarray's loop update (review
   case E2).

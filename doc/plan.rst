@@ -418,7 +418,8 @@ Loop filter:
   own subarray's update is sent stays pending, so the newer value is sent
   too.
 - An ``err_valid`` within 7 cycles of an accepted one is ignored. The pilot
-  window spacing never causes this.
+  window spacing never causes this. An ignored ``err_valid`` holds no preset
+  send and is not the error that a preset discards.
 - Gains written in cycle w apply to subarrays whose first filter stage is in
   cycle w + 1 or later. A ratio written in cycle w applies to updates at the
   partition pins from cycle w + 4 on.
@@ -431,7 +432,8 @@ last word is at the ``cfg_*`` pins):
   stop in one word, stop wins. A new start may come in the cycle after a stop.
 - A timing packet is taken only when no run is in effect and c >= c_stop + 19,
   because the last samples of a stopped run are still counted until then.
-  Otherwise it is dropped.
+  Otherwise it is dropped. A run takes the timing of every packet taken
+  before its start command, including one that ends in cycle c_start - 1.
 - ``tb_weight_load`` for symbol k is at the partition pins in cycle
   c_start + 12 + m_k, where m_k is the symbol's first aligned sample. Loads are
   sent only for symbols that start inside the run.
@@ -442,12 +444,16 @@ last word is at the ``cfg_*`` pins):
 - ``pilot_len`` bit 12 is ignored, so the value 0 means 4,096 chips.
 - ``tb_chips`` outside a window and ``tb_weight_index`` outside a load hold
   their last values.
+- Gains and the ratio are written, and a preset reaches the filter, in cycle
+  c + 2 (so w = p = c + 2 in the loop filter's rules).
 - Weight words reach the partition pins in cycles c + 3, c + 4 and c + 5. The
   threshold arrives in c + 3, or in c + 4 when it meets weight word 2.
-- A layer sample is dropped only when all five places are taken and ready is
-  low in that cycle. The first layer sample can leave in cycle c_start + 46.
-  A clear command clears ``layer_overflow`` from cycle c + 3; a drop in that
-  same cycle still sets it.
+- Aligned sample m reaches the output stage in cycle c_start + 45 + m. It is
+  dropped only when all five places are taken and ready is low in that cycle.
+  A sample that reaches an empty stage is in the output register, with valid
+  high, in the next cycle. The first layer sample can leave in cycle
+  c_start + 46. ``layer_overflow[L]`` rises in the cycle after a drop. A clear
+  command clears it from cycle c + 3, and a drop in cycle c + 2 still sets it.
 - With r the first cycle with ``rst_n`` high at its pin, the logic leaves reset
   in cycle r + 6 and the first configuration word that counts is at the pins in
   cycle r + 5. With f the first cycle with ``rst_n`` low, packets that end in
@@ -633,7 +639,7 @@ SRAM clock pins are aimed about 40 ps early for their 50 ps hold.
 Both levels build the tree from LVT buffers (BUFx4, BUFx8, BUFx12f) with
 leaf clusters of at most 20 registers within 30 um, estimated on M5 and
 routed on M4 and above. Nets that drive only clock buffers form the trunk and
-carry a non-default rule of twice the width and spacing. The SRAM clock pins
+carry a non-default rule of twice the spacing. The SRAM clock pins
 are taken off the net before the tree is built, because the tree builder
 would give them a macro tree of their own, clocked far from the registers.
 Each SRAM then gets its own BUFx12f beside its pins, fed from the net three
