@@ -209,7 +209,9 @@ Bench runs are named by their ``+test`` argument.
      - minor
      - None yet: it is within the quadratic interpolator's own error of about
        one input LSB. Keeping fraction bits in h would reduce it.
-     - the model's self-test against floating-point Lagrange
+     - none: no test compares the model with floating-point Lagrange. The
+       figures come from the plan's arithmetic evaluated over random taps
+       and fractions
    * - E1
      - Revision B: a preset that arrives while its subarray's update is in the
        new stage 3 seems lost, since the stage-4 skip flag was set before the

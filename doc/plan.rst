@@ -141,7 +141,7 @@ mu and scaled by N! so that every coefficient is an integer:
    m = N-1 down to 0.
 3. Normalisation by 1/N! with a constant: ``y = sat_12((h_0 * 8K + 2^(S-1)) >>> S)``
    with (K, S) = (1, 1) for N = 2, (683, 12) for N = 3 and (683, 14) for N = 4.
-   The bounds of the taps keep |y| at or below 1,288, 1,285 and 1,425 for the
+   The bounds of the taps keep ``|y|`` at or below 1,288, 1,285 and 1,425 for the
    three orders, so the saturation never acts and the RTL leaves it out.
 
 The interpolator is pipelined to about half a multiply-add a stage, because a
