@@ -78,7 +78,7 @@ closure_inputs = $(if $(1),$(1)/final.v $(1)/final.spef $(1)/ulc_pair_slow.lib $
 # extraction drops the router's patches, and repairs in a second one. A top's
 # repair reads the partition's closure views.
 # $(1) level, $(2) build folder, $(3) input, $(4) more inputs, $(5) partition
-# build folder at a top
+# build folder at a top, $(6) environment of the repair
 define eco_rule
 $(eval $(call inputs_rule,$(2)/10_eco.inputs,$(3) flow/scripts/eco.tcl flow/scripts/setup.tcl \
   flow/scripts/query.tcl flow/$(1)/settings.tcl constraints/$(1).sdc $(4) $(CLOSURE_SCRIPTS) $(call closure_inputs,$(5))))
@@ -90,7 +90,7 @@ $(2)/10_eco.odb: $(2)/10_eco.inputs
 	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=flow/$(1)/settings.tcl ECO_STEP=extract \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/10_eco_extract.log
 	$(if $(5),flow/scripts/closure_views.sh $(2)/closure $(2)/10_eco_start.v $(2)/10_eco_start.spef $(5))
-	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=flow/$(1)/settings.tcl ECO_STEP=repair $(if $(5),CLOSURE_VIEWS=$(2)/closure) \
+	LEVEL=$(1) BUILD=$(2) INPUT=$(3) SETTINGS=flow/$(1)/settings.tcl ECO_STEP=repair $(if $(5),CLOSURE_VIEWS=$(2)/closure) $(6) \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/10_eco.log
 	for retry in 2 3; do \
 	  if test ! -f $$@ && test -f $(2)/10_eco_retry.odb; then \
@@ -186,6 +186,8 @@ $(PAIR_VIEWS) &: $(PAIR)/views.inputs
 	$(call stamp,$(PAIR)/views,ended)
 
 # TOP
+# The top's clock rules for useful skew and the ECO rounds
+TOP_CLOCK_RULES := flow/ulc_top/clock_rules.tcl flow/scripts/port_registers.tcl
 $(eval $(call synth_rule,ulc_top,$(TOP),$(TOP_RTL)))
 $(eval $(call stage_rule,ulc_top,$(TOP),2_floorplan,flow/scripts/floorplan_top.tcl,$(TOP)/1_synth.v,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),3_scan,flow/scripts/scan.tcl,$(TOP)/2_floorplan.odb,$(PAIR_VIEWS)))
@@ -193,15 +195,19 @@ $(eval $(call stage_rule,ulc_top,$(TOP),4_power,flow/scripts/power_top.tcl,$(TOP
 $(eval $(call stage_rule,ulc_top,$(TOP),5_global_place,flow/scripts/global_place.tcl,$(TOP)/4_power.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),6_place,flow/scripts/place.tcl,$(TOP)/5_global_place.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),7_cts,flow/scripts/clock_tree_top.tcl,$(TOP)/6_place.odb,$(PAIR_VIEWS) flow/scripts/mirror.tcl,$(call mirror,$(TOP))))
-$(eval $(call stage_rule,ulc_top,$(TOP),8_global_route,flow/scripts/global_route.tcl,$(TOP)/7_cts.odb,$(PAIR_VIEWS) flow/scripts/useful_skew.tcl))
+$(eval $(call stage_rule,ulc_top,$(TOP),8_global_route,flow/scripts/global_route.tcl,$(TOP)/7_cts.odb,$(PAIR_VIEWS) flow/scripts/useful_skew.tcl $(TOP_CLOCK_RULES)))
 $(eval $(call stage_rule,ulc_top,$(TOP),9_route,flow/scripts/detail_route.tcl,$(TOP)/8_global_route.odb,$(PAIR_VIEWS)))
 $(eval $(call stage_rule,ulc_top,$(TOP),9_names,flow/scripts/names.tcl,$(TOP)/9_route.odb,$(PAIR_VIEWS)))
-$(eval $(call eco_rule,ulc_top,$(TOP),$(TOP)/9_names.odb,$(PAIR_VIEWS),$(PAIR)))
+$(eval $(call eco_rule,ulc_top,$(TOP),$(TOP)/9_names.odb,$(PAIR_VIEWS) $(TOP_CLOCK_RULES),$(PAIR)))
 # A second round judges the first round's leaf moves and useful skew on
 # their routed wires: T10's moves, judged on pin loads alone, left setup
 # 21.4 ps short once routed.
-$(eval $(call eco_rule,ulc_top,$(TOP)/eco_round2,$(TOP)/10_eco.odb,$(PAIR_VIEWS),$(PAIR)))
-$(eval $(call stage_rule,ulc_top,$(TOP),final,flow/scripts/final.tcl,$(TOP)/eco_round2/10_eco.odb,$(PAIR_VIEWS)))
+$(eval $(call eco_rule,ulc_top,$(TOP)/eco_round2,$(TOP)/10_eco.odb,$(PAIR_VIEWS) $(TOP_CLOCK_RULES),$(PAIR)))
+# A last round leaves the clock tree alone: R6's second round rerouted its
+# own hold buffers away (-0.9 ps at FF), and a round that moved no leaf
+# mended that path (+5.0 ps).
+$(eval $(call eco_rule,ulc_top,$(TOP)/eco_round3,$(TOP)/eco_round2/10_eco.odb,$(PAIR_VIEWS) $(TOP_CLOCK_RULES),$(PAIR),ECO_CLOCK=0))
+$(eval $(call stage_rule,ulc_top,$(TOP),final,flow/scripts/final.tcl,$(TOP)/eco_round3/10_eco.odb,$(PAIR_VIEWS)))
 $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.odb ;
 $(TOP)/scan_chains.txt: $(TOP)/5_global_place.odb ;
 $(eval $(call gds_rule,ulc_top,$(TOP),$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PAIR)/ulc_pair.lef,$(PAIR)/final.gds))
@@ -925,7 +931,7 @@ TOP_SIGNOFF_INPUTS = signoff/ulc_top.toml signoff/ulc_top.limits.toml signoff/ul
 BASE_BENCH_SOURCES = $(REV_SOURCES)
 REV_B_BENCH_SOURCES = $(REV_B)/src/patches.txt
 REV_C_BENCH_SOURCES = $(REV_C)/src/patches.txt
-OWN_SOURCES := $(sort $(wildcard scripts/*.tcl scripts/*.py scripts/*.sh)) $(sort $(shell find tests -type f))
+OWN_SOURCES := $(sort $(wildcard scripts/*.tcl scripts/*.py scripts/*.sh)) flow/scripts/port_registers.tcl $(sort $(shell find tests -type f))
 $(eval $(call signoff_step,build-pair,$(PAIR)/final.gds $(PAIR_VIEWS) $(PAIR)/final.v $(PAIR)/scan_chains.txt,true))
 $(eval $(call signoff_step,signoff-pair,$(call step,build-pair) $(PAIR_SIGNOFF_INPUTS) designs/ulc_pair.json $(BASE_BENCH_SOURCES),$(call SIGNOFF_RUN,ulc_pair)))
 $(eval $(call signoff_step,build-top,$(TOP)/final.gds $(TOP)/final.v $(TOP)/scan_chains.txt,true))

@@ -132,88 +132,11 @@ foreach inst [$block getInsts] {
 }
 
 # PORT REGISTERS
-# A port register has a D or SI pin that an input port reaches through at most
-# one logic cell, or a Q or QN pin that reaches an output port through at most
-# one logic cell. Buffers and inverters do not count as logic. The clock and
-# scan_en are no data ports: scan_en is held in each mode and reaches every
-# scan flop's SE.
-proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-proc forward {net logic seen_name} {
-  upvar $seen_name seen
-  global register_latency
-  set found {}
-  if {[dict exists $seen [$net getName]] && [dict get $seen [$net getName]] <= $logic} {
-    return {}
-  }
-  dict set seen [$net getName] $logic
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[dict exists $register_latency [$inst getName]]} {
-      if {[[$iterm getMTerm] getName] in {D SI}} {
-        lappend found [$inst getName]
-      }
-      continue
-    }
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-    set next [expr {$logic + ![is_repeater $inst]}]
-    if {$next > 1} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[forward [$output getNet] $next seen]
-      }
-    }
-  }
-  return $found
-}
-
-proc backward {net logic seen_name} {
-  upvar $seen_name seen
-  global register_latency
-  set found {}
-  if {[dict exists $seen [$net getName]] && [dict get $seen [$net getName]] <= $logic} {
-    return {}
-  }
-  dict set seen [$net getName] $logic
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[dict exists $register_latency [$inst getName]]} {
-      lappend found [$inst getName]
-      continue
-    }
-    if {[[$inst getMaster] isBlock]} continue
-    set next [expr {$logic + ![is_repeater $inst]}]
-    if {$next > 1} continue
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend found {*}[backward [$input getNet] $next seen]
-      }
-    }
-  }
-  return $found
-}
-
-# Search from every data port
+source flow/scripts/port_registers.tcl
+set register_port [find_port_registers $block $register_latency]
 set port_registers [dict create]
-set register_port [dict create]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  if {$name in {clk scan_en} || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
-  set seen [dict create]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set registers [forward $net 0 seen]
-  } else {
-    set registers [backward $net 0 seen]
-  }
-  foreach register $registers {
-    dict set port_registers $register [dict get $register_latency $register]
-    dict set register_port $register $name
-  }
+dict for {register name} $register_port {
+  dict set port_registers $register [dict get $register_latency $register]
 }
 if {![dict size $port_registers]} {
   stop "no port register found"

@@ -367,8 +367,14 @@ proc leaf_score {offsets delays count} {
   }
   return $worst
 }
+# A level's own clock rules for the rounds come from its settings. A round
+# with ECO_CLOCK=0 leaves the clock tree as it is.
+set eco_clock [expr {![info exists ::env(ECO_CLOCK)] || $::env(ECO_CLOCK)}]
+if {[info exists clock_rules_script]} {
+  source $clock_rules_script
+}
 set leaf_moves {}
-if {[info exists leaf_window]} {
+if {[info exists leaf_window] && $eco_clock} {
   set leaf_registers [register_pins $block]
   set leaf_means [dict create]
   set all_latencies [lrepeat [llength $corners] {}]
@@ -409,6 +415,10 @@ if {[info exists leaf_window]} {
       lappend leaf_moves [list $name $offsets]
     }
   }
+}
+
+if {$eco_clock && [llength [info commands level_leaf_moves]]} {
+  set leaf_moves [level_leaf_moves $leaf_moves]
 }
 
 if {$worst_setup >= 0 && $worst_hold >= 0 && ![llength $leaf_moves]} {
@@ -556,7 +566,14 @@ puts "FIGURE eco_balance_buffers_removed $removed_buffers"
 # route. Pin swaps are left out: on P12 the repair read a swap on the old
 # extraction as 7.3 ps gained, and the rerouted nets then lost 9.5 ps (P13).
 source flow/scripts/useful_skew.tcl
-set skew_buffers [delay_capture_leaves $block 25 10 [fresh_prefix $block ecoskew]]
+set skew_buffers 0
+if {$eco_clock} {
+  set spared {}
+  if {[llength [info commands level_spared_leaves]]} {
+    set spared [level_spared_leaves eco]
+  }
+  set skew_buffers [delay_capture_leaves $block 25 10 [fresh_prefix $block ecoskew] $spared]
+}
 puts "FIGURE eco_skew_buffers $skew_buffers"
 
 # Setup is repaired to 3 ps, since rerouted nets lost 1.8 ps between the

@@ -29,8 +29,14 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Leaves that capture a remaining miss are delayed by one buffer where the
-# paths they launch keep 25 ps and 10 to spare.
-set skew_buffers [delay_capture_leaves $block 25 10 grtskew]
+# paths they launch keep 25 ps and 10 to spare. A level's clock rules can
+# spare leaves.
+set spared {}
+if {[info exists clock_rules_script]} {
+  source $clock_rules_script
+  set spared [level_spared_leaves global_route]
+}
+set skew_buffers [delay_capture_leaves $block 25 10 grtskew $spared]
 puts "FIGURE skew_buffers $skew_buffers"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

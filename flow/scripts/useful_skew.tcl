@@ -3,8 +3,8 @@
 # to 42 ps before the leaves that launched them. The leaf that captures a
 # miss gets one buffer ahead of its driver when every path from its
 # registers keeps the buffer's delay and a margin. Hold at its registers is
-# repaired afterwards.
-proc delay_capture_leaves {block delay margin prefix} {
+# repaired afterwards. Leaves named in spared stay as they are.
+proc delay_capture_leaves {block delay margin prefix {spared {}}} {
   set leaves [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
     set clock_pin [get_pins -quiet "[get_full_name [[$path_end pin] instance]]/CLK"]
@@ -14,6 +14,10 @@ proc delay_capture_leaves {block delay margin prefix} {
   }
   set count 0
   foreach leaf [dict keys $leaves] {
+    if {$leaf in $spared} {
+      puts "leaf $leaf kept: spared by the level's clock rules"
+      continue
+    }
     set headroom 1e9
     foreach load [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
       set register [get_full_name [$load instance]]

@@ -85,6 +85,9 @@ set partition_port_latency 305.4
 # The ECO stage moves a leaf whose registers lie further than this from the
 # mean of all registers on the extraction, by whole delay buffers
 set leaf_window 20.0
+# Leaves of port registers against the mean of the port registers
+set port_leaf_window 20.0
+set clock_rules_script flow/ulc_top/clock_rules.tcl
 # Estimated clock slew above which a load gets a buffer midway. The estimate
 # read 471 ps where the routed net gave 348 ps.
 set clock_slew_threshold 250.0
