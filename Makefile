@@ -469,16 +469,18 @@ window-pairs-bad-input:
 # exit 0.
 #
 # The partition's flow is the longest chain, so it and its early run keep
-# NUM_CORES. The top's mutants take most of the other cores, and the short
-# steps share the rest of the 15.
+# NUM_CORES. The four mutant runs (the top and each revision configuration)
+# share most of the other cores, and the short steps share the rest of the 15.
 CI_RUNS ?= build/signoff
 CI_LOGS = $(CI_RUNS)/ci_logs
-CI_TOP_THREADS ?= 8
+CI_TOP_THREADS ?= 4
+CI_REVISION_THREADS ?= 4
 CI_PAIR_THREADS ?= 2
 CI_EARLY_TOP_THREADS ?= 2
+CI_CHECKS = lock,design,bench,mutants,coverage
 
-CI_STEPS := top pair flow early-pair synth-top early-top graph
-CI_STEP_top = signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_THREADS) --out $(CI_RUNS)/ci_top
+CI_STEPS := top pair flow early-pair synth-top early-top graph revisions rev-b rev-c-pair rev-c-top
+CI_STEP_top = signoff run signoff/ulc_top.toml --only $(CI_CHECKS) -j $(CI_TOP_THREADS) --out $(CI_RUNS)/ci_top
 CI_STEP_pair = signoff run signoff/ulc_pair.toml --only lock,design,bench,coverage -j $(CI_PAIR_THREADS) --out $(CI_RUNS)/ci_pair
 CI_STEP_flow = $(MAKE) --no-print-directory ci-flow
 CI_STEP_early-pair = signoff run signoff/ulc_pair.toml --early $(PAIR)/5_global_place.odb -j $(NUM_CORES) --out $(CI_RUNS)/ci_early_pair
@@ -486,9 +488,17 @@ CI_STEP_synth-top = $(MAKE) --no-print-directory synth-top
 CI_STEP_early-top = signoff run signoff/ulc_top.toml --early $(TOP)/1_synth.v -j $(CI_EARLY_TOP_THREADS) --out $(CI_RUNS)/ci_early_top
 CI_STEP_graph = $(MAKE) --no-print-directory signoff-graph signoff-graph-bad-input
 
+# The revision configurations read their RTL and bench from the patched
+# trees, so their runs wait for the patch step.
+CI_STEP_revisions = $(MAKE) --no-print-directory rev-b-src rev-c-src revision-patch-bad-input
+CI_STEP_rev-b = signoff run signoff/ulc_top_rev_b.toml --only $(CI_CHECKS) -j $(CI_REVISION_THREADS) --out $(CI_RUNS)/ci_rev_b
+CI_STEP_rev-c-pair = signoff run signoff/ulc_pair_rev_c.toml --only $(CI_CHECKS) -j $(CI_REVISION_THREADS) --out $(CI_RUNS)/ci_rev_c_pair
+CI_STEP_rev-c-top = signoff run signoff/ulc_top_rev_c.toml --only $(CI_CHECKS) -j $(CI_REVISION_THREADS) --out $(CI_RUNS)/ci_rev_c_top
+
 CI_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
 ci-step-early-pair: ci-step-flow
 ci-step-early-top: ci-step-synth-top
+ci-step-rev-b ci-step-rev-c-pair ci-step-rev-c-top: ci-step-revisions
 
 .PHONY: ci $(CI_TARGETS)
 $(CI_TARGETS): ci-step-%:
@@ -554,6 +564,21 @@ $(REV_C)/src/patches.txt: $(REV_C)/src.inputs $(REV_B)/src/patches.txt
 rev-b-src: $(REV_B)/src/patches.txt
 rev-c-src: $(REV_C)/src/patches.txt
 window-pairs-bad-input: $(REV_B)/src/patches.txt
+
+# The patch step must stop on a revision patch that no longer applies. The
+# bad input is revision B's first filter hunk with one context line that the
+# frozen source does not have.
+REV_PATCH_BAD = build/rev_patch_bad
+.PHONY: revision-patch-bad-input
+revision-patch-bad-input:
+	rm -rf $(REV_PATCH_BAD)
+	mkdir -p $(REV_PATCH_BAD)
+	if $(MAKE) --no-print-directory rev-b-src REV_B=$(REV_PATCH_BAD)/rev_b \
+	  REV_B_PATCHES=tests/cases/rev_b_stale_context.patch > $(REV_PATCH_BAD)/make.log 2>&1; then \
+	  echo "FAIL: the revision tree was built from a patch that does not apply"; exit 1; \
+	fi
+	grep '^Hunk #1 FAILED at [0-9]*\.$$' $(REV_PATCH_BAD)/make.log
+	test ! -f $(REV_PATCH_BAD)/rev_b/src/patches.txt
 
 # ECO
 # Each revision is an ECO on a routed database. Its RTL is synthesised with

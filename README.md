@@ -255,19 +255,25 @@ window-pairs-bad-input`, and the floorplan check in CI).
 
     make ci
 
-`.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants,coverage`
-on the top and `--only lock,design,bench,coverage` on the partition, the
-partition's flow through global placement with the floorplan check (and that
-check failing on two bad settings files), `signoff run --early` on the placed
-partition and on the synthesised top, and `make signoff-graph`: `make -n -k
-signoff-steps` on an empty folder, which fails when a step reads a file
-that no rule makes (R1 met three such files; its bad input names a view
-that nothing builds). The steps run side by side, each on its
-own threads; only the early runs wait for the database they read. From a
-clean worktree of commit d6d9aa4 it passed 7 of 7 steps in about 9
+`.ci/run` calls it. The steps run side by side, each on its own threads and
+with its own log, and a step waits only for what it reads:
+
+| step | what it runs |
+|---|---|
+| `top` | `signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage` |
+| `pair` | `signoff run signoff/ulc_pair.toml --only lock,design,bench,coverage` |
+| `flow`, `early-pair` | the partition's flow through global placement with the floorplan check (and that check failing on two bad settings files), then `signoff run --early` on the placed partition |
+| `synth-top`, `early-top` | the top's synthesis, then `signoff run --early` on its netlist |
+| `graph` | `make signoff-graph`: `make -n -k signoff-steps` on an empty folder, which fails when a step reads a file that no rule makes (R1 met three such files; its bad input names a view that nothing builds) |
+| `revisions` | `make rev-b-src rev-c-src`, the revision trees, which stop on a patch that misses or needs fuzz; its bad input is revision B's first filter hunk with one stale context line (`make revision-patch-bad-input`) |
+| `rev-b`, `rev-c-pair`, `rev-c-top` | `signoff run --only lock,design,bench,mutants,coverage` on `ulc_top_rev_b`, `ulc_pair_rev_c` and `ulc_top_rev_c`, on the patched trees |
+
+The base partition's mutants run only in `make signoff`. The revisions'
+ECOs are not built in CI, since each starts from a routed database. From a
+clean worktree of commit d6d9aa4 the first seven steps passed in about 9
 minutes at low priority beside two flow runs (`.ci/run` with an empty
 HOME); the partition's flow through global placement (490 s there, 370 s
-at 9b1708a beside one) sets the length.
+at 9b1708a beside one) set the length.
 
 ## Building
 
