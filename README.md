@@ -265,15 +265,15 @@ with its own log, and a step waits only for what it reads:
 | `flow`, `early-pair` | the partition's flow through global placement with the floorplan check (and that check failing on two bad settings files), then `signoff run --early` on the placed partition |
 | `synth-top`, `early-top` | the top's synthesis, then `signoff run --early` on its netlist |
 | `graph` | `make signoff-graph`: `make -n -k signoff-steps` on an empty folder, which fails when a step reads a file that no rule makes (R1 met three such files; its bad input names a view that nothing builds) |
-| `revisions` | `make rev-b-src rev-c-src`, the revision trees, which stop on a patch that misses or needs fuzz; its bad input is revision B's first filter hunk with one stale context line (`make revision-patch-bad-input`) |
+| `revisions` | `make rev-b-src rev-c-src`, which builds the revision trees and stops on a patch that misses or needs fuzz, and `make revision-patch-bad-input`, which passes only when that stop comes on a revision B hunk with one stale context line |
 | `rev-b`, `rev-c-pair`, `rev-c-top` | `signoff run --only lock,design,bench,mutants,coverage` on `ulc_top_rev_b`, `ulc_pair_rev_c` and `ulc_top_rev_c`, on the patched trees |
 
 The base partition's mutants run only in `make signoff`. The revisions'
 ECOs are not built in CI, since each starts from a routed database. From a
-clean worktree of commit d6d9aa4 the first seven steps passed in about 9
-minutes at low priority beside two flow runs (`.ci/run` with an empty
-HOME); the partition's flow through global placement (490 s there, 370 s
-at 9b1708a beside one) set the length.
+clean worktree of commit c5ec106 CI passed 11 of 11 steps in about 18
+minutes at low priority beside other flow runs (`.ci/run` with an empty
+HOME). The partition's flow through global placement (1,042 s) set the
+length, and the four mutant runs took 600 to 820 s at 4 threads each.
 
 ## Building
 
