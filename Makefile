@@ -475,8 +475,9 @@ window-pairs-bad-input:
 # exit 0.
 #
 # The partition's flow is the longest chain, so it and its early run keep
-# NUM_CORES. The four mutant runs (the top and each revision configuration)
-# share most of the other cores, and the short steps share the rest of the 15.
+# NUM_CORES. The five mutant runs (each configuration but the partition's
+# on 4 threads, the partition's on 2) share most of the other cores, and the
+# short steps share the rest of the 15.
 CI_RUNS ?= build/signoff
 CI_LOGS = $(CI_RUNS)/ci_logs
 CI_TOP_THREADS ?= 4
@@ -487,7 +488,7 @@ CI_CHECKS = lock,design,bench,mutants,coverage
 
 CI_STEPS := top pair flow early-pair synth-top early-top graph revisions rev-b rev-c-pair rev-c-top
 CI_STEP_top = signoff run signoff/ulc_top.toml --only $(CI_CHECKS) -j $(CI_TOP_THREADS) --out $(CI_RUNS)/ci_top
-CI_STEP_pair = signoff run signoff/ulc_pair.toml --only lock,design,bench,coverage -j $(CI_PAIR_THREADS) --out $(CI_RUNS)/ci_pair
+CI_STEP_pair = signoff run signoff/ulc_pair.toml --only $(CI_CHECKS) -j $(CI_PAIR_THREADS) --out $(CI_RUNS)/ci_pair
 CI_STEP_flow = $(MAKE) --no-print-directory ci-flow
 CI_STEP_early-pair = signoff run signoff/ulc_pair.toml --early $(PAIR)/5_global_place.odb -j $(NUM_CORES) --out $(CI_RUNS)/ci_early_pair
 CI_STEP_synth-top = $(MAKE) --no-print-directory synth-top

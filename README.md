@@ -261,14 +261,14 @@ with its own log, and a step waits only for what it reads:
 | step | what it runs |
 |---|---|
 | `top` | `signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage` |
-| `pair` | `signoff run signoff/ulc_pair.toml --only lock,design,bench,coverage` |
+| `pair` | `signoff run signoff/ulc_pair.toml --only lock,design,bench,mutants,coverage` |
 | `flow`, `early-pair` | the partition's flow through global placement with the floorplan check (and that check failing on two bad settings files), then `signoff run --early` on the placed partition |
 | `synth-top`, `early-top` | the top's synthesis, then `signoff run --early` on its netlist |
 | `graph` | `make signoff-graph`: `make -n -k signoff-steps` on an empty folder, which fails when a step reads a file that no rule makes (R1 met three such files; its bad input names a view that nothing builds) |
 | `revisions` | `make rev-b-src rev-c-src`, which builds the revision trees and stops on a patch that misses or needs fuzz, and `make revision-patch-bad-input`, which passes only when that stop comes on a revision B hunk with one stale context line |
 | `rev-b`, `rev-c-pair`, `rev-c-top` | `signoff run --only lock,design,bench,mutants,coverage` on `ulc_top_rev_b`, `ulc_pair_rev_c` and `ulc_top_rev_c`, on the patched trees |
 
-The base partition's mutants run only in `make signoff`. The revisions'
+The revisions'
 ECOs are not built in CI, since each starts from a routed database. From a
 clean worktree of commit c5ec106 CI passed 11 of 11 steps in about 18
 minutes at low priority beside other flow runs (`.ci/run` with an empty
