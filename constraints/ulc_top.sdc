@@ -84,8 +84,10 @@ if {$mode eq "flow"} {
 }
 
 # RESET
-# rst_n is asserted asynchronously and only released through the two-stage
-# synchroniser, so it keeps a bound of one period from the pin to both stages
-# instead of a clocked budget, and no hold check.
+# rst_n clears the two synchroniser stages asynchronously and is released
+# through them. Their output is sampled by reset_sample_n alone, which feeds
+# every reset pipeline. The pin keeps a bound of one period to both stages and
+# through their clear to reset_sample_n, instead of a clocked budget, and no
+# hold check.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

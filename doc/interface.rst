@@ -247,6 +247,10 @@ Requests that meet
      - the window finishes on its bank; the swap waits for the next window
    * - packet cut by reset
      - dropped whole; after reset its remaining words are not headers
+   * - packet that ends just before reset
+     - takes effect if it ends in cycle f + 1 or earlier, f being the first
+       cycle with ``rst_n`` low, weight packets included; dropped if it ends
+       later
    * - packet starting in the first cycle after reset
      - accepted, when ``cfg_valid`` was low or ``cfg_last`` high in the cycle before
    * - full output stage
@@ -257,6 +261,11 @@ Requests that meet
    * - symbol boundary among the eight delay updates
      - each sample uses the entry of its own symbol and the phase of its own
        delay; the order of the two events does not matter
+   * - start in the cycle after a stop, or soon after it
+     - each sample uses the entry of its own symbol, the stopped run's last
+       symbol included, however short it is; two stops with new starts close
+       together are limited as Weights and phase rotation in the
+       specification gives
    * - timing packet while the timebase runs
      - dropped
 
@@ -366,6 +375,9 @@ Partition timing:
   case E2).
 - ``pcfg_valid`` with words 0, 1 and 2 of an entry in three cycles, the entry
   written at word 2; the next entry's words come at least two cycles later.
+  An entry whose word 0 arrives up to one cycle after ``rst_n`` falls is
+  still taken and written in reset, as Detailed behaviour in the
+  specification gives.
 - ``err_valid`` is high for one cycle, in cycle a + 3, where a is the cycle in
   which the correlators hold the sums that include the last chip (one cycle
   after that sample is in the interpolator output register). The top sends the

@@ -164,27 +164,46 @@ bits 95:64 in a ``fakeram7_256x32``. Both are read together at one address and
 written together in one cycle from a 96-bit holding register, so an entry is
 never seen half written.
 
-Each stream keeps two raw weight banks (per layer) selected by a symbol tag and
-two phasor banks selected by a delay tag. Both tags are attached to every
-sample when its window is formed and travel with it. The symbol tag toggles on
-the first sample of a symbol and the delay tag on the first sample formed with
-a newly committed delay. A new phasor is written into the bank that the
-current samples do not use, at the moment its delay is committed. A prefetched
-table entry is written into the raw bank that the current symbol does not use.
+Each stream keeps three raw weight banks (per layer) and two phasor banks.
+A symbol tag and a delay tag are attached to every sample when its window is
+formed and travel with it. The symbol tag toggles on the first sample of a
+symbol and the delay tag on the first sample formed with a newly committed
+delay. A new phasor is written into the bank that the current samples do not
+use, at the moment its delay is committed. Prefetched table entries are
+written into the raw banks in turn.
 
-Each stream keeps a table of eight effective weights, one for each raw bank,
+Each stream keeps a table of eight effective weights, one for each symbol tag,
 phasor bank and layer:
 
 - ``re = wI*pr - wQ*pi``, ``im = wI*pi + wQ*pr``
-- ``E[sb][pb][layer] = sat_12((x + 512) >>> 10)`` for each of re and im
+- ``E[st][pb][layer] = sat_12((x + 512) >>> 10)`` for each of re and im
+
+The entries of a symbol tag are rotated from the raw bank of the last
+prefetch that the tag has taken. A prefetch takes its tag at once unless the
+tag is busy: owned by a prefetched symbol that has not started, or by the
+symbol in use while no symbol start is in the last four stages of the
+partition's timebase alignment. A prefetch of a busy tag is held in its raw
+bank until the tag is free, so that the first result rotated from it lands
+after the last selection of the symbol before it.
+
+Within a run two symbols are live, the one in use and the next. A stop and a
+new start soon after it make a third live, because the last symbol of the
+stopped run can be one sample long and the prefetch of the new run's first
+symbol can arrive before that symbol starts. That prefetch has the tag of the
+symbol in use and is held.
 
 One pipelined rotator a stream fills the table, one entry a cycle, and an
-entry is final three cycles after its issue. A bank write marks its four
-entries pending. Phasor entries go first, then the lowest pending entry. A
-mark in the cycle of an entry's issue wins, so a result computed from a stale
-bank is always computed again. Reset marks all eight entries. The weight
-register of each layer multiplier is loaded with the entry of the sample's
-symbol tag and delay tag one cycle ahead of the multiplier.
+entry is final three cycles after its issue. A tag that takes a raw bank
+marks its four entries pending. A new phasor marks the entries of its bank,
+but leaves out a tag whose symbols all end before the first sample formed
+with the new delay. A held prefetch's entries are urgent in every phasor bank
+that a sample in flight can still select, and those of the bank that its
+first sample selects go first of all. Then come the other entries of a new
+phasor, then the lowest pending entry. A mark in the cycle of an entry's
+issue wins, so a result computed from a stale bank is always computed again.
+Reset marks all eight entries. The weight register of each layer multiplier
+is loaded with the entry of the sample's symbol tag and delay tag one cycle
+ahead of the multiplier.
 
 So every sample is multiplied by exactly the weight of its own symbol rotated by
 exactly the phase of its own delay, and a delay update never waits for the
@@ -192,15 +211,19 @@ rotator (review case S2). A delay update's four entries are final
 F - 6 cycles before the first sample that needs them (one cycle at order 2).
 An entry is rewritten no earlier than the last sample that needs its old
 value has been selected, as long as updates to one stream come at least
-F - 3 cycles apart and symbols are at least 21 samples long. At order 2
+F - 3 cycles apart and at most one prefetch is held at a time. At order 2
 that is 4 cycles. Revisions B and C keep updates to one stream at least 4
 cycles apart when the sender gives two delay presets of one subarray at
 least 20 cycles apart (21 in the base revision). The base revision can send
 a preset of subarray 7 three cycles after that subarray's loop update
 (review case E2), which its frozen RTL keeps. Symbols are at least 64
-samples long. After reset the table is rebuilt from the
-raw banks and the reset phasors within 19 cycles, before the first valid
-sample reaches the multipliers (24 cycles after reset at the earliest).
+samples long, so a second prefetch is held only when two stops and new
+starts come so close that the first samples of a symbol and of the symbol
+two later are 20 cycles apart or less. The second held prefetch then replaces
+the first, whose symbol takes the entry of the symbol two before it. After
+reset the table is rebuilt from the raw banks and the reset phasors within 19
+cycles, before the first valid sample reaches the multipliers (24 cycles
+after reset at the earliest).
 
 The phasor of a delay D is ``p = exp(-j 2 pi phi)``, where ``phi`` is the
 carrier phase in turns:
@@ -392,17 +415,26 @@ Partition:
 - ``err_a`` and ``err_b`` hold their values between ``err_valid`` pulses.
 - The pair sum's saturation can never act (each product is inside 2^23) and is
   left out of the RTL.
-- Weight word 2 at the partition pins in cycle p is written in cycle p + 2. A
-  prefetch in cycle p + 1 meets it, returns the old entry, and the write moves
-  to p + 3. A prefetch in cycle p or earlier returns the old entry, one in
-  p + 2 or later the new one.
+- Weight word 2 at the partition pins in cycle p is written in cycle p + 2,
+  also in reset. A prefetch in cycle p + 1 meets it, returns the old entry,
+  and the write moves to p + 3. A prefetch in cycle p or earlier returns the
+  old entry, one in p + 2 or later the new one.
 - A threshold write at the partition pins in cycle p applies to windows whose
   last chip is accumulated in cycle p or later.
 - A transfer at the partition pins in cycle c is taken only if the
-  partition's ``rst_n`` was high in cycle c - 1. Reset clears the input
-  valids, the ``tb_*`` alignment, both tags, the phasor banks (to 1023 + 0j), a
-  pending weight write, the threshold, the error pipeline and the window state.
-  Raw weight banks, the holding register and the sums are datapath and keep
+  partition's ``rst_n`` was high in cycle c - 1, with two exceptions for
+  weight words. Word 0 is also taken when ``rst_n`` was high in cycle c - 2,
+  and words 1 and 2 are taken whenever the word before them was taken in
+  cycle c - 1. With q the first cycle with the partition's ``rst_n`` low, an
+  entry whose word 0 is at the pins in cycle q + 1 or earlier is therefore
+  written, in cycle q + 5 at the latest, and a later entry is not.
+- A prefetch (``tb_weight_load``) at the pins in cycle q or later is lost.
+  One in cycle q - 1 or earlier reaches its raw bank. A prefetch in cycle q
+  still reads the table and moves a write that it meets, as above.
+- Reset clears the input valids but for the weight words above, the ``tb_*``
+  alignment, both tags, the held prefetch, the phasor banks (to
+  1023 + 0j), the threshold, the error pipeline and the window state. Raw
+  weight banks, the holding register and the sums are datapath and keep
   their contents.
 
 Loop filter:
@@ -449,26 +481,49 @@ last word is at the ``cfg_*`` pins):
   A clear command clears ``layer_overflow`` from cycle c + 3; a drop in that
   same cycle still sets it.
 - With r the first cycle with ``rst_n`` high at its pin, the logic leaves reset
-  in cycle r + 6 and the first configuration word that counts is at the pins in
-  cycle r + 5. With f the first cycle with ``rst_n`` low, packets that end in
-  cycle f + 1 or earlier take effect, and the layer valids are low from f + 5.
+  in cycle r + 6, and the first configuration word and the first stream sample
+  that count are at the pins in cycle r + 5. With f the first cycle with
+  ``rst_n`` low, the logic is in reset from cycle f + 4. Packets that end in
+  cycle f + 1 or earlier take effect, weight packets included, and packets
+  that end in f + 2 or later are dropped. The layer valids are low from f + 5.
+- A weight entry leaves the decoder as words 0 to 2 in three cycles. Reset
+  starts no entry, but an entry that has started sends its last words in
+  reset, and the partitions take them.
 
 Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchroniser. A reset pipeline of three stages at the top carries it to the top
-logic and to each partition, which registers it once more, so that the top and
-all four partitions leave reset in the same cycle. Resets are synchronous
-everywhere but in the synchroniser. Datapath registers have no reset. Clock-gated
-banks with a reset open their gate during reset.
+synchroniser, whose stages it clears at once. The top's register
+``reset_sample_n``, a plain flop behind the synchroniser, is the single point
+at which the asynchronous assertion is brought into the clock domain. Its
+output falls at the first clock edge after ``rst_n`` falls and rises at the
+third edge after ``rst_n`` rises. When ``rst_n`` falls close to an edge, the
+register can take the fall one edge later, and the whole design follows it in
+the same cycle.
+
+Eight reset pipelines start from that register, each its own instance placed
+near its loads:
+
+- two stages to each of the four partitions, which register ``rst_n`` once
+  more;
+- three stages to each group of the top's own units: the configuration
+  decoder and pilot store, the timebase and loop, and each of the two layer
+  outputs.
+
+So the top and all four partitions enter and leave reset in the same cycle.
+Resets are synchronous everywhere but in the synchroniser's two stages.
+Datapath registers have no reset. Clock-gated banks with a reset open their
+gate during reset.
 
 The minimum reset length is 8 cycles of ``rst_n`` low. It covers the
-synchroniser (2), the reset pipeline and partition register (4), and one cycle
-in which every reset register, FIFO pointer and gated bank is cleared, with one
-cycle of margin. While any logic is in reset, no port accepts a transfer:
-stream samples and configuration words are ignored and both layer valids are
-low.
+synchroniser and ``reset_sample_n`` (3), the reset pipeline and partition
+register (3), and one cycle in which every reset register, FIFO pointer and
+gated bank is cleared, with one cycle of margin.
+
+While any logic is in reset, no port accepts a transfer: stream samples and
+configuration words are ignored and both layer valids are low. A weight entry
+that the decoder started before reset still completes its write.
 
 Configuration packets
 ---------------------
@@ -489,8 +544,8 @@ One clock, no generated clocks. Clock gates (``ICGx1`` behind a wrapper, test
 enable on ``scan_en``) sit on the banks that load seldom: correlator sums,
 weight banks, loop filter state and configuration registers.
 
-Scan: every flop but the synchroniser is a muxed-D scan flop, eight chains at
-each level. Scan ports stand in the RTL of both levels.
+Scan: every flop but the synchroniser's two stages is a muxed-D scan flop,
+eight chains at each level. Scan ports stand in the RTL of both levels.
 
 Floorplan
 ---------

@@ -31,7 +31,7 @@ reason = "scan flops are swapped in and the chains stitched after placement, par
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "an outside pin, asserted asynchronously and released through the two-stage synchroniser"
+reason = "an outside pin that clears the two-stage synchroniser asynchronously and is released through it. Only reset_sample_n samples the synchroniser output, and all eight reset pipelines start from that register"
 
 # In shift mode the functional ports keep the delays of func, which a 10 ns
 # period covers many times over.

@@ -47,7 +47,20 @@ module ulc_pair #(
   localparam int TIMEBASE_STAGES    = 12;
   localparam int SYMBOL_STAGE       = TIMEBASE_STAGES - 2;
 
+  // A start in these stages ends the symbol in use before an effective
+  // weight rotated now is final.
+  localparam int SOON_STAGE         = SYMBOL_STAGE - 3;
+
+  // Symbol starts of the samples up to the first one formed with a delay
+  // update that is committed now.
+  localparam int AHEAD_FIRST  = (SYMBOL_STAGE > INTERPOLATOR_DEPTH) ? SYMBOL_STAGE - INTERPOLATOR_DEPTH : 1;
+  localparam int AHEAD_STAGES = SYMBOL_STAGE - AHEAD_FIRST + 1;
+
   logic        reset;
+  logic        reset_entry;      // reset one cycle later, for weight word 0
+  logic        pcfg_follows;
+  logic        pcfg_take;
+  logic        symbol_soon;
 
   logic [15:0] str_i_reg;
   logic [15:0] str_q_reg;
@@ -87,9 +100,10 @@ module ulc_pair #(
   logic        threshold_clk;
   logic [15:0] threshold;
 
-  // RESET REGISTER
+  // RESET REGISTERS
   always_ff @(posedge clk) begin
-    reset <= !rst_n;
+    reset       <= !rst_n;
+    reset_entry <= reset;
   end
 
   // INPUT REGISTERS
@@ -98,13 +112,22 @@ module ulc_pair #(
       str_valid_reg        <= '0;
       weight_load_reg      <= 1'b0;
       upd_valid_reg        <= 1'b0;
-      pcfg_valid_reg       <= 1'b0;
     end else begin
       str_valid_reg        <= str_valid;
       weight_load_reg      <= tb_weight_load;
       upd_valid_reg        <= upd_valid;
-      pcfg_valid_reg       <= pcfg_valid;
     end
+  end
+
+  // A weight entry that was sent before the top entered reset reaches the
+  // partition in its first reset cycles. Its word 0 is still taken in the
+  // first of them, and words 1 and 2 whenever they follow the word before.
+  assign pcfg_follows = pcfg_valid_reg & (((pcfg_word == 2'd1) & (pcfg_word_reg == 2'd0))
+                                        | ((pcfg_word == 2'd2) & (pcfg_word_reg == 2'd1)));
+  assign pcfg_take    = !reset | (!reset_entry & (pcfg_word == 2'd0)) | pcfg_follows;
+
+  always_ff @(posedge clk) begin
+    pcfg_valid_reg <= pcfg_valid & pcfg_take;
   end
 
   always_ff @(posedge clk) begin
@@ -137,6 +160,8 @@ module ulc_pair #(
   always_ff @(posedge clk) begin
     chips_pipe <= {chips_pipe[TIMEBASE_STAGES-1:1], tb_chips};
   end
+
+  assign symbol_soon = |symbol_start_pipe[SYMBOL_STAGE:SOON_STAGE];
 
   // STREAM FRONT ENDS
   assign update_a = upd_valid_reg & !upd_stream_reg;
@@ -187,12 +212,15 @@ module ulc_pair #(
     );
 
     ulc_stream_weights #(
-      .DELAY_TAG_STAGES (INTERPOLATOR_DEPTH)
+      .DELAY_TAG_STAGES (INTERPOLATOR_DEPTH),
+      .AHEAD_STAGES     (AHEAD_STAGES)
     ) u_weights (
       .clk              (clk),
       .reset            (reset),
       .scan_en          (scan_en),
       .symbol_start     (symbol_start_pipe[SYMBOL_STAGE]),
+      .symbol_soon      (symbol_soon),
+      .symbol_ahead     (symbol_start_pipe[SYMBOL_STAGE:AHEAD_FIRST]),
       .entry_valid      (entry_valid),
       .entry            (entry[48*s +: 48]),
       .update_valid     (s == 0 ? update_a : update_b),

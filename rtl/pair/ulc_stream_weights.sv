@@ -1,11 +1,14 @@
 // Weight and phasor banks of one stream, its table of effective weights and the rotator that fills it.
 module ulc_stream_weights #(
-  parameter int DELAY_TAG_STAGES = 9  // from the delay commit to the weight selection
+  parameter int DELAY_TAG_STAGES = 9, // from the delay commit to the weight selection
+  parameter int AHEAD_STAGES     = 8
 ) (
   input  logic               clk,
   input  logic               reset,
   input  logic               scan_en,
   input  logic               symbol_start,   // the selection moves to the next symbol after this cycle
+  input  logic               symbol_soon,    // a symbol start within the next four cycles
+  input  logic [AHEAD_STAGES-1:0] symbol_ahead, // symbol starts up to the first sample of an update committed now
   input  logic               entry_valid,
   input  logic        [47:0] entry,          // layer 1 {I, Q} in 47:24, layer 0 in 23:0
   input  logic               update_valid,
@@ -17,22 +20,36 @@ module ulc_stream_weights #(
   output logic signed [11:0] weight1_q
 );
 
-  // Entry k of the effective weight table rotates raw bank k[2], layer k[0],
-  // by phasor bank k[1].
-  localparam logic [7:0] RAW_BANK0_ENTRIES    = 8'b0000_1111;
-  localparam logic [7:0] RAW_BANK1_ENTRIES    = 8'b1111_0000;
+  // Entry k of the effective weight table rotates the raw bank of symbol
+  // parity k[2], layer k[0], by phasor bank k[1]. Three raw banks hold the
+  // symbol in use and up to two prefetched ones, which a stop and a new
+  // start soon after it can bring. A parity takes the raw bank of its next
+  // symbol only when the symbol in use no longer needs its entries.
+  localparam logic [7:0] PARITY0_ENTRIES      = 8'b0000_1111;
+  localparam logic [7:0] PARITY1_ENTRIES      = 8'b1111_0000;
   localparam logic [7:0] PHASOR_BANK0_ENTRIES = 8'b0011_0011;
   localparam logic [7:0] PHASOR_BANK1_ENTRIES = 8'b1100_1100;
 
-  logic                        symbol_tag;
+  logic                        symbol_tag;     // parity of the symbol at the selection
+  logic                        load_tag;       // parity of the next prefetch
+  logic [1:0]                  load_bank;      // raw bank of the next prefetch
+  logic [1:0]                  next_load_bank;
+  logic [1:0][1:0]             parity_bank;    // raw bank of each parity
+  logic [1:0]                  parity_waiting; // owned by a symbol that has not started
+  logic                        held;           // a prefetch waits for its parity
+  logic                        held_tag;
+  logic [1:0]                  held_bank;
+  logic                        load_busy;
+  logic                        held_busy;
+  logic                        take;
+  logic                        take_held;
+  logic                        take_tag;
+  logic [1:0]                  take_bank;
   logic                        delay_tag;
   logic [DELAY_TAG_STAGES-1:0] delay_tag_pipe;
   logic                        selected_delay_tag;
 
-  logic                        raw0_clk;
-  logic                        raw1_clk;
-  logic [47:0]                 raw_bank0;
-  logic [47:0]                 raw_bank1;
+  logic [2:0][47:0]            raw_bank;
   logic                        phasor0_clk;
   logic                        phasor1_clk;
   logic signed [11:0]          phasor0_re;
@@ -41,9 +58,16 @@ module ulc_stream_weights #(
   logic signed [11:0]          phasor1_im;
 
   logic [7:0]                  raw_marks;
+  logic [7:0]                  held_marks;
   logic [7:0]                  phasor_marks;
   logic [7:0]                  pending;
-  logic [7:0]                  urgent;      // pending after a phasor write
+  logic [7:0]                  urgent;      // pending after a phasor write or a held prefetch
+  logic [7:0]                  first;       // urgent, for the first samples of a held prefetch
+  logic [7:0]                  first_marks;
+  logic                        starts_ahead;
+  logic                        two_ahead;
+  logic                        skip_current;
+  logic                        skip_next;
   logic [7:0]                  candidates;
   logic [7:0]                  grant;
   logic [2:0]                  grant_entry;
@@ -62,9 +86,10 @@ module ulc_stream_weights #(
   logic [23:0]                 weight1;
 
   // TAGS
-  // Both tags belong to the sample one cycle ahead of the multiplier. The
-  // delay tag toggles at the commit and reaches the weight selection with the
-  // first sample whose window was formed with the new delay.
+  // The symbol and delay tags belong to the sample one cycle ahead of the
+  // multiplier. The delay tag toggles at the commit and reaches the weight
+  // selection with the first sample whose window was formed with the new
+  // delay.
   always_ff @(posedge clk) begin
     if (reset) begin
       symbol_tag     <= 1'b0;
@@ -79,30 +104,76 @@ module ulc_stream_weights #(
 
   assign selected_delay_tag = delay_tag_pipe[DELAY_TAG_STAGES-1];
 
-  // RAW WEIGHT BANKS
-  // A prefetched entry goes to the bank that the current symbol does not use.
-  ulc_clock_gate u_raw0_gate (
-    .clk         (clk),
-    .enable      (entry_valid & symbol_tag),
-    .reset       (1'b0),
-    .test_enable (scan_en),
-    .gated_clk   (raw0_clk)
-  );
+  // PREFETCH ORDER
+  // Each prefetch is for the next symbol that has none yet, so prefetches
+  // take the raw banks in turn and the parities alternately. A parity is
+  // busy while a symbol that has not started owns it, or while the symbol in
+  // use owns it and does not end within four cycles. A prefetch of a busy
+  // parity is held until the parity is free, so that the rotator's first
+  // result for it lands after the last selection of the symbol before.
+  function automatic logic parity_busy(logic parity);
+    return parity_waiting[parity] | ((parity == symbol_tag) & !symbol_soon);
+  endfunction
 
-  ulc_clock_gate u_raw1_gate (
-    .clk         (clk),
-    .enable      (entry_valid & !symbol_tag),
-    .reset       (1'b0),
-    .test_enable (scan_en),
-    .gated_clk   (raw1_clk)
-  );
+  assign next_load_bank = (load_bank == 2'd2) ? 2'd0 : load_bank + 2'd1;
+  assign load_busy      = parity_busy(load_tag);
+  assign held_busy      = parity_busy(held_tag);
+  assign take_held      = held & !held_busy;
+  assign take           = (entry_valid & !load_busy) | take_held;
+  assign take_tag       = take_held ? held_tag : load_tag;
+  assign take_bank      = take_held ? held_bank : load_bank;
 
-  always_ff @(posedge raw0_clk) begin
-    raw_bank0 <= entry;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_tag       <= 1'b1;
+      load_bank      <= 2'd1;
+      parity_bank    <= {2'd1, 2'd0};
+      parity_waiting <= '0;
+      held           <= 1'b0;
+    end else begin
+      if (entry_valid) begin
+        load_tag  <= !load_tag;
+        load_bank <= next_load_bank;
+      end
+      if (take) begin
+        parity_bank[take_tag] <= take_bank;
+      end
+      for (int parity = 0; parity < 2; parity++) begin
+        if (take && take_tag == 1'(parity)) begin
+          parity_waiting[parity] <= 1'b1;
+        end else if (symbol_start && symbol_tag != 1'(parity)) begin
+          parity_waiting[parity] <= 1'b0;
+        end
+      end
+      held <= (held & held_busy) | (entry_valid & (load_busy | take_held));
+    end
   end
 
-  always_ff @(posedge raw1_clk) begin
-    raw_bank1 <= entry;
+  always_ff @(posedge clk) begin
+    if (entry_valid & (load_busy | take_held)) begin
+      held_tag  <= load_tag;
+      held_bank <= load_bank;
+    end
+  end
+
+  // RAW WEIGHT BANKS
+  for (genvar b = 0; b < 3; b++) begin : g_raw
+    logic        raw_clk;
+    logic [47:0] value;
+
+    ulc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_valid & (load_bank == 2'(b))),
+      .reset       (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (raw_clk)
+    );
+
+    always_ff @(posedge raw_clk) begin
+      value <= entry;
+    end
+
+    assign raw_bank[b] = value;
   end
 
   // PHASOR BANKS
@@ -144,33 +215,64 @@ module ulc_stream_weights #(
   end
 
   // PENDING ENTRIES
-  // A bank write marks its four entries in the same cycle. A mark wins over
-  // the issue of that entry in that cycle, because the operands just taken
-  // are the old bank, so a stale result is always followed by a fresh one.
-  // Reset marks every entry, so the table is rebuilt from the raw banks as
-  // they are and the reset phasors.
-  assign raw_marks    = !entry_valid ? '0
-                      : symbol_tag   ? RAW_BANK0_ENTRIES
-                      :                RAW_BANK1_ENTRIES;
+  // A parity that takes a raw bank marks its entries in the same cycle, and
+  // a new phasor marks its bank's entries. A mark wins over the issue of that
+  // entry in that cycle, because the operands just taken are the old bank, so
+  // a stale result is always followed by a fresh one. Reset marks every
+  // entry, so the table is rebuilt from the raw banks as they are and the
+  // reset phasors.
+  function automatic logic [7:0] bank_entries(logic bank);
+    return bank ? PHASOR_BANK1_ENTRIES : PHASOR_BANK0_ENTRIES;
+  endfunction
+
+  function automatic logic [7:0] parity_entries(logic parity);
+    return parity ? PARITY1_ENTRIES : PARITY0_ENTRIES;
+  endfunction
+
+  assign raw_marks = take ? parity_entries(take_tag) : '0;
+
+  // A held prefetch's symbol can start two cycles after the symbol before it
+  // ends. Its entries are urgent in every phasor bank that a sample in
+  // flight can still select, and those of the bank its first sample selects
+  // go first.
+  assign held_marks  = !take_held ? '0
+                     : raw_marks & (bank_entries(selected_delay_tag) | bank_entries(delay_tag ^ update_valid));
+  assign first_marks = !take_held ? '0
+                     : raw_marks & bank_entries(delay_tag_pipe[DELAY_TAG_STAGES-7]);
+
+  // A new phasor leaves out a parity whose symbols all end before its first
+  // sample: the next symbol's when two symbols start by then, and the
+  // current one's when one starts and a held prefetch then takes the parity.
+  assign starts_ahead = symbol_ahead != '0;
+  assign two_ahead    = (symbol_ahead & (symbol_ahead - 1'b1)) != '0;
+  assign skip_current = starts_ahead & held & held_busy & (held_tag == symbol_tag);
+  assign skip_next    = two_ahead;
+
   assign phasor_marks = !update_valid ? '0
-                      : delay_tag     ? PHASOR_BANK0_ENTRIES
-                      :                 PHASOR_BANK1_ENTRIES;
+                      : bank_entries(!delay_tag)
+                        & ~(skip_current ? parity_entries(symbol_tag) : '0)
+                        & ~(skip_next ? parity_entries(!symbol_tag) : '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= '1;
       urgent  <= '0;
+      first   <= '0;
     end else begin
       pending <= (pending & ~grant) | raw_marks | phasor_marks;
-      urgent  <= (urgent & ~grant) | phasor_marks;
+      urgent  <= (urgent & ~grant) | held_marks | phasor_marks;
+      first   <= (first & ~grant) | first_marks;
     end
   end
 
   // ISSUE
-  // Entries of a new phasor go first, because its first sample is selected
-  // F + 1 cycles after the phasor write, and a new symbol's first sample 25
-  // cycles after the raw write.
-  assign candidates = (urgent != '0) ? urgent : pending;
+  // Urgent entries go first, because a new phasor's first sample is selected
+  // F + 1 cycles after the phasor write and a held symbol's first sample six
+  // cycles after it takes its parity, where other symbols' first samples come
+  // 25 cycles after their prefetch.
+  assign candidates = (first != '0)  ? first
+                    : (urgent != '0) ? urgent
+                    :                  pending;
   assign grant      = candidates & (~candidates + 8'd1);
 
   always_comb begin
@@ -182,7 +284,7 @@ module ulc_stream_weights #(
     end
   end
 
-  assign operand_bank      = grant_entry[2] ? raw_bank1 : raw_bank0;
+  assign operand_bank      = raw_bank[parity_bank[grant_entry[2]]];
   assign operand_weight    = grant_entry[0] ? operand_bank[47:24] : operand_bank[23:0];
   assign operand_phasor_re = grant_entry[1] ? phasor1_re : phasor0_re;
   assign operand_phasor_im = grant_entry[1] ? phasor1_im : phasor0_im;

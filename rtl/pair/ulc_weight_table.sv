@@ -67,15 +67,11 @@ module ulc_weight_table (
   // WRITE REQUEST
   // The prefetch read has the port first. A write that meets it waits one
   // cycle in the holding register, and the next entry's first word cannot
-  // overwrite it before then.
+  // overwrite it before then. The flag has no reset, so that a write taken
+  // before reset completes in reset. Reset stops the prefetch reads, so the
+  // flag falls within a cycle of its last set, an unknown one included.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pending <= 1'b0;
-    end else if (config_valid && config_word == 2'd2) begin
-      write_pending <= 1'b1;
-    end else if (write) begin
-      write_pending <= 1'b0;
-    end
+    write_pending <= (config_valid & (config_word == 2'd2)) | (write_pending & load);
   end
 
   // SRAM PORT

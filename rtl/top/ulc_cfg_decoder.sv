@@ -243,35 +243,43 @@ module ulc_cfg_decoder (
   // because the next packet's first payload word lands at that edge at the
   // earliest.
   logic [1:0]  weight_step;        // words of the entry still to send
+  logic        entry_start;
   logic        threshold_waiting;
   logic        threshold_send;
   logic        bus_load;
   logic        bus_clk;
 
-  assign threshold_send = (act_threshold | threshold_waiting) & (weight_step == 2'd0);
-  assign bus_load       = act_weight | (weight_step != 2'd0) | threshold_send;
+  assign entry_start    = act_weight & ~reset;
+  assign threshold_send = (act_threshold | threshold_waiting) & (weight_step == 2'd0) & ~reset;
+  assign bus_load       = entry_start | (weight_step != 2'd0) | threshold_send;
+
+  // Reset starts no entry but lets one that has started send its last two
+  // words, so that every weight packet that ended before the reset reached
+  // the decoder is written. The shift counts 2, 1, 0 and also clears an
+  // unknown count within two cycles of reset.
+  always_ff @(posedge clk) begin
+    if (entry_start) begin
+      weight_step <= 2'd2;
+    end else begin
+      weight_step <= weight_step >> 1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      weight_step       <= 2'd0;
       threshold_waiting <= 1'b0;
-      pcfg_valid        <= 4'b0000;
     end else begin
-      if (act_weight) begin
-        weight_step <= 2'd2;
-      end else if (weight_step != 2'd0) begin
-        weight_step <= weight_step - 2'd1;
-      end
-
       threshold_waiting <= (act_threshold | threshold_waiting) & ~threshold_send;
+    end
+  end
 
-      if (act_weight) begin
-        pcfg_valid <= 4'b0001 << operand[9:8];
-      end else if (threshold_send) begin
-        pcfg_valid <= 4'b1111;
-      end else if (weight_step == 2'd0) begin
-        pcfg_valid <= 4'b0000;
-      end
+  always_ff @(posedge clk) begin
+    if (entry_start) begin
+      pcfg_valid <= 4'b0001 << operand[9:8];
+    end else if (threshold_send) begin
+      pcfg_valid <= 4'b1111;
+    end else if (weight_step == 2'd0) begin
+      pcfg_valid <= 4'b0000;
     end
   end
 
@@ -284,7 +292,7 @@ module ulc_cfg_decoder (
   );
 
   always_ff @(posedge bus_clk) begin
-    if (act_weight) begin
+    if (entry_start) begin
       pcfg_word  <= 2'd0;
       pcfg_entry <= operand[7:0];
       pcfg_data  <= payload[0];

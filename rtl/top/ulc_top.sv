@@ -29,10 +29,13 @@ module ulc_top (
 
   // RESET PIPELINE
 
-  // Three stages to each partition, which registers rst_n once more, and
-  // four to each group of the top's own units, so that everything leaves
-  // reset in the same cycle.
+  // The synchroniser's output falls asynchronously. reset_sample_n is the
+  // only register that samples it and every pipeline starts from there, so a
+  // fall close to a clock edge reaches the whole design in the same cycle.
+  // Two more stages go to each partition, which registers rst_n once more,
+  // and three to each group of the top's own units.
   logic       reset_sync_n;
+  logic       reset_sample_n;
   logic [3:0] pair_rst_n;
   logic       west_rst_n;
   logic       centre_rst_n;
@@ -47,30 +50,34 @@ module ulc_top (
     .rst_sync_n (reset_sync_n)
   );
 
+  always_ff @(posedge clk) begin
+    reset_sample_n <= reset_sync_n;
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_pair_reset
-    ulc_reset_pipeline #(.STAGES(3)) u_pipeline (
+    ulc_reset_pipeline #(.STAGES(2)) u_pipeline (
       .clk        (clk),
-      .rst_sync_n (reset_sync_n),
+      .rst_sync_n (reset_sample_n),
       .rst_n      (pair_rst_n[p])
     );
   end
 
-  ulc_reset_pipeline #(.STAGES(4)) u_west_reset (
+  ulc_reset_pipeline #(.STAGES(3)) u_west_reset (
     .clk        (clk),
-    .rst_sync_n (reset_sync_n),
+    .rst_sync_n (reset_sample_n),
     .rst_n      (west_rst_n)
   );
 
-  ulc_reset_pipeline #(.STAGES(4)) u_centre_reset (
+  ulc_reset_pipeline #(.STAGES(3)) u_centre_reset (
     .clk        (clk),
-    .rst_sync_n (reset_sync_n),
+    .rst_sync_n (reset_sample_n),
     .rst_n      (centre_rst_n)
   );
 
   for (genvar l = 0; l < 2; l++) begin : g_layer_reset
-    ulc_reset_pipeline #(.STAGES(4)) u_pipeline (
+    ulc_reset_pipeline #(.STAGES(3)) u_pipeline (
       .clk        (clk),
-      .rst_sync_n (reset_sync_n),
+      .rst_sync_n (reset_sample_n),
       .rst_n      (layer_rst_n[l])
     );
   end
