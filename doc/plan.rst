@@ -211,8 +211,8 @@ rotator (review case S2). A delay update's four entries are final
 F - 6 cycles before the first sample that needs them (one cycle at order 2).
 An entry is rewritten no earlier than the last sample that needs its old
 value has been selected, as long as updates to one stream come at least
-F - 3 cycles apart and at most one prefetch is held at a time. At order 2
-that is 4 cycles. Revisions B and C keep updates to one stream at least 4
+F - 3 cycles apart (4 cycles at order 2) and at most one prefetch is held at
+a time. Revisions B and C keep updates to one stream at least 4
 cycles apart when the sender gives two delay presets of one subarray at
 least 20 cycles apart (21 in the base revision). The base revision can send
 a preset of subarray 7 three cycles after that subarray's loop update
