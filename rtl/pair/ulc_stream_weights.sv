@@ -150,7 +150,7 @@ module ulc_stream_weights #(
   end
 
   always_ff @(posedge clk) begin
-    if (entry_valid & (load_busy | take_held)) begin
+    if (entry_valid) begin
       held_tag  <= load_tag;
       held_bank <= load_bank;
     end
