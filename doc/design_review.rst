@@ -7,7 +7,7 @@ plan added the cases S1 to S6, and the rows L1 to L6 came from the first
 synthesis, placement and bench runs. The rows E1 to E11 come from a read of
 the plans of revisions B and C (``doc/revisions.rst``) against the
 specification alone. The runs that cover E3 to E5, E7, E10 and E11 are those
-of the revisions' ECO databases, which have not been built yet. Each row gives the failing case, its severity,
+of the revisions' ECO databases. Each row gives the failing case, its severity,
 the fix (or the reason for none) and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
