@@ -45,7 +45,8 @@
       "+test=window +seed=8",
       "+test=preset +seed=9",
       "+test=tables +seed=10",
-      "+test=integral +seed=11"
+      "+test=integral +seed=11",
+      "+test=reset_weights,restart +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

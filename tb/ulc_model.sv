@@ -27,6 +27,7 @@ package ulc_model_pkg;
   localparam int RESET_MINIMUM = 8;
   localparam int RESET_ENTRY = 4;    // rst_n low at the pin to the first cycle with the logic in reset
   localparam int RESET_ACCEPT = 6;   // first cycle with rst_n high to the first input that is taken
+  localparam int RESET_LAST_END = 1; // last packet end, from the first cycle with rst_n low, that takes effect
 
   // LIMITS
 
@@ -446,6 +447,7 @@ package ulc_model_pkg;
     int accept_from;
 
     bit reset_low;
+    bit reset_cleared;
     int reset_start;
     int reset_release;
 
@@ -464,6 +466,10 @@ package ulc_model_pkg;
     int stop_cycle;
     int start_cycle;
     int next_read;
+    bit restart_pending;
+    int restart_cycle;
+    int restart_entry;
+    complex_t restart_weight [SUBARRAYS][LAYERS];
     int weight_index;
     bit [95:0] weight_table [PARTITIONS][TABLE_ENTRIES];
     bit weight_known [PARTITIONS][TABLE_ENTRIES];
@@ -494,6 +500,7 @@ package ulc_model_pkg;
       cycle = 0;
       accept_from = NEVER;
       reset_low = 0;
+      reset_cleared = 1;
       reset_start = 0;
       reset_release = 0;
       previous_valid = 0;
@@ -502,15 +509,20 @@ package ulc_model_pkg;
         for (int n = 0; n < HISTORY; n++)
           history[s][n] = '{i: 0, q: 0, valid: 0, overrange: 0};
       for (int p = 0; p < PARTITIONS; p++)
-        for (int e = 0; e < TABLE_ENTRIES; e++)
+        for (int e = 0; e < TABLE_ENTRIES; e++) begin
           weight_table[p][e] = '0;
+          weight_known[p][e] = 0;
+          entry_written[p][e] = PAST;
+        end
       for (int b = 0; b < 2; b++)
-        for (int w = 0; w < PILOT_WORDS; w++)
+        for (int w = 0; w < PILOT_WORDS; w++) begin
           pilot_bank[b][w] = '0;
+          pilot_known[b][w] = 0;
+        end
       clear_state();
     endfunction
 
-    // Reset values, and the tables become unknown.
+    // Reset values. The weight table and the pilot banks are SRAM and keep their contents.
     function void clear_state();
       collecting = 0;
       words.delete();
@@ -524,15 +536,10 @@ package ulc_model_pkg;
       stop_cycle = 0;
       start_cycle = 0;
       next_read = 0;
+      restart_pending = 0;
+      restart_cycle = 0;
+      restart_entry = -1;
       weight_index = 0;
-      for (int p = 0; p < PARTITIONS; p++)
-        for (int e = 0; e < TABLE_ENTRIES; e++) begin
-          weight_known[p][e] = 0;
-          entry_written[p][e] = PAST;
-        end
-      for (int b = 0; b < 2; b++)
-        for (int w = 0; w < PILOT_WORDS; w++)
-          pilot_known[b][w] = 0;
       for (int k = 0; k < 4; k++)
         symbol_entry[k] = -1;
       active_bank = 0;
@@ -614,20 +621,36 @@ package ulc_model_pkg;
       return chip_from_word(pilot_bank[bank][number / 16], number);
     endfunction
 
-    function void read_symbol(int symbol);
-      int slot;
-      slot = symbol % 4;
-      symbol_entry[slot] = weight_index;
+    function void read_weights(output complex_t weight [SUBARRAYS][LAYERS]);
       for (int p = 0; p < PARTITIONS; p++) begin
         bit [95:0] entry;
         if (!weight_known[p][weight_index])
           violation($sformatf("weight entry %0d of partition %0d used before it was written", weight_index, p));
         entry = weight_table[p][weight_index];
-        symbol_weight[slot][2 * p][0] = unpack_weight(entry[23:0]);
-        symbol_weight[slot][2 * p][1] = unpack_weight(entry[47:24]);
-        symbol_weight[slot][2 * p + 1][0] = unpack_weight(entry[71:48]);
-        symbol_weight[slot][2 * p + 1][1] = unpack_weight(entry[95:72]);
+        weight[2 * p][0] = unpack_weight(entry[23:0]);
+        weight[2 * p][1] = unpack_weight(entry[47:24]);
+        weight[2 * p + 1][0] = unpack_weight(entry[71:48]);
+        weight[2 * p + 1][1] = unpack_weight(entry[95:72]);
       end
+    endfunction
+
+    function void read_symbol(int symbol);
+      int slot;
+      slot = symbol % 4;
+      symbol_entry[slot] = weight_index;
+      read_weights(symbol_weight[slot]);
+    endfunction
+
+    // Symbol 0's entry is read at the start command, so the index and the entry must stand
+    // 64 cycles ahead of the symbol's first sample.
+    function void check_first_symbol(int first_sample);
+      if (last_preset + PRESET_LATENCY_LIMIT >= first_sample - INTERPOLATOR_DEPTH)
+        violation("timebase started before a delay preset is surely in use");
+      if (index_changed > first_sample - SETTLE_CYCLES)
+        violation("weight index set too late for symbol 0");
+      for (int p = 0; p < PARTITIONS; p++)
+        if (entry_written[p][weight_index] > first_sample - SETTLE_CYCLES)
+          violation("weight entry written too late for symbol 0");
     endfunction
 
     // ONE CYCLE AT THE PINS
@@ -638,16 +661,20 @@ package ulc_model_pkg;
       acted.delete();
       dropped.delete();
 
+      // Packets that end early in the reset still act, so the state is cleared after them.
       if (!rst_n && !reset_low) begin
         reset_low = 1;
+        reset_cleared = 0;
         reset_start = c;
         accept_from = NEVER;
-        clear_state();
       end
       if (rst_n && reset_low) begin
         reset_low = 0;
         reset_release = c;
         accept_from = c + RESET_ACCEPT;
+        if (!reset_cleared)
+          clear_state();
+        reset_cleared = 1;
       end
 
       for (int s = 0; s < SUBARRAYS; s++) begin
@@ -660,6 +687,10 @@ package ulc_model_pkg;
       end
 
       decode(cfg_valid, cfg_last, cfg_data);
+      if (reset_low && !reset_cleared && c >= reset_start + RESET_LAST_END) begin
+        clear_state();
+        reset_cleared = 1;
+      end
       advance_timebase();
     endfunction
 
@@ -668,7 +699,7 @@ package ulc_model_pkg;
       header_allowed = !previous_valid || previous_last;
       previous_valid = cfg_valid;
       previous_last = cfg_last;
-      if (cycle < accept_from) begin
+      if (cycle < accept_from && !(reset_low && cycle <= reset_start + RESET_LAST_END)) begin
         if (cfg_valid && header_allowed && cycle >= accept_from - 2 && accept_from != NEVER)
           violation("a header in the two cycles before inputs are taken after reset");
         collecting = 0;
@@ -713,6 +744,11 @@ package ulc_model_pkg;
     function void act(packet_t packet);
       int c;
       c = packet.cycle;
+
+      // Inside the reset only the tables keep what a packet writes.
+      if (reset_low && packet.opcode != OP_WEIGHT && packet.opcode != OP_PILOT)
+        return;
+
       case (packet.opcode)
         OP_WEIGHT: begin
           int p;
@@ -770,6 +806,8 @@ package ulc_model_pkg;
           timing.pilot_period = (packet.payload[1] >> 16) & 255;
         end
         OP_COMMAND: begin
+          if ((packet.operand & COMMAND_STOP) && restart_pending)
+            violation("a stop before the restarted run has begun, which the model does not follow");
           if ((packet.operand & COMMAND_STOP) && running && !stopping) begin
             stopping = 1;
             stop_cycle = c;
@@ -782,19 +820,21 @@ package ulc_model_pkg;
             swap_pending = 1;
             swap_cycle = c;
           end
-          if ((packet.operand & COMMAND_START) && !running) begin
-            running = 1;
-            start_cycle = c;
-            next_read = 0;
-            if (last_preset + PRESET_LATENCY_LIMIT >= c + START_LATENCY - INTERPOLATOR_DEPTH)
-              violation("timebase started before a delay preset is surely in use");
-            if (index_changed > symbol_start(0) - SETTLE_CYCLES)
-              violation("weight index set too late for symbol 0");
-            read_symbol(0);
-            for (int p = 0; p < PARTITIONS; p++)
-              if (entry_written[p][weight_index] > symbol_start(0) - SETTLE_CYCLES)
-                violation("weight entry written too late for symbol 0");
-            next_read = 1;
+          if ((packet.operand & COMMAND_START) && !(packet.operand & COMMAND_STOP)) begin
+            if (!running) begin
+              running = 1;
+              start_cycle = c;
+              check_first_symbol(c + START_LATENCY);
+              read_symbol(0);
+              next_read = 1;
+            end else if (stopping && !restart_pending) begin
+              // The stopped run's last samples are still counted, so the new run waits for them.
+              restart_pending = 1;
+              restart_cycle = c;
+              check_first_symbol(c + START_LATENCY);
+              restart_entry = weight_index;
+              read_weights(restart_weight);
+            end
           end
         end
         default: ;
@@ -818,7 +858,14 @@ package ulc_model_pkg;
       if (stopping && c >= stop_cycle + START_LATENCY) begin
         running = 0;
         stopping = 0;
-        return;
+        if (!restart_pending)
+          return;
+        running = 1;
+        restart_pending = 0;
+        start_cycle = restart_cycle;
+        symbol_entry[0] = restart_entry;
+        symbol_weight[0] = restart_weight;
+        next_read = 1;
       end
 
       if (c == symbol_start(next_read) - SETTLE_CYCLES) begin
@@ -834,8 +881,6 @@ package ulc_model_pkg;
       now.symbol = m / timing.sym_len;
       slot = now.symbol % 4;
       if (m % timing.sym_len == 0 && now.symbol > 0) begin
-        if (index_changed > c - SETTLE_CYCLES)
-          violation("weight index changed within 64 cycles of a symbol start");
         for (int p = 0; p < PARTITIONS; p++)
           if (entry_written[p][symbol_entry[slot]] > c - SETTLE_CYCLES)
             violation("weight entry in use written within 64 cycles of its symbol start");

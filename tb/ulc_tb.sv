@@ -73,6 +73,7 @@ module ulc_tb;
   localparam int COUNT_CYCLES = 4096;
 
   typedef int words_t [$];
+  typedef string names_t [$];
 
   typedef struct {
     bit valid;
@@ -139,6 +140,9 @@ module ulc_tb;
   bit failing = 0;
   int failing_until = 0;
   string failure = "";
+  int failure_cycle = -1;
+  string stimulus_marks [int];
+  bit spawn_readings = 1;
 
   logic [15:0] seen_i [LAYERS];
   logic [15:0] seen_q [LAYERS];
@@ -657,7 +661,7 @@ module ulc_tb;
         text = {text, $sformatf(" %0d", primary.errors[s])};
       $display("INFO window ending in cycle %0d: errors%s; %s", primary.window_end, text, track_state(primary));
     end
-    if (primary_ended && legit_count() == 1)
+    if (primary_ended && legit_count() == 1 && spawn_readings)
       spawn_alternatives(primary);
   endtask
 
@@ -669,9 +673,25 @@ module ulc_tb;
     failing_until = cycle + 64;
   endtask
 
+  // Stimulus label of the samples in the interpolators from cycle `from` on.
+  function automatic void mark_stimulus(int from, string text);
+    stimulus_marks[from] = text;
+  endfunction
+
+  function automatic string stimulus_at(int c);
+    int latest;
+    latest = -1;
+    foreach (stimulus_marks[key])
+      if (key <= c && key > latest)
+        latest = key;
+    return (latest < 0) ? "" : stimulus_marks[latest];
+  endfunction
+
   task automatic finish_failing();
     int worst;
     $display("MISMATCH %s", failure);
+    if (failure_cycle >= 0 && stimulus_at(failure_cycle) != "")
+      $display("  stimulus: %s", stimulus_at(failure_cycle));
     worst = -1;
     foreach (tracks[k]) begin
       $display("  still consistent with the outputs: %s", tracks[k].label);
@@ -739,9 +759,13 @@ module ulc_tb;
           last_mismatch = $sformatf("layer %0d gives I %0d Q %0d in cycle %0d, the model expects no sample (%s)",
                                     layer, $signed(value_i), $signed(value_q), cycle, tracks[k].label);
         else
+        begin
           last_mismatch = $sformatf("layer %0d gives I %0d Q %0d in cycle %0d, the model expects %s; reading: %s; %s",
                                     layer, $signed(value_i), $signed(value_q), cycle, describe(matched),
                                     tracks[k].label, track_state(tracks[k]));
+          if (!failing)
+            failure_cycle = matched.cycle;
+        end
       end
     end
     tracks = survivors;
@@ -1690,7 +1714,136 @@ module ulc_tb;
     end
   endtask
 
+  // Streams, timing and entries for the runs that compare whole symbols: every sample is
+  // valid, and the one window a run holds is short and sits at its start.
+  function automatic session_t symbol_session(int entries);
+    session_t session;
+    session = default_session();
+    session.timing = '{sym_len: 64, pilot_off: 0, pilot_len: 16, pilot_period: 255};
+    session.kp = 0;
+    session.ki = 0;
+    session.threshold = 0;
+    session.entries = entries;
+    for (int s = 0; s < SUBARRAYS; s++)
+      wave_kind[s] = WAVE_RANDOM;
+    random_table(entries, 700);
+    random_pilot();
+    return session;
+  endfunction
+
+  task automatic test_reset_weights();
+    session_t session;
+    int start;
+    int last_cycle;
+    session = symbol_session(1);
+    start = cfg_next() + 300;
+    setup_session(session, start, 0);
+    mark_stimulus(start + START_LATENCY, "entry 0 as first written");
+    session.entries = 0;
+
+    // one packet for each end cycle, from f - 4 to f + 2
+    for (int offset = -4; offset <= 2; offset++) begin
+      int partition;
+      int stop;
+      int release_cycle;
+      partition = (offset + 7) % 4;
+      stop = symbol_cycle(start, session.timing, 2) - START_LATENCY;
+      send_at(stop, packet_command(COMMAND_STOP, 0), last_cycle);
+      entry_image[partition][0] = random_entry(700);
+      send_at(stop + START_LATENCY + 20, packet_weight(partition, 0, entry_image[partition][0]), last_cycle);
+      reset_begin = last_cycle - offset;
+      reset_cycles = RESET_MINIMUM;
+      release_cycle = reset_begin + reset_cycles;
+      idle_until(release_cycle + RESET_ACCEPT);
+      start = release_cycle + 120;
+      setup_session(session, start, 0);
+      mark_stimulus(start + START_LATENCY,
+                    $sformatf("entry 0 of partition %0d written by a packet that ends %0d cycles from the reset's first cycle",
+                              partition, offset));
+      advance_to(start);
+    end
+    send_at(symbol_cycle(start, session.timing, 2) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
+    run(200);
+  endtask
+
+  // Every run but the last stops after `samples` samples of its symbol 1, and the next one
+  // starts `gap` cycles after the cycle that follows the stop. Symbol 0 of a run, its symbol 1
+  // and symbol 0 of the next run take three entries in turn. The next run's index comes in
+  // the first cycle after symbol 1 has taken its own.
+  task automatic test_restart();
+    session_t session;
+    int start;
+    int last_cycle;
+    int index;
+    int samples;
+    int gap;
+    session = symbol_session(8);
+    spawn_readings = 0;
+    cycle_limit = cycle + 100000;
+    start = cfg_next() + 300;
+    setup_session(session, start, 0);
+    index = 0;
+    mark_stimulus(start + START_LATENCY, "first run");
+
+    // the stop in symbol 1's first sample and a start in the next cycle, then every pair
+    for (int k = -1; k < 31 * 31; k++) begin
+      int symbol_one;
+      int stop;
+      samples = (k < 0) ? 1 : k / 31;
+      gap = (k < 0) ? 0 : k % 31;
+      symbol_one = symbol_cycle(start, session.timing, 1);
+      index = (index + 1) % 8;
+      send_at(start + 1, packet_command(COMMAND_INDEX, index), last_cycle);
+      index = (index + 1) % 8;
+      send_at(symbol_one - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, index), last_cycle);
+      stop = start + session.timing.sym_len + samples;
+      send_at(stop, packet_command(COMMAND_STOP, 0), last_cycle);
+      start = stop + 1 + gap;
+      send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+      mark_stimulus(symbol_one, $sformatf("symbol 1 of a run stopped after %0d of its samples, next start %0d cycles later",
+                                          samples, gap + 1));
+      mark_stimulus(start + START_LATENCY,
+                    $sformatf("symbol 0 of a run started %0d cycles after a stop that left %0d samples of symbol 1",
+                              gap + 1, samples));
+      advance_to(start);
+    end
+    send_at(symbol_cycle(start, session.timing, 2) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
+    run(200);
+  endtask
+
   // MAIN
+
+  // A run may name several tests, separated by commas, each after a reset.
+  function automatic names_t test_names(string list);
+    names_t names;
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    return names;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "ready": test_ready();
+      "reset": test_reset();
+      "boundary": test_boundary();
+      "windup": test_windup();
+      "framing": test_framing();
+      "cancel": test_cancel();
+      "window": test_window();
+      "preset": test_preset();
+      "tables": test_tables();
+      "integral": test_integral();
+      "reset_weights": test_reset_weights();
+      "restart": test_restart();
+      default: bench_fail({"unknown test ", name});
+    endcase
+  endtask
 
   task automatic power_on();
     reset_begin = 0;
@@ -1699,6 +1852,7 @@ module ulc_tb;
   endtask
 
   initial begin
+    names_t names;
     chip = new;
     collapse_tracks();
     for (int n = 0; n < PILOT_CHIPS; n++)
@@ -1712,21 +1866,13 @@ module ulc_tb;
       seed = 1;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
+    names = test_names(test_name);
     power_on();
-    case (test_name)
-      "workload": test_workload();
-      "ready": test_ready();
-      "reset": test_reset();
-      "boundary": test_boundary();
-      "windup": test_windup();
-      "framing": test_framing();
-      "cancel": test_cancel();
-      "window": test_window();
-      "preset": test_preset();
-      "tables": test_tables();
-      "integral": test_integral();
-      default: bench_fail({"unknown test ", test_name});
-    endcase
+    foreach (names[n]) begin
+      if (n > 0)
+        do_reset(RESET_MINIMUM);
+      run_test(names[n]);
+    end
     run(80);
     if (failing)
       finish_failing();

@@ -1,7 +1,7 @@
 diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
 --- a/tb/ulc_model.sv
 +++ b/tb/ulc_model.sv
-@@ -103,6 +103,23 @@
+@@ -104,6 +104,23 @@
                                               step_low: -STEP_LIMIT, hold: 1, limit_hold: 1, hold_inward: 0,
                                               hold_updated: 0, clamp_moved: 0, limit_step: 1};
  
@@ -25,7 +25,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
    typedef struct {
      int window_end;
      int error;
-@@ -962,6 +979,14 @@
+@@ -1007,6 +1024,14 @@
      preset_t deferred [$];
      clamp_rule_t clamp_rule;
      loop_step_t steps [SUBARRAYS];   // last loop update of each subarray
@@ -40,7 +40,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
      int last_window [SUBARRAYS];     // first window of the last update committed to each stream
      int previous_window [SUBARRAYS]; // and of the one before it
      int preset_mode;                 // reading of the last preset
-@@ -997,6 +1022,7 @@
+@@ -1042,6 +1067,7 @@
        shift_subarray = -1;
        shift_offset = 0;
        clamp_rule = CLAMP_SPECIFIED;
@@ -48,7 +48,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
        reset();
      endfunction
  
-@@ -1010,6 +1036,12 @@
+@@ -1055,6 +1081,12 @@
                       next: loop[s]};
          last_window[s] = PAST;
          previous_window[s] = PAST;
@@ -61,7 +61,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          discard[s] = 0;
          early[s] = '{re: 0, im: 0};
          prompt[s] = '{re: 0, im: 0};
-@@ -1181,11 +1213,26 @@
+@@ -1226,11 +1258,26 @@
          longint taps_i [0:4];
          longint taps_q [0:4];
          int base;
@@ -88,7 +88,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          for (int j = 0; j <= 4; j++) begin
            taps_i[j] = 0;
            taps_q[j] = 0;
-@@ -1197,6 +1244,8 @@
+@@ -1242,6 +1289,8 @@
            taps_q[j] = x.q;
            valid = valid && x.valid;
            overrange = overrange || x.overrange;
@@ -97,7 +97,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          end
          if (gap[s] > 0)
            gap[s]--;
-@@ -1214,7 +1263,7 @@
+@@ -1259,7 +1308,7 @@
          for (int b = 0; b < 2; b++)
            for (int l = 0; l < LAYERS; l++)
              product[b][l] = layer_product(interpolated[2 * p + b], rotate(tb.weight[2 * p + b][l], phase[2 * p + b]),
@@ -106,7 +106,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          partial0[p] = pair_sum(product[0][0], product[1][0]);
          partial1[p] = pair_sum(product[0][1], product[1][1]);
        end
-@@ -1246,22 +1295,40 @@
+@@ -1291,22 +1340,40 @@
        if (!tb.in_window)
          return 0;
        for (int s = 0; s < SUBARRAYS; s++) begin
@@ -157,7 +157,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          end
        end
        if (tb.last) begin
-@@ -1276,11 +1343,17 @@
+@@ -1321,11 +1388,17 @@
      function void filter(ulc_chip chip, int a);
        window_end = a;
        for (int s = 0; s < SUBARRAYS; s++) begin
@@ -179,7 +179,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
 diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
 --- a/tb/ulc_tb.sv
 +++ b/tb/ulc_tb.sv
-@@ -106,6 +106,10 @@
+@@ -107,6 +107,10 @@
    int constant_i [SUBARRAYS] = '{default: 0};
    int constant_q [SUBARRAYS] = '{default: 0};
    int overrange_permille = 20;
@@ -190,7 +190,7 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
    int forced_invalid [int];
    int ready_percent [LAYERS] = '{100, 100};
    int preset_jitter = 20;
-@@ -271,6 +275,8 @@
+@@ -275,6 +279,8 @@
            real tau;
            real wave_i;
            real wave_q;
@@ -199,7 +199,7 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
            tau = real'(cycle - wave_origin) + true_delay[s];
            wave_i = amplitude * wave_value(s, tau, 0);
            wave_q = amplitude * wave_value(s, tau, 1);
-@@ -311,6 +317,8 @@
+@@ -315,6 +321,8 @@
        sa_q[8 * s +: 8] = value_q[7:0];
        sa_valid[s] = valid;
        sa_ovr[s] = (draw(0, 999) < overrange_permille);
@@ -208,7 +208,7 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
      end
    endtask
  
-@@ -2611,6 +2619,313 @@
+@@ -2635,6 +2643,313 @@
      check_latency_figure();
    endtask
  
@@ -519,14 +519,14 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
 +    check_latency_figure();
 +  endtask
 +
-   // MAIN
- 
-   task automatic power_on();
-@@ -2647,6 +2962,7 @@
-       "tables": test_tables();
-       "integral": test_integral();
+   // Streams, timing and entries for the runs that compare whole symbols: every sample is
+   // valid, and the one window a run holds is short and sits at its start.
+   function automatic session_t symbol_session(int entries);
+@@ -2763,6 +3078,7 @@
+       "reset_weights": test_reset_weights();
+       "restart": test_restart();
        "revision_b": test_revision_b();
 +      "revision_c": test_revision_c();
-       default: bench_fail({"unknown test ", test_name});
+       default: bench_fail({"unknown test ", name});
      endcase
-     run(80);
+   endtask

@@ -134,9 +134,20 @@ estimate.
 ## Verification
 
 The self-checking bench (`tb/`) drives `ulc_top` against a bit-true model of
-the specification in eleven runs (workload, ready, reset, boundary, windup,
-framing, cancel, window, preset, tables, integral). The command runs them on
-the RTL and on both levels' netlists, with coverage and mutants. The top's
+the specification in twelve runs (workload, ready, reset, boundary, windup,
+framing, cancel, window, preset, tables, integral, and reset_weights with
+restart). The command runs them on the RTL and on both levels' netlists,
+with coverage and mutants. A run may name several tests, each after a reset
+of the minimum length. `reset_weights` ends a weight packet in each cycle
+from four cycles before the first reset cycle to two after it, and
+`restart` stops runs after 0 to 30 samples of their second symbol and
+starts the next one 1 to 31 cycles later, 961 pairs, with three table
+entries in turn. Both fail on the current RTL: weight packets that end
+from two cycles before the first reset cycle to one cycle after it are
+lost, and the first restart gives the stopped run's last sample the next
+run's entry. The revisions' design files hold
+12 runs already, the most that a bench holds, so they do not list this
+one. The top's
 mutants leave one survivor below the pair sum's rounding point and the
 partition's five; none changes an output under any input that the
 specification allows, and each is listed with its reason in
