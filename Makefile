@@ -430,6 +430,37 @@ sim-bad-inputs:
 	fi
 	grep '^FAIL: no register of .* matches' $(SIM_LOGS)/four_state_unreset_bad.log
 
+# RESET SAMPLING
+# The asserted rst_n enters the clock domain at exactly one flop, whose output
+# every reset pipeline shares, so that all units enter reset in the same
+# cycle. A simulation cannot show this, so a structural check counts the
+# points that sample the synchroniser's output in the RTL of the base and of
+# both revisions, whose sources are given with the revisions. It must fail
+# on its bad input, two pipelines that sample the synchroniser apart.
+RESET_SAMPLING_LIBS := $(foreach lib,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 asap7sc7p5t_SEQ_RVT_TT_nldm_220123, \
+  $(PLATFORM_DIR)/lib/NLDM/$(lib).lib)
+RESET_SAMPLING_LOGS = $(SIM_LOGS)/reset_sampling
+# $(1) top, $(2) sources, $(3) work folder
+reset_sampling = TOP=$(1) RTL="$(2)" WORK=$(3) LIBS="$(RESET_SAMPLING_LIBS)" yosys -q -c scripts/reset_sampling.tcl
+
+.PHONY: reset-sampling reset-sampling-bad-input
+reset-sampling:
+	mkdir -p $(RESET_SAMPLING_LOGS)
+	failed=0; \
+	for entry in "base ." "rev_b $(REV_B)/src" "rev_c $(REV_C)/src"; do \
+	  set -- $$entry; echo "=== $$1"; \
+	  $(call reset_sampling,ulc_top,$(addprefix $$2/,$(TOP_RTL)),$(RESET_SAMPLING_LOGS)/$$1) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+reset-sampling-bad-input:
+	mkdir -p $(RESET_SAMPLING_LOGS)
+	if $(call reset_sampling,reset_sampling_two_points,tests/cases/reset_sampling_two_points.sv,$(RESET_SAMPLING_LOGS)/bad) \
+	  > $(RESET_SAMPLING_LOGS)_bad.log 2>&1; then \
+	  echo "FAIL: the reset sampling check passed two pipelines that sample the synchroniser apart"; exit 1; \
+	fi
+	grep '^FAIL: 2 points sample the asynchronous assertion of rst_n' $(RESET_SAMPLING_LOGS)_bad.log
+
 # The window run of revision B's bench must fail once its nine aimed large
 # steps are taken out, since a stream then misses pairs of write lane and lag
 # lane. It runs on Verilator as in sign-off, with the kit's SRAM models
@@ -554,6 +585,7 @@ $(REV_C)/src/patches.txt: $(REV_C)/src.inputs $(REV_B)/src/patches.txt
 rev-b-src: $(REV_B)/src/patches.txt
 rev-c-src: $(REV_C)/src/patches.txt
 window-pairs-bad-input: $(REV_B)/src/patches.txt
+reset-sampling: $(REV_B)/src/patches.txt $(REV_C)/src/patches.txt
 
 # ECO
 # Each revision is an ECO on a routed database. Its RTL is synthesised with

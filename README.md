@@ -180,10 +180,12 @@ state is R4's (commit 516c319):
 | `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on the base and both revisions (IR sum 1.46% VDD, 1.84% VSS) |
 | `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, every removed and moved cell by name, and any clock-tree change | passes: revision B 161 of 250, revision C partition 102, revision C top 0 |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
+| `scripts/reset_sampling.tcl` (`make reset-sampling`) | counts the points that sample the asserted reset synchroniser output in the RTL of the base and both revisions, exactly one allowed | fails: 8 points in each, the reset pipelines' first stages |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
 sim-bad-inputs eco-cells-bad-inputs eco-timing-bad-input
-window-pairs-bad-input`, and the floorplan check in CI).
+window-pairs-bad-input reset-sampling-bad-input`, and the floorplan check
+in CI).
 
 ## Known weaknesses
 
