@@ -725,7 +725,16 @@ built in three steps:
 Useful skew is used in one place. At global route, a leaf that captures a
 remaining setup miss gets one BUFx4 ahead of its driver, where every path
 launched from its registers keeps 35 ps. The ECO stage on the routed
-database does the same with the extracted timing, then repairs hold.
+database does the same with the extracted timing, then repairs hold. At the
+top, leaves that clock port registers get no useful skew, since a skew
+buffer moves them out of the port-register window.
+
+The ECO stage also balances leaves on the extraction at SS and FF, by whole
+delay buffers. The top judges a leaf that clocks port registers against the
+mean of the port registers, within 20 ps, and every other leaf against the
+mean of all registers. The top runs the stage three times, the last time
+without leaf moves or useful skew, so that the last route is read by a
+repair that leaves the tree alone.
 
 The partition's insertion delay to its port registers is a setting of the
 top (``partition_port_latency``), read by the clock report from the routed

@@ -331,9 +331,12 @@ pin lies under the stack are moved out from under it; a pin that loses its
 access point gets the same clearing. The second route clears only signal
 nets with a pin within a micron, the third every signal net whose pins
 span that window; clock wires are never cleared. When no route ends clean, the routed
-input goes on. Both levels run the stage twice, the second time on the
-first one's routed result, so that leaf moves and useful skew are judged
-again on their wires. A revision's repair (sizing, threshold swaps and
+input goes on. The partition runs the stage twice and the top three
+times, each on the one before's routed result, so that leaf moves and
+useful skew are judged again on their wires; the top's third round moves
+no leaf and adds no useful skew (`ECO_CLOCK=0`), and the top spares the
+leaves of its port registers from useful skew and balances them against
+the port registers' mean (`flow/ulc_top/clock_rules.tcl`). A revision's repair (sizing, threshold swaps and
 hold buffers, `flow/scripts/eco_repair.tcl`) runs twice in the same way,
 with every base cell locked where it stands.
 
