@@ -21,10 +21,10 @@ module ulc_stream_weights #(
 );
 
   // Entry k of the effective weight table rotates the raw bank of symbol
-  // parity k[2], layer k[0], by phasor bank k[1]. Three raw banks hold the
-  // symbol in use and up to two prefetched ones, which a stop and a new
-  // start soon after it can bring. A parity takes the raw bank of its next
-  // symbol only when the symbol in use no longer needs its entries.
+  // parity k[2], layer k[0], by phasor bank k[1]. Each parity owns one raw
+  // bank, and the third takes the next prefetch. A parity takes the raw bank
+  // of its next symbol only when the symbol in use no longer needs its
+  // entries.
   localparam logic [7:0] PARITY0_ENTRIES      = 8'b0000_1111;
   localparam logic [7:0] PARITY1_ENTRIES      = 8'b1111_0000;
   localparam logic [7:0] PHASOR_BANK0_ENTRIES = 8'b0011_0011;
@@ -32,19 +32,19 @@ module ulc_stream_weights #(
 
   logic                        symbol_tag;     // parity of the symbol at the selection
   logic                        load_tag;       // parity of the next prefetch
-  logic [1:0]                  load_bank;      // raw bank of the next prefetch
-  logic [1:0]                  next_load_bank;
+  logic [1:0]                  load_bank;      // the raw bank that no parity owns
+  logic [1:0]                  write_bank;
   logic [1:0][1:0]             parity_bank;    // raw bank of each parity
   logic [1:0]                  parity_waiting; // owned by a symbol that has not started
+  logic [1:0]                  parity_second;  // owned by a second symbol that has not started
+  logic                        two_soon;       // two symbol starts in the last four stages
   logic                        held;           // a prefetch waits for its parity
   logic                        held_tag;
-  logic [1:0]                  held_bank;
   logic                        load_busy;
   logic                        held_busy;
   logic                        take;
   logic                        take_held;
   logic                        take_tag;
-  logic [1:0]                  take_bank;
   logic                        delay_tag;
   logic [DELAY_TAG_STAGES-1:0] delay_tag_pipe;
   logic                        selected_delay_tag;
@@ -64,6 +64,8 @@ module ulc_stream_weights #(
   logic [7:0]                  urgent;      // pending after a phasor write or a held prefetch
   logic [7:0]                  first;       // urgent, for the first samples of a held prefetch
   logic [7:0]                  first_marks;
+  logic [AHEAD_STAGES-1:0]     ahead_delay_tag; // delay tag of the sample at each symbol start
+  logic                        held_first_tag;  // delay tag of the held symbol's first sample
   logic                        starts_ahead;
   logic                        two_ahead;
   logic                        skip_current;
@@ -105,54 +107,60 @@ module ulc_stream_weights #(
   assign selected_delay_tag = delay_tag_pipe[DELAY_TAG_STAGES-1];
 
   // PREFETCH ORDER
-  // Each prefetch is for the next symbol that has none yet, so prefetches
-  // take the raw banks in turn and the parities alternately. A parity is
-  // busy while a symbol that has not started owns it, or while the symbol in
-  // use owns it and does not end within four cycles. A prefetch of a busy
-  // parity is held until the parity is free, so that the rotator's first
-  // result for it lands after the last selection of the symbol before.
+  // Each prefetch is for the next symbol that has none yet, so the parities
+  // take prefetches alternately. A parity is busy while its owner does not
+  // end within four cycles. The symbol in use ends when a start is in the
+  // last four alignment stages, and a symbol that has not started when two
+  // are, so a parity can have two owners that have not started. A prefetch
+  // of a busy parity is held in the free raw bank until the parity is free,
+  // so that the rotator's first result for it lands after the last selection
+  // of the symbol before. A prefetch that comes while one is held finds its
+  // own parity busy too, and replaces the held one in that bank. When a
+  // parity takes a bank, its old bank becomes the free one, and a prefetch in
+  // that cycle is written there.
   function automatic logic parity_busy(logic parity);
-    return parity_waiting[parity] | ((parity == symbol_tag) & !symbol_soon);
+    return parity_waiting[parity] ? (parity_second[parity] | !two_soon)
+                                  : ((parity == symbol_tag) & !symbol_soon);
   endfunction
 
-  assign next_load_bank = (load_bank == 2'd2) ? 2'd0 : load_bank + 2'd1;
-  assign load_busy      = parity_busy(load_tag);
-  assign held_busy      = parity_busy(held_tag);
-  assign take_held      = held & !held_busy;
-  assign take           = (entry_valid & !load_busy) | take_held;
-  assign take_tag       = take_held ? held_tag : load_tag;
-  assign take_bank      = take_held ? held_bank : load_bank;
+  // Symbol starts are at least two stages apart.
+  assign two_soon = (symbol_ahead[AHEAD_STAGES-1] & (symbol_ahead[AHEAD_STAGES-3] | symbol_ahead[AHEAD_STAGES-4]))
+                  | (symbol_ahead[AHEAD_STAGES-2] & symbol_ahead[AHEAD_STAGES-4]);
+
+  assign held_tag   = !load_tag;
+  assign load_busy  = parity_busy(load_tag);
+  assign held_busy  = parity_busy(held_tag);
+  assign take_held  = held & !held_busy;
+  assign take       = (entry_valid & !load_busy) | take_held;
+  assign take_tag   = take_held ? held_tag : load_tag;
+  assign write_bank = take_held ? parity_bank[held_tag] : load_bank;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       load_tag       <= 1'b1;
-      load_bank      <= 2'd1;
+      load_bank      <= 2'd2;
       parity_bank    <= {2'd1, 2'd0};
       parity_waiting <= '0;
+      parity_second  <= '0;
       held           <= 1'b0;
     end else begin
       if (entry_valid) begin
-        load_tag  <= !load_tag;
-        load_bank <= next_load_bank;
+        load_tag <= !load_tag;
       end
       if (take) begin
-        parity_bank[take_tag] <= take_bank;
+        load_bank             <= parity_bank[take_tag];
+        parity_bank[take_tag] <= load_bank;
       end
       for (int parity = 0; parity < 2; parity++) begin
         if (take && take_tag == 1'(parity)) begin
           parity_waiting[parity] <= 1'b1;
+          parity_second[parity]  <= parity_waiting[parity] & !(symbol_start && symbol_tag != 1'(parity));
         end else if (symbol_start && symbol_tag != 1'(parity)) begin
-          parity_waiting[parity] <= 1'b0;
+          parity_waiting[parity] <= parity_second[parity];
+          parity_second[parity]  <= 1'b0;
         end
       end
       held <= (held & held_busy) | (entry_valid & (load_busy | take_held));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      held_tag  <= load_tag;
-      held_bank <= load_bank;
     end
   end
 
@@ -163,7 +171,7 @@ module ulc_stream_weights #(
 
     ulc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_valid & (load_bank == 2'(b))),
+      .enable      (entry_valid & (write_bank == 2'(b))),
       .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (raw_clk)
@@ -232,20 +240,49 @@ module ulc_stream_weights #(
   assign raw_marks = take ? parity_entries(take_tag) : '0;
 
   // A held prefetch's symbol can start two cycles after the symbol before it
-  // ends. Its entries are urgent in every phasor bank that a sample in
-  // flight can still select, and those of the bank its first sample selects
-  // go first.
+  // ends. When it takes its parity, the alignment stages hold the start of
+  // the symbol before it, and of the parity's owner if that has not started,
+  // above its own start if that has entered them. Its entries are urgent
+  // only in the phasor banks that its own samples select, and those of its
+  // first sample's bank go first.
+  for (genvar j = 0; j < AHEAD_STAGES; j++) begin : g_ahead_tag
+    localparam int STAGE = j + DELAY_TAG_STAGES - AHEAD_STAGES - 1;
+
+    if (STAGE >= 0) begin : g_formed
+      assign ahead_delay_tag[j] = delay_tag_pipe[STAGE];
+    end else if (STAGE == -1) begin : g_forming
+      assign ahead_delay_tag[j] = delay_tag;
+    end else begin : g_later
+      assign ahead_delay_tag[j] = delay_tag ^ update_valid;
+    end
+  end
+
+  always_comb begin
+    logic [1:0] starts_left;
+    starts_left    = parity_waiting[held_tag] ? 2'd2 : 2'd1;
+    held_first_tag = delay_tag ^ update_valid;
+    for (int j = AHEAD_STAGES - 1; j >= 0; j--) begin
+      if (symbol_ahead[j]) begin
+        if (starts_left == 2'd0) begin
+          held_first_tag = ahead_delay_tag[j];
+        end
+        starts_left = starts_left - 2'd1;
+      end
+    end
+  end
+
   assign held_marks  = !take_held ? '0
-                     : raw_marks & (bank_entries(selected_delay_tag) | bank_entries(delay_tag ^ update_valid));
+                     : raw_marks & (bank_entries(held_first_tag) | bank_entries(delay_tag ^ update_valid));
   assign first_marks = !take_held ? '0
-                     : raw_marks & bank_entries(delay_tag_pipe[DELAY_TAG_STAGES-7]);
+                     : raw_marks & bank_entries(held_first_tag);
 
   // A new phasor leaves out a parity whose symbols all end before its first
   // sample: the next symbol's when two symbols start by then, and the
-  // current one's when one starts and a held prefetch then takes the parity.
+  // current one's when one starts and the parity has no later owner yet.
+  // That owner's take marks the parity's entries again.
   assign starts_ahead = symbol_ahead != '0;
   assign two_ahead    = (symbol_ahead & (symbol_ahead - 1'b1)) != '0;
-  assign skip_current = starts_ahead & held & held_busy & (held_tag == symbol_tag);
+  assign skip_current = starts_ahead & !parity_waiting[symbol_tag] & !(take & (take_tag == symbol_tag));
   assign skip_next    = two_ahead;
 
   assign phasor_marks = !update_valid ? '0
