@@ -249,9 +249,9 @@ Requests that meet
    * - packet cut by reset
      - dropped whole; after reset its remaining words are not headers
    * - packet that ends just before reset
-     - takes effect if it ends in cycle f + 1 or earlier, f being the first
-       cycle with ``rst_n`` low, weight packets included; dropped if it ends
-       later
+     - takes effect if it ends in cycle f + 1 or earlier, with f as the
+       specification's Resets section defines it, weight packets included;
+       dropped if it ends later
    * - packet starting in the first cycle after reset
      - accepted, when ``cfg_valid`` was low or ``cfg_last`` high in the cycle before
    * - full output stage

@@ -169,8 +169,9 @@ A symbol tag and a delay tag are attached to every sample when its window is
 formed and travel with it. The symbol tag toggles on the first sample of a
 symbol and the delay tag on the first sample formed with a newly committed
 delay. A new phasor is written into the bank that the current samples do not
-use, at the moment its delay is committed. Prefetched table entries are
-written into the raw banks in turn.
+use, at the moment its delay is committed. Each symbol tag owns one raw bank,
+and a prefetched table entry is written into the third, which no tag owns.
+When a tag takes that bank, the tag's old bank becomes the free one.
 
 Each stream keeps a table of eight effective weights, one for each symbol tag,
 phasor bank and layer:
@@ -178,13 +179,21 @@ phasor bank and layer:
 - ``re = wI*pr - wQ*pi``, ``im = wI*pi + wQ*pr``
 - ``E[st][pb][layer] = sat_12((x + 512) >>> 10)`` for each of re and im
 
-The entries of a symbol tag are rotated from the raw bank of the last
-prefetch that the tag has taken. A prefetch takes its tag at once unless the
-tag is busy: owned by a prefetched symbol that has not started, or by the
-symbol in use while no symbol start is in the last four stages of the
-partition's timebase alignment. A prefetch of a busy tag is held in its raw
+The entries of a symbol tag are rotated from the raw bank of the last prefetch
+that the tag has taken. A sample in the interpolator output registers in cycle
+t is selected in cycle t - 1, when its layer weight registers are loaded. A
+symbol is in use from the selection of its first sample to that of the next
+symbol's first sample. A tag is owned by the symbol in use or by a prefetched
+symbol that has not started. Let t_n be the cycle in which the first sample of
+the symbol after the owner is in the output registers. The tag is busy up to
+cycle t_n - 6 and free from t_n - 5, so a prefetch can take a tag whose owner
+has not started yet, and the tag then has two owners. A tag is always busy
+while two symbols that have not started own it. A prefetch takes its tag at
+once unless the tag is busy. A prefetch of a busy tag is held in the free raw
 bank until the tag is free, so that the first result rotated from it lands
-after the last selection of the symbol before it.
+after the last selection of the symbol before it. A prefetch that comes while
+one is held finds its own tag busy too, and replaces the held one in the free
+bank.
 
 Within a run two symbols are live, the one in use and the next. A stop and a
 new start soon after it make a third live, because the last symbol of the
@@ -193,17 +202,19 @@ symbol can arrive before that symbol starts. That prefetch has the tag of the
 symbol in use and is held.
 
 One pipelined rotator a stream fills the table, one entry a cycle, and an
-entry is final three cycles after its issue. A tag that takes a raw bank
-marks its four entries pending. A new phasor marks the entries of its bank,
-but leaves out a tag whose symbols all end before the first sample formed
-with the new delay. A held prefetch's entries are urgent in every phasor bank
-that a sample in flight can still select, and those of the bank that its
-first sample selects go first of all. Then come the other entries of a new
-phasor, then the lowest pending entry. A mark in the cycle of an entry's
-issue wins, so a result computed from a stale bank is always computed again.
-Reset marks all eight entries. The weight register of each layer multiplier
-is loaded with the entry of the sample's symbol tag and delay tag one cycle
-ahead of the multiplier.
+entry is final three cycles after its issue. A tag that takes a raw bank marks
+its four entries pending. A new phasor marks the entries of its bank, but
+leaves out a tag whose symbols that have taken it all end before the first
+sample formed with the new delay, because a later take marks them again. When
+a held prefetch takes its tag, its entries are urgent in the phasor banks that
+its own symbol's samples select (its first sample's bank and the newest
+delay's bank), and those of its first sample's bank go first of all. Then come
+the other urgent entries, a new phasor's included, lowest first, then the
+lowest pending entry. A mark in the cycle of an entry's issue wins, so a
+result computed from a stale bank is always computed again. Reset marks all
+eight entries. The weight register of each layer multiplier is loaded with the
+entry of the sample's symbol tag and delay tag one cycle ahead of the
+multiplier.
 
 So every sample is multiplied by exactly the weight of its own symbol rotated by
 exactly the phase of its own delay, and a delay update never waits for the
@@ -432,10 +443,13 @@ Partition:
   One in cycle q - 1 or earlier reaches its raw bank. A prefetch in cycle q
   still reads the table and moves a write that it meets, as above.
 - Reset clears the input valids but for the weight words above, the ``tb_*``
-  alignment, both tags, the held prefetch, the phasor banks (to
-  1023 + 0j), the threshold, the error pipeline and the window state. Raw
-  weight banks, the holding register and the sums are datapath and keep
-  their contents.
+  alignment, the symbol and delay tags (to 0), the held prefetch, the
+  record of tags owned by a prefetched symbol that has not started (to
+  none), the tag-to-bank map (tag 0 to raw bank 0, tag 1 to raw bank 1),
+  the free raw bank (to 2) and the next prefetch's tag (to 1), the phasor
+  banks (to 1023 + 0j), the threshold, the error pipeline and the window
+  state. Raw weight banks, the holding register and the sums are datapath
+  and keep their contents.
 
 Loop filter:
 
@@ -486,12 +500,14 @@ last word is at the ``cfg_*`` pins):
   high, in the next cycle. The first layer sample can leave in cycle
   c_start + 46. ``layer_overflow[L]`` rises in the cycle after a drop. A clear
   command clears it from cycle c + 3, and a drop in cycle c + 2 still sets it.
-- With r the first cycle with ``rst_n`` high at its pin, the logic leaves reset
-  in cycle r + 6, and the first configuration word and the first stream sample
-  that count are at the pins in cycle r + 5. With f the first cycle with
-  ``rst_n`` low, the logic is in reset from cycle f + 4. Packets that end in
-  cycle f + 1 or earlier take effect, weight packets included, and packets
-  that end in f + 2 or later are dropped. The layer valids are low from f + 5.
+- With f and r as defined under Resets, the logic is in reset from cycle
+  f + 4 to r + 5. Stream samples and configuration words at the pins in
+  cycles f + 3 to r + 4 are ignored, and the first ones that count are at
+  the pins in cycle r + 5. Packets that end in cycle f + 1 or earlier take
+  effect, weight packets included, and packets that end in f + 2 or later
+  are dropped. A layer sample with its valid high in f + 4 still leaves, and
+  the layer valids are low from f + 5 until the first sample after reset
+  reaches the output registers.
 - A weight entry leaves the decoder as words 0 to 2 in three cycles. Reset
   starts no entry, but an entry that has started sends its last words in
   reset, and the partitions take them.
@@ -502,11 +518,20 @@ Resets
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchroniser, whose stages it clears at once. The top's register
 ``reset_sample_n``, a plain flop behind the synchroniser, is the single point
-at which the asynchronous assertion is brought into the clock domain. Its
-output falls at the first clock edge after ``rst_n`` falls and rises at the
-third edge after ``rst_n`` rises. When ``rst_n`` falls close to an edge, the
-register can take the fall one edge later, and the whole design follows it in
-the same cycle.
+at which the asynchronous assertion is brought into the clock domain.
+
+Every reset figure counts cycles at the design's own edges:
+
+- f is the first cycle at whose closing edge ``reset_sample_n`` samples a low
+  input, so ``reset_sample_n`` is low from f + 1;
+- r is the first cycle at whose closing edge the synchroniser's first stage
+  samples ``rst_n`` high, so ``reset_sample_n`` is high from r + 3.
+
+A fall or rise of ``rst_n`` well inside a cycle is counted in that cycle. One
+within the synchroniser's aperture before an edge (the clear-to-output delay
+and ``reset_sample_n``'s setup for a fall, the first stage's setup and hold
+window for a rise) can be counted in the next cycle, and the whole design
+follows it in the same cycle.
 
 Eight reset pipelines start from that register, each its own instance placed
 near its loads:
@@ -522,14 +547,19 @@ Resets are synchronous everywhere but in the synchroniser's two stages.
 Datapath registers have no reset. Clock-gated banks with a reset open their
 gate during reset.
 
-The minimum reset length is 8 cycles of ``rst_n`` low. It covers the
-synchroniser and ``reset_sample_n`` (3), the reset pipeline and partition
-register (3), and one cycle in which every reset register, FIFO pointer and
-gated bank is cleared, with one cycle of margin.
+The minimum reset length is 8 cycles of ``rst_n`` low. With L = r - f, the
+logic is in reset from f + 4 to r + 5, which is L + 2 cycles, and one of
+them clears every reset register, FIFO pointer and gated bank. A weight entry
+that the decoder started before reset is written in f + 8 at the latest and
+must be written in reset, to avoid meeting the first transfers after it, so
+r + 5 >= f + 8 and L >= 3. A fall counted one cycle late makes L one less
+than the pin's low time, so this needs 4 cycles at the pin. From an unknown
+state the netlists need 5 cycles at the pin in the four-state simulation, so
+8 cycles leave 3 cycles of margin.
 
-While any logic is in reset, no port accepts a transfer: stream samples and
-configuration words are ignored and both layer valids are low. A weight entry
-that the decoder started before reset still completes its write.
+No port accepts a transfer while the logic behind it is in reset. The cycles
+at the pins are given under Detailed behaviour. A weight entry that the
+decoder started before reset still completes its write.
 
 Configuration packets
 ---------------------
