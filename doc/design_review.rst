@@ -7,7 +7,11 @@ plan added the cases S1 to S6, and the rows L1 to L6 came from the first
 synthesis, placement and bench runs. The rows E1 to E11 come from a read of
 the plans of revisions B and C (``doc/revisions.rst``) against the
 specification alone. The runs that cover E3 to E5, E7, E10 and E11 are those
-of the revisions' ECO databases. Each row gives the failing case, its severity,
+of the revisions' ECO databases. The rows C1 to C3 come from directed
+simulation of the top against the specification and a read of its reset
+structure, after release 1.0. Their fixes changed the plan, which was then
+read again by a reader who had no part in it and had only the requirements
+and the plan (rows C4 to C11). Each row gives the failing case, its severity,
 the fix (or the reason for none) and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -128,12 +132,12 @@ Bench runs are named by their ``+test`` argument.
        old and new phases of symbol B when a delay update falls next to a
        symbol boundary.
      - serious
-     - Raw weights by symbol tag and phasors by delay tag, both in two banks,
+     - Phasors by delay tag in two banks, raw weights in three (see C2),
        and a table of the eight effective weights of each stream, indexed by
-       the sample's own tags. This is an architecture change: it was read
-       again against the update spacing (at least F - 3 cycles), the symbol
-       length (at least 21 samples) and reset, and the entries are final
-       before first use in every case.
+       the sample's own symbol and delay tags. This is an architecture
+       change: it was read again against the update spacing (at least F - 3
+       cycles), stops and new starts, and reset, and the entries are final
+       before first use but in the case of C11.
      - ``boundary``
    * - S3
      - A delay preset can be overwritten by a loop update already in the
@@ -306,3 +310,94 @@ Bench runs are named by their ``+test`` argument.
        neighbouring chain flops on the same leaf, and each level's chain list
        is rewritten.
      - scan shift on each revision's netlists
+   * - C1
+     - A weight packet that ends in f - 2 to f + 1 is lost: the decoder's
+       bus, the partition's configuration input register and the weight
+       table's pending write are all cleared in reset, while the words reach
+       the partition in c + 3 to c + 5 and the entry is written in c + 7.
+     - serious
+     - Reset starts no entry, but an entry that has started sends its words
+       and the partition takes them. The pending write has no reset.
+     - ``reset_weights`` (packets ending in f - 4 to f + 2, an 8-cycle reset,
+       a run whose first symbol uses the entry)
+   * - C2
+     - A stop and a new start soon after it make three entries live, since
+       the stopped run's last symbol can be one sample long. The new run's
+       prefetch overwrote that symbol's raw bank, and the other bank still
+       held the entry of the symbol before.
+     - serious
+     - Three raw banks a stream. A prefetch of a busy tag is held in the
+       free bank until the tag is free.
+     - ``restart`` (the sequence, and the sweep of 0 to 30 samples of the
+       last symbol and 0 to 30 cycles from stop to start)
+   * - C3
+     - The asynchronous fall of the synchroniser's output was sampled by the
+       first stage of each of eight reset pipelines, so a fall close to an
+       edge could put part of the design in reset one cycle before the rest.
+     - serious
+     - One register, ``reset_sample_n``, samples it, and the eight pipelines
+       start from there, each one stage shorter.
+     - ``make reset-sampling`` (flops that sample the synchroniser's output
+       in the RTL); a simulation cannot show the case
+   * - C4
+     - Two stops with new starts close together: the second held prefetch was
+       written in turn into the raw bank of the symbol in use, and a delay
+       update then rotated the wrong weight into that symbol's last samples.
+     - moderate
+     - The held prefetch always waits in the one bank that no tag owns, and a
+       second one replaces it there.
+     - probes only (double restarts with a preset, 1,476 cases); no
+       committed run
+   * - C5
+     - A held prefetch's entries were urgent in every phasor bank that any
+       sample in flight selects, which pushed a new phasor's entry past the
+       selection of the stopped run's last sample.
+     - moderate
+     - Only the held symbol's own first sample decides which of its entries
+       are urgent. A new phasor leaves out a tag whose symbol ends before the
+       first sample formed with the new delay.
+     - probes only (presets swept around a restart with either tag in use,
+       4,350 cases); no committed run
+   * - C6
+     - The rule for a busy tag named no cycle, and read at window formation
+       it frees the tag seven cycles early.
+     - minor
+     - The plan gives the rule by cycle at the selection stage.
+     - ``restart``
+   * - C7
+     - The cycle figures from f and r were exact while a fall of ``rst_n``
+       close to an edge is taken one edge later.
+     - minor
+     - f and r are defined at the design's own edges.
+     - none (a definition)
+   * - C8
+     - The reset list did not name the tag ownership, the tag-to-bank map
+       and the free bank. Kept through reset, a stale owner would hold the
+       first symbol after reset on an old entry.
+     - minor
+     - The RTL clears all three; the plan lists them with their reset
+       values.
+     - probe only (a prefetch taken before a reset whose symbol never
+       starts)
+   * - C9
+     - "No port accepts a transfer while any logic is in reset" disagreed
+       with the plan's own figures in f + 4 and r + 5.
+     - minor
+     - The plan gives the windows at the pins.
+     - ``reset``
+   * - C10
+     - The derivation of the minimum reset length added the assertion
+       latency, which the release repeats.
+     - minor
+     - The minimum stays 8 cycles, derived from the weight entry written in
+       reset and the four-state netlist run.
+     - ``make four-state-netlist`` (fails at 4 cycles)
+   * - C11
+     - Two stops with new starts so close that the first samples of a
+       symbol and of the symbol two after it are 20 cycles apart or less:
+       the middle symbol takes the entry of the symbol two before it.
+     - moderate
+     - None: starts may come every second cycle, so up to about 14 entries
+       can be live, more than one rotator at one entry a cycle can serve.
+       The plan states the limit.
+     - ``restart_limit`` (``make restart-limit``), which fails
