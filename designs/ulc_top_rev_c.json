@@ -40,12 +40,12 @@
       "+test=boundary +seed=4",
       "+test=windup +seed=5",
       "+test=framing +seed=6",
-      "+test=cancel +seed=7",
+      "+test=cancel,integral +seed=7",
       "+test=window +seed=8",
       "+test=preset +seed=9",
       "+test=tables +seed=10",
-      "+test=integral +seed=11",
-      "+test=revision_c +seed=13"
+      "+test=revision_c +seed=13",
+      "+test=reset_weights,restart +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

@@ -573,8 +573,9 @@ Verification
 
 Each revision's bench patch changes ``tb/ulc_tb.sv`` and ``tb/ulc_model.sv``
 in its own tree. The model takes the clamp, the extra filter stage and the
-loop latency of 21, and in revision C the overrange skip. The 11 base runs
-keep their names and seeds. Of their stimulus ``integral`` changes,
+loop latency of 21, and in revision C the overrange skip. The base runs
+keep their names and seeds, but ``cancel`` and ``integral`` run as one run
+with the seed of ``cancel`` (below). Of their stimulus ``integral`` changes,
 because the clamp now holds the integral long before it can saturate, so the
 run checks that hold at both signs instead. In both revisions, ``window``
 also ends with nine large delay steps on each subarray (10 or 11 samples
@@ -605,8 +606,9 @@ outputs start are not counted, because only the outputs place a preset's
 first window. ``make window-pairs-bad-input`` takes the nine aimed steps out
 of a copy of revision B's tree and expects the failure.
 
-Each revision adds one run, which brings its design file to 12 runs, the most
-that a bench holds:
+Each revision adds one run to the base's 12, the most that a bench holds, so
+its design file runs ``cancel`` and ``integral`` as one run
+(``+test=cancel,integral +seed=7``):
 
 .. list-table::
    :header-rows: 1
@@ -695,34 +697,37 @@ part ends, or the run fails and names the reading.
   overranged sample, no update or the last error repeated after a window with
   every chip skipped, and a skipped last chip that ends no window.
 
-Results with Verilator (``--binary --timing``, 2 threads), each tree built by
-``make rev-b-src rev-c-src``:
+Results of ``signoff run --only lock,design,bench -j 3`` on each revision
+configuration, each tree built by ``make rev-b-src rev-c-src``, with each
+run's Verilator wall time:
 
 .. list-table::
    :header-rows: 1
 
-   * - tree
+   * - configuration
      - runs
      - result
      - revision run
+     - ``reset_weights,restart``
      - all 12 runs
      - loop latency
-   * - revision B
-     - 11 base, ``revision_b``
+   * - ``ulc_top_rev_b``
+     - 9 base, ``cancel,integral``, ``reset_weights,restart``, ``revision_b``
      - 12 pass
-     - 0.9 s
-     - 4.1 s
+     - 0.6 s
+     - 2.0 s
+     - 5.7 s
      - 21
-   * - revision C
-     - 11 base, ``revision_c``
+   * - ``ulc_top_rev_c``
+     - 9 base, ``cancel,integral``, ``reset_weights,restart``, ``revision_c``
      - 12 pass
      - 1.9 s
-     - 7.2 s
+     - 3.1 s
+     - 8.7 s
      - 21
 
-``signoff run --only design,bench -j 2`` on a configuration for each of the
-three revision design files passes both checks (``bench`` 15 of 15 items),
-with ``bench_loop_latency_cycles=21``.
+``ulc_pair_rev_c`` runs the same bench and passes as well (8.2 s), and each
+of the three ends with ``bench`` 15 of 15 items passed.
 
 With the send hold taken out of a copy of the revision B RTL, ``revision_b``
 fails in stage 4 of subarray 7. The outputs then match none of the

@@ -142,12 +142,12 @@ of the minimum length. `reset_weights` ends a weight packet in each cycle
 from four cycles before the first reset cycle to two after it, and
 `restart` stops runs after 0 to 30 samples of their second symbol and
 starts the next one 1 to 31 cycles later, 961 pairs, with three table
-entries in turn. Both fail on the current RTL: weight packets that end
-from two cycles before the first reset cycle to one cycle after it are
-lost, and the first restart gives the stopped run's last sample the next
-run's entry. The revisions' design files hold
-12 runs already, the most that a bench holds, so they do not list this
-one. The top's
+entries in turn. A bench holds 12 runs at most, and each revision's
+design file adds its revision run, so the revisions run cancel and
+integral as one run (`+test=cancel,integral`) to make room for
+reset_weights with restart. On the RTL the base's twelve runs took 3.0 s
+together (reset_weights with restart 1.0 s), revision B's 5.7 s and
+revision C's 8.7 s, against the 40 s that the command allows. The top's
 mutants leave one survivor below the pair sum's rounding point and the
 partition's five; none changes an output under any input that the
 specification allows, and each is listed with its reason in
