@@ -467,30 +467,37 @@ reset-sampling-bad-input:
 	fi
 	grep '^FAIL: 2 points sample the asynchronous assertion of rst_n' $(RESET_SAMPLING_LOGS)_bad.log
 
+# The bench on Verilator as in sign-off, with the kit's SRAM models written
+# plainly and a latch model of the clock gate, as in the four-state run.
+# $(1) work folder, $(2) the tree that holds rtl and tb
+BENCH_BUILD_THREADS ?= 4
+define build_bench
+	mkdir -p $(1)/models
+	for memory in fakeram_256x64 fakeram7_256x32; do \
+	  sed -e 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' -e '/^ *specify/,/^ *endspecify/d' \
+	    $(PLATFORM_DIR)/verilog/$$memory.v > $(1)/models/$$memory.v; \
+	  grep -q '<= wd_in;' $(1)/models/$$memory.v; \
+	done
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' '  reg open;' \
+	  '  always @(CLK or ENA or SE)' '    if (!CLK)' '      open = ENA | SE;' '  assign GCLK = CLK & open;' 'endmodule' \
+	  > $(1)/models/clock_gate.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module ulc_tb -j $(BENCH_BUILD_THREADS) --Mdir $(1)/obj -o bench $(1)/models/*.v $(2)/rtl/models/fakeregfile_128x64.v \
+	  $(2)/rtl/common/*.sv $(2)/rtl/pair/*.sv $(2)/rtl/top/*.sv $(2)/tb/ulc_model.sv $(2)/tb/ulc_tb.sv > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
 # The window run of revision B's bench must fail once its nine aimed large
 # steps are taken out, since a stream then misses pairs of write lane and lag
-# lane. It runs on Verilator as in sign-off, with the kit's SRAM models
-# written plainly and a latch model of the clock gate, as in the four-state
-# run. Revision B's tree is its prerequisite, given with the revisions.
+# lane. Revision B's tree is its prerequisite, given with the revisions.
 WINDOW_PAIRS_WORK = $(SIM_LOGS)/window_pairs_bad
 .PHONY: window-pairs-bad-input
 window-pairs-bad-input:
 	rm -rf $(WINDOW_PAIRS_WORK)
-	mkdir -p $(WINDOW_PAIRS_WORK)/models
+	mkdir -p $(WINDOW_PAIRS_WORK)
 	cp -r $(REV_B)/src $(WINDOW_PAIRS_WORK)/src
 	$(APPLY_PATCH) -d $(WINDOW_PAIRS_WORK)/src < tests/cases/rev_b_window_without_aimed_steps.patch
-	for memory in fakeram_256x64 fakeram7_256x32; do \
-	  sed -e 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' -e '/^ *specify/,/^ *endspecify/d' \
-	    $(PLATFORM_DIR)/verilog/$$memory.v > $(WINDOW_PAIRS_WORK)/models/$$memory.v; \
-	  grep -q '<= wd_in;' $(WINDOW_PAIRS_WORK)/models/$$memory.v; \
-	done
-	printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' '  reg open;' \
-	  '  always @(CLK or ENA or SE)' '    if (!CLK)' '      open = ENA | SE;' '  assign GCLK = CLK & open;' 'endmodule' \
-	  > $(WINDOW_PAIRS_WORK)/models/clock_gate.v
-	cd $(WINDOW_PAIRS_WORK) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module ulc_tb -j 4 --Mdir obj -o bench models/*.v src/rtl/models/fakeregfile_128x64.v \
-	  src/rtl/common/*.sv src/rtl/pair/*.sv src/rtl/top/*.sv src/tb/ulc_model.sv src/tb/ulc_tb.sv > build.log 2>&1 \
-	  || { tail -n 20 build.log; exit 1; }
+	$(call build_bench,$(WINDOW_PAIRS_WORK),$(WINDOW_PAIRS_WORK)/src)
 	plusargs=$$(grep -o '+test=window +seed=[0-9]*' designs/ulc_top_rev_b.json); \
 	if $(WINDOW_PAIRS_WORK)/obj/bench +verilator+seed+1 $$plusargs > $(WINDOW_PAIRS_WORK)/window.log 2>&1 \
 	  && grep -q '^BENCH PASS' $(WINDOW_PAIRS_WORK)/window.log; then \
@@ -498,6 +505,23 @@ window-pairs-bad-input:
 	fi
 	grep '^BENCH FAIL: test=window,.* large steps miss pairs (write lane, lag lane); subarray [0-7] ' \
 	  $(WINDOW_PAIRS_WORK)/window.log
+
+# RESTART LIMIT
+# Two stops with new starts close together meet the limit that the
+# specification states under Weights and phase rotation. The bench run
+# restart_limit sweeps 384 cases of run A stopped early in its symbol 1, run B
+# in its symbol 0 and run C, and counts the cases whose outputs differ from
+# the model. It fails while the limit stands, and the sign-off configurations,
+# which hold the twelve runs that a bench may have, do not list it.
+RESTART_LIMIT_WORK = $(SIM_LOGS)/restart_limit
+.PHONY: restart-limit
+restart-limit:
+	rm -rf $(RESTART_LIMIT_WORK)
+	$(call build_bench,$(RESTART_LIMIT_WORK),.)
+	$(RESTART_LIMIT_WORK)/obj/bench +verilator+seed+1 +test=restart_limit +seed=15 > $(RESTART_LIMIT_WORK)/run.log 2>&1 || true
+	grep -m 2 '^MISS' $(RESTART_LIMIT_WORK)/run.log || true
+	grep "^INFO run A's symbol 1\|^BENCH" $(RESTART_LIMIT_WORK)/run.log || true
+	grep -q '^BENCH PASS' $(RESTART_LIMIT_WORK)/run.log
 
 # CONTINUOUS INTEGRATION
 # The steps run side by side, each with its own threads, log and result, and

@@ -127,6 +127,13 @@ package ulc_model_pkg;
     complex_t weight [SUBARRAYS][LAYERS];
   } timebase_t;
 
+  typedef struct {
+    int start;
+    int stop;            // NEVER until a stop comes
+    int entry;
+    complex_t weight [SUBARRAYS][LAYERS];
+  } queued_run_t;
+
   typedef int farrow_matrix_t [0:4][0:4];
 
   localparam int PRESET_BEFORE = 0;
@@ -466,11 +473,10 @@ package ulc_model_pkg;
     int stop_cycle;
     int start_cycle;
     int next_read;
-    bit restart_pending;
-    int restart_cycle;
-    int restart_entry;
-    complex_t restart_weight [SUBARRAYS][LAYERS];
+    queued_run_t queued [$];   // runs started while the one before them still ends
     int weight_index;
+    int index_cycles [$];
+    int index_values [$];
     bit [95:0] weight_table [PARTITIONS][TABLE_ENTRIES];
     bit weight_known [PARTITIONS][TABLE_ENTRIES];
     int entry_written [PARTITIONS][TABLE_ENTRIES];
@@ -487,7 +493,6 @@ package ulc_model_pkg;
     int gains_changed;
     int threshold_changed;
     int ratio_changed;
-    int index_changed;
     int last_window_end;
     int last_preset;
 
@@ -536,10 +541,10 @@ package ulc_model_pkg;
       stop_cycle = 0;
       start_cycle = 0;
       next_read = 0;
-      restart_pending = 0;
-      restart_cycle = 0;
-      restart_entry = -1;
+      queued.delete();
       weight_index = 0;
+      index_cycles = '{PAST};
+      index_values = '{0};
       for (int k = 0; k < 4; k++)
         symbol_entry[k] = -1;
       active_bank = 0;
@@ -550,7 +555,6 @@ package ulc_model_pkg;
       gains_changed = PAST;
       threshold_changed = PAST;
       ratio_changed = PAST;
-      index_changed = PAST;
       last_window_end = PAST;
       last_preset = PAST;
       now.active = 0;
@@ -621,12 +625,12 @@ package ulc_model_pkg;
       return chip_from_word(pilot_bank[bank][number / 16], number);
     endfunction
 
-    function void read_weights(output complex_t weight [SUBARRAYS][LAYERS]);
+    function void read_weights(int index, output complex_t weight [SUBARRAYS][LAYERS]);
       for (int p = 0; p < PARTITIONS; p++) begin
         bit [95:0] entry;
-        if (!weight_known[p][weight_index])
-          violation($sformatf("weight entry %0d of partition %0d used before it was written", weight_index, p));
-        entry = weight_table[p][weight_index];
+        if (!weight_known[p][index])
+          violation($sformatf("weight entry %0d of partition %0d used before it was written", index, p));
+        entry = weight_table[p][index];
         weight[2 * p][0] = unpack_weight(entry[23:0]);
         weight[2 * p][1] = unpack_weight(entry[47:24]);
         weight[2 * p + 1][0] = unpack_weight(entry[71:48]);
@@ -638,19 +642,30 @@ package ulc_model_pkg;
       int slot;
       slot = symbol % 4;
       symbol_entry[slot] = weight_index;
-      read_weights(symbol_weight[slot]);
+      read_weights(weight_index, symbol_weight[slot]);
     endfunction
 
-    // Symbol 0's entry is read at the start command, so the index and the entry must stand
-    // 64 cycles ahead of the symbol's first sample.
-    function void check_first_symbol(int first_sample);
+    // Index set by the last command in cycle `when` or earlier, for a `when` that no
+    // earlier call has passed
+    function int index_at(int when);
+      while (index_cycles.size() > 1 && index_cycles[1] <= when) begin
+        void'(index_cycles.pop_front());
+        void'(index_values.pop_front());
+      end
+      return index_values[0];
+    endfunction
+
+    // Symbol 0's entry is read at the start command, so the entry must stand 64 cycles
+    // ahead of the symbol's first sample.
+    function int first_symbol_entry(int first_sample);
+      int index;
       if (last_preset + PRESET_LATENCY_LIMIT >= first_sample - INTERPOLATOR_DEPTH)
         violation("timebase started before a delay preset is surely in use");
-      if (index_changed > first_sample - SETTLE_CYCLES)
-        violation("weight index set too late for symbol 0");
+      index = index_at(first_sample - SETTLE_CYCLES);
       for (int p = 0; p < PARTITIONS; p++)
-        if (entry_written[p][weight_index] > first_sample - SETTLE_CYCLES)
+        if (entry_written[p][index] > first_sample - SETTLE_CYCLES)
           violation("weight entry written too late for symbol 0");
+      return index;
     endfunction
 
     // ONE CYCLE AT THE PINS
@@ -806,15 +821,17 @@ package ulc_model_pkg;
           timing.pilot_period = (packet.payload[1] >> 16) & 255;
         end
         OP_COMMAND: begin
-          if ((packet.operand & COMMAND_STOP) && restart_pending)
-            violation("a stop before the restarted run has begun, which the model does not follow");
-          if ((packet.operand & COMMAND_STOP) && running && !stopping) begin
+          if ((packet.operand & COMMAND_STOP) && queued.size() > 0) begin
+            if (queued[$].stop == NEVER)
+              queued[$].stop = c;
+          end else if ((packet.operand & COMMAND_STOP) && running && !stopping) begin
             stopping = 1;
             stop_cycle = c;
           end
           if (packet.operand & COMMAND_INDEX) begin
             weight_index = (packet.operand >> 8) & 255;
-            index_changed = c;
+            index_cycles.push_back(c);
+            index_values.push_back(weight_index);
           end
           if ((packet.operand & COMMAND_SWAP) && !swap_pending) begin
             swap_pending = 1;
@@ -824,16 +841,17 @@ package ulc_model_pkg;
             if (!running) begin
               running = 1;
               start_cycle = c;
-              check_first_symbol(c + START_LATENCY);
-              read_symbol(0);
+              symbol_entry[0] = first_symbol_entry(c + START_LATENCY);
+              read_weights(symbol_entry[0], symbol_weight[0]);
               next_read = 1;
-            end else if (stopping && !restart_pending) begin
+            end else if (queued.size() > 0 ? queued[$].stop != NEVER : stopping) begin
               // The stopped run's last samples are still counted, so the new run waits for them.
-              restart_pending = 1;
-              restart_cycle = c;
-              check_first_symbol(c + START_LATENCY);
-              restart_entry = weight_index;
-              read_weights(restart_weight);
+              queued_run_t run;
+              run.start = c;
+              run.stop = NEVER;
+              run.entry = first_symbol_entry(c + START_LATENCY);
+              read_weights(run.entry, run.weight);
+              queued.push_back(run);
             end
           end
         end
@@ -858,13 +876,15 @@ package ulc_model_pkg;
       if (stopping && c >= stop_cycle + START_LATENCY) begin
         running = 0;
         stopping = 0;
-        if (!restart_pending)
+        if (queued.size() == 0)
           return;
         running = 1;
-        restart_pending = 0;
-        start_cycle = restart_cycle;
-        symbol_entry[0] = restart_entry;
-        symbol_weight[0] = restart_weight;
+        start_cycle = queued[0].start;
+        stopping = (queued[0].stop != NEVER);
+        stop_cycle = queued[0].stop;
+        symbol_entry[0] = queued[0].entry;
+        symbol_weight[0] = queued[0].weight;
+        void'(queued.pop_front());
         next_read = 1;
       end
 

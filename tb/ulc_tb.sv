@@ -143,6 +143,10 @@ module ulc_tb;
   int failure_cycle = -1;
   string stimulus_marks [int];
   bit spawn_readings = 1;
+  bit counting_cases = 0;
+  bit case_missed = 0;
+  int case_misses = 0;
+  int case_miss_cycle = -1;
 
   logic [15:0] seen_i [LAYERS];
   logic [15:0] seen_q [LAYERS];
@@ -623,7 +627,7 @@ module ulc_tb;
       if (packet.opcode == OP_PRESET)
         fork_preset(packet);
       if (packet.opcode == OP_COMMAND && (packet.operand & COMMAND_STOP))
-        stop_nominal = packet.cycle - chip.start_cycle - 1;
+        stop_nominal = packet.cycle - ((chip.queued.size() > 0) ? chip.queued[$].start : chip.start_cycle) - 1;
       if (packet.opcode == OP_COMMAND && (packet.operand & COMMAND_START)) begin
         if (stop_nominal >= 0)
           $display("INFO the stop ended layer 0 after sample %0d, nominally %0d", last_m[0], stop_nominal);
@@ -685,6 +689,19 @@ module ulc_tb;
       if (key <= c && key > latest)
         latest = key;
     return (latest < 0) ? "" : stimulus_marks[latest];
+  endfunction
+
+  // A run that counts its misses stops judging at a mismatch, until the next reset.
+  function automatic void note_case_miss();
+    if (case_misses == 0)
+      $display("MISS %s", failure);
+    $display("MISS %0d: %s", case_misses + 1, stimulus_at(failure_cycle));
+    case_misses++;
+    case_missed = 1;
+    case_miss_cycle = failure_cycle;
+    failing = 0;
+    failure_cycle = -1;
+    judging = 0;
   endfunction
 
   task automatic finish_failing();
@@ -821,7 +838,9 @@ module ulc_tb;
     cycle++;
     if (cycle > cycle_limit)
       bench_fail("watchdog: the run did not finish in its cycle budget");
-    if (failing && (cycle >= failing_until || tracks.size() == 0))
+    if (failing && counting_cases)
+      note_case_miss();
+    else if (failing && (cycle >= failing_until || tracks.size() == 0))
       finish_failing();
 
     seen_valid[0] = layer0_valid;
@@ -1811,6 +1830,100 @@ module ulc_tb;
     run(200);
   endtask
 
+  // Run A stops after `first` samples of its symbol 1, run B after `second` samples of its
+  // symbol 0, and run C plays its symbol 0 alone. The four symbols take four entries in turn.
+  // Each case starts from a stopped timebase, and a case with a mismatch ends in a reset.
+  task automatic test_restart_limit();
+    session_t session;
+    int start;
+    int last_cycle;
+    int index;
+    int cases [2];
+    int missed [2];
+    int middle_misses;
+    session = symbol_session(8);
+
+    // run B stops before its pilot window, which no stop may meet
+    session.timing.pilot_off = 8;
+    session.timing.pilot_len = 8;
+    spawn_readings = 0;
+    counting_cases = 1;
+    cycle_limit = cycle + 250000;
+    start = cfg_next() + 300;
+    setup_session(session, start, 0);
+    session.entries = 0;
+    index = 0;
+    cases = '{0, 0};
+    missed = '{0, 0};
+    middle_misses = 0;
+
+    // run A's symbol 1 1 to 7 samples, run B 1 to 6, gaps 0 to 6: symbols 4 to 27 cycles apart
+    for (int k = 0; k < 384; k++) begin
+      int first;
+      int gap;
+      int second;
+      int gap_after;
+      int symbol_one;
+      int stop;
+      int middle;
+      int last;
+      int spacing;
+      bit near;
+      first = 1 + 2 * (k % 4);
+      gap = 2 * ((k / 4) % 4);
+      second = 1 + (k / 16) % 6;
+      gap_after = 2 * (k / 96);
+      symbol_one = symbol_cycle(start, session.timing, 1);
+      stop = start + session.timing.sym_len + first;
+      middle = stop + 1 + gap;
+      last = middle + second + 1 + gap_after;
+      spacing = last + START_LATENCY - symbol_one;
+      near = (spacing <= 20);
+      cases[near]++;
+
+      send_at(start + 1, packet_command(COMMAND_INDEX, (index + 1) % 8), last_cycle);
+      send_at(symbol_one - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, (index + 2) % 8), last_cycle);
+      send_at(middle + START_LATENCY - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, (index + 3) % 8), last_cycle);
+      send_at(stop, packet_command(COMMAND_STOP, 0), last_cycle);
+      send_at(middle, packet_command(COMMAND_START, 0), last_cycle);
+      send_at(middle + second, packet_command(COMMAND_STOP, 0), last_cycle);
+      send_at(last, packet_command(COMMAND_START, 0), last_cycle);
+      index = (index + 4) % 8;
+      send_at(last + 1, packet_command(COMMAND_INDEX, index), last_cycle);
+      send_at(last + session.timing.sym_len, packet_command(COMMAND_STOP, 0), last_cycle);
+      mark_stimulus(start + START_LATENCY, $sformatf("case %0d, symbol 0 of run A", k));
+      mark_stimulus(symbol_one, $sformatf("case %0d, symbol 1 of run A, stopped after %0d samples, next start %0d cycles later",
+                                          k, first, gap + 1));
+      mark_stimulus(middle + START_LATENCY,
+                    $sformatf("case %0d, run B, stopped after %0d samples, next start %0d cycles later; run A's symbol 1 to run C %0d cycles",
+                              k, second, gap_after + 1, spacing));
+      mark_stimulus(last + START_LATENCY, $sformatf("case %0d, run C", k));
+      advance_to(last + session.timing.sym_len + 60);
+
+      if (case_missed) begin
+        missed[near]++;
+        if (case_miss_cycle >= middle + START_LATENCY && case_miss_cycle < middle + START_LATENCY + second)
+          middle_misses++;
+        do_reset(RESET_MINIMUM);
+        case_missed = 0;
+        start = reset_begin + reset_cycles + 120;
+        session.first_index = index;
+        setup_session(session, start, 0);
+      end else begin
+        start = cfg_next() + 30;
+        send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+      end
+    end
+    send_at(symbol_cycle(start, session.timing, 1) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
+    run(200);
+    counting_cases = 0;
+    $display("INFO run A's symbol 1 and run C's symbol 0 20 cycles apart or less: %0d of %0d cases miss; further apart: %0d of %0d; %0d misses first in run B",
+             missed[1], cases[1], missed[0], cases[0], middle_misses);
+    if (missed[0] + missed[1] > 0)
+      bench_fail($sformatf("%0d of %0d cases miss, the first listed above as MISS", missed[0] + missed[1],
+                           cases[0] + cases[1]));
+  endtask
+
   // MAIN
 
   // A run may name several tests, separated by commas, each after a reset.
@@ -1841,6 +1954,7 @@ module ulc_tb;
       "integral": test_integral();
       "reset_weights": test_reset_weights();
       "restart": test_restart();
+      "restart_limit": test_restart_limit();
       default: bench_fail({"unknown test ", name});
     endcase
   endtask

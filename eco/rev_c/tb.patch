@@ -25,7 +25,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
    typedef struct {
      int window_end;
      int error;
-@@ -1007,6 +1024,14 @@
+@@ -1027,6 +1044,14 @@
      preset_t deferred [$];
      clamp_rule_t clamp_rule;
      loop_step_t steps [SUBARRAYS];   // last loop update of each subarray
@@ -40,7 +40,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
      int last_window [SUBARRAYS];     // first window of the last update committed to each stream
      int previous_window [SUBARRAYS]; // and of the one before it
      int preset_mode;                 // reading of the last preset
-@@ -1042,6 +1067,7 @@
+@@ -1062,6 +1087,7 @@
        shift_subarray = -1;
        shift_offset = 0;
        clamp_rule = CLAMP_SPECIFIED;
@@ -48,7 +48,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
        reset();
      endfunction
  
-@@ -1055,6 +1081,12 @@
+@@ -1075,6 +1101,12 @@
                       next: loop[s]};
          last_window[s] = PAST;
          previous_window[s] = PAST;
@@ -61,7 +61,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          discard[s] = 0;
          early[s] = '{re: 0, im: 0};
          prompt[s] = '{re: 0, im: 0};
-@@ -1226,11 +1258,26 @@
+@@ -1246,11 +1278,26 @@
          longint taps_i [0:4];
          longint taps_q [0:4];
          int base;
@@ -88,7 +88,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          for (int j = 0; j <= 4; j++) begin
            taps_i[j] = 0;
            taps_q[j] = 0;
-@@ -1242,6 +1289,8 @@
+@@ -1262,6 +1309,8 @@
            taps_q[j] = x.q;
            valid = valid && x.valid;
            overrange = overrange || x.overrange;
@@ -97,7 +97,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          end
          if (gap[s] > 0)
            gap[s]--;
-@@ -1259,7 +1308,7 @@
+@@ -1279,7 +1328,7 @@
          for (int b = 0; b < 2; b++)
            for (int l = 0; l < LAYERS; l++)
              product[b][l] = layer_product(interpolated[2 * p + b], rotate(tb.weight[2 * p + b][l], phase[2 * p + b]),
@@ -106,7 +106,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          partial0[p] = pair_sum(product[0][0], product[1][0]);
          partial1[p] = pair_sum(product[0][1], product[1][1]);
        end
-@@ -1291,22 +1340,40 @@
+@@ -1311,22 +1360,40 @@
        if (!tb.in_window)
          return 0;
        for (int s = 0; s < SUBARRAYS; s++) begin
@@ -157,7 +157,7 @@ diff -ruN a/tb/ulc_model.sv b/tb/ulc_model.sv
          end
        end
        if (tb.last) begin
-@@ -1321,11 +1388,17 @@
+@@ -1341,11 +1408,17 @@
      function void filter(ulc_chip chip, int a);
        window_end = a;
        for (int s = 0; s < SUBARRAYS; s++) begin
@@ -190,7 +190,7 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
    int forced_invalid [int];
    int ready_percent [LAYERS] = '{100, 100};
    int preset_jitter = 20;
-@@ -275,6 +279,8 @@
+@@ -279,6 +283,8 @@
            real tau;
            real wave_i;
            real wave_q;
@@ -199,7 +199,7 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
            tau = real'(cycle - wave_origin) + true_delay[s];
            wave_i = amplitude * wave_value(s, tau, 0);
            wave_q = amplitude * wave_value(s, tau, 1);
-@@ -315,6 +321,8 @@
+@@ -319,6 +325,8 @@
        sa_q[8 * s +: 8] = value_q[7:0];
        sa_valid[s] = valid;
        sa_ovr[s] = (draw(0, 999) < overrange_permille);
@@ -208,7 +208,7 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
      end
    endtask
  
-@@ -2635,6 +2643,313 @@
+@@ -2654,6 +2662,313 @@
      check_latency_figure();
    endtask
  
@@ -522,9 +522,9 @@ diff -ruN a/tb/ulc_tb.sv b/tb/ulc_tb.sv
    // Streams, timing and entries for the runs that compare whole symbols: every sample is
    // valid, and the one window a run holds is short and sits at its start.
    function automatic session_t symbol_session(int entries);
-@@ -2763,6 +3078,7 @@
-       "reset_weights": test_reset_weights();
+@@ -2877,6 +3192,7 @@
        "restart": test_restart();
+       "restart_limit": test_restart_limit();
        "revision_b": test_revision_b();
 +      "revision_c": test_revision_c();
        default: bench_fail({"unknown test ", name});

@@ -153,6 +153,16 @@ partition's five; none changes an output under any input that the
 specification allows, and each is listed with its reason in
 `signoff/pending`.
 
+One more run, `restart_limit` (`make restart-limit`), is kept out of the
+sign-off configurations. It meets the limit that the specification states
+for two stops with new starts close together. In each of its 384 cases run
+A stops 1 to 7 samples into its symbol 1, run B 1 to 6 samples into its
+symbol 0, and run C follows, with 0 to 6 idle cycles before each new start,
+so that run A's symbol 1 and run C's symbol 0 start 4 to 27 cycles apart.
+The four symbols take four table entries in turn. A case with a mismatch is
+counted and followed by a reset, and the run fails while any case misses.
+It fails on the current RTL (see Known weaknesses).
+
 Revisions B and C are patches (`eco/`) to a copy of the frozen sources,
 each bench with one revision run more, and ECOs on the routed base
 database (`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_revision.tcl`,
@@ -189,6 +199,13 @@ in CI).
 
 ## Known weaknesses
 
+- **The bench run `restart_limit` fails** (`make restart-limit`). When two
+  stops with new starts come so close that run A's symbol 1 and run C's
+  symbol 0 start 20 cycles apart or less, run B's symbol takes the entry
+  of the symbol two before it, as the specification states under Weights
+  and phase rotation. 335 of the run's 384 cases miss, which are all the
+  cases at 4 to 20 cycles, and each first mismatch lies in run B. The 49
+  cases at 21 to 27 cycles pass.
 - The four-state run of the RTL is X-optimistic (a clock gate left without
   its reset made SRAM addresses unknown without any output turning X), and
   it passes with a reset of 5 cycles against the specified 8.
