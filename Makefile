@@ -541,7 +541,7 @@ CI_PAIR_THREADS ?= 2
 CI_EARLY_TOP_THREADS ?= 2
 CI_CHECKS = lock,design,bench,mutants,coverage
 
-CI_STEPS := top pair flow early-pair synth-top early-top graph revisions rev-b rev-c-pair rev-c-top
+CI_STEPS := top pair flow early-pair synth-top early-top graph revisions reset-sampling rev-b rev-c-pair rev-c-top
 CI_STEP_top = signoff run signoff/ulc_top.toml --only $(CI_CHECKS) -j $(CI_TOP_THREADS) --out $(CI_RUNS)/ci_top
 CI_STEP_pair = signoff run signoff/ulc_pair.toml --only $(CI_CHECKS) -j $(CI_PAIR_THREADS) --out $(CI_RUNS)/ci_pair
 CI_STEP_flow = $(MAKE) --no-print-directory ci-flow
@@ -550,9 +550,10 @@ CI_STEP_synth-top = $(MAKE) --no-print-directory synth-top
 CI_STEP_early-top = signoff run signoff/ulc_top.toml --early $(TOP)/1_synth.v -j $(CI_EARLY_TOP_THREADS) --out $(CI_RUNS)/ci_early_top
 CI_STEP_graph = $(MAKE) --no-print-directory signoff-graph signoff-graph-bad-input
 
-# The revision configurations read their RTL and bench from the patched
-# trees, so their runs wait for the patch step.
+# The revision configurations and the reset sampling check read their RTL
+# and bench from the patched trees, so they wait for the patch step.
 CI_STEP_revisions = $(MAKE) --no-print-directory rev-b-src rev-c-src revision-patch-bad-input
+CI_STEP_reset-sampling = $(MAKE) --no-print-directory reset-sampling reset-sampling-bad-input
 CI_STEP_rev-b = signoff run signoff/ulc_top_rev_b.toml --only $(CI_CHECKS) -j $(CI_REVISION_THREADS) --out $(CI_RUNS)/ci_rev_b
 CI_STEP_rev-c-pair = signoff run signoff/ulc_pair_rev_c.toml --only $(CI_CHECKS) -j $(CI_REVISION_THREADS) --out $(CI_RUNS)/ci_rev_c_pair
 CI_STEP_rev-c-top = signoff run signoff/ulc_top_rev_c.toml --only $(CI_CHECKS) -j $(CI_REVISION_THREADS) --out $(CI_RUNS)/ci_rev_c_top
@@ -560,7 +561,7 @@ CI_STEP_rev-c-top = signoff run signoff/ulc_top_rev_c.toml --only $(CI_CHECKS) -
 CI_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
 ci-step-early-pair: ci-step-flow
 ci-step-early-top: ci-step-synth-top
-ci-step-rev-b ci-step-rev-c-pair ci-step-rev-c-top: ci-step-revisions
+ci-step-reset-sampling ci-step-rev-b ci-step-rev-c-pair ci-step-rev-c-top: ci-step-revisions
 
 .PHONY: ci $(CI_TARGETS)
 $(CI_TARGETS): ci-step-%:
@@ -1027,6 +1028,10 @@ $(eval $(call signoff_step,clock-report,$(call step,signoff-pair signoff-top) $(
 $(eval $(call signoff_step,check-targets,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) check-targets))
 $(eval $(call signoff_step,bad-inputs,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) scripts-bad-inputs sim-bad-inputs))
 $(eval $(call signoff_step,window-pairs,$(REV_B)/src/patches.txt $(OWN_SOURCES),$(SUB_MAKE) window-pairs-bad-input))
+# The revision trees are this step's own prerequisites, and -o keeps its
+# make from hashing them again while the window-pairs step does the same.
+$(eval $(call signoff_step,reset-sampling,$(REV_B)/src/patches.txt $(REV_C)/src/patches.txt $(REV_RTL) $(OWN_SOURCES),\
+  $(SUB_MAKE) reset-sampling reset-sampling-bad-input -o $(REV_B)/src/patches.txt -o $(REV_C)/src/patches.txt))
 $(eval $(call signoff_step,build-rev-b,$(REV_B)/ulc_top/final.gds,true))
 $(eval $(call signoff_step,signoff-rev-b,$(call step,build-rev-b signoff-pair) signoff/ulc_top_rev_b.toml $(TOP_SIGNOFF_INPUTS) designs/ulc_top_rev_b.json $(REV_B_BENCH_SOURCES),$(call SIGNOFF_RUN,ulc_top_rev_b)))
 $(eval $(call signoff_step,build-rev-c-pair,$(REV_C)/ulc_pair/final.gds $(REV_C_PAIR_VIEWS),$(SUB_MAKE) eco-pair-c))

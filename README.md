@@ -190,7 +190,7 @@ state is R4's (commit 516c319):
 | `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on the base and both revisions (IR sum 1.46% VDD, 1.84% VSS) |
 | `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, every removed and moved cell by name, and any clock-tree change | passes: revision B 161 of 250, revision C partition 102, revision C top 0 |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
-| `scripts/reset_sampling.tcl` (`make reset-sampling`) | counts the points that sample the asserted reset synchroniser output in the RTL of the base and both revisions, exactly one allowed | fails: 8 points in each, the reset pipelines' first stages |
+| `scripts/reset_sampling.tcl` (`make reset-sampling`) | counts the points that sample the asserted reset synchroniser output in the RTL of the base and both revisions, exactly one allowed | passes, in CI and `make signoff`: one point in each, the flop that drives `reset_sample_n` |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
 sim-bad-inputs eco-cells-bad-inputs eco-timing-bad-input
@@ -296,6 +296,7 @@ with its own log, and a step waits only for what it reads:
 | `synth-top`, `early-top` | the top's synthesis, then `signoff run --early` on its netlist |
 | `graph` | `make signoff-graph`: `make -n -k signoff-steps` on an empty folder, which fails when a step reads a file that no rule makes (R1 met three such files; its bad input names a view that nothing builds) |
 | `revisions` | `make rev-b-src rev-c-src`, which builds the revision trees and stops on a patch that misses or needs fuzz, and `make revision-patch-bad-input`, which passes only when that stop comes on a revision B hunk with one stale context line |
+| `reset-sampling` | `make reset-sampling reset-sampling-bad-input` on the base RTL and both revision trees, after `revisions`: exactly one flop samples the asserted reset synchroniser output, and the check fails on two pipelines that sample it apart |
 | `rev-b`, `rev-c-pair`, `rev-c-top` | `signoff run --only lock,design,bench,mutants,coverage` on `ulc_top_rev_b`, `ulc_pair_rev_c` and `ulc_top_rev_c`, on the patched trees |
 
 The revisions'
