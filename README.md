@@ -151,7 +151,8 @@ revision C's 8.7 s, against the 40 s that the command allows. The top's
 mutants leave one survivor below the pair sum's rounding point and the
 partition's five; none changes an output under any input that the
 specification allows, and each is listed with its reason in
-`signoff/pending`.
+`signoff/pending`. A second survivor of the top's draw does change outputs
+and is a gap of the bench (see Known weaknesses).
 
 One more run, `restart_limit` (`make restart-limit`), is kept out of the
 sign-off configurations. It meets the limit that the specification states
@@ -206,6 +207,12 @@ in CI).
   and phase rotation. 335 of the run's 384 cases miss, which are all the
   cases at 4 to 20 cycles, and each first mismatch lies in run B. The 49
   cases at 21 to 27 cycles pass.
+- No run sends a weight packet whose last word reaches the partition one
+  cycle before a prefetch (`tb_weight_load`), where the specification's
+  Detailed behaviour moves the write one cycle later. So the top's mutant
+  draw on the current RTL (28 of 30 caught, 20 of 20 in control logic)
+  leaves `write_pending & load` stuck at 0 in `ulc_weight_table.sv` as a
+  survivor, which drops such a write.
 - The four-state run of the RTL is X-optimistic (a clock gate left without
   its reset made SRAM addresses unknown without any output turning X), and
   it passes with a reset of 5 cycles against the specified 8.
