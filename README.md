@@ -142,16 +142,27 @@ of the minimum length. `reset_weights` ends a weight packet in each cycle
 from four cycles before the first reset cycle to two after it, and
 `restart` stops runs after 0 to 30 samples of their second symbol and
 starts the next one 1 to 31 cycles later, 961 pairs, with three table
-entries in turn. Both fail on the current RTL: weight packets that end
-from two cycles before the first reset cycle to one cycle after it are
-lost, and the first restart gives the stopped run's last sample the next
-run's entry. The revisions' design files hold
-12 runs already, the most that a bench holds, so they do not list this
-one. The top's
+entries in turn. A bench holds 12 runs at most, and each revision's
+design file adds its revision run, so the revisions run cancel and
+integral as one run (`+test=cancel,integral`) to make room for
+reset_weights with restart. On the RTL the base's twelve runs took 3.0 s
+together (reset_weights with restart 1.0 s), revision B's 5.7 s and
+revision C's 8.7 s, against the 40 s that the command allows. The top's
 mutants leave one survivor below the pair sum's rounding point and the
 partition's five; none changes an output under any input that the
 specification allows, and each is listed with its reason in
-`signoff/pending`.
+`signoff/pending`. A second survivor of the top's draw does change outputs
+and is a gap of the bench (see Known weaknesses).
+
+One more run, `restart_limit` (`make restart-limit`), is kept out of the
+sign-off configurations. It meets the limit that the specification states
+for two stops with new starts close together. In each of its 384 cases run
+A stops 1 to 7 samples into its symbol 1, run B 1 to 6 samples into its
+symbol 0, and run C follows, with 0 to 6 idle cycles before each new start,
+so that run A's symbol 1 and run C's symbol 0 start 4 to 27 cycles apart.
+The four symbols take four table entries in turn. A case with a mismatch is
+counted and followed by a reset, and the run fails while any case misses.
+It fails on the current RTL (see Known weaknesses).
 
 Revisions B and C are patches (`eco/`) to a copy of the frozen sources,
 each bench with one revision run more, and ECOs on the routed base
@@ -180,7 +191,7 @@ state is R4's (commit 516c319):
 | `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on the base and both revisions (IR sum 1.46% VDD, 1.84% VSS) |
 | `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, every removed and moved cell by name, and any clock-tree change | passes: revision B 161 of 250, revision C partition 102, revision C top 0 |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
-| `scripts/reset_sampling.tcl` (`make reset-sampling`) | counts the points that sample the asserted reset synchroniser output in the RTL of the base and both revisions, exactly one allowed | fails: 8 points in each, the reset pipelines' first stages |
+| `scripts/reset_sampling.tcl` (`make reset-sampling`) | counts the points that sample the asserted reset synchroniser output in the RTL of the base and both revisions, exactly one allowed | passes, in CI and `make signoff`: one point in each, the flop that drives `reset_sample_n` |
 
 Each fails on a bad input in `tests/cases/` (`make scripts-bad-inputs
 sim-bad-inputs eco-cells-bad-inputs eco-timing-bad-input
@@ -189,6 +200,19 @@ in CI).
 
 ## Known weaknesses
 
+- **The bench run `restart_limit` fails** (`make restart-limit`). When two
+  stops with new starts come so close that run A's symbol 1 and run C's
+  symbol 0 start 20 cycles apart or less, run B's symbol takes the entry
+  of the symbol two before it, as the specification states under Weights
+  and phase rotation. 335 of the run's 384 cases miss, which are all the
+  cases at 4 to 20 cycles, and each first mismatch lies in run B. The 49
+  cases at 21 to 27 cycles pass.
+- No run sends a weight packet whose last word reaches the partition one
+  cycle before a prefetch (`tb_weight_load`), where the specification's
+  Detailed behaviour moves the write one cycle later. So the top's mutant
+  draw on the current RTL (28 of 30 caught, 20 of 20 in control logic)
+  leaves `write_pending & load` stuck at 0 in `ulc_weight_table.sv` as a
+  survivor, which drops such a write.
 - The four-state run of the RTL is X-optimistic (a clock gate left without
   its reset made SRAM addresses unknown without any output turning X), and
   it passes with a reset of 5 cycles against the specified 8.
@@ -279,6 +303,7 @@ with its own log, and a step waits only for what it reads:
 | `synth-top`, `early-top` | the top's synthesis, then `signoff run --early` on its netlist |
 | `graph` | `make signoff-graph`: `make -n -k signoff-steps` on an empty folder, which fails when a step reads a file that no rule makes (R1 met three such files; its bad input names a view that nothing builds) |
 | `revisions` | `make rev-b-src rev-c-src`, which builds the revision trees and stops on a patch that misses or needs fuzz, and `make revision-patch-bad-input`, which passes only when that stop comes on a revision B hunk with one stale context line |
+| `reset-sampling` | `make reset-sampling reset-sampling-bad-input` on the base RTL and both revision trees, after `revisions`: exactly one flop samples the asserted reset synchroniser output, and the check fails on two pipelines that sample it apart |
 | `rev-b`, `rev-c-pair`, `rev-c-top` | `signoff run --only lock,design,bench,mutants,coverage` on `ulc_top_rev_b`, `ulc_pair_rev_c` and `ulc_top_rev_c`, on the patched trees |
 
 The revisions'
