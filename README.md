@@ -20,51 +20,44 @@ weight SRAMs at mid-height on the sides.
 Release 1.0 is commit 7efb57b, built by `make signoff` from a clean
 checkout with an empty build folder (run R1, `runs/release-1.0.rst`).
 Every configuration ended SIGNOFF PASS and every own script passed, but
-for the flat timing of revision B's top (-2.3 ps, func setup at SS). The
-revisions' repair has run in two rounds since; runs R2 and R4 rebuilt the
-revisions and ran every step of `make signoff` again in R1's reused build
-folder (`runs/release-1.0-r2.rst`, `runs/release-1.0-r4.rst`, commit
-516c319), and every step passed.
+for the flat timing of revision B's top (-2.3 ps, func setup at SS). Runs
+R2 and R4 rebuilt the revisions with a second repair round and signed
+every configuration off again (`runs/release-1.0-r4.rst`, commit 516c319).
 
-Main has changed the flow since R4 in two ways that change the databases,
-so R4's figures are no longer what main builds:
+Main has changed since in three ways that change the databases, so no
+layout of main's RTL and scripts exists yet, and nothing in this tree is
+called a release after 1.0:
 
-- The clock tree stage runs `optimize_mirroring` in an OpenROAD session
-  of its own, where it repeats byte for byte. Inside the tree session its
-  result had differed from run to run at both levels
+- **The RTL.** A weight packet that ended in the cycles around the first
+  cycle of a reset was lost, a restart just after a stop gave two symbols
+  other symbols' weights, and the reset's asynchronous fall was sampled at
+  eight places (design review rows C1 to C11,
+  `runs/reset-restart-repair.rst`). Each stream now has three raw weight
+  banks, a started weight entry finishes in reset, and one register,
+  `reset_sample_n`, samples the reset. The bench checks all three, and
+  every run passes on the base and both revisions. Two stops with new
+  starts within about 20 cycles still give one symbol another symbol's
+  entry, which the plan states and `make restart-limit` shows.
+- **The clock tree stage** runs `optimize_mirroring` in an OpenROAD
+  session of its own, where it repeats byte for byte
   (`runs/clock-tree-repeat.rst`).
-- A revision's repair keeps every base cell where it is. It gives a cell
-  a wider master only where the master fits the free sites at the cell's
-  own origin, and every revision's `[frozen]` table keeps placement.
+- **The revisions' repair** keeps every base cell where it is, and every
+  revision's `[frozen]` table keeps placement. The top's useful skew spares
+  the leaves of port registers, its ECO stage balances them against the
+  port registers' mean, and a third round leaves the tree alone.
 
-Release 1.1 is to be the commit whose clean `make signoff` passes every
-step, and no such build exists yet. The first build of the current scripts
-from an empty folder, the rehearsal R6 (commit 9b1708a,
-`runs/rehearsal-r6.rst`), repeated R5's partition byte for byte and signed
-it off (SIGNOFF PASS with `--record` and with `--release`, setup +11.8 ps
-at SS, hold +5.8 ps), and revision C's partition too (+11.8 ps, +10.0 ps,
-98 ECO cells, `[frozen]` with placement passing). **Its top fails**: hold
-at FF -0.9 ps on one path of the configuration decoder, and port skew at
-FF 44.95 ps against 44.45, on the stream input registers of the south
-strip, whose long leaf wires the ECO stage cannot balance at both corners
-(setup +3.9 ps at SS, 27 checks passed). The own flat timing fails
-on the same hold path, and the own clock report on port registers late at
-every corner: at SS the configuration input registers behind the first ECO
-round's useful-skew buffers, at FF the stream input registers. A third ECO
-round, run by hand on R6's result, mended the hold path (+5.0 ps on the
-flow's extraction) but no port register. Revision B's top,
-which keeps the base's clock tree, fails port skew at FF by 0.06 ps
-(44.51 ps); revision C's top ended SIGNOFF PASS (setup +5.6 ps, hold
-+10.0 ps, `[frozen]` with placement kept and nothing excepted), though
-the own clock report fails its port registers as it does the base's. These misses stand in `signoff/pending`; the base's and revision
-B's tops are not signed off on the current scripts.
-The release build R7 (commit c081a21) was stopped in the partition's
-global route once R6's top had failed, since it would repeat it.
+The last build of the scripts before the RTL repair, R6
+(`runs/rehearsal-r6.rst`, commit 9b1708a), signed off the partition
+(setup +11.8 ps at SS, hold +5.8 ps) and revision C's partition and top,
+and failed the base's top on hold at FF (-0.9 ps) and port skew at FF
+(44.95 ps against 44.45), and revision B's top on port skew (44.51 ps).
+Those misses, and the own clock report's on the tops' port registers, are
+rows of `signoff/pending`; the top's clock rules above answer them but
+have not yet run on a routed top. The build of main's RTL, R9 (commit
+bf20d63), started from an empty folder; `runs/runs.rst` says how far it
+got. `make signoff` goes on from there in the same folder.
 
-Until a build passes, the figures below are R4's, on the older scripts,
-and nothing in this tree is called a release.
-
-The state of R4 on the older scripts:
+The state of R4 on the RTL and scripts of release 1.0:
 
 - Base (R4): the partition ends **SIGNOFF PASS** (setup +11.1 ps at SS,
   hold +5.5 ps) and the top ends **SIGNOFF PASS** (setup +15.9 ps, hold
@@ -77,8 +70,8 @@ The state of R4 on the older scripts:
   +9.3 ps, hold +10.1 ps, no cell added or moved against revision B).
 
 `signoff/pending` holds the mutant survivors that the recorded runs left
-and R6's misses at the top, each with its figure and cause. Every level is built on the outline frozen at RTL
-freeze, each stage on 7 pinned threads.
+and R6's misses at the top, each with its figure and cause. Every level is
+built on the outline frozen at RTL freeze, each stage on 7 pinned threads.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
@@ -89,7 +82,8 @@ output FIFOs in the north strip.
 ## RTL freeze
 
 The RTL is frozen as of this revision. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test; the reset and restart repair (design
+review rows C1 to C11) is the one change since release 1.0.
 
 The outline is fixed from the routed trial (run P9). The partition used
 9,266 um2 of cells, taps and SRAMs, 46.12% of the trial core of 108.0 x
@@ -103,7 +97,8 @@ frozen outline; P11 routes at 47.06%.
 ## Targets
 
 Figures are from run R4 (`runs/release-1.0-r4.rst`, commit 516c319),
-on the frozen outline and the scripts before the two flow changes above:
+on the frozen outline with the RTL and scripts of release 1.0, before the
+three changes above:
 the base databases are R1's and the revisions' are R2's, and R4 ran every
 sign-off run and script on them again. Slack is the command's, on its own
 extraction, with 5% derates; flat timing is the own script's, on the same
