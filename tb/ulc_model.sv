@@ -28,6 +28,8 @@ package ulc_model_pkg;
   localparam int RESET_ENTRY = 4;    // rst_n low at the pin to the first cycle with the logic in reset
   localparam int RESET_ACCEPT = 6;   // first cycle with rst_n high to the first input that is taken
   localparam int RESET_LAST_END = 1; // last packet end, from the first cycle with rst_n low, that takes effect
+  localparam int PREFETCH_LEAD = 28;      // tb_weight_load at the partition pins to the symbol's first sample
+  localparam int WEIGHT_WORD_LATENCY = 5; // packet end to weight word 2 at the partition pins
 
   // LIMITS
 

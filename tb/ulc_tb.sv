@@ -1634,6 +1634,31 @@ module ulc_tb;
       last_cycle = send(packet_weight((k + 1) % 4, entry, entry_image[(k + 1) % 4][entry]));
     end
 
+    // word 2 one cycle ahead of the prefetch, which moves the write, then the same
+    // partition's next entry right behind it
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int t;
+      int next_t;
+      t = symbol_cycle(start, session.timing, k);
+      next_t = symbol_cycle(start, session.timing, k + 1);
+      advance_to(t + 4);
+      send_at(t + 4, packet_command(COMMAND_INDEX, p + 2), last_cycle);
+      entry_image[p][7] = random_entry(500);
+      send_at(next_t - PREFETCH_LEAD - WEIGHT_WORD_LATENCY - 4, packet_weight(p, 7, entry_image[p][7]), last_cycle);
+      entry_image[p][0] = random_entry(500);
+      last_cycle = send(packet_weight(p, 0, entry_image[p][0]));
+      k++;
+    end
+
+    // both entries in use, and symbol k back on entry k % 8
+    for (int n = 0; n < 2; n++) begin
+      int t;
+      t = symbol_cycle(start, session.timing, k);
+      advance_to(t + 4);
+      send_at(t + 4, packet_command(COMMAND_INDEX, (k + 1) % 8), last_cycle);
+      k++;
+    end
+
     // a table entry written while its symbol is in flight
     begin
       int t;
