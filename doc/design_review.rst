@@ -346,8 +346,10 @@ Bench runs are named by their ``+test`` argument.
      - moderate
      - The held prefetch always waits in the one bank that no tag owns, and a
        second one replaces it there.
-     - probes only (double restarts with a preset, 1,476 cases); no
-       committed run
+     - probes only (double restarts with a preset, 1,476 cases).
+       ``restart_limit`` stops judging a case at its first mismatch and
+       fails while the limit of C11 stands, so it cannot hold the samples
+       outside the middle symbol to their entries
    * - C5
      - A held prefetch's entries were urgent in every phasor bank that any
        sample in flight selects, which pushed a new phasor's entry past the
@@ -356,8 +358,10 @@ Bench runs are named by their ``+test`` argument.
      - Only the held symbol's own first sample decides which of its entries
        are urgent. A new phasor leaves out a tag whose symbol ends before the
        first sample formed with the new delay.
-     - probes only (presets swept around a restart with either tag in use,
-       4,350 cases); no committed run
+     - ``restart`` (a preset whose first new-delay sample is the fourth or
+       fifth of a stopped run's last symbol, 4 to 13 samples long, with 1 or
+       2 cycles to the new start, both streams with either tag and either
+       phasor bank in use, 320 cases)
    * - C6
      - The rule for a busy tag named no cycle, and read at window formation
        it frees the tag seven cycles early.

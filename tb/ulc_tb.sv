@@ -1851,6 +1851,42 @@ module ulc_tb;
                               gap + 1, samples));
       advance_to(start);
     end
+
+    // a preset of one stream whose first new-delay sample is the fourth or fifth of a stopped
+    // run's last symbol, 40 settings of 8 cases. The cases of a setting take the two streams of
+    // one partition in turn, and the one longer run among them gives each stream the four pairs
+    // of the symbol tag and the phasor bank in use.
+    cycle_limit = cycle + 50000;
+    for (int k = 0; k < 320; k++) begin
+      int full;
+      int lead;
+      int subarray;
+      int stop;
+      full = (k % 8 == 4) ? 2 : 1;
+      samples = 4 + (k / 8) % 10;
+      gap = k / 160;
+      lead = 25 + (k / 80) % 2 - samples;
+      subarray = 2 * ((k / 8) % PARTITIONS) + k % 2;
+      for (int n = 1; n <= full; n++) begin
+        index = (index + 1) % 8;
+        send_at((n == 1) ? start + 30 : symbol_cycle(start, session.timing, n - 1) - SETTLE_CYCLES + 1,
+                packet_command(COMMAND_INDEX, index), last_cycle);
+      end
+      index = (index + 1) % 8;
+      send_at(symbol_cycle(start, session.timing, full) - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, index),
+              last_cycle);
+      stop = start + full * session.timing.sym_len + samples;
+      send_at(stop, packet_command(COMMAND_STOP, 0), last_cycle);
+      mark_stimulus(symbol_cycle(start, session.timing, full),
+                    $sformatf("last symbol of a run stopped after %0d of its samples, next start %0d cycles later, preset of subarray %0d %0d cycles after the stop",
+                              samples, gap + 1, subarray, lead));
+      start = stop + 1 + gap;
+      send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+      send_at(stop + lead - 1, packet_preset(subarray, delay_code(10.0 + draw(0, 900) / 10.0)), last_cycle);
+      mark_stimulus(start + START_LATENCY, $sformatf("symbol 0 of a run started %0d cycles after a stop, preset %0d cycles after the stop",
+                                                     gap + 1, lead));
+      advance_to(start + 30);
+    end
     send_at(symbol_cycle(start, session.timing, 2) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
     run(200);
   endtask
