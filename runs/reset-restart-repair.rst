@@ -95,15 +95,51 @@ Builds
   placement, once the read of the plan had shown faults in the weight
   banks.
 - R9, commit bf20d63 (second round), ``make signoff`` from an empty
-  folder, started at 06:17 (its state at landing is in the table of
-  ``runs/runs.rst``).
+  folder, started at 06:17 and stopped at landing, at 09:55, in the top's
+  second ECO round. The partition took 80 minutes to its views. Its
+  sign-off run passed every check but the mutant draw (setup +9.4 ps at
+  SS, hold +2.4 ps; control mutants 13 of 20 against 14, the survivors in
+  the new weight-bank logic and in the take of weight words in the
+  partition's first reset cycles). Revision C's partition was repaired
+  and had its views. The top's routed database read setup +12.3 ps and
+  hold +5.9 ps on the flow's extraction. The top's clock rules ran in both
+  useful-skew steps (38 port-register leaves spared, no skew buffer
+  added) and in the ECO rounds:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure (ps, flow's extraction)
+       - round 1 start
+       - round 2 start
+     * - worst setup / hold
+       - +12.3 / +5.9
+       - -0.4 / +3.8
+     * - leaves about all registers' mean, SS
+       - -49.3 / +30.7
+       - -28.7 / +20.5
+     * - leaves about all registers' mean, FF
+       - -25.7 / +46.8
+       - -19.0 / +34.1
+     * - port-register leaves about the port registers' mean, SS
+       - -36.5 / +43.5
+       - -16.1 / +30.1
+     * - port-register leaves about the port registers' mean, FF
+       - -24.2 / +48.2
+       - -17.8 / +29.4
+
+  Round 1 added 22 balance buffers, took out 28 and routed clean. The
+  spreads are leaf means, not single registers, and no sign-off run or
+  clock report has read the top yet.
 - D1, commit 6a29940 (the RTL before the repair), a scratch build of the
   partition and the top to try the top's clock rules on a routed top. Its
   top's global route with the scripts of commit 8fe6b1f equals D1's own
   byte for byte (``c545bb96...``), since neither added a useful-skew
   buffer at the top's global route. Its top's detailed route was stopped
   at 53 minutes, at 29.5 GB, when it and R9's partition route had taken
-  the machine's 47 GB; so the clock rules were not tried on a routed top.
+  the machine's 47 GB, and a second start on 4 threads was stopped to
+  leave the machine to R9's top; so D1 tried the clock rules on no routed
+  top.
   The leaf-balance section of the ECO stage, with the top's clock rules,
   ran on D1's top after global route with estimated wires and ended
   without error:

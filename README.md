@@ -52,10 +52,14 @@ The last build of the scripts before the RTL repair, R6
 and failed the base's top on hold at FF (-0.9 ps) and port skew at FF
 (44.95 ps against 44.45), and revision B's top on port skew (44.51 ps).
 Those misses, and the own clock report's on the tops' port registers, are
-rows of `signoff/pending`; the top's clock rules above answer them but
-have not yet run on a routed top. The build of main's RTL, R9 (commit
-bf20d63), started from an empty folder; `runs/runs.rst` says how far it
-got. `make signoff` goes on from there in the same folder.
+rows of `signoff/pending`; the top's clock rules above answer them and
+ran first in R9. The build of main's RTL, R9 (commit bf20d63), started
+from an empty folder. Its partition passed every sign-off check but the
+mutant draw (setup +9.4 ps at SS, hold +2.4 ps), and its top read setup
++12.3 ps and hold +5.9 ps on the flow's extraction of the routed database, ahead of the ECO
+rounds; it was stopped at landing in the top's second ECO round
+(`runs/reset-restart-repair.rst`). `make signoff` goes on from there in
+the same folder.
 
 The state of R4 on the RTL and scripts of release 1.0:
 
@@ -202,12 +206,15 @@ in CI).
   and phase rotation. 335 of the run's 384 cases miss, which are all the
   cases at 4 to 20 cycles, and each first mismatch lies in run B. The 49
   cases at 21 to 27 cycles pass.
-- No run sends a weight packet whose last word reaches the partition one
-  cycle before a prefetch (`tb_weight_load`), where the specification's
-  Detailed behaviour moves the write one cycle later. So the top's mutant
-  draw on the current RTL (28 of 30 caught, 20 of 20 in control logic)
-  leaves `write_pending & load` stuck at 0 in `ulc_weight_table.sv` as a
-  survivor, which drops such a write.
+- The partition's control mutants on the repaired RTL: 13 of 20 caught
+  against 14, in CI (commit a94236a) and in R9's sign-off run, with
+  survivors in the new weight-bank logic (`ulc_stream_weights.sv`) and in
+  the partition's take of weight words in its first reset cycles
+  (`ulc_pair.sv`). No run yet reaches those cases; the row
+  `ulc_pair:mutants:control` of `signoff/pending` names each, and the
+  partition is not signed off until better tests catch them. The tables
+  run now ends a weight packet whose word 2 meets a prefetch, and the top's
+  draw in the same CI run caught every mutant but the pair sum's survivor.
 - The four-state run of the RTL is X-optimistic (a clock gate left without
   its reset made SRAM addresses unknown without any output turning X), and
   it passes with a reset of 5 cycles against the specified 8.
@@ -303,10 +310,13 @@ with its own log, and a step waits only for what it reads:
 
 The revisions'
 ECOs are not built in CI, since each starts from a routed database. From a
-clean worktree of commit c5ec106 CI passed 11 of 11 steps in about 18
-minutes at low priority beside other flow runs (`.ci/run` with an empty
-HOME). The partition's flow through global placement (1,042 s) set the
-length, and the four mutant runs took 600 to 820 s at 4 threads each.
+clean worktree of commit a94236a CI ran its 12 steps in about 22 minutes at
+low priority beside the build R9 (`.ci/run` with an empty HOME); the
+partition's flow through global placement (1,299 s) set the length. Ten
+steps passed, and `pair` and `rev-c-pair` failed on the partition's control
+mutants (13 of 20 against 14, see Known weaknesses). With that miss listed
+in `signoff/pending` (commit 73d948a), the two steps ran again and ended
+PARTIAL with the mutant check open, which CI counts as passed.
 
 ## Building
 
