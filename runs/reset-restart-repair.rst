@@ -95,8 +95,10 @@ Builds
   placement, once the read of the plan had shown faults in the weight
   banks.
 - R9, commit bf20d63 (second round), ``make signoff`` from an empty
-  folder, started at 06:17 and stopped at landing, at 09:55, in the top's
-  second ECO round. The partition took 80 minutes to its views. Its
+  folder, started at 06:17 and stopped at landing, after the top's final
+  database and GDS (10:05) and before any sign-off run of the top. The
+  third round started at setup +4.0 ps and hold +5.1 ps and changed
+  nothing. The partition took 80 minutes to its views. Its
   sign-off run passed every check but the mutant draw (setup +9.4 ps at
   SS, hold +2.4 ps; control mutants 13 of 20 against 14, the survivors in
   the new weight-bank logic and in the take of weight words in the

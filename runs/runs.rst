@@ -586,7 +586,7 @@ core.
      -
    * - R9 top
      - top on R9 pair, clock rules of commit 62de991
-     - routed, first ECO round (stopped in the second)
+     - GDS after three ECO rounds, no sign-off run
      - +12.3 (SS, flow's extraction of the routed top)
      -
      - +5.9 (flow's extraction)

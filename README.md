@@ -57,7 +57,9 @@ ran first in R9. The build of main's RTL, R9 (commit bf20d63), started
 from an empty folder. Its partition passed every sign-off check but the
 mutant draw (setup +9.4 ps at SS, hold +2.4 ps), and its top read setup
 +12.3 ps and hold +5.9 ps on the flow's extraction of the routed database, ahead of the ECO
-rounds; it was stopped at landing in the top's second ECO round
+rounds. The third round started at setup +4.0 ps and hold +5.1 ps and
+changed nothing, and the top reached its final database and GDS; R9 was
+stopped at landing, before any sign-off run of the top
 (`runs/reset-restart-repair.rst`). `make signoff` goes on from there in
 the same folder.
 
