@@ -50,11 +50,15 @@ puts "FIGURE eco_repair_nets_renamed $renamed"
 # New flops on an existing scan-enable net can take its far end over the
 # slew limit: on revision B's top three new flops' SE pins read 332 ps
 # against 320, behind a BUFx16f whose net is long. The pins over the limit
-# get a buffer of their own at their centre.
+# get a buffer of their own at their centre. New loads can also take a
+# small driver over the limit at its own output (build R9, an INVx1 in the
+# loop filter at 362 ps with 21 loads). Its loads are then over the limit
+# too, and their buffer unloads the driver.
 utl::redirectStringBegin
 report_check_types -max_slew -violators
 set slew_report [utl::redirectStringEnd]
 set slew_loads [dict create]
+set slew_drivers {}
 foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
@@ -63,11 +67,19 @@ foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[
   if {[llength $pin] != 1} {
     error "slew violator $name is not one pin"
   }
+  set net_name [get_full_name [get_nets -of_objects $pin]]
   if {[get_property $pin direction] ne "input"} {
-    error "slew violator $name is a driver, which this step does not mend"
+    lappend slew_drivers $net_name $name
+    continue
   }
-  dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  dict lappend slew_loads $net_name $pin
 }
+foreach {net_name name} $slew_drivers {
+  if {![dict exists $slew_loads $net_name]} {
+    error "slew violator $name is a driver whose loads are within the limit, which this step does not mend"
+  }
+}
+puts "FIGURE eco_repair_slew_drivers [expr {[llength $slew_drivers] / 2}]"
 puts "FIGURE eco_repair_slew_pins [llength [concat {*}[dict values $slew_loads]]]"
 
 # HOLD MARGIN
