@@ -1855,18 +1855,28 @@ module ulc_tb;
     // a preset of one stream whose first new-delay sample is the fourth or fifth of a stopped
     // run's last symbol, 40 settings of 8 cases. The cases of a setting take the two streams of
     // one partition in turn, and the one longer run among them gives each stream the four pairs
-    // of the symbol tag and the phasor bank in use.
+    // of the symbol tag and the phasor bank in use. In the last 32 cases the first new-delay
+    // sample is the eighth, so that the update reaches the weight banks after the new run's held
+    // prefetch has taken its tag and before the stopped symbol starts.
     cycle_limit = cycle + 50000;
-    for (int k = 0; k < 320; k++) begin
+    for (int k = 0; k < 352; k++) begin
       int full;
       int lead;
       int subarray;
       int stop;
-      full = (k % 8 == 4) ? 2 : 1;
-      samples = 4 + (k / 8) % 10;
-      gap = k / 160;
-      lead = 25 + (k / 80) % 2 - samples;
-      subarray = 2 * ((k / 8) % PARTITIONS) + k % 2;
+      if (k < 320) begin
+        full = (k % 8 == 4) ? 2 : 1;
+        samples = 4 + (k / 8) % 10;
+        gap = k / 160;
+        lead = 25 + (k / 80) % 2 - samples;
+        subarray = 2 * ((k / 8) % PARTITIONS) + k % 2;
+      end else begin
+        full = 1 + (k / 8) % 2;
+        samples = 8 + 3 * ((k - 320) / 16);
+        gap = (k - 320) / 16;
+        lead = 29 - samples;
+        subarray = k % 8;
+      end
       for (int n = 1; n <= full; n++) begin
         index = (index + 1) % 8;
         send_at((n == 1) ? start + 30 : symbol_cycle(start, session.timing, n - 1) - SETTLE_CYCLES + 1,
@@ -1889,6 +1899,66 @@ module ulc_tb;
     end
     send_at(symbol_cycle(start, session.timing, 2) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
     run(200);
+
+    // two stops with new starts, run A's symbol 1 and run C's symbol 0 21 to 27 cycles apart,
+    // with the pilot window after run B's stop
+    session.timing.pilot_off = 8;
+    session.timing.pilot_len = 8;
+    wave_timing = session.timing;
+    last_cycle = send(packet_timing(session.timing));
+    start = cfg_next() + 30;
+    wave_origin = start + START_LATENCY - WINDOW_LATENCY;
+    send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+    cycle_limit = cycle + 20000;
+    for (int k = 0; k < 28; k++) begin
+      int first;
+      int second;
+      int spacing;
+      int middle;
+      spacing = 21 + k % 7;
+      first = 1 + 2 * (k / 7);
+      second = (spacing - 2 - first > 6) ? 6 : spacing - 2 - first;
+      double_restart(session, start, first, 0, second, spacing - 2 - first - second, "", index, middle);
+      start = cfg_next() + 30;
+      send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+    end
+    send_at(symbol_cycle(start, session.timing, 1) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
+    run(200);
+  endtask
+
+  // Run A stops after `first` samples of its symbol 1, run B after `second` samples of its
+  // symbol 0, and run C plays its symbol 0 alone, with `gap` and `gap_after` idle cycles before
+  // the new starts. The four symbols take four entries in turn.
+  task automatic double_restart(session_t session, int start, int first, int gap, int second, int gap_after,
+                                string label, inout int index, output int middle);
+    int last_cycle;
+    int symbol_one;
+    int stop;
+    int last;
+    int spacing;
+    symbol_one = symbol_cycle(start, session.timing, 1);
+    stop = start + session.timing.sym_len + first;
+    middle = stop + 1 + gap;
+    last = middle + second + 1 + gap_after;
+    spacing = last + START_LATENCY - symbol_one;
+    send_at(start + 1, packet_command(COMMAND_INDEX, (index + 1) % 8), last_cycle);
+    send_at(symbol_one - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, (index + 2) % 8), last_cycle);
+    send_at(middle + START_LATENCY - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, (index + 3) % 8), last_cycle);
+    send_at(stop, packet_command(COMMAND_STOP, 0), last_cycle);
+    send_at(middle, packet_command(COMMAND_START, 0), last_cycle);
+    send_at(middle + second, packet_command(COMMAND_STOP, 0), last_cycle);
+    send_at(last, packet_command(COMMAND_START, 0), last_cycle);
+    index = (index + 4) % 8;
+    send_at(last + 1, packet_command(COMMAND_INDEX, index), last_cycle);
+    send_at(last + session.timing.sym_len, packet_command(COMMAND_STOP, 0), last_cycle);
+    mark_stimulus(start + START_LATENCY, {label, "symbol 0 of run A"});
+    mark_stimulus(symbol_one, $sformatf("%ssymbol 1 of run A, stopped after %0d samples, next start %0d cycles later",
+                                        label, first, gap + 1));
+    mark_stimulus(middle + START_LATENCY,
+                  $sformatf("%srun B, stopped after %0d samples, next start %0d cycles later; run A's symbol 1 to run C %0d cycles",
+                            label, second, gap_after + 1, spacing));
+    mark_stimulus(last + START_LATENCY, {label, "run C"});
+    advance_to(last + session.timing.sym_len + 60);
   endtask
 
   // Run A stops after `first` samples of its symbol 1, run B after `second` samples of its
@@ -1924,42 +1994,15 @@ module ulc_tb;
       int gap;
       int second;
       int gap_after;
-      int symbol_one;
-      int stop;
       int middle;
-      int last;
-      int spacing;
       bit near;
       first = 1 + 2 * (k % 4);
       gap = 2 * ((k / 4) % 4);
       second = 1 + (k / 16) % 6;
       gap_after = 2 * (k / 96);
-      symbol_one = symbol_cycle(start, session.timing, 1);
-      stop = start + session.timing.sym_len + first;
-      middle = stop + 1 + gap;
-      last = middle + second + 1 + gap_after;
-      spacing = last + START_LATENCY - symbol_one;
-      near = (spacing <= 20);
+      near = (first + gap + second + gap_after + 2 <= 20);
       cases[near]++;
-
-      send_at(start + 1, packet_command(COMMAND_INDEX, (index + 1) % 8), last_cycle);
-      send_at(symbol_one - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, (index + 2) % 8), last_cycle);
-      send_at(middle + START_LATENCY - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, (index + 3) % 8), last_cycle);
-      send_at(stop, packet_command(COMMAND_STOP, 0), last_cycle);
-      send_at(middle, packet_command(COMMAND_START, 0), last_cycle);
-      send_at(middle + second, packet_command(COMMAND_STOP, 0), last_cycle);
-      send_at(last, packet_command(COMMAND_START, 0), last_cycle);
-      index = (index + 4) % 8;
-      send_at(last + 1, packet_command(COMMAND_INDEX, index), last_cycle);
-      send_at(last + session.timing.sym_len, packet_command(COMMAND_STOP, 0), last_cycle);
-      mark_stimulus(start + START_LATENCY, $sformatf("case %0d, symbol 0 of run A", k));
-      mark_stimulus(symbol_one, $sformatf("case %0d, symbol 1 of run A, stopped after %0d samples, next start %0d cycles later",
-                                          k, first, gap + 1));
-      mark_stimulus(middle + START_LATENCY,
-                    $sformatf("case %0d, run B, stopped after %0d samples, next start %0d cycles later; run A's symbol 1 to run C %0d cycles",
-                              k, second, gap_after + 1, spacing));
-      mark_stimulus(last + START_LATENCY, $sformatf("case %0d, run C", k));
-      advance_to(last + session.timing.sym_len + 60);
+      double_restart(session, start, first, gap, second, gap_after, $sformatf("case %0d, ", k), index, middle);
 
       if (case_missed) begin
         missed[near]++;
