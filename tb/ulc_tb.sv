@@ -1855,11 +1855,12 @@ module ulc_tb;
     // a preset of one stream whose first new-delay sample is the fourth or fifth of a stopped
     // run's last symbol, 40 settings of 8 cases. The cases of a setting take the two streams of
     // one partition in turn, and the one longer run among them gives each stream the four pairs
-    // of the symbol tag and the phasor bank in use. In the last 32 cases the first new-delay
-    // sample is the eighth, so that the update reaches the weight banks after the new run's held
-    // prefetch has taken its tag and before the stopped symbol starts.
-    cycle_limit = cycle + 50000;
-    for (int k = 0; k < 352; k++) begin
+    // of the symbol tag and the phasor bank in use. In the last 64 cases the first new-delay
+    // sample is the seventh or eighth, so that the update reaches the weight banks after the new
+    // run's held prefetch has taken its tag and before the stopped symbol starts, at the base's
+    // preset latency and at the revisions', which is one cycle longer.
+    cycle_limit = cycle + 55000;
+    for (int k = 0; k < 384; k++) begin
       int full;
       int lead;
       int subarray;
@@ -1872,9 +1873,9 @@ module ulc_tb;
         subarray = 2 * ((k / 8) % PARTITIONS) + k % 2;
       end else begin
         full = 1 + (k / 8) % 2;
-        samples = 8 + 3 * ((k - 320) / 16);
-        gap = (k - 320) / 16;
-        lead = 29 - samples;
+        samples = 8 + 3 * ((k - 320) / 32);
+        gap = (k - 320) / 32;
+        lead = 28 + (k / 16) % 2 - samples;
         subarray = k % 8;
       end
       for (int n = 1; n <= full; n++) begin
