@@ -1925,6 +1925,77 @@ module ulc_tb;
     end
     send_at(symbol_cycle(start, session.timing, 1) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
     run(200);
+
+    // three stops with new starts: run A's symbol 1 two samples long, runs B and C of one
+    // symbol, and the first samples of each symbol and the symbol two later 21 or 22 cycles
+    // apart. The one-sample pilot window sits after run B's stop and before run A's.
+    session.timing.pilot_off = 20;
+    session.timing.pilot_len = 1;
+    wave_timing = session.timing;
+    last_cycle = send(packet_timing(session.timing));
+    start = cfg_next() + 30;
+    wave_origin = start + START_LATENCY - WINDOW_LATENCY;
+    send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+    cycle_limit = cycle + 10000;
+    for (int k = 0; k < 16; k++) begin
+      int setting [4][4] = '{'{18, 0, 1, 0}, '{17, 1, 1, 0}, '{17, 0, 2, 0}, '{17, 0, 1, 1}};
+      int second;
+      second = setting[k % 4][0];
+      triple_restart(session, start, 2, second, setting[k % 4][1], setting[k % 4][2], setting[k % 4][3], index);
+      start = cfg_next() + 30;
+      send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+    end
+    send_at(symbol_cycle(start, session.timing, 1) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
+    run(200);
+  endtask
+
+  // Run A stops after `first` samples of its symbol 1, run B after `second` samples and run C
+  // after `third`, each with its gap of idle cycles before the next start, and run D plays its
+  // symbol 0 alone. The five symbols take five entries in turn, each index 66 cycles or a
+  // little more ahead of its symbol.
+  task automatic triple_restart(session_t session, int start, int first, int second, int gap, int third,
+                                int gap_after, inout int index);
+    int last_cycle;
+    int begins [4];
+    int when [$];
+    int code [$];
+    begins[0] = symbol_cycle(start, session.timing, 1) - START_LATENCY;
+    begins[1] = start + session.timing.sym_len + first + 1;
+    begins[2] = begins[1] + second + 1 + gap;
+    begins[3] = begins[2] + third + 1 + gap_after;
+
+    // stops (-1) and starts (-2), then the indexes moved off their cycles
+    when = '{begins[1] - 1, begins[1], begins[2] - 1 - gap, begins[2], begins[3] - 1 - gap_after, begins[3],
+             begins[3] + session.timing.sym_len};
+    code = '{-1, -2, -1, -2, -1, -2, -1};
+    for (int n = 0; n < 4; n++) begin
+      int at;
+      at = begins[n] + START_LATENCY - SETTLE_CYCLES - 2;
+      while (at inside {when})
+        at--;
+      when.push_back(at);
+      code.push_back((index + 1 + n) % 8);
+    end
+    for (int i = 0; i < when.size(); i++)
+      for (int j = i + 1; j < when.size(); j++)
+        if (when[j] < when[i]) begin
+          int swap;
+          swap = when[i];
+          when[i] = when[j];
+          when[j] = swap;
+          swap = code[i];
+          code[i] = code[j];
+          code[j] = swap;
+        end
+    foreach (when[i])
+      send_at(when[i], (code[i] == -1) ? packet_command(COMMAND_STOP, 0)
+                       : (code[i] == -2) ? packet_command(COMMAND_START, 0)
+                       : packet_command(COMMAND_INDEX, code[i]), last_cycle);
+    index = (index + 4) % 8;
+    mark_stimulus(begins[0] + START_LATENCY,
+                  $sformatf("three stops with new starts: run A's symbol 1 %0d samples, run B %0d, gap %0d, run C %0d, gap %0d",
+                            first, second, gap, third, gap_after));
+    advance_to(begins[3] + session.timing.sym_len + 60);
   endtask
 
   // Run A stops after `first` samples of its symbol 1, run B after `second` samples of its
