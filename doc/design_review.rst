@@ -361,7 +361,9 @@ Bench runs are named by their ``+test`` argument.
      - ``restart`` (a preset whose first new-delay sample is the fourth or
        fifth of a stopped run's last symbol, 4 to 13 samples long, with 1 or
        2 cycles to the new start, both streams with either tag and either
-       phasor bank in use, 320 cases)
+       phasor bank in use, 320 cases, and 64 cases with the seventh or
+       eighth, whose update reaches the weight banks after the held
+       prefetch's take)
    * - C6
      - The rule for a busy tag named no cycle, and read at window formation
        it frees the tag seven cycles early.
@@ -404,4 +406,6 @@ Bench runs are named by their ``+test`` argument.
      - None: starts may come every second cycle, so up to about 14 entries
        can be live, more than one rotator at one entry a cycle can serve.
        The plan states the limit.
-     - ``restart_limit`` (``make restart-limit``), which fails
+     - ``restart_limit`` (``make restart-limit``), which fails.
+       ``restart`` plays 28 double restarts at 21 to 27 cycles, outside
+       the limit, and 16 triple restarts at 21 or 22 cycles, which pass

@@ -143,17 +143,23 @@ of the minimum length. `reset_weights` ends a weight packet in each cycle
 from four cycles before the first reset cycle to two after it, and
 `restart` stops runs after 0 to 30 samples of their second symbol and
 starts the next one 1 to 31 cycles later, 961 pairs, with three table
-entries in turn. A bench holds 12 runs at most, and each revision's
-design file adds its revision run, so the revisions run cancel and
+entries in turn. It then sends 384 delay presets whose first new-delay
+sample is the fourth, fifth, seventh or eighth of a stopped run's last
+symbol, plays 28 double restarts (two stops with new starts) whose first
+and third symbols start 21 to 27 cycles apart, just outside the
+specification's limit, and 16 triple restarts whose symbols two apart
+start 21 or 22 cycles apart. A bench holds 12 runs at most, and each
+revision's design file adds its revision run, so the revisions run cancel and
 integral as one run (`+test=cancel,integral`) to make room for
-reset_weights with restart. On the RTL the base's twelve runs took 3.0 s
-together (reset_weights with restart 1.0 s), revision B's 5.7 s and
-revision C's 8.7 s, against the 40 s that the command allows. The top's
-mutants leave one survivor below the pair sum's rounding point and the
-partition's five; none changes an output under any input that the
+reset_weights with restart. On the RTL, at low priority on a shared
+machine, the partition's twelve runs took 6.3 s together (reset_weights
+with restart 3.3 s, 138,886 cycles) and revision C's partition's 9.3 s,
+against the 40 s that the command allows. The top's mutants leave one
+survivor below the pair sum's rounding point (29 of 30 caught, control 20
+of 20) and the partition's eight (27 of 30, control 15 of 20); none
+changes an output that the top can produce under any input that the
 specification allows, and each is listed with its reason in
-`signoff/pending`. A second survivor of the top's draw does change outputs
-and is a gap of the bench (see Known weaknesses).
+`signoff/pending`.
 
 One more run, `restart_limit` (`make restart-limit`), is kept out of the
 sign-off configurations. It meets the limit that the specification states
@@ -208,15 +214,43 @@ in CI).
   and phase rotation. 335 of the run's 384 cases miss, which are all the
   cases at 4 to 20 cycles, and each first mismatch lies in run B. The 49
   cases at 21 to 27 cycles pass.
-- The partition's control mutants on the repaired RTL: 13 of 20 caught
-  against 14, in CI (commit a94236a) and in R9's sign-off run, with
-  survivors in the new weight-bank logic (`ulc_stream_weights.sv`) and in
-  the partition's take of weight words in its first reset cycles
-  (`ulc_pair.sv`). No run yet reaches those cases; the row
-  `ulc_pair:mutants:control` of `signoff/pending` names each, and the
-  partition is not signed off until better tests catch them. The tables
-  run now ends a weight packet whose word 2 meets a prefetch, and the top's
-  draw in the same CI run caught every mutant but the pair sum's survivor.
+- **A delay update in a double restart just outside the limit** can leave
+  run C's first sample on a stale effective weight. With run A's last
+  symbol one sample long, run B starting two cycles later and run C 23
+  cycles after run A's last symbol, a preset whose update reaches the
+  stream's weight banks one cycle after run C's prefetch gives layer 0 a
+  wrong value on run C's sample 0 (subarrays 0 and 1 alike). A probe of
+  1,200 cases, each from a reset (run A's symbol 1 one or two samples, run
+  B two to four cycles after it, run C 21 to 25 cycles after it, both tag
+  phases, a preset of subarray 0 or 1 whose update comes 2 cycles before
+  to 12 after run C's prefetch), missed in that one setting and one tag
+  phase. A probe of 900 similar cases played back to back, without resets,
+  missed three times, once at 22 cycles, so the phasor bank in use matters
+  too. By reading the RTL, the new phasor leaves out the tag of run A's
+  last symbol while two starts are ahead (`skip_next` in
+  `ulc_stream_weights.sv`), although run C's prefetch has taken that tag
+  too, so run C's entry in the new phasor bank keeps a result computed
+  before the phasor write. The specification allows the case, and no
+  sign-off run reaches it.
+- **Three stops with new starts** can give run B's symbol the entry of a
+  later one. With run A's symbol 1 one sample long, run B starting two
+  cycles later and running 17 to 19 samples, and run C one or two samples
+  long, the first samples of each symbol and the symbol two later are 21
+  or 22 cycles apart, which the specification's limit does not cover. A
+  probe of 86 such cases, each from a reset, missed in 16, which are all
+  those with run A's symbol 1 one sample long, the first miss on run B's
+  third sample. By reading the RTL, the busy test of a tag whose owner has
+  not started takes two starts in the last four alignment stages as that
+  owner's end (`two_soon` in `ulc_stream_weights.sv`), but here they are
+  the starts of run A's symbol 1 and of run B itself, so run D's prefetch
+  takes run B's tag before run B starts. `restart` plays only the passing
+  cases, with run A's symbol 1 two samples long.
+- The partition's control draw passes with 15 of 20 caught against 14, one
+  above its bar. Two of its five survivors (`ulc_pair.sv:126`, `:127`)
+  change the partition's outputs only for weight words that the top's
+  decoder never sends in reset, which the bench, driving the partition
+  through the top, cannot produce. The row `mutant_pair_survivors` of
+  `signoff/pending` gives each survivor's reason.
 - The four-state run of the RTL is X-optimistic (a clock gate left without
   its reset made SRAM addresses unknown without any output turning X), and
   it passes with a reset of 5 cycles against the specified 8.
@@ -316,7 +350,8 @@ clean worktree of commit a94236a CI ran its 12 steps in about 22 minutes at
 low priority beside the build R9 (`.ci/run` with an empty HOME); the
 partition's flow through global placement (1,299 s) set the length. Ten
 steps passed, and `pair` and `rev-c-pair` failed on the partition's control
-mutants (13 of 20 against 14, see Known weaknesses). With that miss listed
+mutants (13 of 20 against 14, before `restart` gained the cases that
+Verification lists). With that miss listed
 in `signoff/pending` (commit 73d948a), the two steps ran again and ended
 PARTIAL with the mutant check open, which CI counts as passed.
 
