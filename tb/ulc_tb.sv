@@ -1855,18 +1855,29 @@ module ulc_tb;
     // a preset of one stream whose first new-delay sample is the fourth or fifth of a stopped
     // run's last symbol, 40 settings of 8 cases. The cases of a setting take the two streams of
     // one partition in turn, and the one longer run among them gives each stream the four pairs
-    // of the symbol tag and the phasor bank in use.
-    cycle_limit = cycle + 50000;
-    for (int k = 0; k < 320; k++) begin
+    // of the symbol tag and the phasor bank in use. In the last 64 cases the first new-delay
+    // sample is the seventh or eighth, so that the update reaches the weight banks after the new
+    // run's held prefetch has taken its tag and before the stopped symbol starts, at the base's
+    // preset latency and at the revisions', which is one cycle longer.
+    cycle_limit = cycle + 55000;
+    for (int k = 0; k < 384; k++) begin
       int full;
       int lead;
       int subarray;
       int stop;
-      full = (k % 8 == 4) ? 2 : 1;
-      samples = 4 + (k / 8) % 10;
-      gap = k / 160;
-      lead = 25 + (k / 80) % 2 - samples;
-      subarray = 2 * ((k / 8) % PARTITIONS) + k % 2;
+      if (k < 320) begin
+        full = (k % 8 == 4) ? 2 : 1;
+        samples = 4 + (k / 8) % 10;
+        gap = k / 160;
+        lead = 25 + (k / 80) % 2 - samples;
+        subarray = 2 * ((k / 8) % PARTITIONS) + k % 2;
+      end else begin
+        full = 1 + (k / 8) % 2;
+        samples = 8 + 3 * ((k - 320) / 32);
+        gap = (k - 320) / 32;
+        lead = 28 + (k / 16) % 2 - samples;
+        subarray = k % 8;
+      end
       for (int n = 1; n <= full; n++) begin
         index = (index + 1) % 8;
         send_at((n == 1) ? start + 30 : symbol_cycle(start, session.timing, n - 1) - SETTLE_CYCLES + 1,
@@ -1889,6 +1900,137 @@ module ulc_tb;
     end
     send_at(symbol_cycle(start, session.timing, 2) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
     run(200);
+
+    // two stops with new starts, run A's symbol 1 and run C's symbol 0 21 to 27 cycles apart,
+    // with the pilot window after run B's stop
+    session.timing.pilot_off = 8;
+    session.timing.pilot_len = 8;
+    wave_timing = session.timing;
+    last_cycle = send(packet_timing(session.timing));
+    start = cfg_next() + 30;
+    wave_origin = start + START_LATENCY - WINDOW_LATENCY;
+    send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+    cycle_limit = cycle + 20000;
+    for (int k = 0; k < 28; k++) begin
+      int first;
+      int second;
+      int spacing;
+      int middle;
+      spacing = 21 + k % 7;
+      first = 1 + 2 * (k / 7);
+      second = (spacing - 2 - first > 6) ? 6 : spacing - 2 - first;
+      double_restart(session, start, first, 0, second, spacing - 2 - first - second, "", index, middle);
+      start = cfg_next() + 30;
+      send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+    end
+    send_at(symbol_cycle(start, session.timing, 1) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
+    run(200);
+
+    // three stops with new starts: run A's symbol 1 two samples long, runs B and C of one
+    // symbol, and the first samples of each symbol and the symbol two later 21 or 22 cycles
+    // apart. The one-sample pilot window sits after run B's stop and before run A's.
+    session.timing.pilot_off = 20;
+    session.timing.pilot_len = 1;
+    wave_timing = session.timing;
+    last_cycle = send(packet_timing(session.timing));
+    start = cfg_next() + 30;
+    wave_origin = start + START_LATENCY - WINDOW_LATENCY;
+    send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+    cycle_limit = cycle + 10000;
+    for (int k = 0; k < 16; k++) begin
+      int setting [4][4] = '{'{18, 0, 1, 0}, '{17, 1, 1, 0}, '{17, 0, 2, 0}, '{17, 0, 1, 1}};
+      int second;
+      second = setting[k % 4][0];
+      triple_restart(session, start, 2, second, setting[k % 4][1], setting[k % 4][2], setting[k % 4][3], index);
+      start = cfg_next() + 30;
+      send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+    end
+    send_at(symbol_cycle(start, session.timing, 1) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
+    run(200);
+  endtask
+
+  // Run A stops after `first` samples of its symbol 1, run B after `second` samples and run C
+  // after `third`, each with its gap of idle cycles before the next start, and run D plays its
+  // symbol 0 alone. The five symbols take five entries in turn, each index 66 cycles or a
+  // little more ahead of its symbol.
+  task automatic triple_restart(session_t session, int start, int first, int second, int gap, int third,
+                                int gap_after, inout int index);
+    int last_cycle;
+    int begins [4];
+    int when [$];
+    int code [$];
+    begins[0] = symbol_cycle(start, session.timing, 1) - START_LATENCY;
+    begins[1] = start + session.timing.sym_len + first + 1;
+    begins[2] = begins[1] + second + 1 + gap;
+    begins[3] = begins[2] + third + 1 + gap_after;
+
+    // stops (-1) and starts (-2), then the indexes moved off their cycles
+    when = '{begins[1] - 1, begins[1], begins[2] - 1 - gap, begins[2], begins[3] - 1 - gap_after, begins[3],
+             begins[3] + session.timing.sym_len};
+    code = '{-1, -2, -1, -2, -1, -2, -1};
+    for (int n = 0; n < 4; n++) begin
+      int at;
+      at = begins[n] + START_LATENCY - SETTLE_CYCLES - 2;
+      while (at inside {when})
+        at--;
+      when.push_back(at);
+      code.push_back((index + 1 + n) % 8);
+    end
+    for (int i = 0; i < when.size(); i++)
+      for (int j = i + 1; j < when.size(); j++)
+        if (when[j] < when[i]) begin
+          int swap;
+          swap = when[i];
+          when[i] = when[j];
+          when[j] = swap;
+          swap = code[i];
+          code[i] = code[j];
+          code[j] = swap;
+        end
+    foreach (when[i])
+      send_at(when[i], (code[i] == -1) ? packet_command(COMMAND_STOP, 0)
+                       : (code[i] == -2) ? packet_command(COMMAND_START, 0)
+                       : packet_command(COMMAND_INDEX, code[i]), last_cycle);
+    index = (index + 4) % 8;
+    mark_stimulus(begins[0] + START_LATENCY,
+                  $sformatf("three stops with new starts: run A's symbol 1 %0d samples, run B %0d, gap %0d, run C %0d, gap %0d",
+                            first, second, gap, third, gap_after));
+    advance_to(begins[3] + session.timing.sym_len + 60);
+  endtask
+
+  // Run A stops after `first` samples of its symbol 1, run B after `second` samples of its
+  // symbol 0, and run C plays its symbol 0 alone, with `gap` and `gap_after` idle cycles before
+  // the new starts. The four symbols take four entries in turn.
+  task automatic double_restart(session_t session, int start, int first, int gap, int second, int gap_after,
+                                string label, inout int index, output int middle);
+    int last_cycle;
+    int symbol_one;
+    int stop;
+    int last;
+    int spacing;
+    symbol_one = symbol_cycle(start, session.timing, 1);
+    stop = start + session.timing.sym_len + first;
+    middle = stop + 1 + gap;
+    last = middle + second + 1 + gap_after;
+    spacing = last + START_LATENCY - symbol_one;
+    send_at(start + 1, packet_command(COMMAND_INDEX, (index + 1) % 8), last_cycle);
+    send_at(symbol_one - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, (index + 2) % 8), last_cycle);
+    send_at(middle + START_LATENCY - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, (index + 3) % 8), last_cycle);
+    send_at(stop, packet_command(COMMAND_STOP, 0), last_cycle);
+    send_at(middle, packet_command(COMMAND_START, 0), last_cycle);
+    send_at(middle + second, packet_command(COMMAND_STOP, 0), last_cycle);
+    send_at(last, packet_command(COMMAND_START, 0), last_cycle);
+    index = (index + 4) % 8;
+    send_at(last + 1, packet_command(COMMAND_INDEX, index), last_cycle);
+    send_at(last + session.timing.sym_len, packet_command(COMMAND_STOP, 0), last_cycle);
+    mark_stimulus(start + START_LATENCY, {label, "symbol 0 of run A"});
+    mark_stimulus(symbol_one, $sformatf("%ssymbol 1 of run A, stopped after %0d samples, next start %0d cycles later",
+                                        label, first, gap + 1));
+    mark_stimulus(middle + START_LATENCY,
+                  $sformatf("%srun B, stopped after %0d samples, next start %0d cycles later; run A's symbol 1 to run C %0d cycles",
+                            label, second, gap_after + 1, spacing));
+    mark_stimulus(last + START_LATENCY, {label, "run C"});
+    advance_to(last + session.timing.sym_len + 60);
   endtask
 
   // Run A stops after `first` samples of its symbol 1, run B after `second` samples of its
@@ -1924,42 +2066,15 @@ module ulc_tb;
       int gap;
       int second;
       int gap_after;
-      int symbol_one;
-      int stop;
       int middle;
-      int last;
-      int spacing;
       bit near;
       first = 1 + 2 * (k % 4);
       gap = 2 * ((k / 4) % 4);
       second = 1 + (k / 16) % 6;
       gap_after = 2 * (k / 96);
-      symbol_one = symbol_cycle(start, session.timing, 1);
-      stop = start + session.timing.sym_len + first;
-      middle = stop + 1 + gap;
-      last = middle + second + 1 + gap_after;
-      spacing = last + START_LATENCY - symbol_one;
-      near = (spacing <= 20);
+      near = (first + gap + second + gap_after + 2 <= 20);
       cases[near]++;
-
-      send_at(start + 1, packet_command(COMMAND_INDEX, (index + 1) % 8), last_cycle);
-      send_at(symbol_one - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, (index + 2) % 8), last_cycle);
-      send_at(middle + START_LATENCY - SETTLE_CYCLES + 1, packet_command(COMMAND_INDEX, (index + 3) % 8), last_cycle);
-      send_at(stop, packet_command(COMMAND_STOP, 0), last_cycle);
-      send_at(middle, packet_command(COMMAND_START, 0), last_cycle);
-      send_at(middle + second, packet_command(COMMAND_STOP, 0), last_cycle);
-      send_at(last, packet_command(COMMAND_START, 0), last_cycle);
-      index = (index + 4) % 8;
-      send_at(last + 1, packet_command(COMMAND_INDEX, index), last_cycle);
-      send_at(last + session.timing.sym_len, packet_command(COMMAND_STOP, 0), last_cycle);
-      mark_stimulus(start + START_LATENCY, $sformatf("case %0d, symbol 0 of run A", k));
-      mark_stimulus(symbol_one, $sformatf("case %0d, symbol 1 of run A, stopped after %0d samples, next start %0d cycles later",
-                                          k, first, gap + 1));
-      mark_stimulus(middle + START_LATENCY,
-                    $sformatf("case %0d, run B, stopped after %0d samples, next start %0d cycles later; run A's symbol 1 to run C %0d cycles",
-                              k, second, gap_after + 1, spacing));
-      mark_stimulus(last + START_LATENCY, $sformatf("case %0d, run C", k));
-      advance_to(last + session.timing.sym_len + 60);
+      double_restart(session, start, first, gap, second, gap_after, $sformatf("case %0d, ", k), index, middle);
 
       if (case_missed) begin
         missed[near]++;
