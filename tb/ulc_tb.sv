@@ -1947,6 +1947,82 @@ module ulc_tb;
     end
     send_at(symbol_cycle(start, session.timing, 1) - START_LATENCY, packet_command(COMMAND_STOP, 0), last_cycle);
     run(200);
+
+    // From here each case starts from a reset, and a case with a mismatch is counted. The run
+    // fails at its end while any case misses.
+    counting_cases = 1;
+    case_misses = 0;
+    session.entries = 0;
+
+    // double restarts with a preset: run A's symbol 1 one or two samples long, run B 7 samples
+    // two cycles after its start, run C 22 to 24 cycles after it, and a preset of one stream
+    // whose update reaches the weight banks 0 to 2 cycles after run C's prefetch
+    session.timing.pilot_off = 8;
+    session.timing.pilot_len = 8;
+    cycle_limit = cycle + 80000;
+    for (int k = 0; k < 144; k++) begin
+      int first;
+      int after;
+      int spacing;
+      int subarray;
+      int middle;
+      first = 1 + k % 2;
+      after = (k / 2) % 3;
+      spacing = 22 + (k / 6) % 3;
+      subarray = (k / 18) % 2;
+      case_from_reset(session, (k / 36) % 2, ((k / 72) % 2) ? subarray : -1, index, start);
+      double_restart(session, start, first, 0, 7, spacing - 9 - first,
+                     $sformatf("tag phase %0d, phasor bank %0d, run A's symbol 1 %0d samples, run C %0d cycles after it, preset of subarray %0d %0d cycles after run C's prefetch, ",
+                               (k / 36) % 2, (k / 72) % 2, first, spacing, subarray, after), index, middle, subarray,
+                     4 + after);
+    end
+    run(100);
+
+    // three stops with new starts, run A's symbol 1 one or two samples long, with the symbols
+    // two apart 21 to 24 cycles apart. The first eight settings are those in which both
+    // spacings are 22 cycles or less when run A's symbol 1 is one sample long.
+    session.timing.pilot_off = 20;
+    session.timing.pilot_len = 1;
+    cycle_limit = cycle + 60000;
+    for (int k = 0; k < 96; k++) begin
+      int setting [12][4] = '{'{17, 1, 1, 0}, '{18, 0, 1, 0}, '{18, 1, 1, 0}, '{19, 0, 1, 0}, '{18, 0, 2, 0},
+                              '{17, 1, 2, 0}, '{18, 0, 1, 1}, '{17, 1, 1, 1}, '{19, 0, 2, 0}, '{19, 0, 1, 1},
+                              '{19, 1, 1, 0}, '{18, 1, 2, 0}};
+      int first;
+      int row;
+      first = 1 + k % 2;
+      row = (k / 2) % 12;
+      case_from_reset(session, (k / 24) % 2, ((k / 48) % 2) ? k % 4 / 2 : -1, index, start);
+      triple_restart(session, start, first, setting[row][0], setting[row][1], setting[row][2], setting[row][3], index);
+    end
+    run(100);
+    counting_cases = 0;
+    if (case_misses > 0)
+      bench_fail($sformatf("%0d cases from a reset miss, the first listed above as MISS", case_misses));
+  endtask
+
+  // A case from a reset: a preset of `bank_subarray` (none when negative) moves that stream to
+  // its other phasor bank, and a run of one symbol ahead of the case (when `leading` is set)
+  // moves the symbol tags to their other phase. The preset lands before the session's ratio
+  // packet, since a ratio write may not meet a preset in flight.
+  task automatic case_from_reset(inout session_t session, input bit leading, input int bank_subarray, input int index,
+                                 output int start);
+    int last_cycle;
+    case_missed = 0;
+    do_reset(RESET_MINIMUM);
+    start = reset_begin + reset_cycles + 120;
+    if (bank_subarray >= 0) begin
+      last_cycle = send(packet_preset(bank_subarray, delay_code(10.0 + draw(0, 900) / 10.0)));
+      idle_until(last_cycle + PRESET_LATENCY_LIMIT + 25);
+      start = start + 80;
+    end
+    session.first_index = index;
+    setup_session(session, start, 0);
+    if (leading) begin
+      send_at(start + session.timing.sym_len, packet_command(COMMAND_STOP, 0), last_cycle);
+      start = start + session.timing.sym_len + 40;
+      send_at(start, packet_command(COMMAND_START, 0), last_cycle);
+    end
   endtask
 
   // Run A stops after `first` samples of its symbol 1, run B after `second` samples and run C
@@ -2000,9 +2076,11 @@ module ulc_tb;
 
   // Run A stops after `first` samples of its symbol 1, run B after `second` samples of its
   // symbol 0, and run C plays its symbol 0 alone, with `gap` and `gap_after` idle cycles before
-  // the new starts. The four symbols take four entries in turn.
+  // the new starts. The four symbols take four entries in turn. A preset of `preset_subarray`
+  // (none when negative) is sent `preset_lead` cycles after run C's start, at least 2.
   task automatic double_restart(session_t session, int start, int first, int gap, int second, int gap_after,
-                                string label, inout int index, output int middle);
+                                string label, inout int index, output int middle, input int preset_subarray = -1,
+                                input int preset_lead = 0);
     int last_cycle;
     int symbol_one;
     int stop;
@@ -2022,6 +2100,8 @@ module ulc_tb;
     send_at(last, packet_command(COMMAND_START, 0), last_cycle);
     index = (index + 4) % 8;
     send_at(last + 1, packet_command(COMMAND_INDEX, index), last_cycle);
+    if (preset_subarray >= 0)
+      send_at(last + preset_lead, packet_preset(preset_subarray, delay_code(10.0 + draw(0, 900) / 10.0)), last_cycle);
     send_at(last + session.timing.sym_len, packet_command(COMMAND_STOP, 0), last_cycle);
     mark_stimulus(start + START_LATENCY, {label, "symbol 0 of run A"});
     mark_stimulus(symbol_one, $sformatf("%ssymbol 1 of run A, stopped after %0d samples, next start %0d cycles later",

@@ -35,9 +35,10 @@ called a release after 1.0:
   `runs/reset-restart-repair.rst`). Each stream now has three raw weight
   banks, a started weight entry finishes in reset, and one register,
   `reset_sample_n`, samples the reset. The bench checks all three, and
-  every run passes on the base and both revisions. Two stops with new
-  starts within about 20 cycles still give one symbol another symbol's
-  entry, which the plan states and `make restart-limit` shows.
+  every run but `restart` passes on the base. `restart` fails on the two
+  faults under Known weaknesses, which the specification allows. Two stops
+  with new starts within about 20 cycles still give one symbol another
+  symbol's entry, which the plan states and `make restart-limit` shows.
 - **The clock tree stage** runs `optimize_mirroring` in an OpenROAD
   session of its own, where it repeats byte for byte
   (`runs/clock-tree-repeat.rst`).
@@ -148,12 +149,30 @@ sample is the fourth, fifth, seventh or eighth of a stopped run's last
 symbol, plays 28 double restarts (two stops with new starts) whose first
 and third symbols start 21 to 27 cycles apart, just outside the
 specification's limit, and 16 triple restarts whose symbols two apart
-start 21 or 22 cycles apart. A bench holds 12 runs at most, and each
+start 21 or 22 cycles apart.
+
+`restart` ends with 240 cases that each start from a reset, in either
+phase of the symbol tags (with a one-symbol run ahead of the case or
+without) and with either phasor bank in use (with a preset of subarray 0
+or 1 ahead of the case or without):
+
+- 144 double restarts with a delay update. Run A's symbol 1 is one or two
+  samples long, run B starts two cycles after it and runs 7 samples, run C
+  starts 22 to 24 cycles after run A's symbol 1, and a preset of subarray
+  0 or 1 reaches the weight banks 0 to 2 cycles after run C's prefetch.
+- 96 triple restarts. Run A's symbol 1 is one or two samples long, and the
+  symbols two apart start 21 to 24 cycles apart, in twelve settings of run
+  B's and run C's lengths and gaps.
+
+A case with a mismatch is counted, and the run fails at its end while any
+case misses. On the current RTL 36 cases miss (see Known weaknesses).
+
+A bench holds 12 runs at most, and each
 revision's design file adds its revision run, so the revisions run cancel and
 integral as one run (`+test=cancel,integral`) to make room for
 reset_weights with restart. On the RTL, at low priority on a shared
-machine, the partition's twelve runs took 6.3 s together (reset_weights
-with restart 3.3 s, 138,886 cycles) and revision C's partition's 9.3 s,
+machine, the partition's twelve runs took 5.3 s together (reset_weights
+with restart 3.3 s, 242,606 cycles, ending on the misses above),
 against the 40 s that the command allows. The top's mutants leave one
 survivor below the pair sum's rounding point (29 of 30 caught, control 20
 of 20) and the partition's eight (27 of 30, control 15 of 20); none
@@ -230,8 +249,12 @@ in CI).
   last symbol while two starts are ahead (`skip_next` in
   `ulc_stream_weights.sv`), although run C's prefetch has taken that tag
   too, so run C's entry in the new phasor bank keeps a result computed
-  before the phasor write. The specification allows the case, and no
-  sign-off run reaches it.
+  before the phasor write. The specification allows the case. `restart`
+  plays it with its neighbours, and 4 of its 144 double restarts with a
+  delay update miss, all with run A's symbol 1 one sample long, run C 23
+  cycles after it, the update one cycle after run C's prefetch and no
+  leading run, on either subarray and either phasor bank. The run fails
+  until the RTL is mended.
 - **Three stops with new starts** can give run B's symbol the entry of a
   later one. With run A's symbol 1 one sample long, run B starting two
   cycles later and running 17 to 19 samples, and run C one or two samples
@@ -243,8 +266,11 @@ in CI).
   not started takes two starts in the last four alignment stages as that
   owner's end (`two_soon` in `ulc_stream_weights.sv`), but here they are
   the starts of run A's symbol 1 and of run B itself, so run D's prefetch
-  takes run B's tag before run B starts. `restart` plays only the passing
-  cases, with run A's symbol 1 two samples long.
+  takes run B's tag before run B starts. `restart` plays these cases
+  from a reset each with their neighbours, and 32 of its 96 triple
+  restarts miss: the eight settings with run A's symbol 1 one sample long
+  and both spacings 22 cycles or less, in both tag phases and with either
+  phasor bank. The run fails until the RTL is mended.
 - The partition's control draw passes with 15 of 20 caught against 14, one
   above its bar. Two of its five survivors (`ulc_pair.sv:126`, `:127`)
   change the partition's outputs only for weight words that the top's
