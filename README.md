@@ -159,13 +159,16 @@ or 1 ahead of the case or without):
 - 144 double restarts with a delay update. Run A's symbol 1 is one or two
   samples long, run B starts two cycles after it and runs 7 samples, run C
   starts 22 to 24 cycles after run A's symbol 1, and a preset of subarray
-  0 or 1 reaches the weight banks 0 to 2 cycles after run C's prefetch.
+  0 or 1 reaches the weight banks 0 to 2 cycles after run C's prefetch
+  (1 to 3 cycles in revisions B and C, whose preset latency is one cycle
+  longer, so the failing cycle lies inside the sweep in every revision).
 - 96 triple restarts. Run A's symbol 1 is one or two samples long, and the
   symbols two apart start 21 to 24 cycles apart, in twelve settings of run
   B's and run C's lengths and gaps.
 
 A case with a mismatch is counted, and the run fails at its end while any
-case misses. On the current RTL 36 cases miss (see Known weaknesses).
+case misses. On the current RTL 36 cases miss, on the base and on
+revision B alike (see Known weaknesses).
 
 A bench holds 12 runs at most, and each
 revision's design file adds its revision run, so the revisions run cancel and
