@@ -96,14 +96,10 @@ Builds
   banks.
 - R9, commit bf20d63 (second round), ``make signoff`` from an empty
   folder, started at 06:17 and stopped at landing, after the top's final
-  database and GDS (10:05) and before any sign-off run of the top. The
-  third round started at setup +4.0 ps and hold +5.1 ps and changed
-  nothing. The partition took 80 minutes to its views. Its
-  sign-off run passed every check but the mutant draw (setup +9.4 ps at
-  SS, hold +2.4 ps; control mutants 13 of 20 against 14, the survivors in
-  the new weight-bank logic and in the take of weight words in the
-  partition's first reset cycles). Revision C's partition was repaired
-  and had its views. The top's routed database read setup +12.3 ps and
+  database and GDS (10:05). ``make signoff`` then went on in the same
+  folder at commits 4b933e1 to 1056107, which change no layout input of
+  the base (see R9's sign-off below). The partition took 80 minutes to its
+  views. The top's routed database read setup +12.3 ps and
   hold +5.9 ps on the flow's extraction. The top's clock rules ran in both
   useful-skew steps (38 port-register leaves spared, no skew buffer
   added) and in the ECO rounds:
@@ -130,9 +126,10 @@ Builds
        - -24.2 / +48.2
        - -17.8 / +29.4
 
+  The third round started at setup +4.0 ps and hold +5.1 ps and changed
+  nothing.
   Round 1 added 22 balance buffers, took out 28 and routed clean. The
-  spreads are leaf means, not single registers, and no sign-off run or
-  clock report has read the top yet.
+  spreads are leaf means, not single registers.
 - D1, commit 6a29940 (the RTL before the repair), a scratch build of the
   partition and the top to try the top's clock rules on a routed top. Its
   top's global route with the scripts of commit 8fe6b1f equals D1's own
@@ -159,10 +156,91 @@ Builds
   after the mean of all registers, so judging their leaves against the
   mean of all registers had aimed them wrong by that much.
 
+R9's sign-off
+-------------
+
+The sign-off steps of ``make signoff`` ran in R9's folder at commit
+1056107. Three configuration fixes came first, each found by a step:
+
+- Revision C's partition failed ``[frozen]`` on two removed cells that its
+  list did not name. The ECO removes the two gates of the correlators' old
+  accumulate enable, whose names come from the base's synthesis, and the
+  repaired RTL's synthesis named them ``_14097_`` and ``_14103_`` (a129b03).
+- Revision B's repair stopped on its first run:
+
+  .. code-block:: text
+
+     Error: eco_repair.tcl, 70 slew violator u_loop/u_filter/_5785_/Y is a driver, which this step does not mend
+
+  Its patch had put 21 loads on the INVx1 ``_5785_`` (net ``rev_b_n25``,
+  362 ps against 320 at SS). The step now accepts a driver over the limit
+  when its loads are over it too, and their buffer unloads the driver
+  (4a5d44a). The repair then added two slew buffers and routed clean.
+- Revision B's ``[frozen]`` list named release 1.0's removed gates and
+  repeaters; ``scripts/eco_cells.tcl`` on R9's databases listed the 31 that
+  the patch removes now (1056107).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup at SS (ps)
+     - hold (ps)
+     - other figures
+   * - ``ulc_pair``
+     - SIGNOFF PASS, also with ``--release``
+     - +9.4
+     - +2.4
+     - port skew 29.3 ps at SS, clock slew 39.4 ps, IR 0.45% VDD, control mutants 15 of 20
+   * - ``ulc_top``
+     - SIGNOFF PASS
+     - +4.1
+     - +5.1
+     - port skew 39.4 / 16.9 / 24.7 ps at SS / TT / FF (limit 44.45), clock slew 46.9 ps, IR 0.85% VDD and 1.45% VSS
+   * - ``ulc_top_rev_b``
+     - SIGNOFF FAIL on clock slew
+     - +6.9
+     - +7.8
+     - clock slew 71.5 ps at TT against 60 on one leaf, 189 cells added or moved, port skew 26.6 ps at FF
+   * - ``ulc_pair_rev_c``
+     - SIGNOFF PASS, also with ``--release``
+     - +9.3
+     - +8.6
+     - 128 cells added or moved
+
+R6's two misses at the top are gone: hold at FF passes at +5.1 ps, and the
+port registers lie within 24.7 ps of their mean at FF against R6's
+44.95 ps, since the clock rules keep useful skew off their leaves and
+balance them against their own mean.
+
+Revision B's clock slew miss lies on one leaf. The patch hangs its five new
+clamp-stage flops (``stage3_step[0]`` to ``[4]``) on ``clkdelay_327_clk``,
+whose driver is a BUFx4 that the base top's ECO stage inserted for a leaf
+move and that already drove 20 sinks; with 25 sinks and 22.7 fF the far
+pins see 65.6 ps at TT in OpenSTA and 71.5 ps in the sign-off. The patch
+step picks the nearest leaf without asking its driver's headroom.
+
+The own flat timing fails func hold at FF by 0.3 ps inside ``u_pair1``:
+
+.. code-block:: text
+
+   -0.3  u_pair1  u_pair1/g_stream[0].u_weights/weight0[12]$_DFF_P_/QN  u_pair1/g_stream[0].u_weights/g_effective[6].value[12]$_DFF_P_/SI
+   -0.1  u_pair1  u_pair1/g_stream[0].u_weights/weight1[8]$_DFF_P_/QN   u_pair1/g_stream[0].u_weights/g_effective[5].value[5]$_DFF_P_/SI
+
+The partition alone holds +2.4 ps on that path, since its ECO stage
+repairs hold only where the slack is negative. In the flat design the
+clock reaches ``u_pair1``'s two entry buffers with slews of 163 and 194 ps
+at FF, because the top's west partition buffer drives ``u_pair0`` and
+``u_pair1`` over 49 and 65 ps of wire, against about 55 ps in the
+partition's own run. Setup at SS (+4.1 ps), hold at SS (+6.1 ps) and shift
+mode pass. Either a hold target of a few picoseconds in the partition's ECO
+stage or a clock entry buffer beside each partition would mend it; neither
+has run.
+
 Not checked
 -----------
 
-No layout of the repaired RTL has been signed off, and its timing rests on
-a pre-layout estimate of the new weight-bank logic (394 ps of slack on its
-worst path, no wires). The own scripts, the revisions' ECOs and the
-hand-off have not run on it.
+The runs above are of the RTL at commit 1056107. The weight-bank faults
+that the restart run found afterwards are mended in the RTL that follows
+it, which has no layout yet.

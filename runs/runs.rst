@@ -574,8 +574,8 @@ core.
      - 7,592
      -
    * - R9 pair
-     - partition, clean build at commit bf20d63, the RTL after the reset and restart repair
-     - GDS, full sign-off run (FAIL: mutants only, control 13 of 20 against 14)
+     - partition, clean build at commit bf20d63, the RTL after the reset and restart repair; sign-off at commit 1056107
+     - GDS, full sign-off run (PASS at 1056107, also with ``--release``; at bf20d63 FAIL on mutants alone, control 13 of 20)
      - +9.4 (SS, sign-off)
      - 0
      - +2.4 (sign-off)
@@ -583,17 +583,39 @@ core.
      - 0
      - 53,417 synthesised
      - 7,659
-     -
+     - 47.68%
    * - R9 top
-     - top on R9 pair, clock rules of commit 62de991
-     - GDS after three ECO rounds, no sign-off run
-     - +12.3 (SS, flow's extraction of the routed top)
-     -
-     - +5.9 (flow's extraction)
+     - top on R9 pair, clock rules of commit 62de991, three ECO rounds
+     - GDS, full sign-off run (PASS)
+     - +4.1 (SS, sign-off)
+     - 0
+     - +5.1 (sign-off)
      - 0
      - 0
+     - 14,125 synthesised
+     - 2,854
      -
+   * - R9 rev B top
+     - revision B on R9's top, repair in place (slew fix of commit 4a5d44a)
+     - GDS, full sign-off run (FAIL: clock slew 71.5 ps at TT against 60 on one leaf)
+     - +6.9 (SS, sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 189 added or moved
+     - 2,872
      -
+   * - R9 rev C pair
+     - revision C on R9's partition, repair in place
+     - GDS, full sign-off run (PASS, also with ``--release``)
+     - +9.3 (SS, sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 128 added or moved
+     - 7,672
      -
 
 R9 (``runs/reset-restart-repair.rst``) is the first build of the repaired RTL, from an empty folder; R8 was stopped in its partition's placement and D1, a scratch build of the RTL before the repair, has no row.
