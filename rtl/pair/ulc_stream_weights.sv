@@ -111,7 +111,10 @@ module ulc_stream_weights #(
   // take prefetches alternately. A parity is busy while its owner does not
   // end within four cycles. The symbol in use ends when a start is in the
   // last four alignment stages, and a symbol that has not started when two
-  // are, so a parity can have two owners that have not started. A prefetch
+  // are, so a parity can have two owners that have not started. An owner
+  // that has not started on the parity in use is the symbol two ahead, whose
+  // end is three starts away, so that parity stays busy until the next
+  // symbol starts. A prefetch
   // of a busy parity is held in the free raw bank until the parity is free,
   // so that the rotator's first result for it lands after the last selection
   // of the symbol before. A prefetch that comes while one is held finds its
@@ -119,7 +122,7 @@ module ulc_stream_weights #(
   // parity takes a bank, its old bank becomes the free one, and a prefetch in
   // that cycle is written there.
   function automatic logic parity_busy(logic parity);
-    return parity_waiting[parity] ? (parity_second[parity] | !two_soon)
+    return parity_waiting[parity] ? (parity_second[parity] | (parity == symbol_tag) | !two_soon)
                                   : ((parity == symbol_tag) & !symbol_soon);
   endfunction
 
@@ -278,12 +281,12 @@ module ulc_stream_weights #(
 
   // A new phasor leaves out a parity whose symbols all end before its first
   // sample: the next symbol's when two symbols start by then, and the
-  // current one's when one starts and the parity has no later owner yet.
-  // That owner's take marks the parity's entries again.
+  // current one's when one starts, in both cases only while the parity has
+  // no later owner yet. That owner's take marks the parity's entries again.
   assign starts_ahead = symbol_ahead != '0;
   assign two_ahead    = (symbol_ahead & (symbol_ahead - 1'b1)) != '0;
   assign skip_current = starts_ahead & !parity_waiting[symbol_tag] & !(take & (take_tag == symbol_tag));
-  assign skip_next    = two_ahead;
+  assign skip_next    = two_ahead & !parity_second[!symbol_tag] & !(take & (take_tag != symbol_tag));
 
   assign phasor_marks = !update_valid ? '0
                       : bank_entries(!delay_tag)
