@@ -11,7 +11,9 @@ of the revisions' ECO databases. The rows C1 to C3 come from directed
 simulation of the top against the specification and a read of its reset
 structure, after release 1.0. Their fixes changed the plan, which was then
 read again by a reader who had no part in it and had only the requirements
-and the plan (rows C4 to C11). Each row gives the failing case, its severity,
+and the plan (rows C4 to C11). The rows C12 and C13 come from directed
+simulation of restarts that the limit of C11 allows. Each row gives the
+failing case, its severity,
 the fix (or the reason for none) and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -409,3 +411,28 @@ Bench runs are named by their ``+test`` argument.
      - ``restart_limit`` (``make restart-limit``), which fails.
        ``restart`` plays 28 double restarts at 21 to 27 cycles, outside
        the limit, and 16 triple restarts at 21 or 22 cycles, which pass
+   * - C12
+     - Three stops with new starts outside the limit: run A's symbol 1 one
+       sample long, run B two cycles later and 16 to 19 samples long, run C
+       one to three samples. While run A's symbol 0 was in use, the busy test
+       of its tag, whose other owner run B had not started, took the starts
+       of run A's symbol 1 and of run B as run B's end. Run D's prefetch took
+       run B's raw bank four cycles before run B's first sample, so run B
+       ran on run D's entry from its third sample.
+     - serious
+     - A tag owned by the symbol in use and by one that has not started is
+       busy, as the plan states.
+     - ``restart`` (triple restarts with run A's symbol 1 one sample long)
+   * - C13
+     - Two stops with new starts outside the limit: run A's symbol 1 one
+       sample long, run B two cycles later, run C 23 cycles after run A's
+       symbol 1, and a delay update at the weight banks one cycle after run
+       C's prefetch took run A's tag. The new phasor left out that tag
+       because two starts were ahead, so run C's layer 0 entry in the new
+       phasor bank, issued in the update's cycle, kept the old phasor for
+       run C's first sample.
+     - moderate
+     - The next symbol's tag is left out only while no later symbol owns
+       it, as the plan states.
+     - ``restart`` (double restarts with a preset whose update reaches the
+       weight banks around run C's prefetch)

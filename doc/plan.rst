@@ -187,13 +187,14 @@ symbol's first sample. A tag is owned by the symbol in use or by a prefetched
 symbol that has not started. Let t_n be the cycle in which the first sample of
 the symbol after the owner is in the output registers. The tag is busy up to
 cycle t_n - 6 and free from t_n - 5, so a prefetch can take a tag whose owner
-has not started yet, and the tag then has two owners. A tag is always busy
-while two symbols that have not started own it. A prefetch takes its tag at
-once unless the tag is busy. A prefetch of a busy tag is held in the free raw
-bank until the tag is free, so that the first result rotated from it lands
-after the last selection of the symbol before it. A prefetch that comes while
-one is held finds its own tag busy too, and replaces the held one in the free
-bank.
+has not started yet, and the tag then has two owners. With two owners, t_n
+follows the later one, so a tag is always busy while two symbols that have
+not started own it, or the symbol in use and one that has not started. A
+prefetch takes its tag at once unless the tag is busy. A prefetch of a busy
+tag is held in the free raw bank until the tag is free, so that the first
+result rotated from it lands after the last selection of the symbol before
+it. A prefetch that comes while one is held finds its own tag busy too, and
+replaces the held one in the free bank.
 
 Within a run two symbols are live, the one in use and the next. A stop and a
 new start soon after it make a third live, because the last symbol of the
