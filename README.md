@@ -214,37 +214,6 @@ in CI).
   and phase rotation. 335 of the run's 384 cases miss, which are all the
   cases at 4 to 20 cycles, and each first mismatch lies in run B. The 49
   cases at 21 to 27 cycles pass.
-- **A delay update in a double restart just outside the limit** can leave
-  run C's first sample on a stale effective weight. With run A's last
-  symbol one sample long, run B starting two cycles later and run C 23
-  cycles after run A's last symbol, a preset whose update reaches the
-  stream's weight banks one cycle after run C's prefetch gives layer 0 a
-  wrong value on run C's sample 0 (subarrays 0 and 1 alike). A probe of
-  1,200 cases, each from a reset (run A's symbol 1 one or two samples, run
-  B two to four cycles after it, run C 21 to 25 cycles after it, both tag
-  phases, a preset of subarray 0 or 1 whose update comes 2 cycles before
-  to 12 after run C's prefetch), missed in that one setting and one tag
-  phase. A probe of 900 similar cases played back to back, without resets,
-  missed three times, once at 22 cycles, so the phasor bank in use matters
-  too. By reading the RTL, the new phasor leaves out the tag of run A's
-  last symbol while two starts are ahead (`skip_next` in
-  `ulc_stream_weights.sv`), although run C's prefetch has taken that tag
-  too, so run C's entry in the new phasor bank keeps a result computed
-  before the phasor write. The specification allows the case, and no
-  sign-off run reaches it.
-- **Three stops with new starts** can give run B's symbol the entry of a
-  later one. With run A's symbol 1 one sample long, run B starting two
-  cycles later and running 17 to 19 samples, and run C one or two samples
-  long, the first samples of each symbol and the symbol two later are 21
-  or 22 cycles apart, which the specification's limit does not cover. A
-  probe of 86 such cases, each from a reset, missed in 16, which are all
-  those with run A's symbol 1 one sample long, the first miss on run B's
-  third sample. By reading the RTL, the busy test of a tag whose owner has
-  not started takes two starts in the last four alignment stages as that
-  owner's end (`two_soon` in `ulc_stream_weights.sv`), but here they are
-  the starts of run A's symbol 1 and of run B itself, so run D's prefetch
-  takes run B's tag before run B starts. `restart` plays only the passing
-  cases, with run A's symbol 1 two samples long.
 - The partition's control draw passes with 15 of 20 caught against 14, one
   above its bar. Two of its five survivors (`ulc_pair.sv:126`, `:127`)
   change the partition's outputs only for weight words that the top's
