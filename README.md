@@ -156,10 +156,10 @@ machine, the partition's twelve runs took 6.3 s together (reset_weights
 with restart 3.3 s, 138,886 cycles) and revision C's partition's 9.3 s,
 against the 40 s that the command allows. The top's mutants leave one
 survivor below the pair sum's rounding point (29 of 30 caught, control 20
-of 20) and the partition's eight (27 of 30, control 15 of 20); none
-changes an output that the top can produce under any input that the
-specification allows, and each is listed with its reason in
-`signoff/pending`.
+of 20) and the partition's ten (27 of 30, control 13 of 20 against 14,
+with one more proved equivalent); none changes an output that the top can
+produce under any input that the specification allows, and each is listed
+with its reason in `signoff/pending`.
 
 One more run, `restart_limit` (`make restart-limit`), is kept out of the
 sign-off configurations. It meets the limit that the specification states
@@ -214,12 +214,15 @@ in CI).
   and phase rotation. 335 of the run's 384 cases miss, which are all the
   cases at 4 to 20 cycles, and each first mismatch lies in run B. The 49
   cases at 21 to 27 cycles pass.
-- The partition's control draw passes with 15 of 20 caught against 14, one
-  above its bar. Two of its five survivors (`ulc_pair.sv:126`, `:127`)
-  change the partition's outputs only for weight words that the top's
-  decoder never sends in reset, which the bench, driving the partition
-  through the top, cannot produce. The row `mutant_pair_survivors` of
-  `signoff/pending` gives each survivor's reason.
+- **The partition's control draw fails** with 13 of 20 caught against 14,
+  one more proved equivalent. Its seven survivors change no output that
+  the top can produce under any input that the specification allows. Two
+  (`ulc_pair.sv:126`, `:127`) change the partition's outputs only for
+  weight words that the top's decoder never sends in reset, and two
+  (`ulc_stream_weights.sv:166`) set the held flag where no prefetch waits,
+  which outside the limit never takes a bank. The row
+  `mutant_pair_survivors` of `signoff/pending` gives each survivor's
+  reason.
 - The four-state run of the RTL is X-optimistic (a clock gate left without
   its reset made SRAM addresses unknown without any output turning X), and
   it passes with a reset of 5 cycles against the specified 8.
