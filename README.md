@@ -178,10 +178,10 @@ machine, the partition's twelve runs took 5.3 s together (reset_weights
 with restart 3.3 s, 242,606 cycles, ending on the misses above),
 against the 40 s that the command allows. The top's mutants leave one
 survivor below the pair sum's rounding point (29 of 30 caught, control 20
-of 20) and the partition's eight (27 of 30, control 15 of 20); none
-changes an output that the top can produce under any input that the
-specification allows, and each is listed with its reason in
-`signoff/pending`.
+of 20) and the partition's ten (27 of 30, control 13 of 20 against 14,
+with one more proved equivalent); none changes an output that the top can
+produce under any input that the specification allows, and each is listed
+with its reason in `signoff/pending`.
 
 One more run, `restart_limit` (`make restart-limit`), is kept out of the
 sign-off configurations. It meets the limit that the specification states
@@ -236,50 +236,22 @@ in CI).
   and phase rotation. 335 of the run's 384 cases miss, which are all the
   cases at 4 to 20 cycles, and each first mismatch lies in run B. The 49
   cases at 21 to 27 cycles pass.
-- **A delay update in a double restart just outside the limit** can leave
-  run C's first sample on a stale effective weight. With run A's last
-  symbol one sample long, run B starting two cycles later and run C 23
-  cycles after run A's last symbol, a preset whose update reaches the
-  stream's weight banks one cycle after run C's prefetch gives layer 0 a
-  wrong value on run C's sample 0 (subarrays 0 and 1 alike). A probe of
-  1,200 cases, each from a reset (run A's symbol 1 one or two samples, run
-  B two to four cycles after it, run C 21 to 25 cycles after it, both tag
-  phases, a preset of subarray 0 or 1 whose update comes 2 cycles before
-  to 12 after run C's prefetch), missed in that one setting and one tag
-  phase. A probe of 900 similar cases played back to back, without resets,
-  missed three times, once at 22 cycles, so the phasor bank in use matters
-  too. By reading the RTL, the new phasor leaves out the tag of run A's
-  last symbol while two starts are ahead (`skip_next` in
-  `ulc_stream_weights.sv`), although run C's prefetch has taken that tag
-  too, so run C's entry in the new phasor bank keeps a result computed
-  before the phasor write. The specification allows the case. `restart`
-  plays it with its neighbours, and 4 of its 144 double restarts with a
-  delay update miss, all with run A's symbol 1 one sample long, run C 23
-  cycles after it, the update one cycle after run C's prefetch and no
-  leading run, on either subarray and either phasor bank. The run fails
-  until the RTL is mended.
-- **Three stops with new starts** can give run B's symbol the entry of a
-  later one. With run A's symbol 1 one sample long, run B starting two
-  cycles later and running 17 to 19 samples, and run C one or two samples
-  long, the first samples of each symbol and the symbol two later are 21
-  or 22 cycles apart, which the specification's limit does not cover. A
-  probe of 86 such cases, each from a reset, missed in 16, which are all
-  those with run A's symbol 1 one sample long, the first miss on run B's
-  third sample. By reading the RTL, the busy test of a tag whose owner has
-  not started takes two starts in the last four alignment stages as that
-  owner's end (`two_soon` in `ulc_stream_weights.sv`), but here they are
-  the starts of run A's symbol 1 and of run B itself, so run D's prefetch
-  takes run B's tag before run B starts. `restart` plays these cases
-  from a reset each with their neighbours, and 32 of its 96 triple
-  restarts miss: the eight settings with run A's symbol 1 one sample long
-  and both spacings 22 cycles or less, in both tag phases and with either
-  phasor bank. The run fails until the RTL is mended.
-- The partition's control draw passes with 15 of 20 caught against 14, one
-  above its bar. Two of its five survivors (`ulc_pair.sv:126`, `:127`)
-  change the partition's outputs only for weight words that the top's
-  decoder never sends in reset, which the bench, driving the partition
-  through the top, cannot produce. The row `mutant_pair_survivors` of
-  `signoff/pending` gives each survivor's reason.
+- **The partition's control draw fails** with 13 of 20 caught against 14,
+  one more proved equivalent. Its seven survivors change no output that
+  the top can produce under any input that the specification allows. Two
+  (`ulc_pair.sv:126`, `:127`) change the partition's outputs only for
+  weight words that the top's decoder never sends in reset, and two
+  (`ulc_stream_weights.sv:166`) set the held flag where no prefetch waits,
+  which outside the limit never takes a bank. The row
+  `mutant_pair_survivors` of `signoff/pending` gives each survivor's
+  reason.
+- A scratch probe of 1,500 random legal runs, each from a reset, with
+  stops, starts and presets, missed in 9 cases on the RTL both before and
+  after the third weight-bank round. Each has a preset 67 to 83 cycles
+  after the first start following the reset, where the first pilot
+  window's loop updates reach the filter. The cause is not known, neither
+  whether it lies in the RTL or in the probe's reading of the preset's
+  timing, and no committed test plays these cases.
 - The four-state run of the RTL is X-optimistic (a clock gate left without
   its reset made SRAM addresses unknown without any output turning X), and
   it passes with a reset of 5 cycles against the specified 8.
