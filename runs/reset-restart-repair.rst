@@ -194,7 +194,7 @@ The sign-off steps of ``make signoff`` ran in R9's folder at commit
      - +2.4
      - port skew 29.3 ps at SS, clock slew 39.4 ps, IR 0.45% VDD, control mutants 15 of 20
    * - ``ulc_top``
-     - SIGNOFF PASS
+     - SIGNOFF PASS, also with ``--release``
      - +4.1
      - +5.1
      - port skew 39.4 / 16.9 / 24.7 ps at SS / TT / FF (limit 44.45), clock slew 46.9 ps, IR 0.85% VDD and 1.45% VSS
@@ -208,6 +208,11 @@ The sign-off steps of ``make signoff`` ran in R9's folder at commit
      - +9.3
      - +8.6
      - 128 cells added or moved
+   * - ``ulc_top_rev_c``
+     - SIGNOFF FAIL on clock slew
+     - +6.9
+     - +7.8
+     - the same leaf as revision B's (71.5 ps); no cell added or moved against revision B's top
 
 R6's two misses at the top are gone: hold at FF passes at +5.1 ps, and the
 port registers lie within 24.7 ps of their mean at FF against R6's

@@ -586,7 +586,7 @@ core.
      - 47.68%
    * - R9 top
      - top on R9 pair, clock rules of commit 62de991, three ECO rounds
-     - GDS, full sign-off run (PASS)
+     - GDS, full sign-off run (PASS, also with ``--release``)
      - +4.1 (SS, sign-off)
      - 0
      - +5.1 (sign-off)
@@ -616,6 +616,17 @@ core.
      - 0
      - 128 added or moved
      - 7,672
+     -
+   * - R9 rev C top
+     - revision C on R9's revision B top
+     - GDS, full sign-off run (FAIL: the same clock slew miss as revision B)
+     - +6.9 (SS, sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 0 added or moved
+     - 2,872
      -
 
 R9 (``runs/reset-restart-repair.rst``) is the first build of the repaired RTL, from an empty folder; R8 was stopped in its partition's placement and D1, a scratch build of the RTL before the repair, has no row.
