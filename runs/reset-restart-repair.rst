@@ -243,9 +243,20 @@ mode pass. Either a hold target of a few picoseconds in the partition's ECO
 stage or a clock entry buffer beside each partition would mend it; neither
 has run.
 
+The own scripts ran on all three layouts. Scan shift, the netlist
+four-state run, the clock report and the targets check pass on the base
+and both revisions (the tops' port registers within ±26.9 / 18.9 / 26.4 ps
+at SS / TT / FF of their mean on the base and ±24.6 / 21.0 / 28.3 ps on the
+revisions, against 30). Flat timing passes on revision C (setup +6.5 ps,
+hold +2.4 ps at FF), whose partition's repair leaves hold a 10 ps margin,
+and fails on the base and revision B by the 0.3 ps above. The hand-off of
+all three was built.
+
 Not checked
 -----------
 
-The runs above are of the RTL at commit 1056107. The weight-bank faults
-that the restart run found afterwards are mended in the RTL that follows
-it, which has no layout yet.
+The runs above are of the RTL at commit 1056107. The two weight-bank
+faults that the restart run found afterwards (design review rows C12 and
+C13) are mended in the RTL of commit 826bed5, which has no layout yet, so
+no figure here describes main's RTL. The release runs of revisions B and
+C's tops were stopped, since their recorded runs had failed.

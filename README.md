@@ -11,78 +11,47 @@ SRAMs.
 
 ![routed partition ulc_pair](doc/images/ulc_pair_routed.png)
 
-The routed partition, run P13 (the release build R1 rebuilt it byte for
-byte): stream pins at the bottom, delay-line SRAMs in the south corners,
-weight SRAMs at mid-height on the sides.
+The routed partition, run R9: stream pins at the bottom, delay-line SRAMs
+in the south corners, weight SRAMs at mid-height on the sides.
 
 ## Status
 
-Release 1.0 is commit 7efb57b, built by `make signoff` from a clean
-checkout with an empty build folder (run R1, `runs/release-1.0.rst`).
-Every configuration ended SIGNOFF PASS and every own script passed, but
-for the flat timing of revision B's top (-2.3 ps, func setup at SS). Runs
-R2 and R4 rebuilt the revisions with a second repair round and signed
-every configuration off again (`runs/release-1.0-r4.rst`, commit 516c319).
+No configuration of main's RTL is signed off. Main carries a third round
+of the weight-bank repair (design review rows C12 and C13), which mends two
+faults in restarts that the specification allows; it has no layout yet,
+and the next `make signoff` builds it.
 
-Main has changed since in three ways that change the databases, so no
-layout of main's RTL and scripts exists yet, and nothing in this tree is
-called a release after 1.0:
+The last build, R9 (`runs/reset-restart-repair.rst`), laid out the RTL
+before that round from an empty folder (commit bf20d63) and ran the
+sign-off steps at commit 1056107, whose layout inputs are the same. Its
+results, on an RTL whose `restart` run now fails with 36 misses:
 
-- **The RTL.** A weight packet that ended in the cycles around the first
-  cycle of a reset was lost, a restart just after a stop gave two symbols
-  other symbols' weights, and the reset's asynchronous fall was sampled at
-  eight places (design review rows C1 to C11,
-  `runs/reset-restart-repair.rst`). Each stream now has three raw weight
-  banks, a started weight entry finishes in reset, and one register,
-  `reset_sample_n`, samples the reset. The bench checks all three, and
-  every run but `restart` passes on the base. `restart` fails on the two
-  faults under Known weaknesses, which the specification allows. Two stops
-  with new starts within about 20 cycles still give one symbol another
-  symbol's entry, which the plan states and `make restart-limit` shows.
-- **The clock tree stage** runs `optimize_mirroring` in an OpenROAD
-  session of its own, where it repeats byte for byte
-  (`runs/clock-tree-repeat.rst`).
-- **The revisions' repair** keeps every base cell where it is, and every
-  revision's `[frozen]` table keeps placement. The top's useful skew spares
-  the leaves of port registers, its ECO stage balances them against the
-  port registers' mean, and a third round leaves the tree alone.
+- The partition ends **SIGNOFF PASS**, also with `--release` (setup
+  +9.4 ps at SS, hold +2.4 ps, control mutants 15 of 20).
+- The top ends **SIGNOFF PASS**, also with `--release` (setup +4.1 ps,
+  hold +5.1 ps, port skew 24.7 ps at FF and 39.4 ps at SS against 44.45).
+  R6's misses at the top, hold at FF and port skew at FF, are gone with
+  the top's clock rules.
+- Revision C's partition ends **SIGNOFF PASS**, also with `--release`
+  (setup +9.3 ps, hold +8.6 ps, 128 ECO cells).
+- Revision B's top ends **SIGNOFF FAIL** on clock slew (71.5 ps at TT
+  against 60 on one leaf, where its patch adds five flops to a leaf with a
+  weak driver). Setup +6.9 ps, hold +7.8 ps, 189 ECO cells.
+- Revision C's top ends **SIGNOFF FAIL** on the same clock slew miss,
+  since it keeps revision B's top cell for cell (no cell added or moved).
+  Setup +6.9 ps, hold +7.8 ps.
+- The own flat timing fails hold at FF by 0.3 ps inside `u_pair1` (see
+  Known weaknesses).
 
-The last build of the scripts before the RTL repair, R6
-(`runs/rehearsal-r6.rst`, commit 9b1708a), signed off the partition
-(setup +11.8 ps at SS, hold +5.8 ps) and revision C's partition and top,
-and failed the base's top on hold at FF (-0.9 ps) and port skew at FF
-(44.95 ps against 44.45), and revision B's top on port skew (44.51 ps).
-Those misses, and the own clock report's on the tops' port registers, are
-rows of `signoff/pending`; the top's clock rules above answer them and
-ran first in R9. The build of main's RTL, R9 (commit bf20d63), started
-from an empty folder. Its partition passed every sign-off check but the
-mutant draw (setup +9.4 ps at SS, hold +2.4 ps), and its top read setup
-+12.3 ps and hold +5.9 ps on the flow's extraction of the routed database, ahead of the ECO
-rounds. The third round started at setup +4.0 ps and hold +5.1 ps and
-changed nothing, and the top reached its final database and GDS; R9 was
-stopped at landing, before any sign-off run of the top
-(`runs/reset-restart-repair.rst`). `make signoff` goes on from there in
-the same folder.
-
-The state of R4 on the RTL and scripts of release 1.0:
-
-- Base (R4): the partition ends **SIGNOFF PASS** (setup +11.1 ps at SS,
-  hold +5.5 ps) and the top ends **SIGNOFF PASS** (setup +15.9 ps, hold
-  +5.6 ps, port skew 34.9 ps at FF against 44.45). Flat timing of both
-  levels passes (func setup +3.9 ps at SS, hold +2.1 ps at FF).
-- Revision B, the top on the base partition (R4): **SIGNOFF PASS**, setup
-  +9.3 ps, hold +10.1 ps, 180 ECO cells against 250.
-- Revision C (R4): the partition and the top end **SIGNOFF PASS**
-  (partition setup +11.0 ps, hold +10.1 ps, 102 ECO cells; top setup
-  +9.3 ps, hold +10.1 ps, no cell added or moved against revision B).
-
-`signoff/pending` holds the mutant survivors that the recorded runs left
-and R6's misses at the top, each with its figure and cause. Every level is
-built on the outline frozen at RTL freeze, each stage on 7 pinned threads.
+`signoff/pending` holds what R9 left open, each with its figure and cause.
+Release 1.0 (commit 7efb57b, run R1, `runs/release-1.0.rst`) signed off
+all five configurations on the RTL before the reset and restart repair.
+Every level is built on the outline frozen at RTL freeze, each stage on 7
+pinned threads.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
-The routed top, run R1: the four partitions in a row, the configuration
+The routed top, run R9: the four partitions in a row, the configuration
 decoder and pilot SRAMs in the west column, the adder tree, loop filter and
 output FIFOs in the north strip.
 
@@ -90,7 +59,7 @@ output FIFOs in the north strip.
 
 The RTL is frozen as of this revision. A later RTL change needs a reason from a
 report, a review or a failing test; the reset and restart repair (design
-review rows C1 to C11) is the one change since release 1.0.
+review rows C1 to C13) is the one change since release 1.0.
 
 The outline is fixed from the routed trial (run P9). The partition used
 9,266 um2 of cells, taps and SRAMs, 46.12% of the trial core of 108.0 x
@@ -103,35 +72,31 @@ frozen outline; P11 routes at 47.06%.
 
 ## Targets
 
-Figures are from run R4 (`runs/release-1.0-r4.rst`, commit 516c319),
-on the frozen outline with the RTL and scripts of release 1.0, before the
-three changes above:
-the base databases are R1's and the revisions' are R2's, and R4 ran every
-sign-off run and script on them again. Slack is the command's, on its own
-extraction, with 5% derates; flat timing is the own script's, on the same
-extractions. SRAM timing rests on typical-only views, so it is an
-estimate.
+Figures are from run R9 (`runs/reset-restart-repair.rst`): layout at
+commit bf20d63, sign-off steps at commit 1056107, on the RTL before the
+third weight-bank round. Slack is the command's, on its own extraction,
+with 5% derates; flat timing is the own script's, on the same extractions.
+SRAM timing rests on typical-only views, so it is an estimate.
 
 | target | limit | base | revision B (top) | revision C |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pair PASS, top PASS | PASS | pair PASS, top PASS |
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +11.1 ps, top +15.9 ps (flat timing +3.9 ps) | +9.3 ps (flat timing +3.5 ps) | pair +11.0 ps; top +9.3 ps (flat timing +5.1 ps) |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +5.5 ps, top +5.6 ps (flat timing +2.1 ps at FF) | +10.1 ps (flat timing +2.1 ps at FF) | pair +10.1 ps; top +10.1 ps (flat timing +4.3 ps at FF) |
+| sign-off | SIGNOFF PASS | pair PASS, top PASS | **FAIL** (clock slew) | pair PASS, top **FAIL** (clock slew) |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +9.4 ps, top +4.1 ps (flat timing +4.1 ps) | +6.9 ps (flat timing +5.6 ps) | pair +9.3 ps; top +6.9 ps (flat timing +6.5 ps) |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +2.4 ps, top +5.1 ps (flat timing **-0.3 ps** at FF) | +7.8 ps (flat timing **-0.3 ps** at FF) | pair +8.6 ps; top +7.8 ps (flat timing +2.4 ps at FF) |
 | scan shift mode | 10 ns | setup met at both levels | met | met |
-| port-register spread | 30 ps about the mean | pair ±23.7 / 17.2 / 13.3 ps, top ±22.2 / 17.0 / 26.2 ps at SS / TT / FF (own report); sign-off port skew at the top 34.9 ps at FF (limit 44.45) | own report ±20.8 / 17.6 / 26.9 ps; sign-off port skew 34.4 ps at FF | own report ±20.8 / 17.6 / 26.9; sign-off port skew pair 27.0 ps, top 34.4 ps |
-| clock slew | 320 ps any pin SS | met at both levels (pair 49.9 ps, top 52.6 ps) | met | met |
-| data slew | 320 ps | met at both levels | met | met |
-| partition utilisation | 48% | 47.29% | base partition | 47.34% |
+| port-register spread | 30 ps about the mean | pair ±24.4 / 18.2 / 14.5 ps, top ±26.9 / 18.9 / 26.4 ps at SS / TT / FF (own report); sign-off port skew at the top 39.4 / 16.9 / 24.7 ps (limit 44.45) | own report ±24.6 / 21.0 / 28.3 ps; sign-off port skew 37.3 / 18.0 / 26.6 ps | own report pair ±24.4 / 18.2 / 14.5 ps, top ±24.6 / 21.0 / 28.3 ps; sign-off port skew top 37.3 / 18.0 / 26.6 ps |
+| clock slew | 60 ps at TT (sign-off) | pair 39.4 ps, top 46.9 ps | **71.5 ps** on one leaf | pair 39.3 ps; **71.5 ps** on the same leaf |
+| partition utilisation | 48% | 47.68% | base partition | 47.75% |
 | channels between partitions | at most 8 um | 5.976 to 6.024 um | unchanged outline | unchanged outline |
-| SLVT share of cells | at most 35% | pair 33.8%, top 18.4%, design 32.5% | top 18.4%, design 32.5% | pair 33.8%, top 18.4%, design 32.5% |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.385%, top 1.45%; sum 1.46% VDD and 1.84% VSS | top 1.45%; sum 1.46% VDD and 1.84% VSS | pair 0.38%, top 1.45%; sum 1.46% VDD and 1.84% VSS |
-| DRC | no class beyond a stock block's | passes at both levels | passes | passes at both levels |
-| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | passes | passes at both levels |
+| SLVT share of cells | at most 35% | pair 32.9%, top 17.5%, design 31.6% | top 17.4%, design 31.6% | pair 32.8%, top 17.4%, design 31.5% |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.45%, top 1.45%; sum 1.30% VDD and 1.87% VSS | top 1.45%; sum 1.31% VDD and 1.87% VSS | pair 0.45%, top 1.45%; sum 1.31% VDD and 1.87% VSS |
+| DRC | no class beyond a stock block's | passes at both levels | passes | pair passes; top passes |
+| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | passes | pair passes; top passes |
 | routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | held | held |
-| loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench, RTL and final netlist) | 21 at both levels |
-| ECO cells added or moved | at most 250 a level | - | 180 (own count 161) | pair 102, top 0 against revision B's top (one threshold swap in place) |
-| throughput | 1 sample per cycle per layer | 1.0000 over 4,096 cycles | 1 (sign-off bench) | 1 (sign-off bench) |
-| coverage | 90% lines and branches | top 98.6% and 97.4%, pair 99.7% and 99.2% | 99.6% and 99.0% (98.8% branches in R2) | pair 99.7% and 99.2%; top 99.9% and 99.5% |
+| loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench) | 21 (partition's sign-off bench) |
+| ECO cells added or moved | at most 250 a level | - | 189 (own count 170 added, 0 moved) | pair 128; top 0 against revision B's top |
+| throughput | 1 sample per cycle per layer | 1 (sign-off bench) | 1 (sign-off bench) | 1 (sign-off bench) |
+| coverage | 90% lines and branches | top 99.6% and 99.2%, pair 99.7% and 99.3% | 99.7% and 99.2% | pair 99.7% and 99.3%; top 99.9% and 99.5% |
 
 ## Verification
 
@@ -167,15 +132,17 @@ or 1 ahead of the case or without):
   B's and run C's lengths and gaps.
 
 A case with a mismatch is counted, and the run fails at its end while any
-case misses. On the current RTL 36 cases miss, on the base and on
-revision B alike (see Known weaknesses).
+case misses. On the RTL before the third weight-bank round (commit
+1056107, the RTL of build R9) 36 cases miss, on the base and on revision
+B alike (design review rows C12 and C13). On the current RTL every case
+passes in all five configurations.
 
 A bench holds 12 runs at most, and each
 revision's design file adds its revision run, so the revisions run cancel and
 integral as one run (`+test=cancel,integral`) to make room for
 reset_weights with restart. On the RTL, at low priority on a shared
 machine, the partition's twelve runs took 5.3 s together (reset_weights
-with restart 3.3 s, 242,606 cycles, ending on the misses above),
+with restart 3.3 s, 242,606 cycles),
 against the 40 s that the command allows. The top's mutants leave one
 survivor below the pair sum's rounding point (29 of 30 caught, control 20
 of 20) and the partition's ten (27 of 30, control 13 of 20 against 14,
@@ -208,17 +175,18 @@ mutant of the delay line shows only at two of them
 `doc/revisions.rst` and `runs/revisions.rst`.
 
 The project's own scripts cover what the command does not measure. Their
-state is R4's (commit 516c319):
+state is R9's (layout of commit bf20d63, scripts run at 4b933e1 to
+1056107):
 
 | script | what it does | state |
 |---|---|---|
 | `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on the base and both revisions |
 | `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
 | `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds), reset of the specified 8 cycles | passes on the base and both revisions; fails on a reset of 4 cycles |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes: partition ±23.7 / 17.2 / 13.3 ps at SS / TT / FF, base top ±22.2 / 17.0 / 26.2, revisions' tops ±20.8 / 17.6 / 26.9 ps |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | passes: func setup +3.9 ps (base), +3.5 ps (revision B), +5.1 ps (revision C) at SS, func hold +2.1, +2.1 and +4.3 ps at FF |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on the base and both revisions (IR sum 1.46% VDD, 1.84% VSS) |
-| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, every removed and moved cell by name, and any clock-tree change | passes: revision B 161 of 250, revision C partition 102, revision C top 0 |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes: partition ±24.4 / 18.2 / 14.5 ps at SS / TT / FF, base top ±26.9 / 18.9 / 26.4, revision B's top ±24.6 / 21.0 / 28.3 ps; revision C the same at its top, and its partition as the base partition |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | **fails** func hold at FF by 0.3 ps inside `u_pair1` on the base and revision B (see Known weaknesses); func setup at SS +4.1 ps (base) and +5.6 ps (revision B), shift mode passes; revision C passes (setup +6.5 ps, hold +2.4 ps at FF), since its partition's repair leaves hold a 10 ps margin |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on the base and revision B (IR sum 1.30% and 1.31% VDD, 1.87% VSS); revision C passes (utilisation 47.75%) |
+| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, every removed and moved cell by name, and any clock-tree change | passes: revision B 170 added and none moved of 250, revision C partition 128, revision C top 0 |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 | `scripts/reset_sampling.tcl` (`make reset-sampling`) | counts the points that sample the asserted reset synchroniser output in the RTL of the base and both revisions, exactly one allowed | passes, in CI and `make signoff`: one point in each, the flop that drives `reset_sample_n` |
 
@@ -272,22 +240,28 @@ in CI).
   a pin takes the largest gap of its four copies, so the repair does more
   than flat timing needs at the others. The hand-off views carry the same
   blind spot (`doc/integration.rst`).
-- Flat timing reads the partition's own hold at FF 3.4 ps below the
-  partition's sign-off (+2.1 ps on `u_pair1`'s weight registers against
-  +5.5 ps), since each copy's clock comes through the top's tree. It
-  passes, with little to spare.
+- **Flat timing fails hold at FF by 0.3 ps** inside `u_pair1` in R9, on
+  the scan input of a weight register (`g_effective[6].value[12]` from
+  `weight0[12]`). The partition alone holds +2.4 ps there, because its ECO
+  stage repairs hold only where the slack is negative, and in the flat
+  design the clock reaches `u_pair1`'s two entry buffers with slews of 163
+  and 194 ps at FF, since the top's west partition buffer drives `u_pair0`
+  and `u_pair1` over long wires. A hold target of a few picoseconds in the
+  partition's ECO stage, or a clock entry buffer beside each partition,
+  would mend it; neither has run.
+- **Revision B's top fails clock slew** (71.5 ps at TT against 60) on one
+  leaf. Its patch hangs five new clamp-stage flops on the nearest leaf,
+  `clkdelay_327_clk`, whose driver is a BUFx4 that the base top's ECO
+  stage inserted for a leaf move and that already drove 20 sinks. The
+  patch step does not ask a leaf's driver for headroom, and a revision
+  keeps the base's clock tree.
 - The ECO stage's leaf moves use whole delay buffers, so leaves that are
   early at SS and late at FF (the stream input registers along the south
   strip) stay as they are. Their long wires keep the same delay at FF while
-  the cells speed up. R1's top passed port skew with them at 34.9 ps; R6's
-  top, whose clock tree stage mirrored other cells, failed at 44.95 ps
-  against 44.45, with two leaves 43 to 46 ps after the register mean at FF.
-  The closure of the top's clock tree has too little margin to survive a
-  small change upstream.
-- The ECO stage's useful-skew move delays a capturing leaf without asking
-  whether the leaf holds port registers. In R6 the first round's skew
-  buffers put configuration input registers (`cfg_data_reg[31]`) 34.9 ps
-  after the port-register mean at SS, against 30.
+  the cells speed up. The top's clock rules judge the port registers'
+  leaves against their own mean, and R9's top passed port skew at 24.7 ps
+  at FF, but at 39.4 ps at SS against 44.45 (R6 failed at 44.95 ps at FF
+  before the rules).
 - Each ECO round's own route can undo part of its hold repair: R6's second
   round repaired hold to 5 ps on its extraction, and the routed result read
   -0.9 ps on one path. The base has two rounds; a third, run by hand on
@@ -315,8 +289,8 @@ in CI).
   read +11.8 ps.
 - Revision B's `[frozen]` exception list names the repeaters that its
   patch removes with the gates that feed only the old filter stage, and
-  their names come from the base build's repairs (`place3162`,
-  `rebuffer4263`). They repeat only as long as the base build repeats
+  their names come from the base build's repairs (in R9 `place3155`,
+  `rebuffer9871`). They repeat only as long as the base build repeats
   from the same inputs; a base that changes fails `[frozen]` until the
   list follows.
 - Revision B's first repair route can stop on one scan enable pin
@@ -347,14 +321,13 @@ with its own log, and a step waits only for what it reads:
 
 The revisions'
 ECOs are not built in CI, since each starts from a routed database. From a
-clean worktree of commit a94236a CI ran its 12 steps in about 22 minutes at
-low priority beside the build R9 (`.ci/run` with an empty HOME); the
-partition's flow through global placement (1,299 s) set the length. Ten
-steps passed, and `pair` and `rev-c-pair` failed on the partition's control
-mutants (13 of 20 against 14, before `restart` gained the cases that
-Verification lists). With that miss listed
-in `signoff/pending` (commit 73d948a), the two steps ran again and ended
-PARTIAL with the mutant check open, which CI counts as passed.
+clean worktree of commit 826bed5 CI ran its 12 steps in about 22 minutes
+at low priority beside the sign-off steps of R9 (`.ci/run` with an empty
+HOME); the partition's flow through global placement (1,290 s) set the
+length. All 12 passed. `pair` and `rev-c-pair` end PARTIAL with the
+partition's control mutants open (13 of 20 against 14, listed in
+`signoff/pending`), which CI counts as passed; the three tops catch 29 of
+30 and 20 of 20 in control logic.
 
 ## Building
 
