@@ -258,5 +258,7 @@ Not checked
 The runs above are of the RTL at commit 1056107. The two weight-bank
 faults that the restart run found afterwards (design review rows C12 and
 C13) are mended in the RTL of commit 826bed5, which has no layout yet, so
-no figure here describes main's RTL. The release runs of revisions B and
-C's tops were stopped, since their recorded runs had failed.
+no figure here describes main's RTL. ``make signoff`` ended with 25 steps
+passed and 6 failed: flat timing (base and ``scripts-rev-b``), the
+recorded runs of revisions B and C's tops, and their release runs, which
+were stopped once the recorded runs had failed.
