@@ -305,9 +305,15 @@ foreach report_corner $corners {
 }
 report_corner_slacks $corners "before the ECO"
 
-# The routed database goes on unchanged when setup and hold are met. A
-# repair leaves hold a margin.
-set eco_hold_margin 5
+# The routed database goes on unchanged when setup is met and hold keeps
+# the level's hold target. A repair leaves hold the level's margin. The
+# partition repairs hold that ends below 8 ps, to 10 ps: the flat timing of
+# the whole design reads its paths with the top's clock slew at its pins,
+# and R9's partition, +2.4 ps alone, missed hold there by 0.3 ps in u_pair1.
+# The two figures sit here, not in the level's settings, which every stage
+# reads: a change to them redoes the ECO stages only.
+set eco_hold_levels {ulc_pair {8 10} ulc_top {0 5}}
+lassign [dict get $eco_hold_levels $level] eco_hold_target eco_hold_margin
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "FIGURE eco_worst_setup_ps [format %.1f $worst_setup]"
@@ -421,7 +427,7 @@ if {$eco_clock && [llength [info commands level_leaf_moves]]} {
   set leaf_moves [level_leaf_moves $leaf_moves]
 }
 
-if {$worst_setup >= 0 && $worst_hold >= 0 && ![llength $leaf_moves]} {
+if {$worst_setup >= 0 && $worst_hold >= $eco_hold_target && ![llength $leaf_moves]} {
   puts "FIGURE eco_changed_cells 0"
   file copy -force $input $build/10_eco.odb
   exit

@@ -854,8 +854,11 @@ puts [format "FIGURE eco_largest_legalisation_move_um %.2f" [ord::dbu_to_microns
 # clock port or a clock gate) whose registers include one of its own module,
 # the closest enclosing module if none. Leaves that useful skew delayed are
 # passed over: only a leaf that the clock reaches no later than the median
-# of the module's leaves, with 15 ps to spare, is taken. The tree itself is
-# left as it is.
+# of the module's leaves, with 15 ps to spare, is taken, and only a leaf
+# that keeps at most the level's cluster size of sinks with the new
+# register: R9's revision B hung five new registers on a leaf of 20 sinks
+# behind a BUFx4, whose slew then read 71.5 ps against 60. The tree itself
+# is left as it is.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
@@ -893,6 +896,19 @@ proc clock_leaves {net} {
     }
   }
   return $leaves
+}
+
+proc leaf_sinks {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        incr sinks
+      }
+    }
+  }
+  return $sinks
 }
 
 proc scopes {name} {
@@ -939,7 +955,7 @@ foreach inst $new_registers {
     set best_distance -1
     foreach entry $own_leaves {
       lassign $entry leaf arrival
-      if {$arrival > $latest} {
+      if {$arrival > $latest || [leaf_sinks $leaf] + 1 > $::clock_cluster_size} {
         continue
       }
       lassign [location [[net_driver $leaf] getInst]] x y
@@ -953,6 +969,9 @@ foreach inst $new_registers {
     if {$chosen ne ""} {
       break
     }
+  }
+  if {$chosen eq ""} {
+    error "no clock leaf with room for [$inst getName]: every leaf in its scopes is late or holds $::clock_cluster_size sinks"
   }
   [$inst findITerm CLK] connect $chosen
   touch $chosen
