@@ -41,26 +41,17 @@ module ulc_pair #(
 );
 
   // The timebase signals qualify the sample that reaches the interpolator
-  // output registers 11 cycles after the input register. The symbol tag
-  // serves the weight selection, one cycle ahead of the multipliers.
+  // output registers 11 cycles after the input register. The weight
+  // selection moves to the next symbol one cycle ahead of the multipliers,
+  // and the stream weights read a symbol's raw entry two cycles before that.
   localparam int INTERPOLATOR_DEPTH = 2 * FARROW_ORDER + 3;
   localparam int TIMEBASE_STAGES    = 12;
-  localparam int SYMBOL_STAGE       = TIMEBASE_STAGES - 2;
-
-  // A start in these stages ends the symbol in use before an effective
-  // weight rotated now is final.
-  localparam int SOON_STAGE         = SYMBOL_STAGE - 3;
-
-  // Symbol starts of the samples up to the first one formed with a delay
-  // update that is committed now.
-  localparam int AHEAD_FIRST  = (SYMBOL_STAGE > INTERPOLATOR_DEPTH) ? SYMBOL_STAGE - INTERPOLATOR_DEPTH : 1;
-  localparam int AHEAD_STAGES = SYMBOL_STAGE - AHEAD_FIRST + 1;
+  localparam int SYMBOL_STAGE       = TIMEBASE_STAGES - 4;
 
   logic        reset;
   logic        reset_entry;      // reset one cycle later, for weight word 0
   logic        pcfg_follows;
   logic        pcfg_take;
-  logic        symbol_soon;
 
   logic [15:0] str_i_reg;
   logic [15:0] str_q_reg;
@@ -161,8 +152,6 @@ module ulc_pair #(
     chips_pipe <= {chips_pipe[TIMEBASE_STAGES-1:1], tb_chips};
   end
 
-  assign symbol_soon = |symbol_start_pipe[SYMBOL_STAGE:SOON_STAGE];
-
   // STREAM FRONT ENDS
   assign update_a = upd_valid_reg & !upd_stream_reg;
   assign update_b = upd_valid_reg & upd_stream_reg;
@@ -200,7 +189,7 @@ module ulc_pair #(
       .sample_q      (str_q_reg[8*s +: 8]),
       .sample_valid  (str_valid_reg[s]),
       .sample_ovr    (str_ovr_reg[s]),
-      .update_valid  (s == 0 ? update_a : update_b),
+      .update_valid       (s == 0 ? update_a : update_b),
       .update_delay  (upd_delay_reg),
       .layer_y_i     (layer_y_i),
       .layer_y_q     (layer_y_q),
@@ -212,24 +201,21 @@ module ulc_pair #(
     );
 
     ulc_stream_weights #(
-      .DELAY_TAG_STAGES (INTERPOLATOR_DEPTH),
-      .AHEAD_STAGES     (AHEAD_STAGES)
+      .DELAY_TAG_STAGES (INTERPOLATOR_DEPTH)
     ) u_weights (
-      .clk              (clk),
-      .reset            (reset),
-      .scan_en          (scan_en),
-      .symbol_start     (symbol_start_pipe[SYMBOL_STAGE]),
-      .symbol_soon      (symbol_soon),
-      .symbol_ahead     (symbol_start_pipe[SYMBOL_STAGE:AHEAD_FIRST]),
-      .entry_valid      (entry_valid),
-      .entry            (entry[48*s +: 48]),
-      .update_valid     (s == 0 ? update_a : update_b),
-      .update_phasor_re (upd_phasor_re_reg),
-      .update_phasor_im (upd_phasor_im_reg),
-      .weight0_i        (weight0_i),
-      .weight0_q        (weight0_q),
-      .weight1_i        (weight1_i),
-      .weight1_q        (weight1_q)
+      .clk                (clk),
+      .reset              (reset),
+      .scan_en            (scan_en),
+      .symbol_start_early (symbol_start_pipe[SYMBOL_STAGE]),
+      .entry_valid        (entry_valid),
+      .entry              (entry[48*s +: 48]),
+      .update_valid       (s == 0 ? update_a : update_b),
+      .update_phasor_re   (upd_phasor_re_reg),
+      .update_phasor_im   (upd_phasor_im_reg),
+      .weight0_i          (weight0_i),
+      .weight0_q          (weight0_q),
+      .weight1_i          (weight1_i),
+      .weight1_q          (weight1_q)
     );
 
     ulc_layer_multiplier u_layer0 (

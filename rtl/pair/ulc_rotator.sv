@@ -1,21 +1,14 @@
-// Rotates one raw complex weight a cycle by a delay phasor, for the effective weight table.
+// Rotates one raw complex weight a cycle by a delay phasor, for the weight of one layer.
 module ulc_rotator (
   input  logic               clk,
-  input  logic               reset,
-  input  logic               start,        // take the operands below
-  input  logic [2:0]         start_entry,
   input  logic signed [11:0] weight_i,
   input  logic signed [11:0] weight_q,
   input  logic signed [11:0] phasor_re,
   input  logic signed [11:0] phasor_im,
-  output logic               done,         // result below is for done_entry
-  output logic [2:0]         done_entry,
-  output logic signed [11:0] rotated_i,
+  output logic signed [11:0] rotated_i,    // two cycles after the operands
   output logic signed [11:0] rotated_q
 );
 
-  logic               operand_valid;
-  logic [2:0]         operand_entry;
   logic signed [11:0] operand_weight_i;
   logic signed [11:0] operand_weight_q;
   logic signed [11:0] operand_phasor_re;
@@ -35,15 +28,6 @@ module ulc_rotator (
 
   // STAGE 1: OPERANDS
   always_ff @(posedge clk) begin
-    if (reset) begin
-      operand_valid <= 1'b0;
-    end else begin
-      operand_valid <= start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    operand_entry     <= start_entry;
     operand_weight_i  <= weight_i;
     operand_weight_q  <= weight_q;
     operand_phasor_re <= phasor_re;
@@ -52,15 +36,6 @@ module ulc_rotator (
 
   // STAGE 2: PARTIAL PRODUCTS
   always_ff @(posedge clk) begin
-    if (reset) begin
-      done <= 1'b0;
-    end else begin
-      done <= operand_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    done_entry   <= operand_entry;
     product_i_re <= operand_weight_i * operand_phasor_re;
     product_q_im <= operand_weight_q * operand_phasor_im;
     product_i_im <= operand_weight_i * operand_phasor_im;
@@ -68,8 +43,8 @@ module ulc_rotator (
   end
 
   // SUM, ROUND AND SATURATE
-  // The result is left unregistered, because the entry register of the
-  // table is the last stage of the rotator.
+  // The result is left unregistered, because the weight register of the
+  // stream is the last stage of the rotator.
   assign sum_re = product_i_re - product_q_im + 25'sd512;
   assign sum_im = product_i_im + product_q_re + 25'sd512;
 
