@@ -263,10 +263,8 @@ Requests that meet
      - each sample uses the entry of its own symbol and the phase of its own
        delay; the order of the two events does not matter
    * - start in the cycle after a stop, or soon after it
-     - each sample uses the entry of its own symbol, the stopped run's last
-       symbol included, however short it is; two stops with new starts close
-       together are limited as Weights and phase rotation in the
-       specification gives
+     - each sample uses the entry of its own symbol, however short the runs
+       and symbols around it are
    * - timing packet while the timebase runs
      - dropped
 

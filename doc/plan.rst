@@ -164,78 +164,45 @@ bits 95:64 in a ``fakeram7_256x32``. Both are read together at one address and
 written together in one cycle from a 96-bit holding register, so an entry is
 never seen half written.
 
-Each stream keeps three raw weight banks (per layer) and two phasor banks.
-A symbol tag and a delay tag are attached to every sample when its window is
-formed and travel with it. The symbol tag toggles on the first sample of a
-symbol and the delay tag on the first sample formed with a newly committed
-delay. A new phasor is written into the bank that the current samples do not
-use, at the moment its delay is committed. Each symbol tag owns one raw bank,
-and a prefetched table entry is written into the third, which no tag owns.
-When a tag takes that bank, the tag's old bank becomes the free one.
+Each stream keeps 16 raw entry slots, each with the stream's two layers, and
+two phasor banks. A delay tag is attached to every sample when its window is
+formed and travels with it. It toggles on the first sample formed with a
+newly committed delay. A new phasor is written into the bank of the new tag
+at the moment its delay is committed, and no sample in flight selects that
+bank.
 
-Each stream keeps a table of eight effective weights, one for each symbol tag,
-phasor bank and layer:
+Each prefetch is for the next symbol that has none yet, so prefetches come in
+the order of the symbols, one for each symbol. A prefetch is written into the
+next slot, and the weight selection moves to the next slot at each symbol
+start. A prefetch is written 25 cycles before the selection of its symbol's
+first sample. Symbol starts are at least two cycles apart, also across a stop
+and a new start, since a run can be one sample long and a new start may come
+in the cycle after a stop. At most 13 prefetched symbols therefore wait ahead
+of the symbol in use, and a slot is written again 16 prefetches later, at
+least eight cycles after its last read. Reset leaves the selection on slot 0
+and sends the first prefetch to slot 1. The slots keep their contents.
+
+Each layer has its own rotator. A sample in the interpolator output registers
+in cycle t is selected in cycle t - 1, when its layer weight registers are
+loaded. Its raw entry is read from its symbol's slot in cycle t - 3 and its
+phasor from its delay tag's bank in cycle t - 4. The rotator computes
 
 - ``re = wI*pr - wQ*pi``, ``im = wI*pi + wQ*pr``
-- ``E[st][pb][layer] = sat_12((x + 512) >>> 10)`` for each of re and im
+- ``w_eff = sat_12((x + 512) >>> 10)`` for each of re and im
 
-The entries of a symbol tag are rotated from the raw bank of the last prefetch
-that the tag has taken. A sample in the interpolator output registers in cycle
-t is selected in cycle t - 1, when its layer weight registers are loaded. A
-symbol is in use from the selection of its first sample to that of the next
-symbol's first sample. A tag is owned by the symbol in use or by a prefetched
-symbol that has not started. Let t_n be the cycle in which the first sample of
-the symbol after the owner is in the output registers. The tag is busy up to
-cycle t_n - 6 and free from t_n - 5, so a prefetch can take a tag whose owner
-has not started yet, and the tag then has two owners. With two owners, t_n
-follows the later one, so a tag is always busy while two symbols that have
-not started own it, or the symbol in use and one that has not started. A
-prefetch takes its tag at once unless the tag is busy. A prefetch of a busy
-tag is held in the free raw bank until the tag is free, so that the first
-result rotated from it lands after the last selection of the symbol before
-it. A prefetch that comes while one is held finds its own tag busy too, and
-replaces the held one in the free bank.
-
-Within a run two symbols are live, the one in use and the next. A stop and a
-new start soon after it make a third live, because the last symbol of the
-stopped run can be one sample long and the prefetch of the new run's first
-symbol can arrive before that symbol starts. That prefetch has the tag of the
-symbol in use and is held.
-
-One pipelined rotator a stream fills the table, one entry a cycle, and an
-entry is final three cycles after its issue. A tag that takes a raw bank marks
-its four entries pending. A new phasor marks the entries of its bank, but
-leaves out a tag whose symbols that have taken it all end before the first
-sample formed with the new delay, because a later take marks them again. When
-a held prefetch takes its tag, its entries are urgent in the phasor banks that
-its own symbol's samples select (its first sample's bank and the newest
-delay's bank), and those of its first sample's bank go first of all. Then come
-the other urgent entries, a new phasor's included, lowest first, then the
-lowest pending entry. A mark in the cycle of an entry's issue wins, so a
-result computed from a stale bank is always computed again. Reset marks all
-eight entries. The weight register of each layer multiplier is loaded with the
-entry of the sample's symbol tag and delay tag one cycle ahead of the
-multiplier.
+from three products, ``pr*(wI + wQ)``, ``wQ*(pr + pi)`` and ``wI*(pi - pr)``,
+which give the same sums exactly.
 
 So every sample is multiplied by exactly the weight of its own symbol rotated by
-exactly the phase of its own delay, and a delay update never waits for the
-rotator (review case S2). A delay update's four entries are final
-F - 6 cycles before the first sample that needs them (one cycle at order 2).
-An entry is rewritten no earlier than the last sample that needs its old
-value has been selected, as long as updates to one stream come at least
-F - 3 cycles apart (4 cycles at order 2) and at most one prefetch is held at
-a time. Revisions B and C keep updates to one stream at least 4
-cycles apart when the sender gives two delay presets of one subarray at
-least 20 cycles apart (21 in the base revision). The base revision can send
-a preset of subarray 7 three cycles after that subarray's loop update
-(review case E2), which its frozen RTL keeps. Symbols are at least 64
-samples long, so a second prefetch is held only when two stops and new
-starts come so close that the first samples of a symbol and of the symbol
-two later are 20 cycles apart or less. The second held prefetch then replaces
-the first, whose symbol takes the entry of the symbol two before it. After
-reset the table is rebuilt from the raw banks and the reset phasors within 19
-cycles, before the first valid sample reaches the multipliers (24 cycles
-after reset at the earliest).
+exactly the phase of its own delay, for every sequence of stops and starts,
+and a delay update never waits for a rotator (review case S2). A phasor bank
+is rewritten only after the last sample of its old delay has read it, as long
+as updates to one stream come at least F - 3 cycles apart (4 cycles at order
+2). Revisions B and C keep updates to one stream at least 4 cycles apart
+when the sender gives two delay presets of one subarray at least 20 cycles
+apart (21 in the base revision). The base revision can send a preset of
+subarray 7 three cycles after that subarray's loop update (review case E2),
+which its frozen RTL keeps.
 
 The phasor of a delay D is ``p = exp(-j 2 pi phi)``, where ``phi`` is the
 carrier phase in turns:
@@ -412,8 +379,8 @@ part of the specification and the bench holds the design to them.
 Delay line and interpolator:
 
 - Updates to one stream come at least F - 3 cycles apart (4 at order 2), as
-  the effective weight table needs, with the exception and the preset rule
-  given under Weights and phase rotation.
+  the phasor banks need, with the exception and the preset rule given under
+  Weights and phase rotation.
 - The delay line reads its SRAM every cycle, and writes nothing during reset.
 
 Partition:
@@ -441,16 +408,13 @@ Partition:
   entry whose word 0 is at the pins in cycle q + 1 or earlier is therefore
   written, in cycle q + 5 at the latest, and a later entry is not.
 - A prefetch (``tb_weight_load``) at the pins in cycle q or later is lost.
-  One in cycle q - 1 or earlier reaches its raw bank. A prefetch in cycle q
+  One in cycle q - 1 or earlier reaches its slot. A prefetch in cycle q
   still reads the table and moves a write that it meets, as above.
 - Reset clears the input valids but for the weight words above, the ``tb_*``
-  alignment, the symbol and delay tags (to 0), the held prefetch, the
-  record of tags owned by a prefetched symbol that has not started (to
-  none), the tag-to-bank map (tag 0 to raw bank 0, tag 1 to raw bank 1),
-  the free raw bank (to 2) and the next prefetch's tag (to 1), the phasor
-  banks (to 1023 + 0j), the threshold, the error pipeline and the window
-  state. Raw weight banks, the holding register and the sums are datapath
-  and keep their contents.
+  alignment, the delay tag (to 0), the selected slot (to 0), the next
+  prefetch's slot (to 1), the phasor banks (to 1023 + 0j), the threshold,
+  the error pipeline and the window state. Raw entry slots, the holding
+  register and the sums are datapath and keep their contents.
 
 Loop filter:
 

@@ -11,42 +11,46 @@ module ulc_rotator (
 
   logic signed [11:0] operand_weight_i;
   logic signed [11:0] operand_weight_q;
+  logic signed [12:0] operand_weight_sum;
   logic signed [11:0] operand_phasor_re;
-  logic signed [11:0] operand_phasor_im;
+  logic signed [12:0] operand_phasor_difference;
+  logic signed [12:0] operand_phasor_sum;
 
-  logic signed [23:0] product_i_re;
-  logic signed [23:0] product_q_im;
-  logic signed [23:0] product_i_im;
-  logic signed [23:0] product_q_re;
+  logic signed [24:0] product_sum_re;
+  logic signed [24:0] product_i_difference;
+  logic signed [24:0] product_q_sum;
 
-  logic signed [24:0] sum_re;
-  logic signed [24:0] sum_im;
+  logic signed [25:0] sum_re;
+  logic signed [25:0] sum_im;
   logic signed [14:0] rounded_re;
   logic signed [14:0] rounded_im;
   logic               overflow_re;
   logic               overflow_im;
 
   // STAGE 1: OPERANDS
+  // Three products serve the complex multiply:
+  // re = pr (wI + wQ) - wQ (pr + pi), im = pr (wI + wQ) + wI (pi - pr).
   always_ff @(posedge clk) begin
-    operand_weight_i  <= weight_i;
-    operand_weight_q  <= weight_q;
-    operand_phasor_re <= phasor_re;
-    operand_phasor_im <= phasor_im;
+    operand_weight_i          <= weight_i;
+    operand_weight_q          <= weight_q;
+    operand_weight_sum        <= 13'(weight_i) + 13'(weight_q);
+    operand_phasor_re         <= phasor_re;
+    operand_phasor_difference <= 13'(phasor_im) - 13'(phasor_re);
+    operand_phasor_sum        <= 13'(phasor_re) + 13'(phasor_im);
   end
 
-  // STAGE 2: PARTIAL PRODUCTS
+  // STAGE 2: PRODUCTS
   always_ff @(posedge clk) begin
-    product_i_re <= operand_weight_i * operand_phasor_re;
-    product_q_im <= operand_weight_q * operand_phasor_im;
-    product_i_im <= operand_weight_i * operand_phasor_im;
-    product_q_re <= operand_weight_q * operand_phasor_re;
+    product_sum_re       <= operand_weight_sum * operand_phasor_re;
+    product_i_difference <= operand_weight_i * operand_phasor_difference;
+    product_q_sum        <= operand_weight_q * operand_phasor_sum;
   end
 
   // SUM, ROUND AND SATURATE
   // The result is left unregistered, because the weight register of the
   // stream is the last stage of the rotator.
-  assign sum_re = product_i_re - product_q_im + 25'sd512;
-  assign sum_im = product_i_im + product_q_re + 25'sd512;
+  assign sum_re = 26'(product_sum_re) - 26'(product_q_sum) + 26'sd512;
+  assign sum_im = 26'(product_sum_re) + 26'(product_i_difference) + 26'sd512;
 
   assign rounded_re = sum_re[24:10];
   assign rounded_im = sum_im[24:10];
