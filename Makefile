@@ -507,12 +507,10 @@ window-pairs-bad-input:
 	  $(WINDOW_PAIRS_WORK)/window.log
 
 # RESTART LIMIT
-# Two stops with new starts close together meet the limit that the
-# specification states under Weights and phase rotation. The bench run
-# restart_limit sweeps 384 cases of run A stopped early in its symbol 1, run B
-# in its symbol 0 and run C, and counts the cases whose outputs differ from
-# the model. It fails while the limit stands, and the sign-off configurations,
-# which hold the twelve runs that a bench may have, do not list it.
+# The bench run restart_limit alone: 384 cases of run A stopped early in its
+# symbol 1, run B in its symbol 0 and run C, counting the cases whose outputs
+# differ from the model. The sign-off configurations play it in the run with
+# reset_weights and restart.
 RESTART_LIMIT_WORK = $(SIM_LOGS)/restart_limit
 .PHONY: restart-limit
 restart-limit:

@@ -12,7 +12,10 @@ simulation of the top against the specification and a read of its reset
 structure, after release 1.0. Their fixes changed the plan, which was then
 read again by a reader who had no part in it and had only the requirements
 and the plan (rows C4 to C11). The rows C12 and C13 come from directed
-simulation of restarts that the limit of C11 allows. Each row gives the
+simulation of restarts that the limit of C11 allowed. The fix of C11 later
+replaced the held prefetch, the tag ownership and the table of effective
+weights, so the fixes of C4, C5, C6, C8, C12 and C13 no longer have
+anything to act on, and their runs now hold the new structure. Each row gives the
 failing case, its severity,
 the fix (or the reason for none) and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -50,9 +53,9 @@ Bench runs are named by their ``+test`` argument.
        get a phase that does not match their delay; a symbol boundary among
        the eight updates makes both want one shadow pair.
      - serious
-     - Tags travel with every sample; the multiplier takes the effective
-       weight of the sample's own symbol and delay from a table that one
-       rotator a stream fills whenever a bank changes (see S2).
+     - Tags travel with every sample; the multiplier takes the weight of
+       the sample's own symbol, rotated by the phasor of its own delay as
+       the sample is selected (see S2).
      - ``boundary`` (a boundary swept across the eight updates, sample by
        sample)
    * - R4
@@ -134,12 +137,10 @@ Bench runs are named by their ``+test`` argument.
        old and new phases of symbol B when a delay update falls next to a
        symbol boundary.
      - serious
-     - Phasors by delay tag in two banks, raw weights in three (see C2),
-       and a table of the eight effective weights of each stream, indexed by
-       the sample's own symbol and delay tags. This is an architecture
-       change: it was read again against the update spacing (at least F - 3
-       cycles), stops and new starts, and reset, and the entries are final
-       before first use but in the case of C11.
+     - Phasors by delay tag in two banks, and each sample rotated by the
+       phasor of its own delay tag as it is selected (see C11). This is an
+       architecture change: it was read again against the update spacing
+       (at least F - 3 cycles), stops and new starts, and reset.
      - ``boundary``
    * - S3
      - A delay preset can be overwritten by a loop update already in the
@@ -405,12 +406,14 @@ Bench runs are named by their ``+test`` argument.
        symbol and of the symbol two after it are 20 cycles apart or less:
        the middle symbol takes the entry of the symbol two before it.
      - moderate
-     - None: starts may come every second cycle, so up to about 14 entries
-       can be live, more than one rotator at one entry a cycle can serve.
-       The plan states the limit.
-     - ``restart_limit`` (``make restart-limit``), which fails.
-       ``restart`` plays 28 double restarts at 21 to 27 cycles, outside
-       the limit, and 16 triple restarts at 21 or 22 cycles, which pass
+     - Starts may come every second cycle, so up to 14 entries can be
+       live. Each prefetch takes the next of 16 raw entry slots, the
+       selection moves to the next slot at each symbol start, and two
+       rotators a stream weight each sample as it is selected, so no
+       entry waits for a free bank.
+     - ``restart_limit`` (384 double restarts, 335 of which missed before
+       the fix), in the sign-off run with ``reset_weights`` and
+       ``restart``
    * - C12
      - Three stops with new starts outside the limit: run A's symbol 1 one
        sample long, run B two cycles later and 16 to 19 samples long, run C
