@@ -103,7 +103,7 @@ SRAM timing rests on typical-only views, so it is an estimate.
 The self-checking bench (`tb/`) drives `ulc_top` against a bit-true model of
 the specification in twelve runs (workload, ready, reset, boundary, windup,
 framing, cancel, window, preset, tables, integral, and reset_weights with
-restart). The command runs them on the RTL and on both levels' netlists,
+restart and restart_limit). The command runs them on the RTL and on both levels' netlists,
 with coverage and mutants. A run may name several tests, each after a reset
 of the minimum length. `reset_weights` ends a weight packet in each cycle
 from four cycles before the first reset cycle to two after it, and
@@ -150,15 +150,16 @@ with one more proved equivalent); none changes an output that the top can
 produce under any input that the specification allows, and each is listed
 with its reason in `signoff/pending`.
 
-One more run, `restart_limit` (`make restart-limit`), is kept out of the
-sign-off configurations. It meets the limit that the specification states
-for two stops with new starts close together. In each of its 384 cases run
-A stops 1 to 7 samples into its symbol 1, run B 1 to 6 samples into its
-symbol 0, and run C follows, with 0 to 6 idle cycles before each new start,
-so that run A's symbol 1 and run C's symbol 0 start 4 to 27 cycles apart.
-The four symbols take four table entries in turn. A case with a mismatch is
-counted and followed by a reset, and the run fails while any case misses.
-It fails on the current RTL (see Known weaknesses).
+`restart_limit` (also `make restart-limit` alone) plays two stops with new
+starts close together. In each of its 384 cases run A stops 1 to 7 samples
+into its symbol 1, run B 1 to 6 samples into its symbol 0, and run C
+follows, with 0 to 6 idle cycles before each new start, so that run A's
+symbol 1 and run C's symbol 0 start 4 to 27 cycles apart. The four symbols
+take four table entries in turn. A case with a mismatch is counted and
+followed by a reset, and the run fails while any case misses. On the RTL
+with three raw weight banks a stream (commit 756c371 and earlier) 335
+cases miss, all those with 20 cycles or less between run A's symbol 1
+and run C's symbol 0; on the current RTL none does.
 
 Revisions B and C are patches (`eco/`) to a copy of the frozen sources,
 each bench with one revision run more, and ECOs on the routed base
@@ -197,22 +198,20 @@ in CI).
 
 ## Known weaknesses
 
-- **The bench run `restart_limit` fails** (`make restart-limit`). When two
-  stops with new starts come so close that run A's symbol 1 and run C's
-  symbol 0 start 20 cycles apart or less, run B's symbol takes the entry
-  of the symbol two before it, as the specification states under Weights
-  and phase rotation. 335 of the run's 384 cases miss, which are all the
-  cases at 4 to 20 cycles, and each first mismatch lies in run B. The 49
-  cases at 21 to 27 cycles pass.
-- **The partition's control draw fails** with 13 of 20 caught against 14,
-  one more proved equivalent. Its seven survivors change no output that
-  the top can produce under any input that the specification allows. Two
-  (`ulc_pair.sv:126`, `:127`) change the partition's outputs only for
-  weight words that the top's decoder never sends in reset, and two
-  (`ulc_stream_weights.sv:166`) set the held flag where no prefetch waits,
-  which outside the limit never takes a bank. The row
-  `mutant_pair_survivors` of `signoff/pending` gives each survivor's
-  reason.
+- **The partition misses its 48% utilisation target.** The stream
+  weights' 16 raw entry slots and second rotator a stream add about 1,260
+  um2 of cells to a partition (synthesis: 9,502 um2 with the SRAMs, 8,243
+  before), on the outline fixed at RTL freeze, whose die area the
+  specification holds. R10's placed partition reads 52.42% (R9's 45.46% at
+  the same stage, 47.68% routed). The entries that two stops with new
+  starts close together keep live, up to 14, need the slots, and the
+  specification's rounding of each weight needs two rotations a sample at
+  the closest starts, so we see no smaller repair.
+- The partition's mutants leave five survivors (27 of 30 caught, two set
+  aside, and 18 of 20 in the control draw, so both draws pass). They
+  change no output that the top can produce under any input that the
+  specification allows; the row `mutant_pair_survivors` of
+  `signoff/pending` gives each survivor's reason.
 - A scratch probe of 1,500 random legal runs, each from a reset, with
   stops, starts and presets, missed in 9 cases on the RTL both before and
   after the third weight-bank round. Each has a preset 67 to 83 cycles
