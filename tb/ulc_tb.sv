@@ -2180,6 +2180,124 @@ module ulc_tb;
                            cases[0] + cases[1]));
   endtask
 
+  // Chains of short runs at the closest spacing that the specification allows, each after a
+  // run of two symbols whose symbol 1 is cut after 1 to 3 samples. Every command word from 20
+  // cycles into that run to the chain's end also sets the weight index, to the next of 40
+  // entries in turn, so that symbols close together take different entries.
+  localparam int BURST_ENTRIES = 40;
+  localparam int BURST_CHAINS = 24;
+  localparam int BURST_RUNS = 40;
+
+  task automatic burst_command(int when, int bits, inout int index);
+    int last_cycle;
+    index = (index + 1) % BURST_ENTRIES;
+    send_at(when, packet_command(bits | COMMAND_INDEX, index), last_cycle);
+  endtask
+
+  // A chain of one-sample runs that start every second cycle, or of runs of 1 to 3 samples with
+  // 0 to 2 idle cycles after each. From chain 8 on, a preset of one stream halfway through the
+  // chain gives the stream its first new-delay sample among the chain's samples, as a large
+  // step in chains 8 to 15 and a step of less than one sample after that. The chain pauses
+  // for it, since a start must come at least 8 cycles after a preset.
+  task automatic test_restart_burst();
+    session_t session;
+    int start;
+    int when;
+    int index;
+    int last_cycle;
+    session = symbol_session(BURST_ENTRIES);
+    session.timing.pilot_off = 8;
+    session.timing.pilot_len = 8;
+    spawn_readings = 0;
+    start = cfg_next() + 16 * BURST_ENTRIES + 300;
+    cycle_limit = start + BURST_CHAINS * 400 + 1000;
+    setup_session(session, start, 0);
+    index = 0;
+
+    for (int k = 0; k < BURST_CHAINS; k++) begin
+      bit dense;
+      int cut;
+      int subarray;
+      int preset_cycle;
+      string preset_text;
+      int run_start [$];
+      int run_samples [$];
+      int run_gap [$];
+      dense = (k % 3 == 0);
+      cut = 1 + k % 3;
+      subarray = (k >= 8) ? (k - 8) % SUBARRAYS : -1;
+      preset_cycle = NEVER;
+      preset_text = "";
+
+      // the run ahead of the chain
+      if (k > 0)
+        burst_command(start, COMMAND_START, index);
+      for (when = start + 20; when < start + session.timing.sym_len + cut; when++)
+        burst_command(when, 0, index);
+      burst_command(when, COMMAND_STOP, index);
+      mark_stimulus(start + START_LATENCY, $sformatf("chain %0d: the run of two symbols ahead of it, symbol 1 cut after %0d samples",
+                                                     k, cut));
+      when = when + 1 + k % 2;
+
+      for (int j = 0; j < BURST_RUNS; j++) begin
+        int samples;
+        int gap;
+        samples = dense ? 1 : draw(1, 3);
+        gap = dense ? 0 : draw(0, 2);
+
+        // preset pause, one cycle longer in odd chains
+        if (subarray >= 0 && j == BURST_RUNS / 2) begin
+          ulc_track primary;
+          int value;
+          if (k % 2) begin
+            burst_command(when, 0, index);
+            when++;
+          end
+          advance_to(when);
+          current_lead(primary);
+          if (k < 16) begin
+            value = delay_code(10.0 + draw(0, 900) / 10.0);
+          end else begin
+            value = primary.loop[subarray].delay + draw(100, 900) * (draw(0, 1) ? 1 : -1);
+            if (value < DELAY_MIN)
+              value = DELAY_MIN + draw(100, 900);
+          end
+          send_at(when, packet_preset(subarray, value), preset_cycle);
+          preset_text = $sformatf(", preset of subarray %0d to %0d.%04d from cycle %0d", subarray, value >> 10,
+                                  ((value & 1023) * 10000) / 1024, preset_cycle);
+          for (when = preset_cycle + 1; when < preset_cycle + 8; when++)
+            burst_command(when, 0, index);
+        end
+
+        burst_command(when, COMMAND_START, index);
+        for (int n = 1; n < samples; n++)
+          burst_command(when + n, 0, index);
+        burst_command(when + samples, COMMAND_STOP, index);
+        for (int n = 1; n <= gap; n++)
+          burst_command(when + samples + n, 0, index);
+        run_start.push_back(when);
+        run_samples.push_back(samples);
+        run_gap.push_back(gap);
+        when = when + samples + 1 + gap;
+      end
+
+      // labels, naming the preset on the runs whose samples can take its delay first
+      foreach (run_start[j]) begin
+        int first;
+        first = run_start[j] + START_LATENCY;
+        mark_stimulus(first, $sformatf("chain %0d, run %0d: %0d samples, then %0d idle cycles%s", k, j, run_samples[j],
+                                       run_gap[j], (first + run_samples[j] > preset_cycle
+                                                    && first <= preset_cycle + PRESET_LATENCY_LIMIT) ? preset_text : ""));
+      end
+      start = when;
+      advance_to(start);
+    end
+
+    burst_command(start, COMMAND_START, index);
+    send_at(start + session.timing.sym_len, packet_command(COMMAND_STOP, 0), last_cycle);
+    run(200);
+  endtask
+
   // MAIN
 
   // A run may name several tests, separated by commas, each after a reset.
@@ -2208,6 +2326,7 @@ module ulc_tb;
       "preset": test_preset();
       "tables": test_tables();
       "integral": test_integral();
+      "restart_burst": test_restart_burst();
       "reset_weights": test_reset_weights();
       "restart": test_restart();
       "restart_limit": test_restart_limit();
