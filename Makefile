@@ -523,6 +523,24 @@ restart-limit:
 	grep "^INFO run A's symbol 1\|^BENCH" $(RESTART_LIMIT_WORK)/run.log || true
 	grep -q '^BENCH PASS' $(RESTART_LIMIT_WORK)/run.log
 
+# RESTART BURST
+# The bench run restart_burst must fail on a copy of the RTL whose stream
+# weights keep eight raw entry slots, since its chains of short runs have up
+# to 14 symbols waiting between a prefetch and its symbol's first sample.
+RESTART_BURST_WORK = $(SIM_LOGS)/restart_burst_bad
+.PHONY: restart-burst-bad-input
+restart-burst-bad-input:
+	rm -rf $(RESTART_BURST_WORK)
+	mkdir -p $(RESTART_BURST_WORK)/src
+	cp -r rtl tb $(RESTART_BURST_WORK)/src
+	$(APPLY_PATCH) -d $(RESTART_BURST_WORK)/src < tests/cases/stream_weights_eight_slots.patch
+	$(call build_bench,$(RESTART_BURST_WORK),$(RESTART_BURST_WORK)/src)
+	if $(RESTART_BURST_WORK)/obj/bench +verilator+seed+1 +test=restart_burst +seed=14 > $(RESTART_BURST_WORK)/run.log 2>&1 \
+	  && grep -q '^BENCH PASS' $(RESTART_BURST_WORK)/run.log; then \
+	  echo "FAIL: the restart_burst run passed with eight entry slots"; exit 1; \
+	fi
+	grep '^BENCH FAIL: test=restart_burst,.* outputs differ from the model' $(RESTART_BURST_WORK)/run.log | cut -c 1-200
+
 # CONTINUOUS INTEGRATION
 # The steps run side by side, each with its own threads, log and result, and
 # a failed step stops only the step that needs its output. The last line
@@ -1028,6 +1046,7 @@ $(eval $(call signoff_step,clock-report,$(call step,signoff-pair signoff-top) $(
 $(eval $(call signoff_step,check-targets,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) check-targets))
 $(eval $(call signoff_step,bad-inputs,$(call step,signoff-pair signoff-top) $(OWN_SOURCES),$(SUB_MAKE) scripts-bad-inputs sim-bad-inputs))
 $(eval $(call signoff_step,window-pairs,$(REV_B)/src/patches.txt $(OWN_SOURCES),$(SUB_MAKE) window-pairs-bad-input))
+$(eval $(call signoff_step,restart-burst,$(REV_SOURCES) $(OWN_SOURCES),$(SUB_MAKE) restart-burst-bad-input))
 # The revision trees are this step's own prerequisites, and -o keeps its
 # make from hashing them again while the window-pairs step does the same.
 $(eval $(call signoff_step,reset-sampling,$(REV_B)/src/patches.txt $(REV_C)/src/patches.txt $(REV_RTL) $(OWN_SOURCES),\
