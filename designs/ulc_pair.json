@@ -46,7 +46,7 @@
       "+test=preset +seed=9",
       "+test=tables +seed=10",
       "+test=integral +seed=11",
-      "+test=reset_weights,restart,restart_limit +seed=14"
+      "+test=reset_weights,restart,restart_limit,restart_burst +seed=14"
     ]
   },
   "spec": "doc/plan.rst",
