@@ -213,12 +213,16 @@ in CI).
   specification allows; the row `mutant_pair_survivors` of
   `signoff/pending` gives each survivor's reason.
 - A scratch probe of 1,500 random legal runs, each from a reset, with
-  stops, starts and presets, missed in 9 cases on the RTL both before and
-  after the third weight-bank round. Each has a preset 67 to 83 cycles
-  after the first start following the reset, where the first pilot
-  window's loop updates reach the filter. The cause is not known, neither
-  whether it lies in the RTL or in the probe's reading of the preset's
-  timing, and no committed test plays these cases.
+  stops, starts and presets, misses in 10 cases on the base RTL with the
+  stream weights' slots (9 on the three-bank RTL, the same cases less
+  one). In each miss a delay preset of subarray 3, 5, 6 or 7 waits for a
+  pilot window's loop updates and forms its first window 40 cycles after
+  it arrives, where the probe's other presets take at most about 20. On
+  revision B's RTL, whose loop filter orders a preset's send against its
+  subarray's update (design review row E2), the same 1,500 cases all
+  pass. The cause in the base is not traced, neither whether it lies in
+  the frozen base's filter or in the probe's reading of a waiting preset,
+  and no committed test plays these cases.
 - The four-state run of the RTL is X-optimistic (a clock gate left without
   its reset made SRAM addresses unknown without any output turning X), and
   it passes with a reset of 5 cycles against the specified 8.
