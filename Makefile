@@ -252,7 +252,7 @@ PAIR_PLACED = $(lastword $(wildcard $(PAIR)/5_global_place.odb $(PAIR)/6_place.o
 TOP_PLACED = $(lastword $(wildcard $(TOP)/5_global_place.odb $(TOP)/6_place.odb))
 CHECK = $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: check-pair check-top check-bad-settings ci-flow early-pair early-top
+.PHONY: check-pair check-top check-bad-settings check-bad-pending ci-flow early-pair early-top
 check-pair:
 	LEVEL=ulc_pair DATABASE=$(PAIR_PLACED) SETTINGS=flow/ulc_pair/settings.tcl $(CHECK)
 
@@ -268,6 +268,16 @@ check-bad-settings:
 	  echo "expected failure: $$settings"; \
 	done
 
+# A listed utilisation miss covers the placed partition only up to the
+# figure in its row.
+check-bad-pending:
+	if LEVEL=ulc_pair DATABASE=$(PAIR_PLACED) SETTINGS=flow/ulc_pair/settings.tcl \
+	  PENDING=tests/cases/pending_utilisation_ceiling_50.txt $(CHECK) > $(PAIR)/check_bad_pending.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a utilisation above its listed miss"; exit 1; \
+	fi
+	grep -m 1 '^FAIL: utilisation' $(PAIR)/check_bad_pending.log
+	@echo "expected failure: tests/cases/pending_utilisation_ceiling_50.txt"
+
 # A constraint that matches nothing is only a warning to the tools.
 # CI stops at global placement, so a placed database left by an earlier run
 # must not stand in for it.
@@ -275,6 +285,7 @@ ci-flow: $(PAIR)/5_global_place.odb
 	if grep -H 'WARNING STA-[0-9]*\].* not found' $(PAIR)/[2-5]_*.log; then exit 1; fi
 	$(MAKE) --no-print-directory check-pair PAIR_PLACED=$<
 	$(MAKE) --no-print-directory check-bad-settings PAIR_PLACED=$<
+	$(MAKE) --no-print-directory check-bad-pending PAIR_PLACED=$<
 
 early-pair: $(PAIR)/5_global_place.odb
 	signoff run signoff/ulc_pair.toml --early $(PAIR)/5_global_place.odb
