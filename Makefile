@@ -252,7 +252,7 @@ PAIR_PLACED = $(lastword $(wildcard $(PAIR)/5_global_place.odb $(PAIR)/6_place.o
 TOP_PLACED = $(lastword $(wildcard $(TOP)/5_global_place.odb $(TOP)/6_place.odb))
 CHECK = $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: check-pair check-top check-bad-settings check-bad-pending ci-flow early-pair early-top
+.PHONY: check-pair check-top check-bad-settings ci-flow early-pair early-top
 check-pair:
 	LEVEL=ulc_pair DATABASE=$(PAIR_PLACED) SETTINGS=flow/ulc_pair/settings.tcl $(CHECK)
 
@@ -268,16 +268,6 @@ check-bad-settings:
 	  echo "expected failure: $$settings"; \
 	done
 
-# A listed utilisation miss covers the placed partition only up to the
-# figure in its row.
-check-bad-pending:
-	if LEVEL=ulc_pair DATABASE=$(PAIR_PLACED) SETTINGS=flow/ulc_pair/settings.tcl \
-	  PENDING=tests/cases/pending_utilisation_ceiling_50.txt $(CHECK) > $(PAIR)/check_bad_pending.log 2>&1; then \
-	  echo "FAIL: the floorplan check passed a utilisation above its listed miss"; exit 1; \
-	fi
-	grep -m 1 '^FAIL: utilisation' $(PAIR)/check_bad_pending.log
-	@echo "expected failure: tests/cases/pending_utilisation_ceiling_50.txt"
-
 # A constraint that matches nothing is only a warning to the tools.
 # CI stops at global placement, so a placed database left by an earlier run
 # must not stand in for it.
@@ -285,7 +275,6 @@ ci-flow: $(PAIR)/5_global_place.odb
 	if grep -H 'WARNING STA-[0-9]*\].* not found' $(PAIR)/[2-5]_*.log; then exit 1; fi
 	$(MAKE) --no-print-directory check-pair PAIR_PLACED=$<
 	$(MAKE) --no-print-directory check-bad-settings PAIR_PLACED=$<
-	$(MAKE) --no-print-directory check-bad-pending PAIR_PLACED=$<
 
 early-pair: $(PAIR)/5_global_place.odb
 	signoff run signoff/ulc_pair.toml --early $(PAIR)/5_global_place.odb
@@ -533,20 +522,20 @@ restart-limit:
 	grep -q '^BENCH PASS' $(RESTART_LIMIT_WORK)/run.log
 
 # RESTART BURST
-# The bench run restart_burst must fail on a copy of the RTL whose stream
-# weights keep eight raw entry slots, since its chains of short runs have up
-# to 14 symbols waiting between a prefetch and its symbol's first sample.
+# The bench run restart_burst must fail on a copy of the RTL whose weight
+# table queues ten prefetched indices, since its chains of short runs have
+# up to 11 indices waiting between a prefetch and its symbol's table read.
 RESTART_BURST_WORK = $(SIM_LOGS)/restart_burst_bad
 .PHONY: restart-burst-bad-input
 restart-burst-bad-input:
 	rm -rf $(RESTART_BURST_WORK)
 	mkdir -p $(RESTART_BURST_WORK)/src
 	cp -r rtl tb $(RESTART_BURST_WORK)/src
-	$(APPLY_PATCH) -d $(RESTART_BURST_WORK)/src < tests/cases/stream_weights_eight_slots.patch
+	$(APPLY_PATCH) -d $(RESTART_BURST_WORK)/src < tests/cases/weight_table_ten_slots.patch
 	$(call build_bench,$(RESTART_BURST_WORK),$(RESTART_BURST_WORK)/src)
 	if $(RESTART_BURST_WORK)/obj/bench +verilator+seed+1 +test=restart_burst +seed=14 > $(RESTART_BURST_WORK)/run.log 2>&1 \
 	  && grep -q '^BENCH PASS' $(RESTART_BURST_WORK)/run.log; then \
-	  echo "FAIL: the restart_burst run passed with eight entry slots"; exit 1; \
+	  echo "FAIL: the restart_burst run passed with ten index slots"; exit 1; \
 	fi
 	grep '^BENCH FAIL: test=restart_burst,.* outputs differ from the model' $(RESTART_BURST_WORK)/run.log | cut -c 1-200
 

@@ -317,7 +317,8 @@ partition's pins.
      - in
      - 1, 8
      - north
-     - prefetch of the next symbol's entry
+     - table index of the next symbol, queued in the partition until the
+       symbol's table read
    * - tb_pilot_window, tb_pilot_last
      - in
      - 1 each

@@ -164,34 +164,40 @@ bits 95:64 in a ``fakeram7_256x32``. Both are read together at one address and
 written together in one cycle from a 96-bit holding register, so an entry is
 never seen half written.
 
-Each stream keeps 16 raw entry slots, each with the stream's two layers, and
-two phasor banks. A delay tag is attached to every sample when its window is
+Each stream keeps the raw entry of the symbol at the selection and two
+phasor banks. A delay tag is attached to every sample when its window is
 formed and travels with it. It toggles on the first sample formed with a
 newly committed delay. A new phasor is written into the bank of the new tag
 at the moment its delay is committed, and no sample in flight selects that
 bank.
 
-Each prefetch is for the next symbol that has none yet, so prefetches come in
-the order of the symbols, one for each symbol. A prefetch is written into the
-next slot, and the weight selection moves to the next slot at each symbol
-start. A prefetch is written 25 cycles before the selection of its symbol's
-first sample. Symbol starts are at least two cycles apart, also across a stop
-and a new start, since a run can be one sample long and a new start may come
-in the cycle after a stop. At most 13 prefetched symbols therefore wait ahead
-of the symbol in use, and a slot is written again 16 prefetches later, at
-least eight cycles after its last read. Reset leaves the selection on slot 0
-and sends the first prefetch to slot 1. The slots keep their contents.
+Each prefetch (``tb_weight_load``) is for the next symbol that has none yet,
+so prefetches come in the order of the symbols, one for each symbol. The
+partition keeps the prefetched indices in a queue of 11 and reads the table
+for each symbol just before its first sample, at the oldest index. A
+prefetch enters the queue 15 cycles before its symbol's start is at the
+partition pins and is read 7 cycles after that start. Symbol starts are at
+least two cycles apart, also across a stop and a new start, since a run can
+be one sample long and a new start may come in the cycle after a stop, so at
+most 11 indices wait, and a slot is written again 11 prefetches later, at
+the earliest at the clock edge that reads it, which still reads the old
+index. Reset empties the queue.
 
 Each layer has its own rotator. A sample in the interpolator output registers
 in cycle t is selected in cycle t - 1, when its layer weight registers are
-loaded. Its raw entry is read from its symbol's slot in cycle t - 3 and its
-phasor from its delay tag's bank in cycle t - 4. The rotator computes
+loaded. Its symbol's entry is read from the table in cycle t - 5 and held in
+the stream's operand registers from t - 4 until the next symbol's read, and
+its phasor is read from its delay tag's bank in cycle t - 5. Both rotators of
+a stream share the phasor operands. A rotator multiplies in t - 3 and rounds
+in t - 2, and the weight register adds I and Q in t - 1. The rotator
+computes
 
 - ``re = wI*pr - wQ*pi``, ``im = wI*pi + wQ*pr``
 - ``w_eff = sat_12((x + 512) >>> 10)`` for each of re and im
 
 from three products, ``pr*(wI + wQ)``, ``wQ*(pr + pi)`` and ``wI*(pi - pr)``,
-which give the same sums exactly.
+which give the same sums exactly. A phasor's parts lie within +-1023, so
+``pr + pi`` and ``pi - pr`` fit in 12 bits.
 
 So every sample is multiplied by exactly the weight of its own symbol rotated by
 exactly the phase of its own delay, for every sequence of stops and starts,
@@ -216,7 +222,11 @@ Layer combining
 ~~~~~~~~~~~~~~~
 
 For each stream and layer: ``prod = y * w_eff`` as a complex product of 25 bits
-with 13 fraction bits, zero when the sample is not valid. The pair adds its two
+with 13 fraction bits, zero when the sample is not valid. It is formed from
+three products, ``yI*(wI + wQ)``, ``wQ*(yI + yQ)`` and ``wI*(yQ - yI)``, which
+give ``yI*wI - yQ*wQ`` and ``yI*wQ + yQ*wI`` exactly. The layer copy of the
+interpolator output register holds ``yI + yQ`` and ``yQ - yI``, and each
+weight register holds ``wI + wQ``. The pair adds its two
 streams per layer and rounds to the output LSB:
 ``psum = sat_16((prod_a + prod_b + 512) >>> 10)`` for each of I and Q. A partial
 sum therefore spans the whole output range, and partitions that cancel do not
@@ -395,9 +405,10 @@ Partition:
 - The pair sum's saturation can never act (each product is inside 2^23) and is
   left out of the RTL.
 - Weight word 2 at the partition pins in cycle p is written in cycle p + 2,
-  also in reset. A prefetch in cycle p + 1 meets it, returns the old entry,
-  and the write moves to p + 3. A prefetch in cycle p or earlier returns the
-  old entry, one in p + 2 or later the new one.
+  also in reset. A symbol whose start (``tb_symbol_start``) is at the pins in
+  cycle p - 5 reads the table in p + 2, meets the write, takes the old entry,
+  and the write moves to p + 3. A symbol whose start is at the pins in cycle
+  p - 5 or earlier takes the old entry, one in p - 4 or later the new one.
 - A threshold write at the partition pins in cycle p applies to windows whose
   last chip is accumulated in cycle p or later.
 - A transfer at the partition pins in cycle c is taken only if the
@@ -407,14 +418,15 @@ Partition:
   cycle c - 1. With q the first cycle with the partition's ``rst_n`` low, an
   entry whose word 0 is at the pins in cycle q + 1 or earlier is therefore
   written, in cycle q + 5 at the latest, and a later entry is not.
-- A prefetch (``tb_weight_load``) at the pins in cycle q or later is lost.
-  One in cycle q - 1 or earlier reaches its slot. A prefetch in cycle q
-  still reads the table and moves a write that it meets, as above.
+- A symbol whose start is at the pins in cycle q - 6 or earlier reads the
+  table, in q + 1 at the latest, takes its entry and moves a write that it
+  meets, as above.
+  A later start is lost with the ``tb_*`` alignment.
 - Reset clears the input valids but for the weight words above, the ``tb_*``
-  alignment, the delay tag (to 0), the selected slot (to 0), the next
-  prefetch's slot (to 1), the phasor banks (to 1023 + 0j), the threshold,
-  the error pipeline and the window state. Raw entry slots, the holding
-  register and the sums are datapath and keep their contents.
+  alignment, the delay tag (to 0), the index queue (to empty), the phasor
+  banks (to 1023 + 0j), the threshold, the error pipeline and the window
+  state. The queue's slots, the raw entry operands, the holding register and
+  the sums are datapath and keep their contents.
 
 Loop filter:
 

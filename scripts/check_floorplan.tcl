@@ -140,23 +140,8 @@ if {$utilisation_limit > $utilisation_target} {
   fail "settings allow $utilisation_limit% utilisation, above the specification's $utilisation_target%"
 }
 
-# A utilisation above the limit stands only as a listed miss: a row
-# floorplan_utilisation_LEVEL in the pending file, whose reason names the
-# highest utilisation that it covers ("at most N%").
-set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
-set listed_limit ""
-set pending [open $pending_file]
-foreach line [split [read $pending] "\n"] {
-  regexp "^floorplan_utilisation_$level\\s.*\\mat most (\[0-9.\]+)%" $line -> listed_limit
-}
-close $pending
 if {$utilisation > $utilisation_limit} {
-  set text [format "utilisation %.2f%% is above %.1f%%" $utilisation $utilisation_limit]
-  if {$listed_limit ne "" && $utilisation <= $listed_limit} {
-    puts "MISS: $text, listed in $pending_file up to $listed_limit%"
-  } else {
-    fail $text
-  }
+  fail [format "utilisation %.2f%% is above %.1f%%" $utilisation $utilisation_limit]
 }
 
 # MACROS

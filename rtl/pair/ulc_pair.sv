@@ -43,10 +43,10 @@ module ulc_pair #(
   // The timebase signals qualify the sample that reaches the interpolator
   // output registers 11 cycles after the input register. The weight
   // selection moves to the next symbol one cycle ahead of the multipliers,
-  // and the stream weights read a symbol's raw entry two cycles before that.
+  // and the weight table reads a symbol's entry four cycles before that.
   localparam int INTERPOLATOR_DEPTH = 2 * FARROW_ORDER + 3;
   localparam int TIMEBASE_STAGES    = 12;
-  localparam int SYMBOL_STAGE       = TIMEBASE_STAGES - 4;
+  localparam int SYMBOL_STAGE       = TIMEBASE_STAGES - 5;
 
   logic        reset;
   logic        reset_entry;      // reset one cycle later, for weight word 0
@@ -158,7 +158,8 @@ module ulc_pair #(
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
     logic [11:0] layer_y_i;
-    logic [11:0] layer_y_q;
+    logic [12:0] layer_y_sum;
+    logic [12:0] layer_y_difference;
     logic        layer_y_valid;
     logic [11:0] corr_y_i;
     logic [11:0] corr_y_q;
@@ -166,8 +167,10 @@ module ulc_pair #(
     logic        corr_y_ovr;
     logic [11:0] weight0_i;
     logic [11:0] weight0_q;
+    logic [12:0] weight0_sum;
     logic [11:0] weight1_i;
     logic [11:0] weight1_q;
+    logic [12:0] weight1_sum;
     logic [24:0] product0_re;
     logic [24:0] product0_im;
     logic [24:0] product1_re;
@@ -192,7 +195,8 @@ module ulc_pair #(
       .update_valid       (s == 0 ? update_a : update_b),
       .update_delay  (upd_delay_reg),
       .layer_y_i     (layer_y_i),
-      .layer_y_q     (layer_y_q),
+      .layer_y_sum        (layer_y_sum),
+      .layer_y_difference (layer_y_difference),
       .layer_y_valid (layer_y_valid),
       .corr_y_i      (corr_y_i),
       .corr_y_q      (corr_y_q),
@@ -206,7 +210,6 @@ module ulc_pair #(
       .clk                (clk),
       .reset              (reset),
       .scan_en            (scan_en),
-      .symbol_start_early (symbol_start_pipe[SYMBOL_STAGE]),
       .entry_valid        (entry_valid),
       .entry              (entry[48*s +: 48]),
       .update_valid       (s == 0 ? update_a : update_b),
@@ -214,28 +217,34 @@ module ulc_pair #(
       .update_phasor_im   (upd_phasor_im_reg),
       .weight0_i          (weight0_i),
       .weight0_q          (weight0_q),
+      .weight0_sum        (weight0_sum),
       .weight1_i          (weight1_i),
-      .weight1_q          (weight1_q)
+      .weight1_q          (weight1_q),
+      .weight1_sum        (weight1_sum)
     );
 
     ulc_layer_multiplier u_layer0 (
       .clk          (clk),
-      .sample_i     (layer_y_i),
-      .sample_q     (layer_y_q),
-      .sample_valid (layer_y_valid),
-      .weight_i     (weight0_i),
-      .weight_q     (weight0_q),
+      .sample_i          (layer_y_i),
+      .sample_sum        (layer_y_sum),
+      .sample_difference (layer_y_difference),
+      .sample_valid      (layer_y_valid),
+      .weight_i          (weight0_i),
+      .weight_q          (weight0_q),
+      .weight_sum        (weight0_sum),
       .product_re   (product0_re),
       .product_im   (product0_im)
     );
 
     ulc_layer_multiplier u_layer1 (
       .clk          (clk),
-      .sample_i     (layer_y_i),
-      .sample_q     (layer_y_q),
-      .sample_valid (layer_y_valid),
-      .weight_i     (weight1_i),
-      .weight_q     (weight1_q),
+      .sample_i          (layer_y_i),
+      .sample_sum        (layer_y_sum),
+      .sample_difference (layer_y_difference),
+      .sample_valid      (layer_y_valid),
+      .weight_i          (weight1_i),
+      .weight_q          (weight1_q),
+      .weight_sum        (weight1_sum),
       .product_re   (product1_re),
       .product_im   (product1_im)
     );
@@ -277,17 +286,18 @@ module ulc_pair #(
 
   // WEIGHT TABLE
   ulc_weight_table u_weight_table (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .load         (weight_load_reg),
-    .load_index   (weight_index_reg),
-    .config_valid (pcfg_valid_reg),
-    .config_word  (pcfg_word_reg),
-    .config_entry (pcfg_entry_reg),
-    .config_data  (pcfg_data_reg),
-    .entry_valid  (entry_valid),
-    .entry        (entry)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .prefetch       (weight_load_reg),
+    .prefetch_index (weight_index_reg),
+    .load           (symbol_start_pipe[SYMBOL_STAGE]),
+    .config_valid   (pcfg_valid_reg),
+    .config_word    (pcfg_word_reg),
+    .config_entry   (pcfg_entry_reg),
+    .config_data    (pcfg_data_reg),
+    .entry_valid    (entry_valid),
+    .entry          (entry)
   );
 
   // PAIR SUMS

@@ -11,7 +11,8 @@ module ulc_stream_front #(
   input  logic        update_valid,
   input  logic [18:0] update_delay,   // 9.10 unsigned, 8.0 to 372.0
   output logic [11:0] layer_y_i,
-  output logic [11:0] layer_y_q,
+  output logic [12:0] layer_y_sum,         // I + Q
+  output logic [12:0] layer_y_difference,  // Q - I
   output logic        layer_y_valid,
   output logic [11:0] corr_y_i,
   output logic [11:0] corr_y_q,
@@ -71,11 +72,13 @@ module ulc_stream_front #(
 
   // Two copies split the fan-out to the layer multipliers and the
   // correlators. Both carry keep, because synthesis merges registers with the
-  // same inputs.
+  // same inputs. The layer copy holds the sum and difference of I and Q that
+  // the three products of each layer multiplier take.
   (* keep *)
   always_ff @(posedge clk) begin
-    layer_y_i <= y_i;
-    layer_y_q <= y_q;
+    layer_y_i          <= y_i;
+    layer_y_sum        <= 13'(signed'(y_i)) + 13'(signed'(y_q));
+    layer_y_difference <= 13'(signed'(y_q)) - 13'(signed'(y_i));
     if (reset)
       layer_y_valid <= 1'b0;
     else

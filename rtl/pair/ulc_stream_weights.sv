@@ -1,111 +1,92 @@
-// Raw weight slots and phasor banks of one stream, and the two rotators that weight each sample.
+// Raw weight and phasor operands of one stream, and the two rotators that weight each sample.
 module ulc_stream_weights #(
-  parameter int DELAY_TAG_STAGES = 9,  // from the delay commit to the weight selection
-  parameter int ENTRY_SLOTS      = 16
+  parameter int DELAY_TAG_STAGES = 9  // from the delay commit to the weight selection
 ) (
   input  logic               clk,
   input  logic               reset,
   input  logic               scan_en,
-  input  logic               symbol_start_early, // the selection moves to the next symbol three cycles later
-  input  logic               entry_valid,
+  input  logic               entry_valid,        // the entry of the next symbol, read the cycle before
   input  logic        [47:0] entry,              // layer 1 {I, Q} in 47:24, layer 0 in 23:0
   input  logic               update_valid,
   input  logic signed [11:0] update_phasor_re,
   input  logic signed [11:0] update_phasor_im,
   output logic signed [11:0] weight0_i,
   output logic signed [11:0] weight0_q,
+  output logic signed [12:0] weight0_sum,  // I + Q
   output logic signed [11:0] weight1_i,
-  output logic signed [11:0] weight1_q
+  output logic signed [11:0] weight1_q,
+  output logic signed [12:0] weight1_sum
 );
 
-  localparam int SLOT_BITS = $clog2(ENTRY_SLOTS);
-
   // The weight register loaded in cycle t serves the sample at the
-  // multipliers in t + 1. Its raw entry is read in t - 2 and its phasor in
-  // t - 3, and the two rotators multiply in t - 1.
-  logic [SLOT_BITS-1:0]          write_slot;     // slot of the next prefetch
-  logic [SLOT_BITS-1:0]          read_slot;      // slot of the symbol selected two cycles later
-  logic [ENTRY_SLOTS-1:0][47:0]  slot_entry;
-  logic [47:0]                   operand_entry;
+  // multipliers in t + 1. The operand registers are loaded in t - 3, the
+  // raw entry from the table read of t - 4 and the phasor from its delay
+  // tag's bank, selected in t - 4. The two rotators multiply in t - 2 and
+  // round in t - 1, and the weight register adds I and Q in t.
+  logic                          entry_clk;
+  logic signed [1:0][11:0]       operand_weight_i;
+  logic signed [1:0][11:0]       operand_weight_q;
+  logic signed [1:0][12:0]       operand_weight_sum;
 
   logic                          delay_tag;
-  logic [DELAY_TAG_STAGES-4:0]   delay_tag_pipe;
+  logic [DELAY_TAG_STAGES-5:0]   delay_tag_pipe;
   logic                          phasor0_clk;
   logic                          phasor1_clk;
   logic signed [11:0]            phasor0_re;
   logic signed [11:0]            phasor0_im;
   logic signed [11:0]            phasor1_re;
   logic signed [11:0]            phasor1_im;
-  logic signed [11:0]            phasor_re;      // phasor of the sample selected three cycles later
+  logic signed [11:0]            phasor_re;      // phasor of the sample selected four cycles later
   logic signed [11:0]            phasor_im;
+  logic signed [11:0]            operand_phasor_re;
+  logic signed [11:0]            operand_phasor_difference;
+  logic signed [11:0]            operand_phasor_sum;
 
-  logic signed [11:0]            rotated0_i;
-  logic signed [11:0]            rotated0_q;
-  logic signed [11:0]            rotated1_i;
-  logic signed [11:0]            rotated1_q;
-  logic [23:0]                   weight0;
-  logic [23:0]                   weight1;
+  logic signed [1:0][11:0]       rotated_i;
+  logic signed [1:0][11:0]       rotated_q;
+  logic [36:0]                   weight0;
+  logic [36:0]                   weight1;
 
-  // ENTRY SLOTS
-  // Each prefetch is for the next symbol that has none yet, in the order of
-  // the symbols, and it is written 25 cycles before the selection of its
-  // symbol's first sample. Every prefetch takes the next slot, and the
-  // selection moves to the next slot at each symbol start, so a symbol reads
-  // the slot of its own prefetch however short it and the symbols around it
-  // are. Symbol starts are at least two cycles apart, so a slot is written
-  // again 16 prefetches later, at least five cycles after the selection has
-  // left it and eight after its last read. Reset leaves the selection on
-  // slot 0 and the first prefetch goes to slot 1, for the first symbol.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_slot <= SLOT_BITS'(1);
-      read_slot  <= '0;
-    end else begin
-      write_slot <= write_slot + SLOT_BITS'(entry_valid);
-      read_slot  <= read_slot + SLOT_BITS'(symbol_start_early);
+  // RAW ENTRY OPERANDS
+  // The table is read for each symbol when its start is four cycles from
+  // the selection of its first sample, and the entry is held until the next
+  // symbol's read, so every sample takes the entry of its own symbol however
+  // short the symbols are. The registers keep their contents through reset.
+  ulc_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_valid),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    for (int layer = 0; layer < 2; layer++) begin
+      operand_weight_i[layer]   <= entry[24*layer + 12 +: 12];
+      operand_weight_q[layer]   <= entry[24*layer +: 12];
+      operand_weight_sum[layer] <= 13'(signed'(entry[24*layer + 12 +: 12])) + 13'(signed'(entry[24*layer +: 12]));
     end
   end
-
-  for (genvar k = 0; k < ENTRY_SLOTS; k++) begin : g_slot
-    logic        slot_clk;
-    logic [47:0] value;
-
-    ulc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_valid & (write_slot == SLOT_BITS'(k))),
-      .reset       (1'b0),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      value <= entry;
-    end
-
-    assign slot_entry[k] = value;
-  end
-
-  assign operand_entry = slot_entry[read_slot];
 
   // DELAY TAG
   // The delay tag toggles at the commit, and reaches the weight selection
   // with the first sample whose window was formed with the new delay. The
-  // pipe ends three stages short of the selection, where the phasor is read.
+  // pipe ends four stages short of the selection, where the phasor is read.
   always_ff @(posedge clk) begin
     if (reset) begin
       delay_tag      <= 1'b0;
       delay_tag_pipe <= '0;
     end else begin
       delay_tag      <= delay_tag ^ update_valid;
-      delay_tag_pipe <= {delay_tag_pipe[DELAY_TAG_STAGES-5:0], delay_tag};
+      delay_tag_pipe <= {delay_tag_pipe[DELAY_TAG_STAGES-6:0], delay_tag};
     end
   end
 
   // PHASOR BANKS
   // A new phasor goes to the bank of the new delay tag, which no sample in
   // flight selects: the bank's samples of two commits before are read by
-  // DELAY_TAG_STAGES - 3 cycles after that commit, so two commits of one
-  // stream need to be at least DELAY_TAG_STAGES - 3 cycles apart.
+  // DELAY_TAG_STAGES - 4 cycles after that commit, so two commits of one
+  // stream at least DELAY_TAG_STAGES - 3 cycles apart keep a cycle spare.
   ulc_clock_gate u_phasor0_gate (
     .clk         (clk),
     .enable      (update_valid & delay_tag),
@@ -142,41 +123,45 @@ module ulc_stream_weights #(
     end
   end
 
+  // PHASOR OPERANDS
+  // Both rotators share the phasor and its sum and difference. A phasor's
+  // parts lie within +-1023, so both fit in 12 bits.
   always_ff @(posedge clk) begin
-    phasor_re <= delay_tag_pipe[DELAY_TAG_STAGES-4] ? phasor1_re : phasor0_re;
-    phasor_im <= delay_tag_pipe[DELAY_TAG_STAGES-4] ? phasor1_im : phasor0_im;
+    phasor_re                 <= delay_tag_pipe[DELAY_TAG_STAGES-5] ? phasor1_re : phasor0_re;
+    phasor_im                 <= delay_tag_pipe[DELAY_TAG_STAGES-5] ? phasor1_im : phasor0_im;
+    operand_phasor_re         <= phasor_re;
+    operand_phasor_difference <= phasor_im - phasor_re;
+    operand_phasor_sum        <= phasor_re + phasor_im;
   end
 
   // ROTATORS
-  ulc_rotator u_rotator0 (
-    .clk       (clk),
-    .weight_i  (operand_entry[23:12]),
-    .weight_q  (operand_entry[11:0]),
-    .phasor_re (phasor_re),
-    .phasor_im (phasor_im),
-    .rotated_i (rotated0_i),
-    .rotated_q (rotated0_q)
-  );
-
-  ulc_rotator u_rotator1 (
-    .clk       (clk),
-    .weight_i  (operand_entry[47:36]),
-    .weight_q  (operand_entry[35:24]),
-    .phasor_re (phasor_re),
-    .phasor_im (phasor_im),
-    .rotated_i (rotated1_i),
-    .rotated_q (rotated1_q)
-  );
-
-  // WEIGHT REGISTERS
-  always_ff @(posedge clk) begin
-    weight0 <= {rotated0_i, rotated0_q};
-    weight1 <= {rotated1_i, rotated1_q};
+  for (genvar layer = 0; layer < 2; layer++) begin : g_layer
+    ulc_rotator u_rotator (
+      .clk               (clk),
+      .weight_i          (operand_weight_i[layer]),
+      .weight_q          (operand_weight_q[layer]),
+      .weight_sum        (operand_weight_sum[layer]),
+      .phasor_re         (operand_phasor_re),
+      .phasor_difference (operand_phasor_difference),
+      .phasor_sum        (operand_phasor_sum),
+      .rotated_i         (rotated_i[layer]),
+      .rotated_q         (rotated_q[layer])
+    );
   end
 
-  assign weight0_i = weight0[23:12];
-  assign weight0_q = weight0[11:0];
-  assign weight1_i = weight1[23:12];
-  assign weight1_q = weight1[11:0];
+  // WEIGHT REGISTERS
+  // Each holds I, Q and their sum, which the layer multiplier's three
+  // products take.
+  always_ff @(posedge clk) begin
+    weight0 <= {rotated_i[0], rotated_q[0], 13'(signed'(rotated_i[0])) + 13'(signed'(rotated_q[0]))};
+    weight1 <= {rotated_i[1], rotated_q[1], 13'(signed'(rotated_i[1])) + 13'(signed'(rotated_q[1]))};
+  end
+
+  assign weight0_i   = weight0[36:25];
+  assign weight0_q   = weight0[24:13];
+  assign weight0_sum = weight0[12:0];
+  assign weight1_i   = weight1[36:25];
+  assign weight1_q   = weight1[24:13];
+  assign weight1_sum = weight1[12:0];
 
 endmodule
