@@ -427,7 +427,41 @@ if {$eco_clock && [llength [info commands level_leaf_moves]]} {
   set leaf_moves [level_leaf_moves $leaf_moves]
 }
 
-if {$worst_setup >= 0 && $worst_hold >= $eco_hold_target && ![llength $leaf_moves]} {
+# SLEW
+# The stages before the route repair slew on estimated wires. Routed, a
+# BUFx10 that a placement repair put ahead of the correlator sums' clear
+# (71 loads) left its far loads at 342 ps at SS against the 320 ps limit in
+# the partition's sign-off (R11). The pins over the limit on the extraction
+# get a buffer of their own at their centre, which also unloads the driver.
+# A driver over the limit whose loads are within it is not mended here.
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::redirectStringEnd]
+set slew_loads [dict create]
+set slew_drivers {}
+foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "slew violator $name is not one pin"
+  }
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if {[get_property $pin direction] ne "input"} {
+    lappend slew_drivers $net_name $name
+    continue
+  }
+  dict lappend slew_loads $net_name $pin
+}
+foreach {net_name name} $slew_drivers {
+  if {![dict exists $slew_loads $net_name]} {
+    error "slew violator $name is a driver whose loads are within the limit, which this stage does not mend"
+  }
+}
+puts "FIGURE eco_slew_pins [llength [concat {*}[dict values $slew_loads]]]"
+
+if {$worst_setup >= 0 && $worst_hold >= $eco_hold_target && ![llength $leaf_moves] && ![dict size $slew_loads]} {
   puts "FIGURE eco_changed_cells 0"
   file copy -force $input $build/10_eco.odb
   exit
@@ -455,6 +489,25 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+set slew_buffers 0
+dict for {net pins} $slew_loads {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]
+  set prefix [fresh_prefix $block ecoslew]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+    -buffer_name ${prefix}_$slew_buffers -net_name ${prefix}_${slew_buffers}_net
+  puts "${prefix}_$slew_buffers drives [llength $pins] pins of $net"
+  incr slew_buffers
+}
+puts "FIGURE eco_slew_buffers $slew_buffers"
 
 # An early leaf gets a chain of buffers at its registers, when the paths
 # that they launch keep the delay and a margin. A late leaf loses the last
