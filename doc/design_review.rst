@@ -406,11 +406,12 @@ Bench runs are named by their ``+test`` argument.
        symbol and of the symbol two after it are 20 cycles apart or less:
        the middle symbol takes the entry of the symbol two before it.
      - moderate
-     - Starts may come every second cycle, so up to 14 entries can be
-       live. Each prefetch takes the next of 16 raw entry slots, the
-       selection moves to the next slot at each symbol start, and two
-       rotators a stream weight each sample as it is selected, so no
-       entry waits for a free bank.
+     - Starts may come every second cycle, so up to 11 prefetched
+       symbols can wait for their start. The partition queues each
+       prefetch's entry index (11 slots) and reads the table at the
+       oldest index just before the symbol's first sample; each stream
+       holds that one entry as rotator operands until the next symbol's
+       read, so no entry waits for a free bank.
      - ``restart_limit`` (384 double restarts, 335 of which missed before
        the fix), in the sign-off run with ``reset_weights`` and
        ``restart``

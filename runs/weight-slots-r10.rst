@@ -115,3 +115,9 @@ R10 is ``make signoff`` from an empty folder at commit cf91250, started at
 20:54. The partition's placement read setup -0.43 ps and hold -4.16 ps
 with 52.42% utilisation; its global route has no overflow and reads setup
 -26.3 ps at SS after repair (R9: -22.7 ps).
+
+R10 reached the partition's final database (52.42% placed, 55.08% with
+the repairs of the later stages) and was stopped at the top: its RTL
+missed the utilisation target, and the weight index queue (run R11,
+``runs/weight-queue-r11.rst``) replaced the slots. No level of R10 was
+signed off.

@@ -11,39 +11,29 @@ SRAMs.
 
 ![routed partition ulc_pair](doc/images/ulc_pair_routed.png)
 
-The routed partition, run R9: stream pins at the bottom, delay-line SRAMs
-in the south corners, weight SRAMs at mid-height on the sides.
+The routed partition, run R11 (commit ac74e1f): stream pins at the
+bottom, delay-line SRAMs in the south corners, weight SRAMs at mid-height
+on the sides.
 
 ## Status
 
-No configuration of main's RTL is signed off. Main carries a third round
-of the weight-bank repair (design review rows C12 and C13), which mends two
-faults in restarts that the specification allows; it has no layout yet,
-and the next `make signoff` builds it.
+Main's RTL (commit b17746a and later) carries the reset and restart
+repair with the weight table's index queue: the table queues the entry
+index of each prefetched symbol (11 slots) and reads the symbol's entry
+at its start into one register of rotator operands a stream. Every sample
+takes its own symbol's entry through any sequence of stops and starts
+that the specification allows (design review row C11), and the partition
+places at 45.47% against the specification's 48% on the frozen outline
+(52.42% with the raw entry slots of commit cf91250, run R10).
 
-The last build, R9 (`runs/reset-restart-repair.rst`), laid out the RTL
-before that round from an empty folder (commit bf20d63) and ran the
-sign-off steps at commit 1056107, whose layout inputs are the same. Its
-results, on an RTL whose `restart` run now fails with 36 misses:
+Run R11 (`runs/weight-queue-r11.rst`), `make signoff` from an empty
+folder, lays out this RTL; its figures below name their commit. Run R9
+(`runs/reset-restart-repair.rst`, layout at commit bf20d63) is the last
+layout whose every configuration ran to the end; it is of the RTL before
+the restart repair's last two rounds, and its figures are kept in
+`runs/runs.rst`, not here.
 
-- The partition ends **SIGNOFF PASS**, also with `--release` (setup
-  +9.4 ps at SS, hold +2.4 ps, control mutants 15 of 20).
-- The top ends **SIGNOFF PASS**, also with `--release` (setup +4.1 ps,
-  hold +5.1 ps, port skew 24.7 ps at FF and 39.4 ps at SS against 44.45).
-  R6's misses at the top, hold at FF and port skew at FF, are gone with
-  the top's clock rules.
-- Revision C's partition ends **SIGNOFF PASS**, also with `--release`
-  (setup +9.3 ps, hold +8.6 ps, 128 ECO cells).
-- Revision B's top ends **SIGNOFF FAIL** on clock slew (71.5 ps at TT
-  against 60 on one leaf, where its patch adds five flops to a leaf with a
-  weak driver). Setup +6.9 ps, hold +7.8 ps, 189 ECO cells.
-- Revision C's top ends **SIGNOFF FAIL** on the same clock slew miss,
-  since it keeps revision B's top cell for cell (no cell added or moved).
-  Setup +6.9 ps, hold +7.8 ps.
-- The own flat timing fails hold at FF by 0.3 ps inside `u_pair1` (see
-  Known weaknesses).
-
-`signoff/pending` holds what R9 left open, each with its figure and cause.
+`signoff/pending` holds what stays open, each with its figure and cause.
 Release 1.0 (commit 7efb57b, run R1, `runs/release-1.0.rst`) signed off
 all five configurations on the RTL before the reset and restart repair.
 Every level is built on the outline frozen at RTL freeze, each stage on 7
@@ -198,24 +188,16 @@ in CI).
 
 ## Known weaknesses
 
-- **The partition misses its 48% utilisation target.** The stream
-  weights' 16 raw entry slots and second rotator a stream add about 1,260
-  um2 of cells to a partition (synthesis: 9,502 um2 with the SRAMs, 8,243
-  before), on the outline fixed at RTL freeze, whose die area the
-  specification holds. R10's placed partition reads 52.42% (R9's 45.46% at
-  the same stage, 47.68% routed). The entries that two stops with new
-  starts close together keep live, up to 14, need the slots, and the
-  specification's rounding of each weight needs two rotations a sample at
-  the closest starts, so we see no smaller repair.
 - The partition's mutants leave five survivors (27 of 30 caught, two set
   aside, and 18 of 20 in the control draw, so both draws pass). They
   change no output that the top can produce under any input that the
   specification allows; the row `mutant_pair_survivors` of
   `signoff/pending` gives each survivor's reason.
 - A scratch probe of 1,500 random legal runs, each from a reset, with
-  stops, starts and presets, misses in 10 cases on the base RTL with the
-  stream weights' slots (9 on the three-bank RTL, the same cases less
-  one). In each miss a delay preset of subarray 3, 5, 6 or 7 waits for a
+  stops, starts and presets, missed in 10 cases on the base RTL with the
+  stream weights' raw entry slots (commit cf91250; 9 on the three-bank
+  RTL, the same cases less one). It was not run on the RTL with the
+  weight table's index queue. In each miss a delay preset of subarray 3, 5, 6 or 7 waits for a
   pilot window's loop updates and forms its first window 40 cycles after
   it arrives, where the probe's other presets take at most about 20. On
   revision B's RTL, whose loop filter orders a preset's send against its
