@@ -1756,6 +1756,34 @@ module ulc_tb;
       end
       run(300);
     end
+
+    // Word 2 at the partition pins in the five cycles around the one whose
+    // write meets the next symbol's table read (plan, Detailed behaviour: a
+    // symbol whose start is at the pins five cycles before word 2 reads the
+    // table as the write comes, and the write moves one cycle), for each
+    // partition. The entry written is the one after next, which the symbol
+    // after the next one takes, so a write lost to the read shows there.
+    begin
+      int t;
+      int next_t;
+      int entry;
+      k = 10;
+      for (int n = 0; n < 20; n++) begin
+        t = symbol_cycle(start, session.timing, k);
+        next_t = symbol_cycle(start, session.timing, k + 1);
+        advance_to(t + 4);
+        send_at(t + 4, packet_command(COMMAND_INDEX, 6 + (n + 1) % 2), last_cycle);
+        entry = 6 + n % 2;
+        entry_image[n % 4][entry] = random_entry(500);
+        send_at(next_t - PREFETCH_LEAD + 21 + n / 4 - 2 - WEIGHT_WORD_LATENCY - 3,
+                packet_weight(n % 4, entry, entry_image[n % 4][entry]), last_cycle);
+        k++;
+      end
+      t = symbol_cycle(start, session.timing, k);
+      advance_to(t + 4);
+      send_at(t + 4, packet_command(COMMAND_INDEX, 7), last_cycle);
+      run(2 * session.timing.sym_len + 100);
+    end
   endtask
 
   // Streams, timing and entries for the runs that compare whole symbols: every sample is

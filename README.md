@@ -140,6 +140,14 @@ with one more proved equivalent); none changes an output that the top can
 produce under any input that the specification allows, and each is listed
 with its reason in `signoff/pending`.
 
+`tables` ends with weight packets whose word 2 reaches the partition pins
+in each of the five cycles around the one whose write meets the next
+symbol's table read, in each partition, with the entry taken two symbols
+later. With the write request's hold term stuck at 0 (`write_pending &
+load` in `rtl/pair/ulc_weight_table.sv`, a survivor of the top's mutants
+on commit 848a088) the run fails (layer 0 I 194 Q -395 where the model
+gives 429 and -220); on the RTL it passes.
+
 `restart_limit` (also `make restart-limit` alone) plays two stops with new
 starts close together. In each of its 384 cases run A stops 1 to 7 samples
 into its symbol 1, run B 1 to 6 samples into its symbol 0, and run C
