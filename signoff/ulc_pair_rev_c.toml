@@ -60,10 +60,12 @@ keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "g_stream*.u_front.u_farrow.ovr*",
   "g_stream*.u_front.corr_y_ovr*",
-  "_14097_",
-  "_14103_",
+  "_16891_",
+  "_16920_",
+  "place6196",
+  "place6272",
 ]
-reason = "the overrange flag pipeline's new flops (ovr[1] to ovr[6] in each Farrow filter and corr_y_ovr beside corr_y_valid) join existing leaves of the tree, and the two gates of the old accumulate enable term (_14097_, _14103_) are removed"
+reason = "the overrange flag pipeline's new flops (ovr[1] to ovr[6] in each Farrow filter and corr_y_ovr beside corr_y_valid) join existing leaves of the tree, and the patch step removes four base cells that the revision leaves without loads (_16891_, _16920_, place6196, place6272)"
 
 # GOALS
 # The partition's bench is the top's, so the loop latency is measured here too.

@@ -857,8 +857,11 @@ puts [format "FIGURE eco_largest_legalisation_move_um %.2f" [ord::dbu_to_microns
 # of the module's leaves, with 15 ps to spare, is taken, and only a leaf
 # that keeps at most the level's cluster size of sinks with the new
 # register: R9's revision B hung five new registers on a leaf of 20 sinks
-# behind a BUFx4, whose slew then read 71.5 ps against 60. The tree itself
-# is left as it is.
+# behind a BUFx4, whose slew then read 71.5 ps against 60. A leaf that
+# clocks an SRAM is passed over too: its buffer stands at the SRAM's clock
+# pin, and R11's revision C partition hung seven new registers of stream 1
+# on such a net, up to 128 um from its driver, whose slew then read 137 ps
+# against 60. The tree itself is left as it is.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
@@ -911,6 +914,15 @@ proc leaf_sinks {net} {
   return $sinks
 }
 
+proc clocks_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {([$iterm isInputSignal] || [$iterm getIoType] eq "INPUT") && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc scopes {name} {
   set scopes {}
   set position [string length $name]
@@ -939,6 +951,9 @@ foreach inst $new_registers {
   foreach scope [scopes [$inst getName]] {
     set own_leaves {}
     foreach leaf $leaves {
+      if {[clocks_macro $leaf]} {
+        continue
+      }
       foreach iterm [$leaf getITerms] {
         set sink [$iterm getInst]
         if {$sink ne $inst && [[$sink getMaster] isSequential] && [string equal -length [string length $scope] $scope [$sink getName]]} {
