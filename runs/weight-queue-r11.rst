@@ -117,3 +117,50 @@ Build
 
 R11 is ``make signoff`` from an empty folder at commit b17746a, started at
 14:43 on 15 cores, each stage on 7 threads.
+
+Stages of the partition (flow's figures; ``build/stage_times.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - floorplan
+     - 54,308 cells, 3,805 flops, cell area 6,708.9 um2, 42.84%
+   * - global placement
+     - 44.34% (placer); the floorplan check reads 45.47% and passes
+   * - placement
+     - setup +1.1 ps, hold -6.8 ps (ideal clocks)
+   * - global route
+     - no overflow; setup -5.6 ps at SS after repair (R10: -26.3 ps)
+   * - detailed route
+     - 28 minutes, clean
+   * - ECO, two rounds
+     - start setup +15.3 ps, hold +4.7 ps; round 1 adds hold buffers and
+       one slew buffer, round 2 reads setup +15.4 ps, hold +10.0 ps and
+       changes nothing
+
+The first pass of the partition's sign-off (layout at commit b17746a)
+failed electrical alone: 27 to 31 pins over the 320 ps slew limit (342
+ps at SS, 370 ps at FF), the far loads of a BUFx10 that placement repair
+had put ahead of the correlator sums' clear (71 loads). The ECO stage
+then gained its slew step (commit ac74e1f), which gave the 31 pins a
+BUFx4 at their centre, and the partition's stages from the ECO on and
+the whole top ran again. The top had reached its detailed route; it was
+stopped and started again on the new partition views.
+
+Sign-off of the partition (layout at commit ac74e1f, bench and sign-off
+steps at commit 1221b71): **SIGNOFF PASS**, 28 checks passed, setup
++15.4 ps at SS, hold +10.0 ps, 54,308 synthesised cells, cell area
+7,520.9 um2, power 48.8 mW. ``--release`` on the same databases passed
+too.
+
+Revision C's partition (on the base partition of commit ac74e1f) failed
+its first sign-off on clocks (slew 137.39 ps at TT against 60 at
+``g_stream[1].u_front.corr_y_ovr``, 17 of 3,819 clock pins) and on
+frozen (its exception list named R9's removed cells). Its patch step had
+hung stream 1's seven new registers on the SRAM clock buffer's net
+``clkbuf_sram_1_clk``, up to 128 um from its driver. Commit 16a2e59
+passes over a leaf that clocks an SRAM (stream 1's registers then join
+``clknet_leaf_77_clk_regs`` and ``clknet_leaf_16_clk_regs``, 29 to 80 um
+from their drivers) and names R11's four removed cells.
