@@ -27,11 +27,35 @@ places at 45.47% against the specification's 48% on the frozen outline
 (52.42% with the raw entry slots of commit cf91250, run R10).
 
 Run R11 (`runs/weight-queue-r11.rst`), `make signoff` from an empty
-folder, lays out this RTL; its figures below name their commit. Run R9
-(`runs/reset-restart-repair.rst`, layout at commit bf20d63) is the last
-layout whose every configuration ran to the end; it is of the RTL before
-the restart repair's last two rounds, and its figures are kept in
-`runs/runs.rst`, not here.
+folder, lays out this RTL: layout of the partition and the top at commit
+ac74e1f (the ECO stage's slew step), sign-off steps at commit 1221b71,
+whose changes (the bench's `tables` run) touch no layout input. At the
+time of this commit:
+
+- The partition ends **SIGNOFF PASS**, also with `--release` (setup
+  +15.4 ps at SS, hold +10.0 ps, clock slew 51.3 ps, 45.47% placed).
+- The top's sign-off run had passed every check it had reached (slack 42
+  of 42, electrical, clocks, routing, LVS, IR drop, bench, gate-level
+  runs, mutants) with DRC still running; it is **not signed off** here.
+  Its routed database read setup +8.1 ps and hold +6.7 ps on the flow's
+  extraction after three ECO rounds.
+- Revision B's top was in its repair rounds; not signed off.
+- Revision C's partition failed its first sign-off on clock slew (137.4
+  ps at TT against 60, where its patch hung seven new registers on an
+  SRAM's clock net) and on its frozen exception list; commit 16a2e59
+  mends both, and its rebuild (once stopped by the kernel's out-of-memory
+  killer while the machine was shared) was running. Revision C's top
+  was not built.
+- The project's flat timing, clock report and target check had not run
+  on R11.
+
+The last layout whose five configurations all ran to the end is R9
+(`runs/reset-restart-repair.rst`, layout at commit bf20d63, sign-off
+steps at commit 1056107), of the RTL before the restart repair's last
+rounds: the partition, the top and revision C's partition SIGNOFF PASS,
+revision B's and revision C's tops FAIL on clock slew (71.5 ps at TT
+against 60 on one leaf), and the own flat timing missed hold at FF by
+0.3 ps inside `u_pair1`. Its figures are in `runs/runs.rst`.
 
 `signoff/pending` holds what stays open, each with its figure and cause.
 Release 1.0 (commit 7efb57b, run R1, `runs/release-1.0.rst`) signed off
@@ -62,31 +86,34 @@ frozen outline; P11 routes at 47.06%.
 
 ## Targets
 
-Figures are from run R9 (`runs/reset-restart-repair.rst`): layout at
-commit bf20d63, sign-off steps at commit 1056107, on the RTL before the
-third weight-bank round. Slack is the command's, on its own extraction,
-with 5% derates; flat timing is the own script's, on the same extractions.
-SRAM timing rests on typical-only views, so it is an estimate.
+The base column is run R11's partition (layout at commit ac74e1f,
+sign-off at commit 1221b71, SIGNOFF PASS); R11's top and revisions had
+not ended their sign-off (see Status). The revision columns are R9's
+(layout at commit bf20d63, sign-off steps at commit 1056107), on the RTL
+before the index queue, the last layout of the revisions that ran to the
+end. Slack is the command's, on its own extraction, with 5% derates;
+flat timing is the own script's, on the same extractions. SRAM timing
+rests on typical-only views, so it is an estimate.
 
-| target | limit | base | revision B (top) | revision C |
+| target | limit | base (R11) | revision B (top, R9) | revision C (R9) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pair PASS, top PASS | **FAIL** (clock slew) | pair PASS, top **FAIL** (clock slew) |
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +9.4 ps, top +4.1 ps (flat timing +4.1 ps) | +6.9 ps (flat timing +5.6 ps) | pair +9.3 ps; top +6.9 ps (flat timing +6.5 ps) |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +2.4 ps, top +5.1 ps (flat timing **-0.3 ps** at FF) | +7.8 ps (flat timing **-0.3 ps** at FF) | pair +8.6 ps; top +7.8 ps (flat timing +2.4 ps at FF) |
-| scan shift mode | 10 ns | setup met at both levels | met | met |
-| port-register spread | 30 ps about the mean | pair ±24.4 / 18.2 / 14.5 ps, top ±26.9 / 18.9 / 26.4 ps at SS / TT / FF (own report); sign-off port skew at the top 39.4 / 16.9 / 24.7 ps (limit 44.45) | own report ±24.6 / 21.0 / 28.3 ps; sign-off port skew 37.3 / 18.0 / 26.6 ps | own report pair ±24.4 / 18.2 / 14.5 ps, top ±24.6 / 21.0 / 28.3 ps; sign-off port skew top 37.3 / 18.0 / 26.6 ps |
-| clock slew | 60 ps at TT (sign-off) | pair 39.4 ps, top 46.9 ps | **71.5 ps** on one leaf | pair 39.3 ps; **71.5 ps** on the same leaf |
-| partition utilisation | 48% | 47.68% | base partition | 47.75% |
-| channels between partitions | at most 8 um | 5.976 to 6.024 um | unchanged outline | unchanged outline |
-| SLVT share of cells | at most 35% | pair 32.9%, top 17.5%, design 31.6% | top 17.4%, design 31.6% | pair 32.8%, top 17.4%, design 31.5% |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.45%, top 1.45%; sum 1.30% VDD and 1.87% VSS | top 1.45%; sum 1.31% VDD and 1.87% VSS | pair 0.45%, top 1.45%; sum 1.31% VDD and 1.87% VSS |
-| DRC | no class beyond a stock block's | passes at both levels | passes | pair passes; top passes |
-| LVS | clean | passes at both levels (metal traced to pins; the kit has no LVS deck) | passes | pair passes; top passes |
-| routing layers | M1-M6 partition, M1-M7 top | held by the flow and the floorplan check | held | held |
+| sign-off | SIGNOFF PASS | R11 pair PASS; top not ended | **FAIL** (clock slew) | pair PASS, top **FAIL** (clock slew) |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +15.4 ps; top +8.1 ps on the flow's extraction | +6.9 ps (flat timing +5.6 ps) | pair +9.3 ps; top +6.9 ps (flat timing +6.5 ps) |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +10.0 ps; top +6.7 ps on the flow's extraction | +7.8 ps (flat timing **-0.3 ps** at FF) | pair +8.6 ps; top +7.8 ps (flat timing +2.4 ps at FF) |
+| scan shift mode | 10 ns | pair met (top not ended) | met | met |
+| port-register spread | 30 ps about the mean | pair sign-off port skew 13.5 / 14.4 / 15.0 ps (limit 44.45); own report not run | own report ±24.6 / 21.0 / 28.3 ps; sign-off port skew 37.3 / 18.0 / 26.6 ps | own report pair ±24.4 / 18.2 / 14.5 ps, top ±24.6 / 21.0 / 28.3 ps; sign-off port skew top 37.3 / 18.0 / 26.6 ps |
+| clock slew | 60 ps at TT (sign-off) | pair 51.3 ps | **71.5 ps** on one leaf | pair 39.3 ps; **71.5 ps** on the same leaf |
+| partition utilisation | 48% | 45.47% placed (floorplan check); routed figure not read (target check not run) | base partition | 47.75% |
+| channels between partitions | at most 8 um | unchanged outline | unchanged outline | unchanged outline |
+| SLVT share of cells | at most 35% | not read (target check not run) | top 17.4%, design 31.6% | pair 32.8%, top 17.4%, design 31.5% |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.33% VDD, 0.35% VSS | top 1.45%; sum 1.31% VDD and 1.87% VSS | pair 0.45%, top 1.45%; sum 1.31% VDD and 1.87% VSS |
+| DRC | no class beyond a stock block's | pair passes | passes | pair passes; top passes |
+| LVS | clean | pair passes (metal traced to pins; the kit has no LVS deck) | passes | pair passes; top passes |
+| routing layers | M1-M6 partition, M1-M7 top | pair held (sign-off: no net above M6) | held | held |
 | loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench) | 21 (partition's sign-off bench) |
 | ECO cells added or moved | at most 250 a level | - | 189 (own count 170 added, 0 moved) | pair 128; top 0 against revision B's top |
 | throughput | 1 sample per cycle per layer | 1 (sign-off bench) | 1 (sign-off bench) | 1 (sign-off bench) |
-| coverage | 90% lines and branches | top 99.6% and 99.2%, pair 99.7% and 99.3% | 99.7% and 99.2% | pair 99.7% and 99.3%; top 99.9% and 99.5% |
+| coverage | 90% lines and branches | pair 99.7% and 99.1% | 99.7% and 99.2% | pair 99.7% and 99.3%; top 99.9% and 99.5% |
 
 ## Verification
 
@@ -173,9 +200,11 @@ mutant of the delay line shows only at two of them
 (`doc/revisions.rst`). The plans, results and earlier runs are in
 `doc/revisions.rst` and `runs/revisions.rst`.
 
-The project's own scripts cover what the command does not measure. Their
-state is R9's (layout of commit bf20d63, scripts run at 4b933e1 to
-1056107):
+The project's own scripts cover what the command does not measure. The
+states below are R9's (layout of commit bf20d63, scripts run at 4b933e1
+to 1056107), but for the floorplan check, which passes on R11 (45.47%),
+and for scan shift, the four-state runs, reset sampling, window pairs
+and restart burst, which pass in R11's `make signoff` at commit 1221b71:
 
 | script | what it does | state |
 |---|---|---|
@@ -314,13 +343,12 @@ with its own log, and a step waits only for what it reads:
 
 The revisions'
 ECOs are not built in CI, since each starts from a routed database. From a
-clean worktree of commit 826bed5 CI ran its 12 steps in about 22 minutes
-at low priority beside the sign-off steps of R9 (`.ci/run` with an empty
-HOME); the partition's flow through global placement (1,290 s) set the
-length. All 12 passed. `pair` and `rev-c-pair` end PARTIAL with the
-partition's control mutants open (13 of 20 against 14, listed in
-`signoff/pending`), which CI counts as passed; the three tops catch 29 of
-30 and 20 of 20 in control logic.
+clean worktree of commit 39410ca CI ran its 12 steps in about 23 minutes
+at low priority beside R11's layout (`.ci/run` with an empty HOME); the
+partition's flow through global placement (1,379 s) set the length. All
+12 passed. The partition's mutants catch 27 of 30 (two set aside) and 18
+of 20 in control logic, on the base and on revision C; the three tops
+leave only the pair-sum survivor.
 
 ## Building
 
