@@ -22,10 +22,18 @@ added, removed or changed. Register names below are those of the base netlists
 (runs P11 and T8), relative to ``u_loop/u_filter`` at the top and to
 ``g_stream[s]`` in the partition.
 
-Each new flop is placed beside a neighbour flop of the base database, and its
-leaf is the net on that neighbour's clock pin, read from the routed database
-(``final.odb`` of P11 and T8) rather than from its name. The register counts
-in the tables below are read the same way.
+The tables below give each new flop's neighbour flop of the base database
+and that neighbour's leaf, read from the routed database (``final.odb`` of P11
+and T8) rather than from its name. The patch step
+(``flow/scripts/eco_revision.tcl``) chooses by rule instead. Each new cell
+starts at the mean of the pins that it shares a net with and is legalised with
+every base cell locked. A new flop then takes, of the leaves below its clock
+source that clock no SRAM, keep at most the tree's cluster size of 20 sinks
+with it, and arrive no later than the median of its own module's leaves plus
+15 ps, the one with a sink nearest to it. A flop more than 10 um from that sink
+is moved to 10 um from it and legalised again with every other cell locked, so
+that each leaf gains a short stub. The ECO log lists each choice (``clock
+leaf`` and ``clock:`` lines).
 
 Every base cell keeps its place. New cells are legalised into free sites with
 every base cell locked, and the timing repair gives a base cell a wider
@@ -507,8 +515,9 @@ ungated:
      - 20 to 21
 
 Every neighbour's leaf but ``clknet_leaf_110_clk_regs`` already holds the
-tree's 20 registers. The partition's leaf drivers with the added load are
-checked by the ECO's own timing and slew reports.
+tree's 20 registers, so the patch step's rule above hangs most of these flops
+on other leaves. The clock slew of the leaves with their added load is judged
+by the sign-off's clocks check.
 
 No clock gate is added. The enable of each stream's
 ``u_correlator.u_sums_gate`` gains the term, and so does the data path that

@@ -850,18 +850,17 @@ puts [format "FIGURE eco_largest_legalisation_move_um %.2f" [ord::dbu_to_microns
 
 
 # CLOCK
-# A new register joins the nearest leaf net below its clock source (the
-# clock port or a clock gate) whose registers include one of its own module,
-# the closest enclosing module if none. Leaves that useful skew delayed are
-# passed over: only a leaf that the clock reaches no later than the median
-# of the module's leaves, with 15 ps to spare, is taken, and only a leaf
-# that keeps at most the level's cluster size of sinks with the new
-# register: R9's revision B hung five new registers on a leaf of 20 sinks
-# behind a BUFx4, whose slew then read 71.5 ps against 60. A leaf that
-# clocks an SRAM is passed over too: its buffer stands at the SRAM's clock
-# pin, and R11's revision C partition hung seven new registers of stream 1
-# on such a net, up to 128 um from its driver, whose slew then read 137 ps
-# against 60. The tree itself is left as it is.
+# A new register joins a leaf net below its clock source (the clock port or
+# a clock gate). Its module's leaves (those of the closest enclosing module
+# that has any) set the latest arrival that it may take: their median, with
+# 15 ps to spare, so that a leaf that useful skew delayed is passed over. Of
+# the leaves that arrive no later, keep at most the level's cluster size of
+# sinks with the register and clock no SRAM, the register takes the one
+# with a sink nearest to it. A register further than the reach below from
+# that sink is moved towards it and legalised with every other cell locked,
+# so that the leaf gains a stub of about the reach and its span stays that
+# of a cluster that the tree builder made. The tree itself is left as it is.
+set clock_reach [ord::microns_to_dbu 10]
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
@@ -901,13 +900,15 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-proc leaf_sinks {net} {
-  set sinks 0
+# The registers and blocks that a leaf clocks
+proc leaf_sink_insts {net} {
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-      set master [[$iterm getInst] getMaster]
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
       if {[$master isBlock] || [$master isSequential]} {
-        incr sinks
+        lappend sinks $inst
       }
     }
   }
@@ -935,6 +936,7 @@ proc scopes {name} {
 }
 
 set leaf_count [dict create]
+set pulled [dict create]
 foreach inst $new_registers {
   set token [dict get $clock_anchor [$inst getName]]
   lassign [anchor_parts $token] kind name
@@ -943,57 +945,112 @@ foreach inst $new_registers {
   } else {
     set root [[anchor_iterm $token] getNet]
   }
-  set leaves [clock_leaves $root]
+  set leaves {}
+  foreach leaf [clock_leaves $root] {
+    if {![clocks_macro $leaf]} {
+      lappend leaves $leaf
+    }
+  }
   if {![llength $leaves]} {
     error "no clock leaf below [$root getName] for [$inst getName]"
   }
-  set chosen ""
+
+  # The latest arrival, from the register's own module
+  set latest ""
   foreach scope [scopes [$inst getName]] {
-    set own_leaves {}
+    set arrivals {}
     foreach leaf $leaves {
-      if {[clocks_macro $leaf]} {
-        continue
-      }
-      foreach iterm [$leaf getITerms] {
-        set sink [$iterm getInst]
-        if {$sink ne $inst && [[$sink getMaster] isSequential] && [string equal -length [string length $scope] $scope [$sink getName]]} {
-          lappend own_leaves [list $leaf [leaf_arrival $leaf]]
+      foreach sink [leaf_sink_insts $leaf] {
+        if {$sink ne $inst && [string equal -length [string length $scope] $scope [$sink getName]]} {
+          lappend arrivals [leaf_arrival $leaf]
           break
         }
       }
     }
-    if {![llength $own_leaves]} {
+    if {[llength $arrivals]} {
+      set arrivals [lsort -real $arrivals]
+      set latest [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] + 15.0}]
+      break
+    }
+  }
+
+  # The leaf with room whose sink is nearest
+  lassign [location $inst] own_x own_y
+  set chosen ""
+  set best_distance -1
+  foreach leaf $leaves {
+    set sinks [leaf_sink_insts $leaf]
+    if {[llength $sinks] + 1 > $::clock_cluster_size || [leaf_arrival $leaf] > $latest} {
       continue
     }
-    set arrivals [lsort -real [lmap entry $own_leaves {lindex $entry 1}]]
-    set latest [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] + 15.0}]
-    set best_distance -1
-    foreach entry $own_leaves {
-      lassign $entry leaf arrival
-      if {$arrival > $latest || [leaf_sinks $leaf] + 1 > $::clock_cluster_size} {
-        continue
-      }
-      lassign [location [[net_driver $leaf] getInst]] x y
-      lassign [location $inst] own_x own_y
+    foreach sink $sinks {
+      lassign [location $sink] x y
       set distance [expr {abs($x - $own_x) + abs($y - $own_y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set best_distance $distance
         set chosen $leaf
+        set nearest [list $sink $x $y]
       }
-    }
-    if {$chosen ne ""} {
-      break
     }
   }
   if {$chosen eq ""} {
-    error "no clock leaf with room for [$inst getName]: every leaf in its scopes is late or holds $::clock_cluster_size sinks"
+    error "no clock leaf with room for [$inst getName]: every leaf below [$root getName] is late or holds $::clock_cluster_size sinks"
   }
   [$inst findITerm CLK] connect $chosen
   touch $chosen
   dict incr leaf_count [$chosen getName]
-  puts [format "clock leaf %s for %s, %.1f um from its driver, scope '%s'" [$chosen getName] [$inst getName] [ord::dbu_to_microns $best_distance] $scope]
+  lassign $nearest sink x y
+  if {$best_distance > $clock_reach} {
+    set scale [expr {double($clock_reach) / $best_distance}]
+    set master [$inst getMaster]
+    set core [$block getCoreArea]
+    set new_x [expr {round($x + ($own_x - $x) * $scale) - [$master getWidth] / 2}]
+    set new_y [expr {round($y + ($own_y - $y) * $scale) - [$master getHeight] / 2}]
+    $inst setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $new_x))}] \
+      [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $new_y))}]
+    dict set pulled $inst [list $own_x $own_y]
+  }
+  puts [format "clock leaf %s (%d sinks) for %s, nearest sink %s %.1f um away" [$chosen getName] \
+    [llength [leaf_sink_insts $chosen]] [$inst getName] [$sink getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Moved registers are legalised with every other cell locked.
+if {[dict size $pulled]} {
+  set locked {}
+  foreach other [$block getInsts] {
+    if {![dict exists $pulled $other] && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  detailed_placement
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+}
+set longest_stub 0
+foreach inst $new_registers {
+  lassign [location $inst] own_x own_y
+  set stub -1
+  foreach sink [leaf_sink_insts [[$inst findITerm CLK] getNet]] {
+    if {$sink ne $inst} {
+      lassign [location $sink] x y
+      set distance [expr {abs($x - $own_x) + abs($y - $own_y)}]
+      if {$stub < 0 || $distance < $stub} {
+        set stub $distance
+      }
+    }
+  }
+  set longest_stub [expr {max($longest_stub, $stub)}]
+  if {[dict exists $pulled $inst]} {
+    lassign [dict get $pulled $inst] x y
+    puts [format "clock: %s moved %.1f um towards its leaf, %.1f um from its nearest sink" [$inst getName] \
+      [ord::dbu_to_microns [expr {abs($x - $own_x) + abs($y - $own_y)}]] [ord::dbu_to_microns $stub]]
+  }
 }
 puts "FIGURE eco_clock_leaves_joined [dict size $leaf_count]"
+puts "FIGURE eco_registers_moved_to_leaf [dict size $pulled]"
+puts [format "FIGURE eco_longest_clock_stub_um %.2f" [ord::dbu_to_microns $longest_stub]]
 
 # SCAN INSERTION
 # Each new register goes between the two neighbouring flops of a chain that
