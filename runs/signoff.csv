@@ -2,34 +2,34 @@ name,figure,value
 ulc_pair,bench_cycles,5207
 ulc_pair,bench_layer_samples_per_cycle,1
 ulc_pair,bench_loop_latency_cycles,20
-ulc_pair,cell_area_um2,7658.67
+ulc_pair,cell_area_um2,7520.92
 ulc_pair,core_area_um2,19609.1
 ulc_pair,die_area_um2,20056.7
 ulc_pair,excepted_endpoints,0
 ulc_pair,exceptions,2
-ulc_pair,hold_slack_ns,0.002388
+ulc_pair,hold_slack_ns,0.010042
 ulc_pair,period_ns,0.889
-ulc_pair,power_mw,50.6494
-ulc_pair,setup_slack_ns,0.009417
-ulc_pair,synth_cells,53417
-ulc_pair,timed_endpoints,17634
-ulc_pair,wire_length_um,218710
+ulc_pair,power_mw,48.8247
+ulc_pair,setup_slack_ns,0.015387
+ulc_pair,synth_cells,54308
+ulc_pair,timed_endpoints,15940
+ulc_pair,wire_length_um,205497
 ulc_pair_rev_c,bench_cycles,5207
 ulc_pair_rev_c,bench_layer_samples_per_cycle,1
 ulc_pair_rev_c,bench_loop_latency_cycles,21
-ulc_pair_rev_c,cell_area_um2,7671.56
+ulc_pair_rev_c,cell_area_um2,7528.37
 ulc_pair_rev_c,core_area_um2,19609.1
 ulc_pair_rev_c,die_area_um2,20056.7
-ulc_pair_rev_c,eco_cells_added_or_moved,128
+ulc_pair_rev_c,eco_cells_added_or_moved,54
 ulc_pair_rev_c,excepted_endpoints,0
 ulc_pair_rev_c,exceptions,2
-ulc_pair_rev_c,hold_slack_ns,0.008587
+ulc_pair_rev_c,hold_slack_ns,0.010044
 ulc_pair_rev_c,period_ns,0.889
-ulc_pair_rev_c,power_mw,50.596
-ulc_pair_rev_c,setup_slack_ns,0.009252
-ulc_pair_rev_c,synth_cells,53091
-ulc_pair_rev_c,timed_endpoints,17690
-ulc_pair_rev_c,wire_length_um,219375
+ulc_pair_rev_c,power_mw,48.7841
+ulc_pair_rev_c,setup_slack_ns,0.015247
+ulc_pair_rev_c,synth_cells,54224
+ulc_pair_rev_c,timed_endpoints,15996
+ulc_pair_rev_c,wire_length_um,206258
 ulc_top,bench_cycles,5207
 ulc_top,bench_layer_samples_per_cycle,1
 ulc_top,bench_loop_latency_cycles,20

@@ -26,28 +26,28 @@ that the specification allows (design review row C11), and the partition
 places at 45.47% against the specification's 48% on the frozen outline
 (52.42% with the raw entry slots of commit cf91250, run R10).
 
-Run R11 (`runs/weight-queue-r11.rst`), `make signoff` from an empty
-folder, lays out this RTL: layout of the partition and the top at commit
-ac74e1f (the ECO stage's slew step), sign-off steps at commit 1221b71,
-whose changes (the bench's `tables` run) touch no layout input. At the
-time of this commit:
+Run R12 (`runs/leaf-rule-r12.rst`), `make signoff` from an empty folder
+at commit 5e83bdd with the revision patch step of commit e93dbbc, lays out
+this RTL. The partition's layout inputs are R11's, and its figures
+repeat R11's to the last digit. At the time of this commit:
 
 - The partition ends **SIGNOFF PASS**, also with `--release` (setup
   +15.4 ps at SS, hold +10.0 ps, clock slew 51.3 ps, 45.47% placed).
-- The top's sign-off run had passed every check it had reached (slack 42
-  of 42, electrical, clocks, routing, LVS, IR drop, bench, gate-level
-  runs, mutants) with DRC still running; it is **not signed off** here.
-  Its routed database read setup +8.1 ps and hold +6.7 ps on the flow's
-  extraction after three ECO rounds.
-- Revision B's top was in its repair rounds; not signed off.
-- Revision C's partition failed its first sign-off on clock slew (137.4
-  ps at TT against 60, where its patch hung seven new registers on an
-  SRAM's clock net) and on its frozen exception list; commit 16a2e59
-  mends both, and its rebuild (once stopped by the kernel's out-of-memory
-  killer while the machine was shared) was running. Revision C's top
-  was not built.
-- The project's flat timing, clock report and target check had not run
-  on R11.
+- Revision C's partition ends **SIGNOFF PASS**, also with `--release`
+  (setup +15.2 ps, hold +10.0 ps, clock slew 51.3 ps on a base leaf,
+  54 cells added or moved). Its patch step now hangs each new flop on the
+  leaf with room whose sink is nearest and moves the flop to within 10 um
+  of that sink.
+- The top was in its detailed route; the top, revision B's top and
+  revision C's top are **not signed off** here, and the project's flat
+  timing, clock report and target check have not run on R12. R11's top
+  had passed every sign-off check it reached (slack 42 of 42, electrical,
+  clocks, routing, LVS, IR drop, bench, gate-level runs, mutants) before
+  its DRC, from the same layout inputs.
+- Revision B's `[frozen]` exception list still names R9's cells, and a
+  build of commit 5e83bdd read 9 changes that it does not name and 9
+  names that match no change; both items are in `signoff/pending` until a
+  build of revision B's top with the current patch step gives the list.
 
 The last layout whose five configurations all ran to the end is R9
 (`runs/reset-restart-repair.rst`, layout at commit bf20d63, sign-off
@@ -86,34 +86,35 @@ frozen outline; P11 routes at 47.06%.
 
 ## Targets
 
-The base column is run R11's partition (layout at commit ac74e1f,
-sign-off at commit 1221b71, SIGNOFF PASS); R11's top and revisions had
-not ended their sign-off (see Status). The revision columns are R9's
-(layout at commit bf20d63, sign-off steps at commit 1056107), on the RTL
-before the index queue, the last layout of the revisions that ran to the
-end. Slack is the command's, on its own extraction, with 5% derates;
-flat timing is the own script's, on the same extractions. SRAM timing
-rests on typical-only views, so it is an estimate.
+The base column is run R12's partition (SIGNOFF PASS; R11's figures to the
+last digit); R12's top had not ended (see Status), and its top figures are
+R11's flow figures. The revision B column is R9's (layout at commit bf20d63,
+sign-off steps at commit 1056107), on the RTL before the index queue, the
+last layout of revision B's top that ran to the end. The revision C column
+gives R12's partition and R9's top. Slack is the command's, on its own
+extraction, with 5% derates; flat timing is the own script's, on the same
+extractions. SRAM timing rests on typical-only views, so it is an
+estimate.
 
-| target | limit | base (R11) | revision B (top, R9) | revision C (R9) |
+| target | limit | base (R12 pair, R11 top) | revision B (top, R9) | revision C (R12 pair, R9 top) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | R11 pair PASS; top not ended | **FAIL** (clock slew) | pair PASS, top **FAIL** (clock slew) |
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +15.4 ps; top +8.1 ps on the flow's extraction | +6.9 ps (flat timing +5.6 ps) | pair +9.3 ps; top +6.9 ps (flat timing +6.5 ps) |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +10.0 ps; top +6.7 ps on the flow's extraction | +7.8 ps (flat timing **-0.3 ps** at FF) | pair +8.6 ps; top +7.8 ps (flat timing +2.4 ps at FF) |
+| sign-off | SIGNOFF PASS | pair PASS; top not ended | **FAIL** (clock slew) | pair PASS (R12); top **FAIL** (clock slew, R9) |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +15.4 ps; top +8.1 ps on the flow's extraction | +6.9 ps (flat timing +5.6 ps) | pair +15.2 ps; top +6.9 ps (flat timing +6.5 ps) |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +10.0 ps; top +6.7 ps on the flow's extraction | +7.8 ps (flat timing **-0.3 ps** at FF) | pair +10.0 ps; top +7.8 ps (flat timing +2.4 ps at FF) |
 | scan shift mode | 10 ns | pair met (top not ended) | met | met |
-| port-register spread | 30 ps about the mean | pair sign-off port skew 13.5 / 14.4 / 15.0 ps (limit 44.45); own report not run | own report ±24.6 / 21.0 / 28.3 ps; sign-off port skew 37.3 / 18.0 / 26.6 ps | own report pair ±24.4 / 18.2 / 14.5 ps, top ±24.6 / 21.0 / 28.3 ps; sign-off port skew top 37.3 / 18.0 / 26.6 ps |
-| clock slew | 60 ps at TT (sign-off) | pair 51.3 ps | **71.5 ps** on one leaf | pair 39.3 ps; **71.5 ps** on the same leaf |
-| partition utilisation | 48% | 45.47% placed (floorplan check); routed figure not read (target check not run) | base partition | 47.75% |
+| port-register spread | 30 ps about the mean | pair sign-off port skew 13.5 / 14.4 / 15.0 ps (limit 44.45); own report not run | own report ±24.6 / 21.0 / 28.3 ps; sign-off port skew 37.3 / 18.0 / 26.6 ps | sign-off port skew pair 13.3 / 14.3 / 14.9 ps; top (R9) own report ±24.6 / 21.0 / 28.3 ps, sign-off port skew 37.3 / 18.0 / 26.6 ps |
+| clock slew | 60 ps at TT (sign-off) | pair 51.3 ps | **71.5 ps** on one leaf | pair 51.3 ps (a base leaf); top **71.5 ps** on revision B's leaf (R9) |
+| partition utilisation | 48% | 45.47% placed (floorplan check); routed figure not read (target check not run) | base partition | not read on R12 (target check not run) |
 | channels between partitions | at most 8 um | unchanged outline | unchanged outline | unchanged outline |
-| SLVT share of cells | at most 35% | not read (target check not run) | top 17.4%, design 31.6% | pair 32.8%, top 17.4%, design 31.5% |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.33% VDD, 0.35% VSS | top 1.45%; sum 1.31% VDD and 1.87% VSS | pair 0.45%, top 1.45%; sum 1.31% VDD and 1.87% VSS |
+| SLVT share of cells | at most 35% | not read (target check not run) | top 17.4%, design 31.6% | pair not read on R12; top 17.4% (R9) |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.33% VDD, 0.35% VSS | top 1.45%; sum 1.31% VDD and 1.87% VSS | pair 0.33% VDD, 0.35% VSS (R12); top 1.45%, sum 1.31% VDD and 1.87% VSS (R9) |
 | DRC | no class beyond a stock block's | pair passes | passes | pair passes; top passes |
 | LVS | clean | pair passes (metal traced to pins; the kit has no LVS deck) | passes | pair passes; top passes |
 | routing layers | M1-M6 partition, M1-M7 top | pair held (sign-off: no net above M6) | held | held |
 | loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench) | 21 (partition's sign-off bench) |
-| ECO cells added or moved | at most 250 a level | - | 189 (own count 170 added, 0 moved) | pair 128; top 0 against revision B's top |
+| ECO cells added or moved | at most 250 a level | - | 189 (own count 170 added, 0 moved) | pair 54 (R12); top 0 against revision B's top (R9) |
 | throughput | 1 sample per cycle per layer | 1 (sign-off bench) | 1 (sign-off bench) | 1 (sign-off bench) |
-| coverage | 90% lines and branches | pair 99.7% and 99.1% | 99.7% and 99.2% | pair 99.7% and 99.3%; top 99.9% and 99.5% |
+| coverage | 90% lines and branches | pair 99.7% and 99.1% | 99.7% and 99.2% | pair 99.7% and 99.1% (R12); top 99.9% and 99.5% (R9) |
 
 ## Verification
 
@@ -271,12 +272,16 @@ in CI).
   and `u_pair1` over long wires. A hold target of a few picoseconds in the
   partition's ECO stage, or a clock entry buffer beside each partition,
   would mend it; neither has run.
-- **Revision B's top fails clock slew** (71.5 ps at TT against 60) on one
-  leaf. Its patch hangs five new clamp-stage flops on the nearest leaf,
-  `clkdelay_327_clk`, whose driver is a BUFx4 that the base top's ECO
-  stage inserted for a leaf move and that already drove 20 sinks. The
-  patch step does not ask a leaf's driver for headroom, and a revision
-  keeps the base's clock tree.
+- **Revision B's top failed clock slew** in R9 (71.5 ps at TT against 60)
+  on one leaf, `clkdelay_327_clk`, a BUFx4 that already drove 20 sinks
+  when R9's patch step hung five new clamp-stage flops on it. The patch
+  step now takes only a leaf with room within the tree's cluster size and
+  moves a new flop to within 10 um of that leaf's nearest sink (commit
+  e93dbbc); revision B's top has not been built with it, so the R9 rows
+  stay in `signoff/pending`. The rule counts sinks and distance and does
+  not read a leaf driver's headroom, and a moved flop's data wires grow
+  by its move (up to 39.6 um in R12's revision C partition, whose
+  sign-off slack stayed at +15.2 ps).
 - The ECO stage's leaf moves use whole delay buffers, so leaves that are
   early at SS and late at FF (the stream input registers along the south
   strip) stay as they are. Their long wires keep the same delay at FF while
@@ -309,12 +314,15 @@ in CI).
   BUFx12f among them), and its top's setup read +0.6 ps at SS in the
   sign-off, against +9.3 ps in R2 with cells moved; revision C's partition
   read +11.8 ps.
-- Revision B's `[frozen]` exception list names the repeaters that its
-  patch removes with the gates that feed only the old filter stage, and
-  their names come from the base build's repairs (in R9 `place3155`,
-  `rebuffer9871`). They repeat only as long as the base build repeats
-  from the same inputs; a base that changes fails `[frozen]` until the
-  list follows.
+- **Revision B's `[frozen]` exception list is stale.** It names the gates
+  and repeaters that its patch removed from R9's base top (`place3155`,
+  `rebuffer9871` and others, named by the base build's repairs). The base
+  top has been rebuilt since (R11, R12), so a build of commit 5e83bdd
+  read 9 unlisted changes (three removed cells and two moved base cells
+  among them) and 9 listed names that match no change. Both items are in
+  `signoff/pending` until a build of revision B's top with the current
+  patch step gives the list; why the two base cells moved has not been
+  read.
 - Revision B's first repair route can stop on one scan enable pin
   without an access point (DRT-1231, at
   `u_timebase/g_copy[2].u_copy/tb_pilot_window`, RB-T3 to RB-T5) and
@@ -343,9 +351,9 @@ with its own log, and a step waits only for what it reads:
 
 The revisions'
 ECOs are not built in CI, since each starts from a routed database. From a
-clean worktree of commit 39410ca CI ran its 12 steps in about 23 minutes
-at low priority beside R11's layout (`.ci/run` with an empty HOME); the
-partition's flow through global placement (1,379 s) set the length. All
+clean worktree of commit a567963 CI ran its 12 steps in about 20 minutes
+at low priority beside R12's top (`.ci/run` with an empty HOME); the
+partition's flow through global placement (1,182 s) set the length. All
 12 passed. The partition's mutants catch 27 of 30 (two set aside) and 18
 of 20 in control logic, on the base and on revision C; the three tops
 leave only the pair-sum survivor.
