@@ -35,19 +35,19 @@ is moved to 10 um from it and legalised again with every other cell locked, so
 that each leaf gains a short stub. The ECO log lists each choice (``clock
 leaf`` and ``clock:`` lines).
 
-Every base cell keeps its place. New cells are legalised into free sites with
-every base cell locked, and the timing repair gives a base cell a wider
-master only where that master fits the free sites at the cell's own origin;
-otherwise the cell takes the widest master of its kind that fits, at worst
-its old size with the new threshold, and the repair runs again with it held
-(``flow/scripts/eco_place.tcl``). The patch and repair steps stop if any base
-cell moved. The route step that they share with the base's ECO stage
-(``flow/scripts/eco.tcl``) can still move one: where a violation that the
-router left meets a supply via stack, it moves each cell with a pin of the
-violating net within a micron of it out from under the stack, base cells
-included. Each revision's ``[frozen]`` table keeps placement, and its
-exception list names the cells that the plan renames or removes and any base
-cell that such a route moved.
+The patch and repair steps keep every base cell in its place. New cells are
+legalised into free sites with every base cell locked, and the timing repair
+gives a base cell a wider master only where that master fits the free sites
+at the cell's own origin; otherwise the cell takes the widest master of its
+kind that fits, at worst its old size with the new threshold, and the repair
+runs again with it held (``flow/scripts/eco_place.tcl``). Both steps stop if
+any base cell moved. The route step that they share with the base's ECO
+stage (``flow/scripts/eco.tcl``) may move a base cell: where a violation
+that the router left meets a supply via stack, it moves each cell with a pin
+of the violating net within a micron of it out from under the stack. Each
+revision's ``[frozen]`` table keeps placement, and its exception list names
+the cells that the plan renames or removes and each base cell that the route
+step moved.
 
 Revision B: update clamp
 ------------------------

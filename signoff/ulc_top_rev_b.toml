@@ -17,15 +17,18 @@ report = "build/signoff/ulc_pair/report.json"
 
 # FROZEN
 # Logic is not kept: the ECO changes the loop filter's function, which the
-# equivalence with the resynthesised netlist proves instead. Every base cell
-# keeps its place, and its repair sizes a cell only where the new master
-# fits. The list names what the revision's plan changes. The clamp stage's
-# new flops join existing leaves of the tree, and the delay-read flops keep
-# their cells and leaves under a new name. The ECO removes the gates and
-# repeaters that feed only the old filter stage. Their names come from the
-# base build, which repeats from the same inputs; a rebuild that names them
-# differently fails here until the list follows. The ECO's own gates
-# (rev_b_N), tie cells and repair buffers are new, which no kept kind counts.
+# equivalence with the resynthesised netlist proves instead. The patch and
+# repair steps keep every base cell in its place, and the repair sizes a cell
+# only where the new master fits. The route step may move a base cell out
+# from under a supply via stack, and the list names each such cell. The list
+# also names what the revision's plan changes: the clamp stage's new flops
+# join existing leaves of the tree, the delay-read flops keep their cells and
+# leaves under a new name, and the ECO removes the gates and repeaters that
+# feed only the old filter stage. The names of removed and moved cells come
+# from the base build, which repeats from the same inputs; a rebuild that
+# names them differently fails here until the list follows. The ECO's own
+# gates (rev_b_N), tie cells and repair buffers are new, which no kept kind
+# counts.
 [frozen]
 start = "build/ulc_top/final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
