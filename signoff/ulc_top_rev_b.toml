@@ -39,6 +39,7 @@ except = [
   "u_loop.u_filter.stage3_skip*",
   "u_loop.u_filter.stage2_delay*",
   "u_loop.u_filter.stage3_delay*",
+  "u_loop.u_filter._5785_",
   "u_loop.u_filter._8401_",
   "u_loop.u_filter._8402_",
   "u_loop.u_filter._8403_",
@@ -46,18 +47,17 @@ except = [
   "u_loop.u_filter._8405_",
   "u_loop.u_filter._8406_",
   "u_loop.u_filter._8407_",
-  "u_loop.u_filter._8408_",
   "u_loop.u_filter._8409_",
   "u_loop.u_filter._8411_",
   "u_loop.u_filter._8414_",
   "u_loop.u_filter._8417_",
+  "u_loop.u_filter._8418_",
   "u_loop.u_filter._8419_",
   "u_loop.u_filter._8421_",
   "u_loop.u_filter._8436_",
-  "u_loop.u_filter.place2517",
-  "u_loop.u_filter.place2518",
-  "u_loop.u_filter.place2547",
-  "u_loop.u_filter.place2591",
+  "u_loop.u_filter.hold7020",
+  "u_loop.u_filter.hold9259",
+  "u_loop.u_filter.place2535",
   "u_loop.u_filter.place3154",
   "u_loop.u_filter.place3155",
   "u_loop.u_filter.place3156",
@@ -66,12 +66,10 @@ except = [
   "u_loop.u_filter.place3159",
   "u_loop.u_filter.place3160",
   "u_loop.u_filter.place3161",
-  "u_loop.u_filter.place3162",
-  "u_loop.u_filter.rebuffer9871",
-  "u_loop.u_filter.rebuffer9912",
-  "u_loop.u_filter.rebuffer9914",
+  "u_loop.u_filter.rebuffer9990",
+  "u_loop.u_filter.rebuffer10020",
 ]
-reason = "the clamp stage's new flops (stage3_step, stage3_subarray, stage3_send, stage3_skip) join existing leaves of the tree, the 19 delay-read flops keep their cells and leaves under the new name stage3_delay, and the 31 gates and repeaters that fed only the old filter stage are removed"
+reason = "the clamp stage's new flops (stage3_step, stage3_subarray, stage3_send, stage3_skip) join existing leaves of the tree, the 19 delay-read flops keep their cells and leaves under the new name stage3_delay, and the 29 gates and repeaters that fed only the old filter stage are removed"
 
 # GOALS
 # The loop latency bound of 24 cycles comes with the limits file.
