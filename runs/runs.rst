@@ -672,8 +672,41 @@ core.
      - 54 added or moved
      - 7,528
      -
+   * - R12 top
+     - top on R12's partition, two ECO rounds, resumed at commit 4d2e34c from the routed top
+     - GDS, full sign-off run (PASS, also with ``--release``)
+     - +12.1 (SS, sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 14,125 synthesised
+     - 2,871
+     -
+   * - R12 rev B top
+     - revision B on R12's top, patch step of commit e93dbbc (leaf rule), two repair rounds
+     - GDS, full sign-off run (PASS)
+     - +5.2 (SS, sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 241 added or moved
+     - 2,893
+     -
+   * - R12 rev C top
+     - revision C on R12's revision B top, two repair rounds with no change
+     - GDS, full sign-off run (PASS)
+     - +5.2 (SS, sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 0 added or moved
+     - 2,892
+     -
 
-R12 (``runs/leaf-rule-r12.rst``) is ``make signoff`` from an empty folder with the revision patch step's leaf rule; its top had not ended its detailed route when these rows were written.
+R12 (``runs/leaf-rule-r12.rst``) is ``make signoff`` from an empty folder with the revision patch step's leaf rule, stopped in the top's first ECO round and resumed at commit 4d2e34c.
 R11 (``runs/weight-queue-r11.rst``) is the first build of the RTL with the weight table's index queue, from an empty folder; R10 (``runs/weight-slots-r10.rst``), of the RTL with raw entry slots, was stopped after its partition.
 R9 (``runs/reset-restart-repair.rst``) is the first build of the repaired RTL, from an empty folder; R8 was stopped in its partition's placement and D1, a scratch build of the RTL before the repair, has no row.
 R6 (``runs/rehearsal-r6.rst``) built the current clock tree and revision scripts from an empty folder; its partition equals R5's. R5 (``runs/clean-build-r5.rst``) was stopped before its top was routed; its partition's clock tree stage mirrored one cell differently from R1's, which led to C2 (``runs/clock-tree-repeat.rst``), a scratch study of that stage with no row here. R3 and R4 (``runs/release-1.0-r4.rst``) built no database: in R2's folder they signed off the same databases again after the revision benches gained large delay steps, with the same slack and cell figures. R2 (``runs/release-1.0-r2.rst``) rebuilt the revisions with a second repair round in a copy of R1's build folder; its base partition and top are R1's databases, signed off again with the same figures. R1 is the release build of all five configurations (``runs/release-1.0.rst``); its partition and revision C partition equal P13 and RC-P3 byte for byte. P13 and T12 were the partition and top before it, T11 the top before it (same database up to the ECO stage), T10 before that, and P12 and T9 the pair before those (``runs/closure-base.rst``); revision runs are in ``runs/revisions.rst`` (RB-T5, RC-P3 and RC-T4 were the revisions before R1);

@@ -27,35 +27,38 @@ places at 45.47% against the specification's 48% on the frozen outline
 (52.42% with the raw entry slots of commit cf91250, run R10).
 
 Run R12 (`runs/leaf-rule-r12.rst`), `make signoff` from an empty folder
-at commit 5e83bdd with the revision patch step of commit e93dbbc, lays out
-this RTL. The partition's layout inputs are R11's, and its figures
-repeat R11's to the last digit. At the time of this commit:
+at commit 5e83bdd with the revision patch step of commit e93dbbc, resumed
+from its stage databases at commit 4d2e34c, lays out this RTL. The
+partition's layout inputs are R11's, and its figures repeat R11's to the
+last digit. At the time of this commit:
 
 - The partition ends **SIGNOFF PASS**, also with `--release` (setup
-  +15.4 ps at SS, hold +10.0 ps, clock slew 51.3 ps, 45.47% placed).
+  +15.4 ps at SS, hold +10.0 ps, clock slew 51.3 ps, 46.98% routed).
+- The top ends **SIGNOFF PASS** (setup +12.1 ps at SS, hold +6.7 ps,
+  clock slew 52.2 ps); its `--release` run passes too. The project's flat
+  timing (setup +8.1 ps, hold +5.8 ps at FF), clock report and target
+  check pass on it.
 - Revision C's partition ends **SIGNOFF PASS**, also with `--release`
   (setup +15.2 ps, hold +10.0 ps, clock slew 51.3 ps on a base leaf,
-  54 cells added or moved). Its patch step now hangs each new flop on the
-  leaf with room whose sink is nearest and moves the flop to within 10 um
-  of that sink.
-- The top was in its detailed route; the top, revision B's top and
-  revision C's top are **not signed off** here, and the project's flat
-  timing, clock report and target check have not run on R12. R11's top
-  had passed every sign-off check it reached (slack 42 of 42, electrical,
-  clocks, routing, LVS, IR drop, bench, gate-level runs, mutants) before
-  its DRC, from the same layout inputs.
-- Revision B's `[frozen]` exception list still names R9's cells, and a
-  build of commit 5e83bdd read 9 changes that it does not name and 9
-  names that match no change; both items are in `signoff/pending` until a
-  build of revision B's top with the current patch step gives the list.
-
-The last layout whose five configurations all ran to the end is R9
-(`runs/reset-restart-repair.rst`, layout at commit bf20d63, sign-off
-steps at commit 1056107), of the RTL before the restart repair's last
-rounds: the partition, the top and revision C's partition SIGNOFF PASS,
-revision B's and revision C's tops FAIL on clock slew (71.5 ps at TT
-against 60 on one leaf), and the own flat timing missed hold at FF by
-0.3 ps inside `u_pair1`. Its figures are in `runs/runs.rst`.
+  54 cells added or moved).
+- Revision B's top ends **SIGNOFF PASS** (setup +5.2 ps at SS, hold
+  +10.3 ps, clock slew 52.1 ps, frozen with its list regenerated from this
+  build, 241 cells added or moved against 250), in a run started by hand
+  with `make signoff`'s own command after its pending clock slew rows were
+  removed (`runs/leaf-rule-r12.rst`). Its `--release` run had not ended at
+  this commit.
+- Revision C's top ends **SIGNOFF PASS** (setup +5.2 ps, hold +10.3 ps,
+  clock slew 52.1 ps, 0 cells added or moved against revision B's top),
+  in a run started the same way; its `--release` run had not ended at this
+  commit.
+- The own clock report fails on revision B's and revision C's tops: port
+  registers up to 32.1 ps off their mean at FF against 30 (Known
+  weaknesses; `signoff/pending`, row `clock_report`). Flat timing passes on
+  all three tops.
+- No `make signoff` of this commit has run end to end: R12's steps read
+  the inputs of commits 5e83bdd to cc75165, as its run record gives, and
+  its `make signoff` counts the two stopped revision-top sign-off steps
+  as failed.
 
 `signoff/pending` holds what stays open, each with its figure and cause.
 Release 1.0 (commit 7efb57b, run R1, `runs/release-1.0.rst`) signed off
@@ -65,9 +68,9 @@ pinned threads.
 
 ![routed top ulc_top](doc/images/ulc_top_routed.png)
 
-The routed top, run R9: the four partitions in a row, the configuration
-decoder and pilot SRAMs in the west column, the adder tree, loop filter and
-output FIFOs in the north strip.
+The routed top, run R12 (commit 4d2e34c): the four partitions in a row,
+the configuration decoder and pilot SRAMs in the west column, the adder
+tree, loop filter and output FIFOs in the north strip.
 
 ## RTL freeze
 
@@ -86,35 +89,31 @@ frozen outline; P11 routes at 47.06%.
 
 ## Targets
 
-The base column is run R12's partition (SIGNOFF PASS; R11's figures to the
-last digit); R12's top had not ended (see Status), and its top figures are
-R11's flow figures. The revision B column is R9's (layout at commit bf20d63,
-sign-off steps at commit 1056107), on the RTL before the index queue, the
-last layout of revision B's top that ran to the end. The revision C column
-gives R12's partition and R9's top. Slack is the command's, on its own
-extraction, with 5% derates; flat timing is the own script's, on the same
-extractions. SRAM timing rests on typical-only views, so it is an
-estimate.
+Every column is run R12 (`runs/leaf-rule-r12.rst`): the base partition and
+top, revision B's top on the base partition, and revision C's partition
+and its top. Slack is the command's, on its own extraction, with 5%
+derates; flat timing is the own script's, on the same extractions. SRAM
+timing rests on typical-only views, so it is an estimate.
 
-| target | limit | base (R12 pair, R11 top) | revision B (top, R9) | revision C (R12 pair, R9 top) |
+| target | limit | base (R12) | revision B (top, R12) | revision C (R12) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pair PASS; top not ended | **FAIL** (clock slew) | pair PASS (R12); top **FAIL** (clock slew, R9) |
-| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +15.4 ps; top +8.1 ps on the flow's extraction | +6.9 ps (flat timing +5.6 ps) | pair +15.2 ps; top +6.9 ps (flat timing +6.5 ps) |
-| hold at SS, TT and FF | 8 ps uncertainty | pair +10.0 ps; top +6.7 ps on the flow's extraction | +7.8 ps (flat timing **-0.3 ps** at FF) | pair +10.0 ps; top +7.8 ps (flat timing +2.4 ps at FF) |
-| scan shift mode | 10 ns | pair met (top not ended) | met | met |
-| port-register spread | 30 ps about the mean | pair sign-off port skew 13.5 / 14.4 / 15.0 ps (limit 44.45); own report not run | own report ±24.6 / 21.0 / 28.3 ps; sign-off port skew 37.3 / 18.0 / 26.6 ps | sign-off port skew pair 13.3 / 14.3 / 14.9 ps; top (R9) own report ±24.6 / 21.0 / 28.3 ps, sign-off port skew 37.3 / 18.0 / 26.6 ps |
-| clock slew | 60 ps at TT (sign-off) | pair 51.3 ps | **71.5 ps** on one leaf | pair 51.3 ps (a base leaf); top **71.5 ps** on revision B's leaf (R9) |
-| partition utilisation | 48% | 45.47% placed (floorplan check); routed figure not read (target check not run) | base partition | not read on R12 (target check not run) |
-| channels between partitions | at most 8 um | unchanged outline | unchanged outline | unchanged outline |
-| SLVT share of cells | at most 35% | not read (target check not run) | top 17.4%, design 31.6% | pair not read on R12; top 17.4% (R9) |
-| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.33% VDD, 0.35% VSS | top 1.45%; sum 1.31% VDD and 1.87% VSS | pair 0.33% VDD, 0.35% VSS (R12); top 1.45%, sum 1.31% VDD and 1.87% VSS (R9) |
-| DRC | no class beyond a stock block's | pair passes | passes | pair passes; top passes |
-| LVS | clean | pair passes (metal traced to pins; the kit has no LVS deck) | passes | pair passes; top passes |
-| routing layers | M1-M6 partition, M1-M7 top | pair held (sign-off: no net above M6) | held | held |
+| sign-off | SIGNOFF PASS | pair PASS (also `--release`); top PASS (also `--release`) | PASS (`--release` run not ended) | pair PASS (also `--release`); top PASS (`--release` run not ended) |
+| setup at SS 0.63 V 100 C | 889 ps, 27 ps uncertainty | pair +15.4 ps; top +12.1 ps (flat timing +8.1 ps) | +5.2 ps (flat timing +5.2 ps) | pair +15.2 ps; top +5.2 ps (flat timing +5.2 ps) |
+| hold at SS, TT and FF | 8 ps uncertainty | pair +10.0 ps; top +6.7 ps (flat timing +5.8 ps at FF) | +10.3 ps (flat timing +5.8 ps at FF) | pair +10.0 ps; top +10.3 ps (flat timing +5.8 ps at FF) |
+| scan shift mode | 10 ns | met | met | met |
+| port-register spread | 30 ps about the mean | own report, top 22.5 / 16.8 / 23.9 ps at SS / TT / FF, pair 8.1 / 9.6 / 11.4 ps; sign-off port skew top 27.5 / 16.9 / 23.5 ps, pair 13.5 / 14.4 / 15.0 ps (limit 44.45) | own report 25.0 / 25.5 / **32.1 ps**; sign-off port skew 31.0 / 21.6 / 31.3 ps | own report, top 25.0 / 25.5 / **32.1 ps**; sign-off port skew pair 13.3 / 14.3 / 14.9 ps, top 31.0 / 21.6 / 31.3 ps |
+| clock slew | 60 ps at TT (sign-off) | pair 51.3 ps, top 52.2 ps | 52.1 ps | pair 51.3 ps (a base leaf), top 52.1 ps |
+| partition utilisation | 48% | 46.98% routed | base partition | 47.02% routed |
+| channels between partitions | at most 8 um | 5.98 to 6.02 um | unchanged outline | unchanged outline |
+| SLVT share of cells | at most 35% | pair 30.5%, top 17.4%, design 29.4% | top 17.3%, design 29.3% | pair 30.5%, top 17.3%, design 29.3% |
+| static IR drop a rail | 0.5% partition, 2.5% top, 3% sum | pair 0.33% VDD, 0.35% VSS; top 0.93% and 1.45%; sum 1.26% and 1.80% | top 0.93% VDD, 1.45% VSS; sum not read (own check, see the scripts table) | pair 0.33% VDD, 0.35% VSS; top 0.93% and 1.45% |
+| DRC | no class beyond a stock block's | passes | passes | pair passes; top passes |
+| LVS | clean | passes (metal traced to pins; the kit has no LVS deck) | passes | passes |
+| routing layers | M1-M6 partition, M1-M7 top | held (sign-off: no net above M6 in the partition) | held | held |
 | loop latency | at most 24 cycles | 20 (sign-off bench) | 21 (sign-off bench) | 21 (partition's sign-off bench) |
-| ECO cells added or moved | at most 250 a level | - | 189 (own count 170 added, 0 moved) | pair 54 (R12); top 0 against revision B's top (R9) |
+| ECO cells added or moved | at most 250 a level | - | 222 added, 0 moved (own count; 29 removed) | pair 54; top 0 against revision B's top |
 | throughput | 1 sample per cycle per layer | 1 (sign-off bench) | 1 (sign-off bench) | 1 (sign-off bench) |
-| coverage | 90% lines and branches | pair 99.7% and 99.1% | 99.7% and 99.2% | pair 99.7% and 99.1% (R12); top 99.9% and 99.5% (R9) |
+| coverage | 90% lines and branches | pair 99.7% and 99.1%; top 99.9% and 99.8% | 99.9% and 99.5% | pair 99.7% and 99.1%; top 99.9% and 99.5% |
 
 ## Verification
 
@@ -202,20 +201,18 @@ mutant of the delay line shows only at two of them
 `doc/revisions.rst` and `runs/revisions.rst`.
 
 The project's own scripts cover what the command does not measure. The
-states below are R9's (layout of commit bf20d63, scripts run at 4b933e1
-to 1056107), but for the floorplan check, which passes on R11 (45.47%),
-and for scan shift, the four-state runs, reset sampling, window pairs
-and restart burst, which pass in R11's `make signoff` at commit 1221b71:
+states below are R12's (`make signoff`, resumed at commit 4d2e34c), except
+where a row names another run:
 
 | script | what it does | state |
 |---|---|---|
 | `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on the base and both revisions |
 | `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
 | `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds), reset of the specified 8 cycles | passes on the base and both revisions; fails on a reset of 4 cycles |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes: partition ±24.4 / 18.2 / 14.5 ps at SS / TT / FF, base top ±26.9 / 18.9 / 26.4, revision B's top ±24.6 / 21.0 / 28.3 ps; revision C the same at its top, and its partition as the base partition |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | **fails** func hold at FF by 0.3 ps inside `u_pair1` on the base and revision B (see Known weaknesses); func setup at SS +4.1 ps (base) and +5.6 ps (revision B), shift mode passes; revision C passes (setup +6.5 ps, hold +2.4 ps at FF), since its partition's repair leaves hold a 10 ps margin |
-| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on the base and revision B (IR sum 1.30% and 1.31% VDD, 1.87% VSS); revision C passes (utilisation 47.75%) |
-| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, every removed and moved cell by name, and any clock-tree change | passes: revision B 170 added and none moved of 250, revision C partition 128, revision C top 0 |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on the base: partition ±8.1 / 9.6 / 11.4 ps at SS / TT / FF, top ±22.5 / 16.8 / 23.9 ps; **fails** on revision C's top at FF (±32.1 ps against 30; 25.0 and 25.5 ps at SS and TT); revision B's top fails the same way (±32.1 ps at FF, 25.0 and 25.5 ps at SS and TT) (see Known weaknesses) |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | passes: base setup +8.1 ps at SS, hold +6.7 ps at SS and +5.8 ps at FF; revisions B and C setup +5.2 ps, hold +10.3 and +10.4 ps at SS and +5.8 ps at FF; shift mode passes on all three |
+| `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on the base (utilisation 46.98%, IR sum 1.26% VDD and 1.80% VSS); on the revisions every target but the IR sum passes (revision C's partition 47.02%), and the IR sum failed for want of the top's sign-off report, whose run had been stopped (see `runs/leaf-rule-r12.rst`) |
+| `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, every removed and moved cell by name, and any clock-tree change | passes: revision B's top 222 added and none moved of 250 (29 removed), revision C's partition 54, revision C's top 0 |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
 | `scripts/reset_sampling.tcl` (`make reset-sampling`) | counts the points that sample the asserted reset synchroniser output in the RTL of the base and both revisions, exactly one allowed | passes, in CI and `make signoff`: one point in each, the flop that drives `reset_sample_n` |
 
@@ -263,25 +260,28 @@ in CI).
   a pin takes the largest gap of its four copies, so the repair does more
   than flat timing needs at the others. The hand-off views carry the same
   blind spot (`doc/integration.rst`).
-- **Flat timing fails hold at FF by 0.3 ps** inside `u_pair1` in R9, on
-  the scan input of a weight register (`g_effective[6].value[12]` from
-  `weight0[12]`). The partition alone holds +2.4 ps there, because its ECO
-  stage repairs hold only where the slack is negative, and in the flat
-  design the clock reaches `u_pair1`'s two entry buffers with slews of 163
-  and 194 ps at FF, since the top's west partition buffer drives `u_pair0`
-  and `u_pair1` over long wires. A hold target of a few picoseconds in the
-  partition's ECO stage, or a clock entry buffer beside each partition,
-  would mend it; neither has run.
-- **Revision B's top failed clock slew** in R9 (71.5 ps at TT against 60)
-  on one leaf, `clkdelay_327_clk`, a BUFx4 that already drove 20 sinks
-  when R9's patch step hung five new clamp-stage flops on it. The patch
-  step now takes only a leaf with room within the tree's cluster size and
-  moves a new flop to within 10 um of that leaf's nearest sink (commit
-  e93dbbc); revision B's top has not been built with it, so the R9 rows
-  stay in `signoff/pending`. The rule counts sinks and distance and does
-  not read a leaf driver's headroom, and a moved flop's data wires grow
-  by its move (up to 39.6 um in R12's revision C partition, whose
-  sign-off slack stayed at +15.2 ps).
+- **The own clock report fails on revision C's top** in R12: its port
+  registers spread up to 32.1 ps about their mean at FF against 30
+  (`sa_valid_reg[0]` at 319.0 ps, where the base top clocks it at
+  308.2 ps), and the latest port registers arrive later at SS and TT too
+  (481.1 and 374.6 ps against 475.5 and 363.1 ps). Revision C's top keeps
+  revision B's top cell for cell, and revision B's own report
+  fails the same way (±32.1 ps at FF, 25.0 and 25.5 ps at SS and TT). The clock tree's cells and leaves are unchanged, so the
+  later arrivals come from revision B's patch and repair around the tree
+  (new sinks on four leaves, rerouted nets); the cause has not been
+  traced. The command's port skew check (limit 44.45 ps) passes. The row
+  `clock_report` of `signoff/pending` holds it.
+- Flat timing passes on R12 with 5.8 ps of hold at FF on all three tops.
+  In R9 it missed by 0.3 ps inside `u_pair1`, where the clock reaches the
+  partition's entry buffers with slews of 163 and 194 ps at FF; the
+  partition's ECO stage still repairs hold only where the slack is
+  negative, so that margin is not held by any rule.
+- The revision patch step's leaf rule (commit e93dbbc) takes a leaf with
+  room within the tree's cluster size of 20 and moves a new flop to within
+  10 um of that leaf's nearest sink. It counts sinks and distance and does
+  not read a leaf driver's headroom, and a moved flop's data wires grow by
+  its move (up to 39.6 um in R12's revision C partition, whose sign-off
+  slack stayed at +15.2 ps, and up to 5.7 um in revision B's top).
 - The ECO stage's leaf moves use whole delay buffers, so leaves that are
   early at SS and late at FF (the stream input registers along the south
   strip) stay as they are. Their long wires keep the same delay at FF while
@@ -314,15 +314,15 @@ in CI).
   BUFx12f among them), and its top's setup read +0.6 ps at SS in the
   sign-off, against +9.3 ps in R2 with cells moved; revision C's partition
   read +11.8 ps.
-- **Revision B's `[frozen]` exception list is stale.** It names the gates
-  and repeaters that its patch removed from R9's base top (`place3155`,
-  `rebuffer9871` and others, named by the base build's repairs). The base
-  top has been rebuilt since (R11, R12), so a build of commit 5e83bdd
-  read 9 unlisted changes (three removed cells and two moved base cells
-  among them) and 9 listed names that match no change. Both items are in
-  `signoff/pending` until a build of revision B's top with the current
-  patch step gives the list; why the two base cells moved has not been
-  read.
+- Revision B's `[frozen]` exception list comes from one build, R12: the
+  29 cells that its patch removes, by the base top's instance names, and
+  no base cell moved by the route step. A base top built from other
+  inputs names the removed cells differently, and a route that meets a
+  supply via stack moves base cells (a build of commit 5e83bdd, with the
+  older patch step, moved two); either fails revision B's frozen check
+  until the list follows the build (`make eco-cells` names every removed
+  and moved cell). Whether a build of this commit on another machine gives
+  the same list has not been compared.
 - Revision B's first repair route can stop on one scan enable pin
   without an access point (DRT-1231, at
   `u_timebase/g_copy[2].u_copy/tb_pilot_window`, RB-T3 to RB-T5) and
