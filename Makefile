@@ -328,6 +328,38 @@ check-targets:
 	  PAIR_REPORT=$(SIGNOFF_PAIR)/report.json TOP_REPORT=$(SIGNOFF_TOP)/report.json \
 	  $(OPENROAD) scripts/check_targets.tcl 2>&1 | sed -n '/^FAIL:\|^target/,$$p'
 
+# The clock paths of the port registers whose latency a revision changed
+# most against its start, in both layouts, at one corner: each stage with
+# its net's capacitance and arrival, and for a net whose wire changed, its
+# coupling by neighbour. TRACE_START and TRACE_REVISION name a database and
+# an extraction each (by default the sign-off runs' FF files of the base
+# top and revision B's top). A report for tracing a clock report miss, not
+# a check, and no sign-off step.
+TRACE_LEVEL ?= ulc_top
+TRACE_SETTINGS ?= flow/$(TRACE_LEVEL)/settings.tcl
+TRACE_CORNER ?= FF
+TRACE_START ?= $(SIGNOFF_RUNS)/ulc_top/layout/final.odb $(SIGNOFF_RUNS)/ulc_top/parasitics/$(TRACE_CORNER).spef
+TRACE_REVISION ?= $(SIGNOFF_RUNS)/ulc_top_rev_b/layout/final.odb $(SIGNOFF_RUNS)/ulc_top_rev_b/parasitics/$(TRACE_CORNER).spef
+TRACE_CHANGED ?= 8
+TRACE_LOGS ?= $(SCRIPT_LOGS)/clock_trace
+TRACE_ENV = LEVEL=$(TRACE_LEVEL) SETTINGS=$(TRACE_SETTINGS) CORNER=$(TRACE_CORNER) NUM_CORES=$(NUM_CORES)
+.PHONY: clock-trace
+clock-trace:
+	rm -rf $(TRACE_LOGS)
+	mkdir -p $(TRACE_LOGS)
+	$(TRACE_ENV) INPUT=$(word 1,$(TRACE_START)) SPEF=$(word 2,$(TRACE_START)) PORT_LIST=$(TRACE_LOGS)/start_ports.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(TRACE_LOGS)/start_report.log 2>&1 || true
+	test -s $(TRACE_LOGS)/start_ports.txt || { tail -n 3 $(TRACE_LOGS)/start_report.log; exit 1; }
+	$(TRACE_ENV) INPUT=$(word 1,$(TRACE_REVISION)) SPEF=$(word 2,$(TRACE_REVISION)) PORT_CHANGED=$(TRACE_CHANGED) \
+	  OTHER_PORTS=$(TRACE_LOGS)/start_ports.txt OUTPUT=$(TRACE_LOGS)/revision.txt \
+	  $(OPENROAD) scripts/clock_trace.tcl > $(TRACE_LOGS)/revision.log 2>&1 || { tail -n 3 $(TRACE_LOGS)/revision.log; exit 1; }
+	$(TRACE_ENV) INPUT=$(word 1,$(TRACE_START)) SPEF=$(word 2,$(TRACE_START)) OUTPUT=$(TRACE_LOGS)/start.txt \
+	  REGISTERS="$$(awk '!/^#/ {print $$1}' $(TRACE_LOGS)/revision.txt | sort -u | tr '\n' ' ')" \
+	  $(OPENROAD) scripts/clock_trace.tcl > $(TRACE_LOGS)/start.log 2>&1 || { tail -n 3 $(TRACE_LOGS)/start.log; exit 1; }
+	$(PYTHON_EXE) scripts/clock_trace_diff.py $(TRACE_LOGS)/start.txt $(TRACE_LOGS)/revision.txt \
+	  --spef $(word 2,$(TRACE_START)) $(word 2,$(TRACE_REVISION)) > $(TRACE_LOGS)/diff.txt
+	grep -v '^ ' $(TRACE_LOGS)/diff.txt
+
 # Each script must fail on a bad input, for the reason that it states.
 scripts-bad-inputs:
 	mkdir -p $(SCRIPT_LOGS)
