@@ -28,9 +28,13 @@ and T8) rather than from its name. The patch step
 (``flow/scripts/eco_revision.tcl``) chooses by rule instead. Each new cell
 starts at the mean of the pins that it shares a net with and is legalised with
 every base cell locked. A new flop then takes, of the leaves below its clock
-source that clock no SRAM, keep at most the tree's cluster size of 20 sinks
-with it, and arrive no later than the median of its own module's leaves plus
-15 ps, the one with a sink nearest to it. A flop more than 10 um from that sink
+source that clock no SRAM and no port register, keep at most the tree's
+cluster size of 20 sinks with it, and arrive no later than the median of its
+own module's leaves plus 15 ps, the one with a sink nearest to it. A leaf
+that takes new sinks is routed again with their stubs and its sinks come
+later, and the port registers are held within 30 ps of their mean, so their
+leaves take none (port registers by the clock report's rule,
+``flow/scripts/port_registers.tcl``). A flop more than 10 um from that sink
 is moved to 10 um from it and legalised again with every other cell locked, so
 that each leaf gains a short stub. The ECO log lists each choice (``clock
 leaf`` and ``clock:`` lines).

@@ -855,11 +855,21 @@ puts [format "FIGURE eco_largest_legalisation_move_um %.2f" [ord::dbu_to_microns
 # that has any) set the latest arrival that it may take: their median, with
 # 15 ps to spare, so that a leaf that useful skew delayed is passed over. Of
 # the leaves that arrive no later, keep at most the level's cluster size of
-# sinks with the register and clock no SRAM, the register takes the one
-# with a sink nearest to it. A register further than the reach below from
-# that sink is moved towards it and legalised with every other cell locked,
-# so that the leaf gains a stub of about the reach and its span stays that
-# of a cluster that the tree builder made. The tree itself is left as it is.
+# sinks with the register, clock no SRAM and clock no port register, the
+# register takes the one with a sink nearest to it. A register further than
+# the reach below from that sink is moved towards it and legalised with
+# every other cell locked, so that the leaf gains a stub of about the reach
+# and its span stays that of a cluster that the tree builder made. The tree
+# itself is left as it is.
+#
+# Port registers are aimed at one latency and held within 30 ps of their
+# mean, and a leaf that takes new sinks is routed again with their stubs, so
+# its sinks come later. In R13's revision C partition four new flops on
+# clknet_leaf_115_clk_regs (15 to 19 sinks, 5.2 to 9.2 fF of wire) made its
+# port registers upd_delay_reg[12] to [15] 4.3 to 4.6 ps later at FF, while
+# the tree above the leaf moved by 0.1 ps. In R12's revision B top the new
+# flops joined four leaves driven by the tree's BUFx4 delay cells
+# (clkdelay_405_clk, clkdelay_496_clk, clkdelay_497_clk, clkbalance_3_clk).
 set clock_reach [ord::microns_to_dbu 10]
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
@@ -935,6 +945,24 @@ proc scopes {name} {
   return $scopes
 }
 
+# The leaves of the level's port registers, by the clock report's rule
+source flow/scripts/port_registers.tcl
+set base_registers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    dict set base_registers [$inst getName] 1
+  }
+}
+set port_leaves [dict create]
+dict for {register port} [find_port_registers $block $base_registers] {
+  set iterm [[$block findInst $register] findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set port_leaves [[$iterm getNet] getName] 1
+  }
+}
+puts "FIGURE eco_port_register_leaves [dict size $port_leaves]"
+
 set leaf_count [dict create]
 set pulled [dict create]
 foreach inst $new_registers {
@@ -980,7 +1008,8 @@ foreach inst $new_registers {
   set best_distance -1
   foreach leaf $leaves {
     set sinks [leaf_sink_insts $leaf]
-    if {[llength $sinks] + 1 > $::clock_cluster_size || [leaf_arrival $leaf] > $latest} {
+    if {[llength $sinks] + 1 > $::clock_cluster_size || [leaf_arrival $leaf] > $latest
+        || [dict exists $port_leaves [$leaf getName]]} {
       continue
     }
     foreach sink $sinks {
@@ -994,7 +1023,7 @@ foreach inst $new_registers {
     }
   }
   if {$chosen eq ""} {
-    error "no clock leaf with room for [$inst getName]: every leaf below [$root getName] is late or holds $::clock_cluster_size sinks"
+    error "no clock leaf with room for [$inst getName]: every leaf below [$root getName] is late, holds $::clock_cluster_size sinks or clocks a port register"
   }
   [$inst findITerm CLK] connect $chosen
   touch $chosen
