@@ -184,3 +184,34 @@ proc fits_at {rows cells large name x y width row_height} {
   }
   return 1
 }
+
+# CLEARANCE OF THE NETS THAT A REVISION ROUTES AGAIN
+# The base routes its clock trunks with twice each layer's spacing, and the
+# ECO steps take that rule off, since the routed trunks then read as
+# spacing violations against the rails on M1 and M2. A net that a
+# revision's patch or repair routes again could then take the track next to
+# a trunk. On R14's revision B top two nets of the patch step did so beside
+# the M4 trunk clknet_3_0_1_clk (its coupling 6.8 to 11.5 fF) and made
+# every register below it 8.5 ps later at FF, port registers included; R12's
+# revision B top, whose patch step chose the same leaves, spread its port
+# registers to 32.1 ps at FF against the clock report's 30. Each such net therefore keeps twice the spacing on M4 and above, where the
+# trunks run, and the default spacing on M1 to M3, where its pins are. The
+# rule stays on the net in the routed database; the next repair round takes
+# it off with the trunks' rule before it routes its own nets. Returns the
+# number of nets that take it.
+proc keep_trunk_clearance {block} {
+  set rule [$block findNonDefaultRule eco_clearance]
+  if {$rule eq "NULL"} {
+    create_ndr -name eco_clearance -spacing {M4:M9 *2}
+    set rule [$block findNonDefaultRule eco_clearance]
+  }
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      $net setNonDefaultRule $rule
+      incr nets
+    }
+  }
+  return $nets
+}

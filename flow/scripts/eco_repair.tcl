@@ -250,6 +250,9 @@ if {[dict size $rerouted]} {
     }
   }
   puts "FIGURE eco_repair_rule_cleared_nets $trunk_nets"
+  # The nets to be routed keep their distance from the trunks
+  # (keep_trunk_clearance, flow/scripts/eco_place.tcl).
+  puts "FIGURE eco_repair_trunk_clearance_nets [keep_trunk_clearance $block]"
   write_db $build/repair_edit.odb
   exit
 }

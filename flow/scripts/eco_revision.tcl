@@ -1310,6 +1310,9 @@ foreach net [$block getNets] {
   }
 }
 puts "FIGURE eco_rule_cleared_nets $trunk_nets"
+# The nets to be routed keep their distance from the trunks
+# (keep_trunk_clearance, flow/scripts/eco_place.tcl).
+puts "FIGURE eco_trunk_clearance_nets [keep_trunk_clearance $block]"
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
