@@ -53,6 +53,18 @@ revision's ``[frozen]`` table keeps placement, and its exception list names
 the cells that the plan renames or removes and each base cell that the route
 step moved.
 
+Both steps route only the nets whose pins they changed, and every other
+wire, the clock tree's included, stays. The base routes its clock trunks
+with twice each layer's spacing, and the ECO steps take that rule off,
+since the routed trunks then read as spacing violations against the rails
+on M1 and M2. Each net that a revision's step routes again therefore keeps
+twice the spacing itself on M4 and above, where the trunks run, and the
+default spacing on M1 to M3, where its pins are (``keep_trunk_clearance``,
+``flow/scripts/eco_place.tcl``): a net routed on the track beside a trunk
+adds its coupling to the trunk and makes every register below it later,
+the port registers among them, which the plan holds within 30 ps of their
+mean.
+
 Revision B: update clamp
 ------------------------
 

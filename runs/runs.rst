@@ -705,7 +705,74 @@ core.
      - 0 added or moved
      - 2,892
      -
+   * - R13 pair
+     - partition, clean build at commit f6e5705 (another machine)
+     - GDS, full sign-off run (PASS); stopped with its machine in its ``--release`` run
+     - +15.4 (SS, sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 54,308 synthesised
+     - 7,521
+     -
+   * - R14 pair
+     - partition, clean build at commit 6c2127d
+     - GDS, full sign-off run (PASS, also with ``--release``)
+     - +15.4 (SS, sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 54,308 synthesised
+     - 7,521
+     - 46.98% routed
+   * - R14 rev C pair (6c2127d)
+     - revision C on R14's partition, patch step with port-register leaves passed over
+     - GDS, full sign-off run (PASS, also with ``--release``)
+     - +13.1 (SS, sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 52 added or moved
+     - 7,528
+     - 47.02% routed
+   * - R14 rev C pair (b693181)
+     - revision C on R14's partition, with the revision steps' route rule
+     - GDS, full sign-off run (PASS); ``--release`` not ended
+     - +13.5 (SS, sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 51 added or moved
+     - 7,528
+     - 47.02% routed
+   * - R14 top
+     - top on R14's partition, ECO rounds
+     - GDS, full sign-off run (PASS)
+     - +12.1 (SS, sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 14,125 synthesised
+     - 2,871
+     -
+   * - R14 rev B top (6c2127d)
+     - revision B on R14's top, patch step with port-register leaves passed over, two repair rounds
+     - routed, own clock report fails at FF (32.1 ps); its sign-off was stopped
+     - +5.2 (SS, repair round 2 start)
+     - 0
+     - +8.0 (repair round 2 start)
+     - 0
+     - 0
+     -
+     -
+     -
 
+R13 and R14 (``runs/port-leaves.rst``) are ``make signoff`` from an empty folder on two later machines: R13 at commit f6e5705 stopped with its machine in the top's detailed route, and R14 at commit 6c2127d was resumed at commit b693181 for the revisions' route rule; the rows above give what each reached.
 R12 (``runs/leaf-rule-r12.rst``) is ``make signoff`` from an empty folder with the revision patch step's leaf rule, stopped in the top's first ECO round and resumed at commit 4d2e34c.
 R11 (``runs/weight-queue-r11.rst``) is the first build of the RTL with the weight table's index queue, from an empty folder; R10 (``runs/weight-slots-r10.rst``), of the RTL with raw entry slots, was stopped after its partition.
 R9 (``runs/reset-restart-repair.rst``) is the first build of the repaired RTL, from an empty folder; R8 was stopped in its partition's placement and D1, a scratch build of the RTL before the repair, has no row.

@@ -17,19 +17,19 @@ ulc_pair,wire_length_um,205497
 ulc_pair_rev_c,bench_cycles,5207
 ulc_pair_rev_c,bench_layer_samples_per_cycle,1
 ulc_pair_rev_c,bench_loop_latency_cycles,21
-ulc_pair_rev_c,cell_area_um2,7528.37
+ulc_pair_rev_c,cell_area_um2,7528.15
 ulc_pair_rev_c,core_area_um2,19609.1
 ulc_pair_rev_c,die_area_um2,20056.7
-ulc_pair_rev_c,eco_cells_added_or_moved,54
+ulc_pair_rev_c,eco_cells_added_or_moved,51
 ulc_pair_rev_c,excepted_endpoints,0
 ulc_pair_rev_c,exceptions,2
-ulc_pair_rev_c,hold_slack_ns,0.010044
+ulc_pair_rev_c,hold_slack_ns,0.010038
 ulc_pair_rev_c,period_ns,0.889
-ulc_pair_rev_c,power_mw,48.7841
-ulc_pair_rev_c,setup_slack_ns,0.015247
+ulc_pair_rev_c,power_mw,48.7829
+ulc_pair_rev_c,setup_slack_ns,0.013478
 ulc_pair_rev_c,synth_cells,54224
 ulc_pair_rev_c,timed_endpoints,15996
-ulc_pair_rev_c,wire_length_um,206258
+ulc_pair_rev_c,wire_length_um,206339
 ulc_top,bench_cycles,5207
 ulc_top,bench_layer_samples_per_cycle,1
 ulc_top,bench_loop_latency_cycles,20

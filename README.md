@@ -26,39 +26,70 @@ that the specification allows (design review row C11), and the partition
 places at 45.47% against the specification's 48% on the frozen outline
 (52.42% with the raw entry slots of commit cf91250, run R10).
 
-Run R12 (`runs/leaf-rule-r12.rst`), `make signoff` from an empty folder
-at commit 5e83bdd with the revision patch step of commit e93dbbc, resumed
-from its stage databases at commit 4d2e34c, lays out this RTL. The
-partition's layout inputs are R11's, and its figures repeat R11's to the
-last digit. At the time of this commit:
+**The design is not signed off.** The own clock report failed the
+port-register spread on revision B's and revision C's tops in R12 (32.1 ps
+at FF against 30), and no `make signoff` of any commit has run end to end.
+
+Two changes to the revision ECO steps aim at that spread
+(`runs/port-leaves.rst`, which gives the traces):
+
+- New flops join no clock leaf that clocks a port register (commit
+  6c2127d). On revision C's partition a leaf that took four new flops had
+  made its port registers 4.3 to 4.6 ps later; with the change they move by
+  at most 0.5 ps.
+- Every net that a revision's patch or repair routes again keeps twice the
+  spacing on M4 and above, where the clock trunks run (commit b693181). On
+  revision B's top two nets of the patch step had run beside an M4 trunk
+  and made every register below it, `sa_valid_reg[0]` among them, 8.5 ps
+  later at FF. The leaf change alone left revision B's top as R12 left it
+  (32.1 ps at FF).
+
+Run R14 (`runs/port-leaves.rst`) is `make signoff` from an empty folder at
+commit 6c2127d, resumed at commit b693181 on the same build folder after
+the base and revision C's partition had signed off. At the time of this
+commit:
 
 - The partition ends **SIGNOFF PASS**, also with `--release` (setup
-  +15.4 ps at SS, hold +10.0 ps, clock slew 51.3 ps, 46.98% routed).
-- The top ends **SIGNOFF PASS** (setup +12.1 ps at SS, hold +6.7 ps,
-  clock slew 52.2 ps); its `--release` run passes too. The project's flat
-  timing (setup +8.1 ps, hold +5.8 ps at FF), clock report and target
-  check pass on it.
-- Revision C's partition ends **SIGNOFF PASS**, also with `--release`
-  (setup +15.2 ps, hold +10.0 ps, clock slew 51.3 ps on a base leaf,
-  54 cells added or moved).
-- Revision B's top ends **SIGNOFF PASS** (setup +5.2 ps at SS, hold
-  +10.3 ps, clock slew 52.1 ps, frozen with its list regenerated from this
-  build, 241 cells added or moved against 250), in a run started by hand
-  with `make signoff`'s own command after its pending clock slew rows were
-  removed (`runs/leaf-rule-r12.rst`). Its `--release` run had not ended at
-  this commit.
-- Revision C's top ends **SIGNOFF PASS** (setup +5.2 ps, hold +10.3 ps,
-  clock slew 52.1 ps, 0 cells added or moved against revision B's top),
-  in a run started the same way; its `--release` run had not ended at this
-  commit.
-- The own clock report fails on revision B's and revision C's tops: port
-  registers up to 32.1 ps off their mean at FF against 30 (Known
-  weaknesses; `signoff/pending`, row `clock_report`). Flat timing passes on
-  all three tops.
-- No `make signoff` of this commit has run end to end: R12's steps read
-  the inputs of commits 5e83bdd to cc75165, as its run record gives, and
-  its `make signoff` counts the two stopped revision-top sign-off steps
-  as failed.
+  +15.4 ps at SS, hold +10.0 ps, clock slew 51.3 ps, 46.98% routed), and
+  the top ends **SIGNOFF PASS**, also with `--release` (setup +12.1 ps at
+  SS, hold +6.7 ps, clock slew 52.2 ps, port skew 27.5 / 16.9 / 23.5 ps),
+  with R12's figures. The own scripts pass on the base: clock report (top
+  22.5 / 16.8 / 23.9 ps at SS / TT / FF), flat timing (setup +8.1 ps,
+  hold +5.8 ps at FF), target check (IR sum 1.26% VDD and 1.80% VSS),
+  scan shift, four-state runs, and the base hand-off.
+- Revision C's partition at commit 6c2127d ended **SIGNOFF PASS**, also
+  with `--release` (setup +13.1 ps at SS, hold +10.0 ps, 52 cells added
+  or moved, port registers 8.1 / 9.4 / 11.2 ps from their mean against the
+  base's 8.1 / 9.6 / 11.4 ps). At commit b693181 it was built again
+  and ends **SIGNOFF PASS** (setup +13.5 ps at SS, hold +10.0 ps, clock
+  slew 51.3 ps on a base leaf, 51 cells added or moved, port registers
+  8.1 / 9.7 / 11.4 ps by the own clock report run by hand on its sign-off
+  extraction); its `--release` run had not ended at this commit.
+- Revision B's top at commit 6c2127d: the own clock report on the flow's
+  extraction fails at FF as in R12 (25.0 / 25.5 / 32.1 ps); its sign-off
+  step was stopped when `make signoff` was stopped. At commit b693181 its
+  patch step's route, with the new rule on 637 nets, is still running: its
+  first pass took 19.5 minutes and left 2,640 violations (3.8 minutes and
+  1,425 with the old route), the second 25.7 minutes and 652, the third
+  16.5 minutes and 516. Its repair
+  rounds, sign-off, `--release` run and own scripts have not run.
+- Revision C's top waits for revision B's top. Its sign-off, `--release`
+  run and own scripts, and the hand-off of both revisions, have not run.
+- R14 had not ended at this commit, so none of its steps on the revision
+  tops stand as results, and no figure of this README's targets table
+  comes from it.
+
+Run R12 (`runs/leaf-rule-r12.rst`, commits 5e83bdd to cc75165, resumed at
+commit 4d2e34c) is the last layout whose five configurations all reached
+sign-off, and the figures below are its own unless a line names R14. Its
+partition, top and revision C's partition end **SIGNOFF PASS**, also with
+`--release`. Revision B's and revision C's tops end **SIGNOFF PASS** only
+in sign-off runs started by hand after `make signoff`'s own steps for them
+were stopped, their `--release` runs had not ended, the target check could
+not read their IR-drop sum, and the own clock report fails on both (port
+registers 25.0 / 25.5 / 32.1 ps from their mean at SS / TT / FF). R14's
+base partition and top, and its revision B top with the leaf change
+alone, repeat R12's figures to the last digit.
 
 `signoff/pending` holds what stays open, each with its figure and cause.
 Release 1.0 (commit 7efb57b, run R1, `runs/release-1.0.rst`) signed off
@@ -209,8 +240,9 @@ where a row names another run:
 | `scripts/scan_shift.py` (`make scan-shift`) | flushes a pattern through every chain of both final netlists | passes on the base and both revisions |
 | `scripts/four_state.sh` (`make four-state`) | Icarus four-state run of the top's RTL; no control output unknown after reset | passes, 12 control bits known in each of 1,030 cycles |
 | `scripts/four_state.sh --netlist` (`make four-state-netlist`) | the same on the final netlists of both levels, every flop and memory unknown at the start but the correlators' sums (random after reset, two seeds), reset of the specified 8 cycles | passes on the base and both revisions; fails on a reset of 4 cycles |
-| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on the base: partition ±8.1 / 9.6 / 11.4 ps at SS / TT / FF, top ±22.5 / 16.8 / 23.9 ps; **fails** on revision C's top at FF (±32.1 ps against 30; 25.0 and 25.5 ps at SS and TT); revision B's top fails the same way (±32.1 ps at FF, 25.0 and 25.5 ps at SS and TT) (see Known weaknesses) |
+| `scripts/clock_report.tcl` (`make clock-report`) | skew, insertion delay and port-register spread at each corner | passes on the base (R12, and R14 to the last digit): partition ±8.1 / 9.6 / 11.4 ps at SS / TT / FF, top ±22.5 / 16.8 / 23.9 ps; **fails** on revision B's and revision C's tops in R12 at FF (±32.1 ps against 30; 25.0 and 25.5 ps at SS and TT), and on R14's revision B top with the leaf change alone (the same figures); revision C's partition in R14 ±8.1 / 9.4 / 11.2 ps (run by hand on its sign-off extraction) (see Known weaknesses) |
 | `scripts/flat_timing.tcl` (`make flat-timing`) | flat timing of both levels in sta at SS and FF in both modes, port budgets from the top's own registers | passes: base setup +8.1 ps at SS, hold +6.7 ps at SS and +5.8 ps at FF; revisions B and C setup +5.2 ps, hold +10.3 and +10.4 ps at SS and +5.8 ps at FF; shift mode passes on all three |
+| `scripts/clock_trace.tcl`, `scripts/clock_trace_diff.py` (`make clock-trace`) | a report, not a check, and no sign-off step: for the port registers whose clock a revision moved most against its start, each stage of their clock path in both layouts at one corner, with each net's fanout, pin and wire capacitance and arrival, and the coupling by neighbour of each net whose wire changed | run at FF on R14's revision C partition against its base partition, and on R14's revision B top after its patch step against the base top (`runs/port-leaves.rst`); fails on a missing database, extraction or port list |
 | `scripts/check_targets.tcl` (`make check-targets`) | utilisation, channels, SLVT share, IR-drop sum of both levels | passes on the base (utilisation 46.98%, IR sum 1.26% VDD and 1.80% VSS); on the revisions every target but the IR sum passes (revision C's partition 47.02%), and the IR sum failed for want of the top's sign-off report, whose run had been stopped (see `runs/leaf-rule-r12.rst`) |
 | `scripts/eco_cells.tcl` (`make eco-cells`) | cells added, removed, resized and moved by each revision against its start, every removed and moved cell by name, and any clock-tree change | passes: revision B's top 222 added and none moved of 250 (29 removed), revision C's partition 54, revision C's top 0 |
 | `scripts/check_floorplan.tcl` (`make check-pair`) | floorplan and scan targets on the placed database | passes, in CI |
@@ -260,28 +292,43 @@ in CI).
   a pin takes the largest gap of its four copies, so the repair does more
   than flat timing needs at the others. The hand-off views carry the same
   blind spot (`doc/integration.rst`).
-- **The own clock report fails on revision C's top** in R12: its port
-  registers spread up to 32.1 ps about their mean at FF against 30
+- **The own clock report fails on revision B's and revision C's tops** in
+  R12, and on revision B's top in R14 with the leaf change alone: port
+  registers up to 32.1 ps about their mean at FF against 30
   (`sa_valid_reg[0]` at 319.0 ps, where the base top clocks it at
-  308.2 ps), and the latest port registers arrive later at SS and TT too
-  (481.1 and 374.6 ps against 475.5 and 363.1 ps). Revision C's top keeps
-  revision B's top cell for cell, and revision B's own report
-  fails the same way (±32.1 ps at FF, 25.0 and 25.5 ps at SS and TT). The clock tree's cells and leaves are unchanged, so the
-  later arrivals come from revision B's patch and repair around the tree
-  (new sinks on four leaves, rerouted nets); the cause has not been
-  traced. The command's port skew check (limit 44.45 ps) passes. The row
-  `clock_report` of `signoff/pending` holds it.
+  308.2 ps), 25.0 and 25.5 ps at SS and TT. Revision C's top keeps
+  revision B's top cell for cell. The trace on R14's revision B top
+  (`runs/port-leaves.rst`) found every register below the M4 trunk
+  `clknet_3_0_1_clk` 8.5 ps later at FF after the patch step, by two of
+  the patch's nets routed beside that trunk. The route rule of commit
+  b693181 keeps such nets off the trunks' neighbouring tracks; no layout
+  of a revision top with that rule had reached its clock report at this
+  commit. The row `clock_report` of `signoff/pending` holds it.
+- The revision steps' route rule (commit b693181) slows their routes: on
+  R14's revision B top the patch step's route took 19.5, 25.7 and 16.5
+  minutes for its first three passes and left 516 violations after the
+  third (3.8 minutes and 1,425 violations for the first pass without the
+  rule), and whether it ends clean within the step's three routes is not
+  known at this commit. On revision C's partition the same step routed
+  clean in 20 minutes.
+- One `make signoff` from an empty folder takes longer than the machine
+  time that R13 and R14 each had: R14 needed 3 h 45 min to the base top's
+  sign-off on 15 cores and had not ended at this commit, and R13's machine
+  took 68 minutes for the partition's detailed route against R14's 25. A
+  stopped run goes on from its stage databases only where its build folder
+  survives.
 - Flat timing passes on R12 with 5.8 ps of hold at FF on all three tops.
   In R9 it missed by 0.3 ps inside `u_pair1`, where the clock reaches the
   partition's entry buffers with slews of 163 and 194 ps at FF; the
   partition's ECO stage still repairs hold only where the slack is
   negative, so that margin is not held by any rule.
-- The revision patch step's leaf rule (commit e93dbbc) takes a leaf with
-  room within the tree's cluster size of 20 and moves a new flop to within
-  10 um of that leaf's nearest sink. It counts sinks and distance and does
-  not read a leaf driver's headroom, and a moved flop's data wires grow by
-  its move (up to 39.6 um in R12's revision C partition, whose sign-off
-  slack stayed at +15.2 ps, and up to 5.7 um in revision B's top).
+- The revision patch step's leaf rule takes a leaf with room within the
+  tree's cluster size of 20 that clocks no SRAM and no port register, and
+  moves a new flop to within 10 um of that leaf's nearest sink. It counts
+  sinks and distance and does not read a leaf driver's headroom, and a
+  moved flop's data wires grow by its move. With port-register leaves
+  passed over, revision C's partition moves flops up to 55.7 um (R14,
+  sign-off setup +13.1 ps; 39.6 um and +15.2 ps with R12's rule).
 - The ECO stage's leaf moves use whole delay buffers, so leaves that are
   early at SS and late at FF (the stream input registers along the south
   strip) stay as they are. Their long wires keep the same delay at FF while
