@@ -93,12 +93,11 @@ new flops to ``clknet_leaf_8``, ``16`` and ``77``; it moved flops up to
 route was at 51 violations when the machine stopped; it was not extracted or
 traced.
 
-Not traced: the tops. R12's revision B top joined its new flops to four
-leaves (``clkdelay_405_clk``, ``clkdelay_496_clk``, ``clkdelay_497_clk``,
-``clkbalance_3_clk``), and its repair changed 192 cells and then 16 and
-routed their nets again. Whether ``sa_valid_reg[0]`` moved by its leaf, by
-a rerouted wire beside its clock path, or both, needs the base top and
-revision B's top of one build, which neither R13 nor R14 reached.
+R13 did not reach the tops. R12's revision B top had joined its new flops
+to four leaves (``clkdelay_405_clk``, ``clkdelay_496_clk``,
+``clkdelay_497_clk``, ``clkbalance_3_clk``), and its repair had changed
+192 cells and then 16 and routed their nets again; which of these moved
+``sa_valid_reg[0]`` is R14's trace below.
 
 R14: ``make signoff`` at commit 6c2127d
 -----------------------------------------
@@ -126,12 +125,12 @@ top's 74 minutes (06:39 to 07:04 and 07:29 to 08:43), against R12's 2 hours
      - **SIGNOFF PASS** (28 checks; ``--release`` 29): setup +15.387 ps at
        SS, hold +10.042 ps, 54,308 synthesised cells, cell area 7,520.9
        um2, power 48.8 mW, as R12
-   * - revision C's partition, patch (07:04 to 07:31)
+   * - revision C's partition, patch (07:18 to 07:31)
      - 32 cells added, 4 removed; 38 port-register leaves passed over; the
        14 new flops joined 3 leaves (``clknet_leaf_8``, ``16`` and ``77``,
        12 to 15 sinks before and 17 to 20 after), 11 of them moved 0.4 to
        55.7 um, longest stub 11.07 um
-   * - revision C's partition, repair rounds
+   * - revision C's partition, repair rounds (07:31 to 07:48)
      - round 1 start setup +13.1 ps, hold +7.8 ps, 12 cells repaired;
        round 2 start setup +13.1 ps, hold +10.0 ps, no change
    * - revision C's partition, sign-off (ended 08:21) and ``--release`` (ended 08:48)
@@ -231,8 +230,9 @@ R14 resumed at commit b693181
 (started 10:19) and revision C's top's second repair round still running.
 The worktree was moved to commit b693181 in place, so that only the three
 changed files took new dates, and ``make signoff`` went on at 10:21 on the
-same build folder. Every stage and sign-off step of the base kept its
-result; the patch steps of revision B's top and revision C's partition ran
+same build folder. Every stage and passed sign-off step of the base
+kept its result, the top's ``--release`` run started again, and the patch
+steps of revision B's top and revision C's partition ran
 again, since their inputs' hashes changed.
 
 .. list-table::
@@ -244,8 +244,7 @@ again, since their inputs' hashes changed.
      - **SIGNOFF PASS** (30 checks)
    * - revision C's partition, patch (10:21 to 10:41)
      - the same 32 cells, leaves and moves as above; 100 of its 103 nets
-       to route took the rule; routed clean in the first route (40
-       violations after the first pass, 0 after the third)
+       to route took the rule; its first route ended clean
    * - revision C's partition, repair rounds (10:41 to 11:00)
      - round 1 start setup +13.5 ps, hold +7.8 ps, 10 cells repaired, 22
        nets with the rule; round 2 start setup +13.5 ps, hold +10.0 ps, no
@@ -265,7 +264,7 @@ again, since their inputs' hashes changed.
        (base 8.1 / 9.6 / 11.4 ps)
    * - revision B's top, patch (from 10:21)
      - the same leaves as above; 637 of its 642 nets to route took the
-       rule (the other 5 are clock leaves); the route's first pass took
+       rule (the other 5 are clock nets); the route's first pass took
        19.5 minutes and left 2,640 violations (without the rule: 3.8
        minutes and 1,425), its second 25.7 minutes and 652, its third
        16.5 minutes and 516; it was in its fourth pass at 11:35
