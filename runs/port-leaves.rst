@@ -256,8 +256,7 @@ again, since their inputs' hashes changed.
        15.0 ps, 51 cells added or moved, cell area 7,528.1 um2, power
        48.8 mW, mutants 27 of 30 and 18 of 20; its note says that nets with
        a non-default rule were held to the LEF's spacing, not to that
-       rule's; its ``--release`` run had not ended at the time of this
-       record
+       rule's; ``--release`` passed (30 checks, ended 11:55)
    * - revision C's partition, own clock report by hand on the sign-off
        extraction
      - port registers 8.1 / 9.7 / 11.4 ps from their mean at SS / TT / FF
@@ -266,8 +265,9 @@ again, since their inputs' hashes changed.
      - the same leaves as above; 637 of its 642 nets to route took the
        rule (the other 5 are clock nets); the route's first pass took
        19.5 minutes and left 2,640 violations (without the rule: 3.8
-       minutes and 1,425), its second 25.7 minutes and 652, its third
-       16.5 minutes and 516; it was in its fourth pass at 11:35
+       minutes and 1,425), the next four 25.7, 16.5, 15.7 and 9.9
+       minutes, leaving 652, 516, 112 and 27; it was in its sixth pass at
+       11:56
    * - revision B's and revision C's tops, repair, sign-off, ``--release``
        and own scripts
      - not run at the time of this record

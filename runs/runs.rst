@@ -740,7 +740,7 @@ core.
      - 47.02% routed
    * - R14 rev C pair (b693181)
      - revision C on R14's partition, with the revision steps' route rule
-     - GDS, full sign-off run (PASS); ``--release`` not ended
+     - GDS, full sign-off run (PASS, also with ``--release``)
      - +13.5 (SS, sign-off)
      - 0
      - +10.0 (sign-off)

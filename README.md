@@ -64,14 +64,14 @@ commit:
   and ends **SIGNOFF PASS** (setup +13.5 ps at SS, hold +10.0 ps, clock
   slew 51.3 ps on a base leaf, 51 cells added or moved, port registers
   8.1 / 9.7 / 11.4 ps by the own clock report run by hand on its sign-off
-  extraction); its `--release` run had not ended at this commit.
+  extraction), also with `--release`.
 - Revision B's top at commit 6c2127d: the own clock report on the flow's
   extraction fails at FF as in R12 (25.0 / 25.5 / 32.1 ps); its sign-off
   step was stopped when `make signoff` was stopped. At commit b693181 its
   patch step's route, with the new rule on 637 nets, is still running: its
   first pass took 19.5 minutes and left 2,640 violations (3.8 minutes and
-  1,425 with the old route), the second 25.7 minutes and 652, the third
-  16.5 minutes and 516. Its repair
+  1,425 with the old route), the next four 25.7, 16.5, 15.7 and 9.9
+  minutes, and the fifth left 27 violations at 11:56. Its repair
   rounds, sign-off, `--release` run and own scripts have not run.
 - Revision C's top waits for revision B's top. Its sign-off, `--release`
   run and own scripts, and the hand-off of both revisions, have not run.
@@ -305,10 +305,10 @@ in CI).
   of a revision top with that rule had reached its clock report at this
   commit. The row `clock_report` of `signoff/pending` holds it.
 - The revision steps' route rule (commit b693181) slows their routes: on
-  R14's revision B top the patch step's route took 19.5, 25.7 and 16.5
-  minutes for its first three passes and left 516 violations after the
-  third (3.8 minutes and 1,425 violations for the first pass without the
-  rule), and whether it ends clean within the step's three routes is not
+  R14's revision B top the patch step's route took 19.5, 25.7, 16.5,
+  15.7 and 9.9 minutes for its first five passes and left 27 violations
+  after the fifth (3.8 minutes and 1,425 violations for the first pass
+  without the rule), and whether it ends clean within the step's three routes is not
   known at this commit. On revision C's partition the same step routed
   clean in 20 minutes.
 - One `make signoff` from an empty folder takes longer than the machine
